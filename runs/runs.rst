@@ -57,3 +57,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not measured
      - 72,608
      - `R04 placement of the landed RTL <04-landed-placement.rst>`_
+   * - R05
+     - global route of the landed RTL, stopped in antenna repair
+     - -26.12 (global-route parasitics, both corners)
+     - see record
+     - see record
+     - -1.22
+     - 362,570 (met1 74.0%, met2 74.7%)
+     - not routed
+     - 83,758 nets
+     - `R05 clock tree and global route <05-landed-global-route.rst>`_
