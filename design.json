@@ -47,7 +47,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -93,7 +93,8 @@
       "+test=full_queue",
       "+test=exhaust",
       "+test=directed_queue",
-      "+test=directed_reset"
+      "+test=directed_reset",
+      "+test=capture"
     ],
     "timescale": "1ns/1ps"
   },

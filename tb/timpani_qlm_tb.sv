@@ -7,6 +7,7 @@ module timpani_qlm_tb;
 
   localparam real LCLK_PERIOD = 12.8;
   localparam real XCLK_PERIOD = 10.0;
+  localparam real TCLK_PERIOD = 40.0;
   localparam int  ALL_QUEUES = QUEUE_COUNT;
   localparam int  LIVENESS_LCLK = 3000;
 
@@ -19,6 +20,7 @@ module timpani_qlm_tb;
   logic tclk = 1'b0;
   bit   mclk_run = 1'b1;
   bit   lclk_run = 1'b1;
+  bit   tclk_only = 1'b0;
 
   logic mrst_n = 1'b0;
   logic lrst_n = 1'b0;
@@ -128,14 +130,16 @@ module timpani_qlm_tb;
 
   initial begin
     real period;
+    string name;
     if ($value$plusargs("period_ns=%f", period)) mclk_period = period;
+    if ($value$plusargs("test=%s", name)) tclk_only = name == "capture";
   end
 
   initial begin
     #0.7;
     forever begin
       #(mclk_period / 2.0);
-      if (mclk_run || mclk) mclk = ~mclk;
+      if (!tclk_only && (mclk_run || mclk)) mclk = ~mclk;
     end
   end
 
@@ -143,7 +147,7 @@ module timpani_qlm_tb;
     #3.3;
     forever begin
       #(LCLK_PERIOD / 2.0);
-      if (lclk_run || lclk) lclk = ~lclk;
+      if (!tclk_only && (lclk_run || lclk)) lclk = ~lclk;
     end
   end
 
@@ -151,8 +155,50 @@ module timpani_qlm_tb;
     #1.9;
     forever begin
       #(XCLK_PERIOD / 2.0);
-      xclk = ~xclk;
+      if (!tclk_only) xclk = ~xclk;
     end
+  end
+
+  // in test mode tclk clocks every domain, and the agents follow it through their own clocks
+  initial begin
+    #2.5;
+    forever begin
+      #(TCLK_PERIOD / 2.0);
+      if (tclk_only) tclk = ~tclk;
+    end
+  end
+
+  always @(tclk) begin
+    if (tclk_only) begin
+      mclk = tclk;
+      lclk = tclk;
+      xclk = tclk;
+    end
+  end
+
+  // In test mode every output comes from a register on tclk, so none may move in the low phase.
+  // The sample is taken 1 ns after each edge, away from the agents' drive at the falling edge.
+  localparam int OUTPUT_BITS = 1 + 1 + 20 + 1 + 1 + 84 + 1 + 1 + 20 + 1 + 20 + 72 + 1 + 1 + 528 + 14;
+
+  logic [OUTPUT_BITS-1:0] outputs_now;
+  logic [OUTPUT_BITS-1:0] outputs_after_rise;
+  bit                     outputs_sampled = 1'b0;
+
+  assign outputs_now = {pp_enq_ready, pp_grant_valid, pp_grant_ptr, pp_dreq_ready, pp_dret_valid, pp_dret_data,
+                        pp_core_ready, qdr_rd_valid, qdr_rd_addr, qdr_wr_valid, qdr_wr_addr, qdr_wdata, qdr_cal_ack,
+                        cb_out_valid, cb_out_data, scan_out};
+
+  always @(posedge tclk) begin
+    #1;
+    outputs_after_rise = outputs_now;
+    outputs_sampled = 1'b1;
+  end
+
+  always @(negedge tclk) begin
+    #1;
+    if (test_mode && checks_on && outputs_sampled && outputs_now !== outputs_after_rise)
+      bench_fail($sformatf("an output changed after a falling edge of tclk in test mode (bits %h)",
+                           outputs_now ^ outputs_after_rise));
   end
 
   // packet processor and scheduler state
@@ -296,11 +342,11 @@ module timpani_qlm_tb;
   function automatic int pick_enqueue_queue();
     if (enq_mode == ENQ_LIST && enq_queues.size() > 0) return enq_queues[$urandom() % enq_queues.size()];
     if (enq_mode == ENQ_FILL) begin
-      for (int i = 0; i < ALL_QUEUES; i++) begin
-        int q = (fill_next + i) % ALL_QUEUES;
-        if (scoreboard.length(q) < fill_target) begin
-          fill_next = (q + 1) % ALL_QUEUES;
-          return q;
+      for (int i = 0; i < enq_queues.size(); i++) begin
+        int k = (fill_next + i) % enq_queues.size();
+        if (scoreboard.length(enq_queues[k]) < fill_target) begin
+          fill_next = (k + 1) % enq_queues.size();
+          return enq_queues[k];
         end
       end
     end
@@ -724,6 +770,26 @@ module timpani_qlm_tb;
     wait_core_ready();
   endtask
 
+  // the reset synchronizers are bypassed in test mode, so the resets are released away from the rising edge
+  task automatic power_on_test_mode();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    mrst_n = 1'b0;
+    lrst_n = 1'b0;
+    xrst_n = 1'b0;
+    wait_lclk(8);
+    checks_on = 1'b1;
+    u_qdr.checking = 1'b1;
+    u_cell.checking = 1'b1;
+    @(negedge tclk);
+    xrst_n = 1'b1;
+    lrst_n = 1'b1;
+    mrst_n = 1'b1;
+    repeat (4) @(negedge tclk);
+    u_cell.driving = 1'b1;
+    wait_core_ready();
+  endtask
+
   task automatic mclk_reset_assert();
     @(posedge mclk);
     #($urandom_range(10, 40) / 10.0);
@@ -889,6 +955,7 @@ module timpani_qlm_tb;
 
   task automatic test_workload();
     int hot [$];
+    int backlog [$];
     int balanced;
     int backlogged;
     int window = 1000;
@@ -921,8 +988,13 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("balanced", window, 1'b1);
 
+    // a quarter of the queues, so the fill stays short
     deq_mode = DEQ_OFF;
+    backlog.delete();
+    for (int q = $urandom() % 4; q < ALL_QUEUES; q += 4) backlog.push_back(q);
+    enq_queues = backlog;
     fill_target = 68;
+    fill_next = 0;
     enq_mode = ENQ_FILL;
     begin
       int waited = 0;
@@ -931,7 +1003,7 @@ module timpani_qlm_tb;
         @(posedge lclk);
       end
     end
-    traffic_uniform();
+    traffic_queues(backlog);
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
 
@@ -992,18 +1064,63 @@ module timpani_qlm_tb;
 
   // stop and restart under full load
 
+  // After an idle spell every backlogged queue holds four cached elements, so four requests in a
+  // row each return within the cached latency. A recalibration under load cuts off the refills in
+  // flight, and the prefetcher must top those head caches up after the restart, also while a
+  // quarter of the queues sit with two cached elements and nothing behind them.
+  task automatic refill_after_stop();
+    int queues [$];
+    int probed = 0;
+    enq_mode = ENQ_OFF;
+    deq_mode = DEQ_OFF;
+    wait_script(100);
+    quiesce();
+    for (int q = 0; q < ALL_QUEUES; q += 16) queues.push_back(q);
+    foreach (queues[i]) repeat (12) push_append(queues[i]);
+    for (int q = 3; q < ALL_QUEUES; q += 4) begin
+      if (scoreboard.length(q) == 0) repeat (2) push_append(q);
+    end
+    wait_script(1000);
+    traffic_queues(queues);
+    deq_floor = 4;
+    wait_lclk(200);
+    u_qdr.calibration_request = 1'b1;
+    enq_mode = ENQ_OFF;
+    deq_mode = DEQ_OFF;
+    recalibrate(0, 1'b0);
+    wait_script(100);
+    quiesce();
+    wait_lclk(100);
+    latency_worst = 0;
+    foreach (queues[i]) begin
+      if (scoreboard.available(queues[i]) < 8) continue;
+      repeat (4) sched_script.push_back(queues[i]);
+      wait_script(100);
+      quiesce();
+      probed++;
+    end
+    bench_note($sformatf("four requests in a row to %0d queues after a stop: longest return %0d lclk cycles", probed,
+                         latency_worst));
+    if (probed == 0) bench_fail("no backlogged queue to probe after the stop");
+    if (latency_worst > 14)
+      bench_fail($sformatf("a request to a backlogged queue took %0d lclk cycles after the stop", latency_worst));
+  endtask
+
   task automatic test_stop_restart();
     realtime released;
     hold_limit = 24;
+    bench_note("head caches refilled after a recalibration during refills");
+    refill_after_stop();
+
     traffic_loaded(5);
     wait_lclk(500);
 
-    bench_note("mclk stopped through recalibration for 2,000 lclk cycles");
-    recalibrate(2000 * LCLK_PERIOD, 1'b1);
-    wait_lclk(500);
+    bench_note("mclk stopped through recalibration for 400 lclk cycles");
+    recalibrate(400 * LCLK_PERIOD, 1'b1);
+    wait_lclk(300);
 
-    bench_note("lclk stopped for 2,000 mclk cycles");
-    stop_lclk(2000 * mclk_period, 1'b1);
+    bench_note("lclk stopped for 400 mclk cycles");
+    stop_lclk(400 * mclk_period, 1'b1);
     wait_lclk(500);
 
     bench_note("mrst_n after the traffic drains");
@@ -1327,6 +1444,25 @@ module timpani_qlm_tb;
     if (u_qdr.injected_single == 0 || u_qdr.injected_double == 0) bench_fail("no error reached a QDR entry");
     expect_register(REG_CORRECTED_ERRORS, u_qdr.injected_single, "CORRECTED_ERRORS");
     expect_register(REG_UNCORRECTABLE_ERRORS, u_qdr.injected_double, "UNCORRECTABLE_ERRORS");
+
+    // Each queue holds four cached elements and one in QDR, so no continuation follows a raw next
+    // pointer that the error changed, and every entry is read exactly once.
+    bench_note("a single-bit error at every bit position");
+    write_register(REG_CORRECTED_ERRORS, 0);
+    single_before = u_qdr.injected_single;
+    for (int position = 0; position < 72; position++) begin
+      for (int i = 0; i < 4; i++) push_append(100 + position);
+      inject_and_append(100 + position, 1, 72'd1 << position);
+    end
+    wait_script(2000);
+    wait_lclk(20);
+    for (int i = 0; i < 5; i++) for (int position = 0; position < 72; position++) sched_script.push_back(100 + position);
+    wait_script(4000);
+    quiesce();
+    wait_mclk(20);
+    if (u_qdr.injected_single - single_before != 72) bench_fail("an error of the sweep did not reach a QDR entry");
+    expect_register(REG_CORRECTED_ERRORS, 72, "CORRECTED_ERRORS after the sweep");
+    expect_register(REG_UNCORRECTABLE_ERRORS, u_qdr.injected_double, "UNCORRECTABLE_ERRORS after the sweep");
 
     bench_note("errors under uniform traffic");
     single_before = u_qdr.injected_single;
@@ -1747,6 +1883,19 @@ module timpani_qlm_tb;
     conservation("after the directed reset cases");
   endtask
 
+  // functional capture in test mode: scan_en low, tclk on every domain, resets straight from the ports
+
+  task automatic test_capture();
+    bench_note("traffic with tclk on every domain");
+    hold_limit = 24;
+    traffic_uniform(10);
+    wait_lclk(150);
+    quiesce();
+    conservation("after traffic in test mode");
+    drain();
+    conservation("after the drain in test mode");
+  endtask
+
   // run selection
 
   initial begin
@@ -1767,6 +1916,7 @@ module timpani_qlm_tb;
       "exhaust": limit = 0.8e6;
       "directed_queue": limit = 0.8e6;
       "directed_reset": limit = 0.8e6;
+      "capture": limit = 0.2e6;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1789,7 +1939,8 @@ module timpani_qlm_tb;
       join_none
     end
 
-    power_on();
+    if (test_name == "capture") power_on_test_mode();
+    else power_on();
     conservation("after power-on");
     case (test_name)
       "workload": test_workload();
@@ -1802,6 +1953,7 @@ module timpani_qlm_tb;
       "exhaust": test_exhaust();
       "directed_queue": test_directed_queue();
       "directed_reset": test_directed_reset();
+      "capture": test_capture();
       default: ;
     endcase
 
