@@ -1586,17 +1586,34 @@ module timpani_qlm_tb;
     int queue;
     hold_limit = 24;
 
-    bench_note("a queue of 300 drained with no new appends");
-    append_burst(11, 300);
+    // Each queue borrows twice on the way down, the second time after the first borrow was folded.
+    // Configuration reads meanwhile are often at the head of the enqueue FIFO when a fold slot
+    // takes E0, and must be answered once each.
+    bench_note("three queues of 200 drained with no new appends, configuration reads meanwhile");
+    for (int i = 0; i < 200; i++) begin
+      push_append(11);
+      push_append(78);
+      push_append(79);
+    end
+    wait_script(2000);
     wait_lclk(50);
-    for (int i = 0; i < 300; i++) sched_script.push_back(11);
+    for (int i = 0; i < 200; i++) begin
+      sched_script.push_back(11);
+      sched_script.push_back(78);
+      sched_script.push_back(79);
+    end
     begin
       longint start = lcycle;
+      while (sched_script.size() > 0) begin
+        if (pp_script.size() < 2) push_raw(make_config(1'b0, REG_IDENT, '0, new_tag()));
+        @(posedge lclk);
+      end
       wait_script(4000);
       quiesce();
-      bench_note($sformatf("300 elements from one queue in %0d lclk cycles", lcycle - start));
+      bench_note($sformatf("600 elements from three queues in %0d lclk cycles", lcycle - start));
     end
     request_and_wait(11);
+
 
     bench_note("appends during a fetch in flight");
     for (int d = 0; d < 16; d++) begin
