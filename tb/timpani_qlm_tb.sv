@@ -261,6 +261,8 @@ module timpani_qlm_tb;
   longint  stall_request_ready = 0;
   longint  stall_grant_valid = 0;
   realtime last_lclk_transfer = 0;
+  realtime last_lclk_ready = 0;
+  bit      ready_sampled = 1'b0;
   realtime lclk_edge_time = 0;
   bit      lclk_sampled = 1'b0;
   bit      trace_lclk = 1'b0;
@@ -420,6 +422,7 @@ module timpani_qlm_tb;
     take_request_queue = pp_dreq_queue;
     take_return = open && pp_dret_ready && pp_dret_valid;
     take_return_data = pp_dret_data;
+    ready_sampled = open && (pp_enq_ready || pp_dreq_ready);
     stall_sampled = (pp_enq_valid && !pp_enq_ready) || (pp_dret_valid && !pp_dret_ready && scoreboard.config_pending.size() > 0) ||
                     u_qdr.calibration_request || qdr_cal_ack || !mrst_n;
     lclk_sampled = 1'b1;
@@ -441,6 +444,8 @@ module timpani_qlm_tb;
     string message;
     int kind;
     longint serial;
+
+    if (ready_sampled) last_lclk_ready = lclk_edge_time;
 
     if (core_fall_expected) begin
       if (!sample_core_ready) core_fall_expected = 1'b0;
@@ -727,7 +732,8 @@ module timpani_qlm_tb;
     deq_mode = DEQ_OFF;
   endtask
 
-  // restarts: the longest time to the next transfer, in mclk cycles
+  // Restarts: the longest time, in mclk cycles, to the first rising edge at which an lclk port is
+  // ready or a transfer takes place. A ready port counts even when the agents have nothing to send.
 
   task automatic measure_resume(input realtime event_time, input bit lclk_ports, input bit qdr_port, input bit cell_port,
                                 input string what);
@@ -736,6 +742,7 @@ module timpani_qlm_tb;
     int waited = 0;
     while (found == 0) begin
       if (lclk_ports && last_lclk_transfer > event_time) found = last_lclk_transfer;
+      if (lclk_ports && last_lclk_ready > event_time && (found == 0 || last_lclk_ready < found)) found = last_lclk_ready;
       if (qdr_port && u_qdr.last_command_time > event_time && (found == 0 || u_qdr.last_command_time < found))
         found = u_qdr.last_command_time;
       if (cell_port && u_cell.last_transfer_time > event_time && (found == 0 || u_cell.last_transfer_time < found))
@@ -747,7 +754,7 @@ module timpani_qlm_tb;
     end
     cycles = int'($ceil((found - event_time) / mclk_period));
     if (cycles > resume_worst) resume_worst = cycles;
-    bench_note($sformatf("%s: next transfer after %0d mclk cycles", what, cycles));
+    bench_note($sformatf("%s: ready or transferring after %0d mclk cycles", what, cycles));
   endtask
 
   // reset and clock-stop sequences
@@ -1025,10 +1032,17 @@ module timpani_qlm_tb;
     $display("FIGURE dequeue_rate %0.4f", dequeue_rate_low);
     conservation("after the workload");
 
-    // a full drain would take as long as the fill, so a sample of queues is emptied
-    for (int k = 1; k <= 8; k++) begin
-      int q = (k * 23 + backlogged) % ALL_QUEUES;
-      for (int i = scoreboard.length(q); i > 0; i--) sched_script.push_back(q);
+    // a full drain would take as long as the fill, so a sample of queues is emptied, in turn
+    begin
+      int sample [$];
+      int left = 0;
+      for (int k = 1; k <= 8; k++) begin
+        sample.push_back((k * 23 + backlogged) % ALL_QUEUES);
+        if (scoreboard.length(sample[$]) > left) left = scoreboard.length(sample[$]);
+      end
+      for (int i = 0; i < left; i++) begin
+        foreach (sample[k]) if (scoreboard.length(sample[k]) > i) sched_script.push_back(sample[k]);
+      end
     end
     wait_script(20000);
     quiesce();
@@ -1688,6 +1702,37 @@ module timpani_qlm_tb;
     conservation("after the directed queue cases");
   endtask
 
+  // Review row M3: a grant taken and appended at once, with lrst_n falling up to four lclk cycles
+  // after the grant. The pointer must end in the queue or in the free pool, never both. The one
+  // request to the queue tells which, and the grants taken next would offer the pointer again if
+  // it was recovered, which the model rejects for the sentinel of a queue just emptied.
+  task automatic grant_used_at_lrst(input int queue, input int delay);
+    logic [31:0] recovered;
+    quiesce();
+    grant_policy = GRANT_NONE;
+    wait_lclk(2);
+    repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
+    wait_script(200);
+    wait_lclk(8);
+    hold_limit = 1;
+    grant_policy = GRANT_ALWAYS;
+    push_append(queue);
+    wait_lclk(1 + delay);
+    lclk_reset_pulse(3);
+    hold_limit = 24;
+    grant_policy = GRANT_NONE;
+    wait_core_ready();
+    request_and_wait(queue);
+    grant_policy = GRANT_ALWAYS;
+    wait_lclk(60);
+    quiesce();
+    read_register(REG_RECOVERED_GRANTS, recovered);
+    bench_note($sformatf("grant appended to queue %0d, lrst_n %0d lclk cycles later: %s, RECOVERED_GRANTS %0d", queue,
+                         delay, scoreboard.length(queue) == 0 && scoreboard.has_sentinel[queue] ? "executed" : "discarded",
+                         recovered));
+    write_register(REG_RECOVERED_GRANTS, 0);
+  endtask
+
   // directed reset cases: R5, R6, R7, R10 and the reset table
 
   task automatic test_directed_reset();
@@ -1878,6 +1923,12 @@ module timpani_qlm_tb;
     u_qdr.calibration_request = 1'b0;
     wait_ack(1'b0, 8, "after qdr_cal_req fell");
     wait_core_ready();
+
+    bench_note("a grant used in an append around lrst_n (M3)");
+    write_register(REG_RECOVERED_GRANTS, 0);
+    // lclk slides 0.8 ns against mclk every cycle, so repeats meet other phases of the crossing
+    for (int trial = 0; trial < 10; trial++) grant_used_at_lrst(240 + trial, trial < 8 ? trial % 3 : trial - 5);
+    conservation("after grants used around lrst_n");
 
     bench_note("lrst_n and mrst_n at random points of mid-traffic (R5)");
     for (int i = 0; i < 3; i++) begin
