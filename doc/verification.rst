@@ -63,7 +63,10 @@ document. Every run ends with the pointer conservation check of the interface do
    * - test=directed_queue
      - review rows R1 to R4, R9, D1 and D6
    * - test=directed_reset
-     - review rows R5 to R7, R10 and D2 to D5
+     - review rows R5 to R7, R10, D2 to D5 and M3
+   * - test=capture
+     - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
+       rising edge of tclk
 
 Netlist simulations
 -------------------
