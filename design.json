@@ -15,6 +15,7 @@
     "rtl/qlm_config.sv",
     "rtl/qlm_stop_control.sv",
     "rtl/qlm_pending_cache.sv",
+    "rtl/qlm_row_read.sv",
     "rtl/qlm_queue_book.sv",
     "rtl/qlm_enqueue.sv",
     "rtl/qlm_prefetch.sv",

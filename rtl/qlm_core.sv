@@ -67,15 +67,20 @@ module qlm_core
   logic              carry;
   logic              frees_tail;
   logic [7:0]        take_queue;
+  queue_select_t     take_select;
   logic              take_fetchable;
   logic [1:0]        take_slot;
   logic              take_valid;
+  logic [7:0]        fetch_queue;
+  queue_select_t     fetch_select;
   logic [7:0]        return_queue;
+  queue_select_t     return_select;
   logic              return_valid;
   logic              return_continue;
   logic              return_frees_pointer;
   logic              return_room;
   logic [7:0]        pop_queue;
+  queue_select_t     pop_select;
   logic [2:0]        pop_count;
   logic [1:0]        pop_head;
   logic              pop_fetching;
@@ -190,15 +195,20 @@ module qlm_core
     .enqueue_carry        (carry),
     .enqueue_frees_tail   (frees_tail),
     .take_queue           (take_queue),
+    .take_select          (take_select),
     .take_fetchable       (take_fetchable),
     .take_slot            (take_slot),
     .take_valid           (take_valid),
+    .fetch_queue          (fetch_queue),
+    .fetch_select         (fetch_select),
     .return_queue         (return_queue),
+    .return_select        (return_select),
     .return_valid         (return_valid),
     .return_continue      (return_continue),
     .return_frees_pointer (return_frees_pointer),
     .return_room          (return_room),
     .pop_queue            (pop_queue),
+    .pop_select           (pop_select),
     .pop_count            (pop_count),
     .pop_head             (pop_head),
     .pop_fetching         (pop_fetching),
@@ -227,11 +237,15 @@ module qlm_core
     .continue_ready        (continue_ready),
     .park_ready            (park_ready),
     .take_queue            (take_queue),
+    .take_select           (take_select),
     .take_fetchable        (take_fetchable),
     .take_slot             (take_slot),
     .take_valid            (take_valid),
     .return_valid          (return_valid),
     .return_queue          (return_queue),
+    .return_select         (return_select),
+    .fetch_queue           (fetch_queue),
+    .fetch_select          (fetch_select),
     .return_continue       (return_continue),
     .return_frees_pointer  (return_frees_pointer),
     .return_room           (return_room),
@@ -309,6 +323,7 @@ module qlm_core
     .config_response_data  (config_response_data),
     .config_response_pop   (config_response_pop),
     .pop_queue             (pop_queue),
+    .pop_select            (pop_select),
     .pop_count             (pop_count),
     .pop_head              (pop_head),
     .pop_fetching          (pop_fetching),

@@ -10,4 +10,28 @@ package qlm_core_pkg;
     logic       borrow;
   } queue_row_t;
 
+  // a queue number decoded as its group of 16 and its member in the group, each one-hot
+  typedef struct packed {
+    logic [15:0] group;
+    logic [15:0] member;
+  } queue_select_t;
+
+  function automatic queue_select_t queue_select(input logic [7:0] queue);
+    queue_select.group = 16'd1 << queue[7:4];
+    queue_select.member = 16'd1 << queue[3:0];
+  endfunction
+
+  function automatic logic select_row(input queue_select_t select, input int row);
+    return select.group[row / 16] && select.member[row % 16];
+  endfunction
+
+  // one bit of a per-queue vector, read as an AND-OR tree
+  function automatic logic select_bit(input queue_select_t select, input logic [255:0] bits);
+    logic [255:0] gated;
+    for (int row = 0; row < 256; row++) begin
+      gated[row] = bits[row] && select_row(select, row);
+    end
+    return |gated;
+  endfunction
+
 endpackage

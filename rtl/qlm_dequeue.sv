@@ -1,4 +1,6 @@
-module qlm_dequeue (
+module qlm_dequeue
+  import qlm_core_pkg::*;
+(
   input  logic        clock,
   input  logic        reset_n,
   input  logic        core_hold,
@@ -19,6 +21,7 @@ module qlm_dequeue (
   output logic        config_response_pop,
 
   output logic [7:0]  pop_queue,
+  output queue_select_t pop_select,
   input  logic [2:0]  pop_count,
   input  logic [1:0]  pop_head,
   input  logic        pop_fetching,
@@ -99,6 +102,7 @@ module qlm_dequeue (
   // D0 to D2
   logic              d0_valid;
   logic [7:0]        d0_queue;
+  queue_select_t     d0_select;
   logic              d0_discard;
   logic              d0_older;
   logic [1:0]        in_flight;
@@ -187,9 +191,11 @@ module qlm_dequeue (
     if (!reset_n) begin
       d0_valid <= 1'b0;
       d0_queue <= '0;
+      d0_select <= '{group: 16'd1, member: 16'd1};
     end else begin
       d0_valid <= pick_found[3] || pick_incoming;
       d0_queue <= pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue;
+      d0_select <= queue_select(pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue);
     end
   end
 
@@ -215,6 +221,7 @@ module qlm_dequeue (
                        && !(d2_valid && d2_config) && (request_flush || space);
 
   assign pop_queue = d0_queue;
+  assign pop_select = d0_select;
   assign pop_valid = pop;
   assign read_valid = pop;
   assign read_queue = d0_queue;

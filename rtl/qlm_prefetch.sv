@@ -1,4 +1,6 @@
-module qlm_prefetch (
+module qlm_prefetch
+  import qlm_core_pkg::*;
+(
   input  logic              clock,
   input  logic              reset_n,
   input  logic              test_enable,
@@ -10,11 +12,15 @@ module qlm_prefetch (
   input  logic [255:0]      continue_ready,
   input  logic [255:0]      park_ready,
   output logic [7:0]        take_queue,
+  output queue_select_t     take_select,
   input  logic              take_fetchable,
   input  logic [1:0]        take_slot,
   output logic              take_valid,
   output logic              return_valid,
   output logic [7:0]        return_queue,
+  output queue_select_t     return_select,
+  output logic [7:0]        fetch_queue,
+  output queue_select_t     fetch_select,
   output logic              return_continue,
   input  logic              return_frees_pointer,
   input  logic              return_room,
@@ -75,8 +81,10 @@ module qlm_prefetch (
   logic [15:0]       group_candidates;
   logic [4:0]        group_found;
   logic              s1_valid;
-  logic [1:0]        s1_class;
   logic [3:0]        s1_group;
+  logic [15:0]       s1_group_select;
+  logic [3:0]        s1_class_select;
+  queue_select_t     s1_starving_select;
   logic              s1_starving_valid;
   logic [7:0]        s1_starving_queue;
   logic              s1_refetch;
@@ -85,8 +93,8 @@ module qlm_prefetch (
   logic              refetch_valid;
   logic [7:0]        refetch_queue;
   logic              starving_fetchable;
+  logic [15:0][63:0] member_terms;
   logic [15:0]       member_candidates;
-  logic [3:0]        member_start;
   logic [4:0]        member_found;
   logic              round_robin_valid;
   logic              candidate_valid;
@@ -94,11 +102,12 @@ module qlm_prefetch (
   logic              round_robin_repeat;
   logic [7:0]        candidate_queue;
   logic [3:0]        last_group;
-  logic [15:0][3:0]  member_last;
+  logic [15:0][3:0]  member_next;
 
   // P0 to P2
   logic              p0_valid;
   logic [7:0]        p0_queue;
+  queue_select_t     p0_select;
   logic              handoff_blocked;
   logic              room;
   logic              room_reserved;
@@ -182,7 +191,8 @@ module qlm_prefetch (
 
   // returns
   logic              continue_ok;
-  logic              continue_ready_next;
+  queue_select_t     head_select;
+  queue_select_t     head_next_select;
   logic              continue_now;
   logic              park_ok;
   logic              park_now;
@@ -190,6 +200,7 @@ module qlm_prefetch (
   logic [2:0]        next_read_head;
   logic              ret_valid;
   logic [7:0]        ret_queue;
+  queue_select_t     ret_select;
   logic [1:0]        ret_slot;
   logic [19:0]       ret_pointer;
   logic              ret_drop;
@@ -317,25 +328,35 @@ module qlm_prefetch (
 
   always_ff @(posedge clock) begin
     if (!p0_hold) begin
-      s1_class <= class_found[1:0];
       s1_group <= group_found[3:0];
+      s1_group_select <= 16'd1 << group_found[3:0];
+      s1_class_select <= 4'd1 << class_found[1:0];
       s1_starving_queue <= starving_valid ? starving_queue : refetch_queue;
+      s1_starving_select <= queue_select(starving_valid ? starving_queue : refetch_queue);
     end
   end
 
   // The oldest waiting request whose queue is dry goes first if its queue can be fetched,
   // then a refill after a pop. P0 checks the refill against the current row.
-  assign starving_fetchable = s1_starving_valid && (s1_refetch || fetchable[s1_starving_queue]);
+  assign starving_fetchable = s1_starving_valid && (s1_refetch || select_bit(s1_starving_select, fetchable));
 
   // S2: a queue of the group, in rotation after the last one picked in that group. Each
   // group keeps its own place, so that no fetchable queue waits behind a lower one forever.
-  for (genvar member = 0; member < 16; member++) begin : g_member
-    assign member_candidates[member] = fetchable[{s1_group, 4'(member)}]
-                                       && cached[{s1_group, 4'(member)}] == s1_class;
+  // The group and the class are one-hot, so that no queue-number register drives the
+  // 256-way select.
+  always_comb begin
+    for (int member = 0; member < 16; member++) begin
+      for (int group = 0; group < 16; group++) begin
+        for (int level = 0; level < 4; level++) begin
+          member_terms[member][group*4 + level] = s1_group_select[group] && s1_class_select[level]
+                                                  && class_vector[level][group*16 + member];
+        end
+      end
+      member_candidates[member] = |member_terms[member];
+    end
   end
 
-  assign member_start = member_last[s1_group] + 4'd1;
-  assign member_found = rotate_pick(member_candidates, member_start);
+  assign member_found = rotate_pick(member_candidates, member_next[s1_group]);
   assign round_robin_valid = s1_valid && member_found[4];
   assign candidate_queue = starving_fetchable ? s1_starving_queue : {s1_group, member_found[3:0]};
 
@@ -348,27 +369,31 @@ module qlm_prefetch (
     if (!reset_n) begin
       p0_valid <= 1'b0;
       p0_queue <= '0;
+      p0_select <= '{group: 16'd1, member: 16'd1};
       last_group <= '0;
-      member_last <= '0;
+      member_next <= {16{4'd1}};
     end else begin
       if (!p0_hold) begin
         p0_valid <= candidate_valid;
         p0_queue <= candidate_queue;
+        p0_select <= starving_fetchable ? s1_starving_select
+                     : '{group: s1_group_select, member: 16'd1 << member_found[3:0]};
       end
       if (!p0_hold && !starving_fetchable && round_robin_valid) begin
         last_group <= candidate_queue[7:4];
-        member_last[candidate_queue[7:4]] <= candidate_queue[3:0];
+        member_next[candidate_queue[7:4]] <= candidate_queue[3:0] + 4'd1;
       end
     end
   end
 
   // P0: check the queue against its current row, set fetching and take one element. A
-  // continuation takes its element through the same port in its decoded cycle, and P0
-  // waits for that cycle.
+  // continuation takes its element with its decoded return, through the same bookkeeping
+  // write, and P0 waits for that cycle.
   assign take_continue = active && ret_continued;
   assign p0_hold = take_continue && p0_valid;
-  assign take_queue = take_continue ? ret_queue : p0_queue;
-  assign take_valid = p0_issue || take_continue;
+  assign take_queue = p0_queue;
+  assign take_select = p0_select;
+  assign take_valid = p0_issue;
 
   always_comb begin
     handoff_blocked = 1'b0;
@@ -397,8 +422,10 @@ module qlm_prefetch (
 
   always_ff @(posedge clock) begin
     p1_queue <= p0_queue;
-    p1_slot <= take_slot;
   end
+
+  // the book keeps the taken row, and forms the slot at P1
+  assign p1_slot = take_slot;
 
   // P2: the newest entry takes its fetch pointer from the head-state word in its first
   // cycle, so the read can go out at once
@@ -580,15 +607,21 @@ module qlm_prefetch (
   // backlog and only loses cached elements.
   assign next_read_head = read_head + 3'(raw_valid);
 
-  assign continue_ready_next = continue_ready[read_queue[next_read_head]];
+  // The selects of the head entry and the one behind it are decoded a cycle ahead, and the
+  // raw return only chooses between their reads. An entry written in the last cycle is
+  // decoded late, which is safe because no read returns within two cycles of its issue.
+  always_ff @(posedge clock) begin
+    head_select <= queue_select(read_queue[next_read_head]);
+    head_next_select <= queue_select(read_queue[3'(next_read_head + 3'd1)]);
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       continue_ok <= 1'b0;
       park_ok <= 1'b0;
     end else begin
-      continue_ok <= continue_ready_next;
-      park_ok <= park_ready[read_queue[next_read_head]];
+      continue_ok <= raw_valid ? select_bit(head_next_select, continue_ready) : select_bit(head_select, continue_ready);
+      park_ok <= raw_valid ? select_bit(head_next_select, park_ready) : select_bit(head_select, park_ready);
     end
   end
 
@@ -618,6 +651,7 @@ module qlm_prefetch (
 
   always_ff @(posedge clock) begin
     ret_queue <= read_queue[read_head];
+    ret_select <= head_select;
     ret_slot <= read_slot[read_head];
     ret_pointer <= read_pointer[read_head];
     ret_read_index <= read_tail;
@@ -632,6 +666,9 @@ module qlm_prefetch (
   assign fill_data = decoded_data;
   assign return_valid = active;
   assign return_queue = ret_queue;
+  assign return_select = ret_select;
+  assign fetch_queue = read_queue[read_head];
+  assign fetch_select = head_select;
   assign return_continue = ret_continued;
   assign free_valid = active && return_frees_pointer;
   assign free_pointer = ret_pointer;
@@ -848,12 +885,22 @@ module qlm_prefetch (
   );
 
 `ifndef SYNTHESIS
+  queue_select_t ok_select;
+
+  always_ff @(posedge clock) begin
+    ok_select <= raw_valid ? head_next_select : head_select;
+  end
+
   function automatic logic [PARKED-1:0] parked_match(input logic [7:0] queue);
     for (int entry = 0; entry < PARKED; entry++) begin
       parked_match[entry] = parked_queue[entry] == queue;
     end
   endfunction
 
+  head_select_stale : assert property (@(posedge clock) disable iff (!reset_n)
+    raw_valid |-> head_select == queue_select(read_queue[read_head]));
+  ok_select_stale : assert property (@(posedge clock) disable iff (!reset_n)
+    raw_valid |-> ok_select == queue_select(read_queue[read_head]));
   raw_tag_mismatch : assert property (@(posedge clock) disable iff (!reset_n)
     raw_valid |-> raw_tag[7:0] == read_queue[read_head] && read_count != 4'd0);
   decoded_without_raw : assert property (@(posedge clock) disable iff (!reset_n)

@@ -53,6 +53,8 @@ module qlm_qdr_interface (
   logic [19:0] write_address;
   logic [63:0] write_data;
   logic [7:0]  write_check;
+  logic [7:0]  enqueue_write_check;
+  logic [7:0]  spill_write_check;
 
   logic        history_valid [WINDOW-1];
   logic [19:0] history_address [WINDOW-1];
@@ -69,6 +71,10 @@ module qlm_qdr_interface (
   logic [2:0]  tag_write_pointer;
   logic [2:0]  tag_read_pointer;
   logic [3:0]  tag_count;
+  logic [2:0]  tag_read_pointer_next;
+  logic [3:0]  tag_count_next;
+  logic        tag_nonempty;
+  logic [9:0]  tag_head_entry;
   logic        tag_push;
   logic        tag_pop;
   logic        tag_head_refill;
@@ -96,10 +102,18 @@ module qlm_qdr_interface (
   assign write_address = enqueue_write_valid ? enqueue_write_address : spill_write_address;
   assign write_data = enqueue_write_valid ? enqueue_write_data : spill_write_data;
 
-  qlm_secded_encode u_encode (
-    .data  (write_data),
-    .check (write_check)
+  // both sources are encoded ahead of the late select
+  qlm_secded_encode u_enqueue_encode (
+    .data  (enqueue_write_data),
+    .check (enqueue_write_check)
   );
+
+  qlm_secded_encode u_spill_encode (
+    .data  (spill_write_data),
+    .check (spill_write_check)
+  );
+
+  assign write_check = enqueue_write_valid ? enqueue_write_check : spill_write_check;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -164,30 +178,38 @@ module qlm_qdr_interface (
     end
   end
 
-  // tag fifo, in read order
+  // Tag fifo, in read order. Its head and whether it holds a tag are registered, so that
+  // a return is known from flops.
   assign tag_push = read_valid;
   assign tag_pop = return_valid;
-  assign {tag_head_refill, tag_head} = tag_entry[tag_read_pointer];
+  assign tag_read_pointer_next = tag_read_pointer + 3'(tag_pop);
+  assign tag_count_next = tag_count + 4'(tag_push) - 4'(tag_pop);
+  assign {tag_head_refill, tag_head} = tag_head_entry;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
       tag_count <= '0;
+      tag_nonempty <= 1'b0;
     end else begin
       if (tag_push) begin
         tag_write_pointer <= tag_write_pointer + 3'd1;
       end
-      if (tag_pop) begin
-        tag_read_pointer <= tag_read_pointer + 3'd1;
-      end
-      tag_count <= tag_count + 4'(tag_push) - 4'(tag_pop);
+      tag_read_pointer <= tag_read_pointer_next;
+      tag_count <= tag_count_next;
+      tag_nonempty <= tag_count_next != 4'd0;
     end
   end
 
   always_ff @(posedge clock) begin
     if (tag_push) begin
       tag_entry[tag_write_pointer] <= {refill_read_ready, prefetch_read_tag};
+    end
+    if (tag_push && tag_write_pointer == tag_read_pointer_next) begin
+      tag_head_entry <= {refill_read_ready, prefetch_read_tag};
+    end else begin
+      tag_head_entry <= tag_entry[tag_read_pointer_next];
     end
   end
 
@@ -205,7 +227,7 @@ module qlm_qdr_interface (
   end
 
   // raw next pointer, ahead of the correction
-  assign return_valid = capture_valid && tag_count != 4'd0;
+  assign return_valid = capture_valid && tag_nonempty;
   assign prefetch_return_raw_valid = return_valid && !tag_head_refill;
   assign prefetch_return_raw_tag = tag_head;
   assign prefetch_return_raw_next = capture_data[63:44];
@@ -253,6 +275,8 @@ module qlm_qdr_interface (
 `ifndef SYNTHESIS
   tag_fifo_overflow : assert property (@(posedge clock) !tag_push || tag_count != 4'(TAG_DEPTH));
   tag_fifo_underflow : assert property (@(posedge clock) !capture_valid || tag_count != 4'd0);
+  tag_head_stale : assert property (@(posedge clock) disable iff (!reset_n)
+    tag_nonempty == (tag_count != 4'd0) && (tag_count == 4'd0 || tag_head_entry == tag_entry[tag_read_pointer]));
   read_with_write : assert property (@(posedge clock) !(qdr_rd_valid && qdr_wr_valid && qdr_wr_addr == qdr_rd_addr));
   for (genvar age = 1; age <= WINDOW; age++) begin : g_window_check
     read_inside_write_window : assert property (@(posedge clock)

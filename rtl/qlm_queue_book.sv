@@ -17,17 +17,22 @@ module qlm_queue_book
   output logic              enqueue_frees_tail,
 
   input  logic [7:0]        take_queue,
+  input  queue_select_t     take_select,
   input  logic              take_valid,
   output logic              take_fetchable,
   output logic [1:0]        take_slot,
 
+  input  logic [7:0]        fetch_queue,
+  input  queue_select_t     fetch_select,
   input  logic [7:0]        return_queue,
+  input  queue_select_t     return_select,
   input  logic              return_valid,
   input  logic              return_continue,
   output logic              return_frees_pointer,
   output logic              return_room,
 
   input  logic [7:0]        pop_queue,
+  input  queue_select_t     pop_select,
   input  logic              pop_valid,
   output logic [2:0]        pop_count,
   output logic [1:0]        pop_head,
@@ -61,44 +66,62 @@ module qlm_queue_book
     logic [1:0] head_value;
   } landing_t;
 
+  // the write ports whose queue matches a read
+  typedef struct packed {
+    logic enqueue;
+    logic take;
+    logic returned;
+    logic pop;
+  } landing_hits_t;
+
   logic [255:0][15:0] rows;
   logic [255:0][13:0] pop_fields;
-  logic [255:0][2:0]  return_fields;
+  logic [255:0][10:0] return_fields;
+  logic [15:0]        lookup_data;
+  logic [15:0]        take_data;
+  logic [13:0]        pop_data;
+  logic [10:0]        return_data;
   queue_row_t         looked_up;
-  landing_t           looked_up_landing;
+  landing_hits_t      enqueue_hits;
   queue_row_t         take_row;
   queue_row_t         pop_row;
+  queue_row_t         fetched_up;
+  landing_hits_t      return_hits;
   queue_row_t         return_row;
+  logic [1:0]         taken_head;
+  logic [1:0]         taken_count;
 
   // writes decided in the last cycle, landing in the rows at the end of this one
   logic               write_flags;
   logic               write_backlog;
   logic               write_count;
   logic [7:0]         write_enqueue_queue;
+  queue_select_t      write_enqueue_select;
   logic [1:0]         write_flags_value;
   logic [7:0]         write_backlog_value;
   logic [2:0]         write_count_value;
   logic               write_take;
   logic [7:0]         write_take_queue;
+  queue_select_t      write_take_select;
   logic [7:0]         write_take_value;
   logic               write_return;
   logic [7:0]         write_return_queue;
+  queue_select_t      write_return_select;
   logic [2:0]         write_return_count;
   logic               write_return_fetching;
   logic               write_pop;
   logic [7:0]         write_pop_queue;
+  queue_select_t      write_pop_select;
   logic [2:0]         write_pop_count;
   logic [1:0]         write_pop_head;
 
-  logic [255:0] enqueue_select;
-  logic [255:0] take_select;
-  logic [255:0] return_select;
-  logic [255:0] pop_select;
-
   logic enqueue_writes_flags;
   logic enqueue_writes_backlog;
+  logic continuation;
   logic take_append;
   logic take_fold;
+  logic continue_append;
+  logic continue_fold;
 
   logic [1:0] enqueue_flags_next;
   logic [7:0] enqueue_backlog_next;
@@ -136,36 +159,48 @@ module qlm_queue_book
     return {low_next, borrow_next};
   endfunction
 
+  function automatic landing_hits_t hits(input logic [7:0] queue);
+    hits.enqueue = write_enqueue_queue == queue;
+    hits.take = write_take_queue == queue;
+    hits.returned = write_return_queue == queue;
+    hits.pop = write_pop_queue == queue;
+  endfunction
+
   // the writes landing on a queue now
-  function automatic landing_t landing(input logic [7:0] queue);
+  function automatic landing_t landing(input landing_hits_t hit);
     landing = '0;
-    landing.flags = write_flags && write_enqueue_queue == queue;
+    landing.flags = write_flags && hit.enqueue;
     landing.flags_value = write_flags_value;
-    if (write_take && write_take_queue == queue) begin
+    if (write_take && hit.take) begin
       landing.backlog = 1'b1;
       landing.backlog_value = write_take_value;
       landing.fetching = 1'b1;
       landing.fetching_value = 1'b1;
-    end else if (write_backlog && write_enqueue_queue == queue) begin
+    end else if (write_backlog && hit.enqueue) begin
       landing.backlog = 1'b1;
       landing.backlog_value = write_backlog_value;
     end
-    if (write_pop && write_pop_queue == queue) begin
+    if (write_pop && hit.pop) begin
       landing.count = 1'b1;
       landing.count_value = write_pop_count;
-    end else if (write_count && write_enqueue_queue == queue) begin
+    end else if (write_count && hit.enqueue) begin
       landing.count = 1'b1;
       landing.count_value = write_count_value;
-    end else if (write_return && write_return_queue == queue) begin
+    end else if (write_return && hit.returned) begin
       landing.count = 1'b1;
       landing.count_value = write_return_count;
     end
-    if (write_return && write_return_queue == queue) begin
+    if (write_return && hit.returned) begin
       landing.fetching = 1'b1;
       landing.fetching_value = write_return_fetching;
     end
-    landing.head = write_pop && write_pop_queue == queue;
+    landing.head = write_pop && hit.pop;
     landing.head_value = write_pop_head;
+  endfunction
+
+  function automatic queue_row_t return_fields_row(input logic [10:0] fields);
+    return_fields_row = '0;
+    {return_fields_row.count, return_fields_row.low, return_fields_row.borrow} = fields;
   endfunction
 
   function automatic queue_row_t apply(input queue_row_t row, input landing_t writes);
@@ -187,34 +222,74 @@ module qlm_queue_book
     end
   endfunction
 
-  // Port reads, each of the fields it needs, as the rows stand once the writes now landing
-  // are in. The E1 read is registered with its landing writes apart and merged at E2.
+  // port reads
+  qlm_row_read #(.WIDTH(16)) u_lookup_read (
+    .select (queue_select(lookup_queue)),
+    .rows   (rows),
+    .data   (lookup_data)
+  );
+
+  qlm_row_read #(.WIDTH(16)) u_take_read (
+    .select (take_select),
+    .rows   (rows),
+    .data   (take_data)
+  );
+
+  qlm_row_read #(.WIDTH(14)) u_pop_read (
+    .select (pop_select),
+    .rows   (pop_fields),
+    .data   (pop_data)
+  );
+
+  qlm_row_read #(.WIDTH(11)) u_return_read (
+    .select (fetch_select),
+    .rows   (return_fields),
+    .data   (return_data)
+  );
+
+  // Each port sees its row as it stands once the writes now landing are in. The E1 read
+  // takes its landing writes at E1, and the queue compares for the writes landing at E2
+  // are made at E1 against the ports that will decide them, so E2 only selects. The return
+  // row is read in the same way a cycle ahead, at the raw return.
   always_comb begin
-    take_row = apply(rows[take_queue], landing(take_queue));
+    take_row = apply(take_data, landing(hits(take_queue)));
     pop_row = '0;
-    {pop_row.count, pop_row.head, pop_row.fetching, pop_row.low, pop_row.high_nonzero}
-      = pop_fields[pop_queue];
-    pop_row = apply(pop_row, landing(pop_queue));
-    return_row = '0;
-    return_row.count = return_fields[return_queue];
-    return_row = apply(return_row, landing(return_queue));
-    enqueue_row = apply(apply(looked_up, looked_up_landing), landing(enqueue_queue));
+    {pop_row.count, pop_row.head, pop_row.fetching, pop_row.low, pop_row.high_nonzero} = pop_data;
+    pop_row = apply(pop_row, landing(hits(pop_queue)));
+    return_row = apply(fetched_up, landing(return_hits));
+    enqueue_row = apply(looked_up, landing(enqueue_hits));
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       looked_up <= '0;
-      looked_up_landing <= '0;
+      enqueue_hits <= '0;
+      fetched_up <= '0;
+      return_hits <= '0;
     end else begin
-      looked_up <= rows[lookup_queue];
-      looked_up_landing <= landing(lookup_queue);
+      fetched_up <= apply(return_fields_row(return_data), landing(hits(fetch_queue)));
+      return_hits.enqueue <= enqueue_queue == fetch_queue;
+      return_hits.take <= continuation ? return_queue == fetch_queue : take_queue == fetch_queue;
+      return_hits.returned <= return_queue == fetch_queue;
+      return_hits.pop <= pop_queue == fetch_queue;
+      looked_up <= apply(lookup_data, landing(hits(lookup_queue)));
+      enqueue_hits.enqueue <= enqueue_queue == lookup_queue;
+      enqueue_hits.take <= continuation ? return_queue == lookup_queue : take_queue == lookup_queue;
+      enqueue_hits.returned <= return_queue == lookup_queue;
+      enqueue_hits.pop <= pop_queue == lookup_queue;
     end
   end
 
   assign take_fetchable = take_row.valid && !take_row.fetching && !take_row.count[2]
                           && (take_row.low[6:1] != 6'd0
                               || (!take_row.borrow && (take_row.low[0] || take_row.high_nonzero)));
-  assign take_slot = take_row.head + take_row.count[1:0];
+  // the slot of the last cycle's take, for P1
+  always_ff @(posedge clock) begin
+    taken_head <= take_row.head;
+    taken_count <= take_row.count[1:0];
+  end
+
+  assign take_slot = taken_head + taken_count;
   assign pop_count = pop_row.count;
   assign pop_head = pop_row.head;
   assign pop_fetching = pop_row.fetching;
@@ -223,20 +298,25 @@ module qlm_queue_book
   assign pop_refetch = !pop_row.fetching && (pop_row.low != 7'd0 || pop_row.high_nonzero);
 
   // The borrow flag for the length field is read at D1, when the rows hold what the landing
-  // writes showed to D0, so that the pop read stays as it was.
-  assign length_borrow = borrow_pending[length_queue];
+  // writes showed to D0, so that the pop read stays as it was. D1's queue is the pop being
+  // written, so the read takes that write's select.
+  assign length_borrow = select_bit(write_pop_select, borrow_pending);
 
   // same-queue collisions between the ports
   assign enqueue_writes_flags = enqueue_bypass || enqueue_append || enqueue_fold;
   assign enqueue_writes_backlog = enqueue_append || enqueue_fold;
+  assign continuation = return_valid && return_continue;
   assign take_append = enqueue_append && take_queue == enqueue_queue;
   assign take_fold = enqueue_fold && take_queue == enqueue_queue;
+  assign continue_append = enqueue_append && return_queue == enqueue_queue;
+  assign continue_fold = enqueue_fold && return_queue == enqueue_queue;
   assign pop_arrival = (enqueue_bypass && pop_queue == enqueue_queue)
                        || (return_valid && pop_queue == return_queue);
 
   // Merged values, one set per port. Where two ports meet on a queue, the take wins over the
   // append and the pop over the arrival, and the winner's value holds both effects. So the
-  // late take and pop decisions stay off the enqueue and return paths.
+  // late take and pop decisions stay off the enqueue and return paths. A continuation takes
+  // its element with the return, from the row that the return port reads.
   assign enqueue_carry = enqueue_append && enqueue_row.low == 7'd127;
   assign enqueue_backlog_next = next_backlog(enqueue_row.low, enqueue_row.borrow, enqueue_append,
                                              1'b0, enqueue_fold);
@@ -245,7 +325,9 @@ module qlm_queue_book
   assign enqueue_flags_next[0] = enqueue_carry
                                  || (enqueue_fold ? enqueue_fold_nonzero : enqueue_row.high_nonzero);
 
-  assign take_backlog_next = next_backlog(take_row.low, take_row.borrow, take_append, 1'b1, take_fold);
+  assign take_backlog_next = continuation
+                             ? next_backlog(return_row.low, return_row.borrow, continue_append, 1'b1, continue_fold)
+                             : next_backlog(take_row.low, take_row.borrow, take_append, 1'b1, take_fold);
   assign return_count_next = return_row.count + 3'd1;
   assign pop_count_next = pop_row.count + 3'(pop_arrival) - 3'd1;
   assign pop_head_next = pop_row.head + 2'd1;
@@ -272,7 +354,7 @@ module qlm_queue_book
       write_flags <= enqueue_writes_flags;
       write_backlog <= enqueue_writes_backlog;
       write_count <= enqueue_bypass;
-      write_take <= take_valid;
+      write_take <= take_valid || continuation;
       write_return <= return_valid;
       write_pop <= pop_valid;
     end
@@ -280,29 +362,21 @@ module qlm_queue_book
 
   always_ff @(posedge clock) begin
     write_enqueue_queue <= enqueue_queue;
+    write_enqueue_select <= queue_select(enqueue_queue);
     write_flags_value <= enqueue_flags_next;
     write_backlog_value <= enqueue_backlog_next;
     write_count_value <= enqueue_count_next;
-    write_take_queue <= take_queue;
+    write_take_queue <= continuation ? return_queue : take_queue;
+    write_take_select <= continuation ? return_select : take_select;
     write_take_value <= take_backlog_next;
     write_return_queue <= return_queue;
+    write_return_select <= return_select;
     write_return_count <= return_count_next;
     write_return_fetching <= return_continue;
     write_pop_queue <= pop_queue;
+    write_pop_select <= pop_select;
     write_pop_count <= pop_count_next;
     write_pop_head <= pop_head_next;
-  end
-
-  // row selects
-  always_comb begin
-    enqueue_select = '0;
-    take_select = '0;
-    return_select = '0;
-    pop_select = '0;
-    enqueue_select[write_enqueue_queue] = 1'b1;
-    take_select[write_take_queue] = write_take;
-    return_select[write_return_queue] = write_return;
-    pop_select[write_pop_queue] = write_pop;
   end
 
   // rows, one local clock gate per field group
@@ -321,8 +395,14 @@ module qlm_queue_book
     logic       fetching;
     logic [1:0] head;
     logic       can_take;
+    logic       take_hit;
+    logic       return_hit;
+    logic       pop_hit;
 
-    assign enqueue_hit = enqueue_select[queue];
+    assign enqueue_hit = select_row(write_enqueue_select, queue);
+    assign take_hit = write_take && select_row(write_take_select, queue);
+    assign return_hit = write_return && select_row(write_return_select, queue);
+    assign pop_hit = write_pop && select_row(write_pop_select, queue);
 
     qlm_clock_gate u_flags_gate (
       .clock       (clock),
@@ -333,28 +413,28 @@ module qlm_queue_book
 
     qlm_clock_gate u_backlog_gate (
       .clock       (clock),
-      .enable      ((enqueue_hit && write_backlog) || take_select[queue]),
+      .enable      ((enqueue_hit && write_backlog) || take_hit),
       .test_enable (test_enable),
       .gated_clock (backlog_clock)
     );
 
     qlm_clock_gate u_count_gate (
       .clock       (clock),
-      .enable      ((enqueue_hit && write_count) || return_select[queue] || pop_select[queue]),
+      .enable      ((enqueue_hit && write_count) || return_hit || pop_hit),
       .test_enable (test_enable),
       .gated_clock (count_clock)
     );
 
     qlm_clock_gate u_fetch_gate (
       .clock       (clock),
-      .enable      (take_select[queue] || return_select[queue]),
+      .enable      (take_hit || return_hit),
       .test_enable (test_enable),
       .gated_clock (fetch_clock)
     );
 
     qlm_clock_gate u_head_gate (
       .clock       (clock),
-      .enable      (pop_select[queue]),
+      .enable      (pop_hit),
       .test_enable (test_enable),
       .gated_clock (head_clock)
     );
@@ -373,14 +453,14 @@ module qlm_queue_book
         low <= '0;
         borrow <= 1'b0;
       end else begin
-        {low, borrow} <= take_select[queue] ? write_take_value : write_backlog_value;
+        {low, borrow} <= take_hit ? write_take_value : write_backlog_value;
       end
     end
 
     always_ff @(posedge count_clock or negedge reset_n) begin
       if (!reset_n) begin
         count <= '0;
-      end else if (pop_select[queue]) begin
+      end else if (pop_hit) begin
         count <= write_pop_count;
       end else if (enqueue_hit && write_count) begin
         count <= write_count_value;
@@ -393,7 +473,7 @@ module qlm_queue_book
       if (!reset_n) begin
         fetching <= 1'b0;
       end else begin
-        fetching <= take_select[queue] || write_return_fetching;
+        fetching <= take_hit || write_return_fetching;
       end
     end
 
@@ -407,7 +487,7 @@ module qlm_queue_book
 
     assign rows[queue] = {valid, count, head, fetching, low, high_nonzero, borrow};
     assign pop_fields[queue] = {count, head, fetching, low, high_nonzero};
-    assign return_fields[queue] = count;
+    assign return_fields[queue] = {count, low, borrow};
 
     // These lag the rows written in the last cycle, which is safe because the selections
     // made from them are checked against the current row before they take effect. A
@@ -422,6 +502,10 @@ module qlm_queue_book
   end
 
 `ifndef SYNTHESIS
+  function automatic queue_row_t direct(input logic [7:0] queue);
+    return apply(rows[queue], landing(hits(queue)));
+  endfunction
+
   count_above_four_by_enqueue : assert property (@(posedge clock) disable iff (!reset_n)
     enqueue_bypass |-> enqueue_count_next <= 3'd4);
   count_above_four_by_return : assert property (@(posedge clock) disable iff (!reset_n)
@@ -433,13 +517,40 @@ module qlm_queue_book
   bypass_and_return_together : assert property (@(posedge clock) disable iff (!reset_n)
     !(enqueue_bypass && return_valid && return_queue == enqueue_queue));
   return_without_fetch : assert property (@(posedge clock) disable iff (!reset_n)
-    return_valid |-> apply(rows[return_queue], landing(return_queue)).fetching);
+    return_valid |-> direct(return_queue).fetching);
   take_without_backlog : assert property (@(posedge clock) disable iff (!reset_n)
     take_valid |-> take_row.low > 7'd1 || (!take_row.borrow && (take_row.low != 7'd0 || take_row.high_nonzero)));
+  continuation_without_backlog : assert property (@(posedge clock) disable iff (!reset_n)
+    continuation |-> return_row.low > 7'd1
+                     || (!return_row.borrow && (return_row.low != 7'd0 || direct(return_queue).high_nonzero)));
   low_spent_in_borrow : assert property (@(posedge clock) disable iff (!reset_n)
     length_borrow |-> rows[length_queue][8:2] != 7'd0);
-  take_of_other_queue_in_flight : assert property (@(posedge clock) disable iff (!reset_n)
-    take_valid && take_row.fetching |-> return_valid && return_continue && return_queue == take_queue);
+  take_and_continuation_together : assert property (@(posedge clock) disable iff (!reset_n)
+    !(take_valid && continuation));
+
+  // decoded selects against their queue numbers
+  take_select_mismatch : assert property (@(posedge clock) disable iff (!reset_n)
+    take_valid |-> take_select == queue_select(take_queue));
+  return_select_mismatch : assert property (@(posedge clock) disable iff (!reset_n)
+    return_valid |-> return_select == queue_select(return_queue));
+  pop_select_mismatch : assert property (@(posedge clock) disable iff (!reset_n)
+    pop_valid |-> pop_select == queue_select(pop_queue));
+  length_queue_not_pop : assert property (@(posedge clock) disable iff (!reset_n)
+    length_queue == write_pop_queue);
+
+  // every port read, forwarding included, against the rows read directly
+  enqueue_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
+    enqueue_writes_flags |-> enqueue_row == direct(enqueue_queue));
+  take_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
+    take_valid |-> take_row == direct(take_queue));
+  pop_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
+    pop_valid |-> pop_row.count == direct(pop_queue).count && pop_row.head == direct(pop_queue).head
+                  && pop_row.low == direct(pop_queue).low && pop_row.fetching == direct(pop_queue).fetching);
+  return_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
+    return_valid |-> return_row.count == direct(return_queue).count && return_row.low == direct(return_queue).low
+                     && return_row.borrow == direct(return_queue).borrow);
+  length_borrow_read : assert property (@(posedge clock) disable iff (!reset_n)
+    length_borrow == borrow_pending[length_queue]);
 `endif
 
 endmodule

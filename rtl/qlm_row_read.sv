@@ -1,0 +1,30 @@
+module qlm_row_read
+  import qlm_core_pkg::*;
+#(
+  parameter int WIDTH = 1
+) (
+  input  queue_select_t           select,
+  input  logic [255:0][WIDTH-1:0] rows,
+  output logic [WIDTH-1:0]        data
+);
+
+  // The rows are read through a decoded select, so that no queue-number bit drives a mux
+  // tree over all the rows. Each bit is a reduction, which maps to a balanced tree where an
+  // OR accumulated row by row would map to a chain.
+  logic [WIDTH-1:0][255:0] gated;
+
+  for (genvar row = 0; row < 256; row++) begin : g_row
+    logic enable;
+
+    assign enable = select.group[row / 16] && select.member[row % 16];
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+      assign gated[bit_index][row] = rows[row][bit_index] && enable;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_data
+    assign data[bit_index] = |gated[bit_index];
+  end
+
+endmodule
