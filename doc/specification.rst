@@ -125,6 +125,14 @@ their effects, all computed from the row as it stood at the start of the cycle:
 The decisions of the units never conflict on one queue: a bypass needs no backlog and no fetch in flight, an issue
 needs a backlog and none in flight, and a return needs one in flight.
 
+The row writes of a cycle are registered and land in the rows at the end of the next cycle, and every read compares
+its queue with the landing writes and takes their values, so a read always sees the row with every earlier decision
+in it. A read takes its queue as a select decoded one-hot into a group of 16 and a member of the group, and each
+bit is an AND-OR over the 256 rows. The P0, D0 and return selects are registered with their queue numbers. Two
+reads are made one cycle before their use and registered with the writes landing meanwhile: the enqueue engine's
+at E1 and the fetch return's at the raw return. Their compares against the writes landing in the cycle of use are
+made in the cycle of the read.
+
 Units and pipeline
 ------------------
 

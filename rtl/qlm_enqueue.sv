@@ -185,12 +185,14 @@ module qlm_enqueue
     e1_command <= enqueue_data;
   end
 
+  // The tail state is read for every waiting command, taken or not, so that the read enable
+  // waits on no decision.
   qlm_sram_256x32 u_tail_state (
     .clock         (clock),
     .write_enable  (write_state),
     .write_address (e2_queue),
     .write_data    ({6'd0, high_next, tail_next}),
-    .read_enable   (take_fold || (take_command && command_append)),
+    .read_enable   (take_fold || enqueue_valid),
     .read_address  (take_fold ? fold_queue : command_queue[7:0]),
     .read_data     (state_word)
   );

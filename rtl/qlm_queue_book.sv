@@ -88,8 +88,9 @@ module qlm_queue_book
   queue_row_t         fetched_up;
   landing_hits_t      return_hits;
   queue_row_t         return_row;
-  logic [1:0]         taken_head;
-  logic [1:0]         taken_count;
+  queue_row_t         taken_data;
+  landing_t           taken_landing;
+  queue_row_t         taken_row;
 
   // writes decided in the last cycle, landing in the rows at the end of this one
   logic               write_flags;
@@ -283,13 +284,15 @@ module qlm_queue_book
   assign take_fetchable = take_row.valid && !take_row.fetching && !take_row.count[2]
                           && (take_row.low[6:1] != 6'd0
                               || (!take_row.borrow && (take_row.low[0] || take_row.high_nonzero)));
-  // the slot of the last cycle's take, for P1
+  // The slot of the last cycle's take, for P1. Its read and its landing writes are kept
+  // apart and merged at P1.
   always_ff @(posedge clock) begin
-    taken_head <= take_row.head;
-    taken_count <= take_row.count[1:0];
+    taken_data <= take_data;
+    taken_landing <= landing(hits(take_queue));
   end
 
-  assign take_slot = taken_head + taken_count;
+  assign taken_row = apply(taken_data, taken_landing);
+  assign take_slot = taken_row.head + taken_row.count[1:0];
   assign pop_count = pop_row.count;
   assign pop_head = pop_row.head;
   assign pop_fetching = pop_row.fetching;
@@ -549,6 +552,8 @@ module qlm_queue_book
   return_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
     return_valid |-> return_row.count == direct(return_queue).count && return_row.low == direct(return_queue).low
                      && return_row.borrow == direct(return_queue).borrow);
+  take_slot_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
+    take_valid |=> take_slot == $past(take_row.head + take_row.count[1:0]));
   length_borrow_read : assert property (@(posedge clock) disable iff (!reset_n)
     length_borrow == borrow_pending[length_queue]);
 `endif
