@@ -10,7 +10,16 @@ set clock_roots {
   xclk {u_xclk_mux.u_mux sky130_fd_sc_hd__mux2_4}
 }
 set clock_root_inset 12.0
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# fanout, span (um) and buffer by height: registers into leaves, leaves into branches, and so on
+set clock_stages {
+  {16 150 sky130_fd_sc_hd__clkbuf_8}
+  {8 300 sky130_fd_sc_hd__clkbuf_16}
+  {6 500 sky130_fd_sc_hd__clkbuf_16}
+}
+set clock_top_fanout 4
+set clock_top_leaf 12
+set clock_trunk_step 1000.0
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set clock_insertion_target {xclk 3.0}
@@ -22,7 +31,7 @@ set cts_dont_use {
   */sky130_fd_sc_hd__clkdlybuf4s*
 }
 set hold_margin 0.05
-set hold_buffer_percent 5
+set hold_buffer_percent 12
 set hold_displacement {2000 400}
 
 # reset trees

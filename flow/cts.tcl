@@ -11,8 +11,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 set_dont_use [get_lib_cells $cts_dont_use]
 
-# Global placement pulled each clock mux to the middle of its fanout, so the port drove a millimetre of wire
-# with a slew of 1.1 ns. The muxes and the root gate are moved beside their ports and made stronger.
+# Global placement pulled each clock mux to the middle of its fanout, and the tree builder then moved every
+# clock mux and gate that was not fixed to the middle of what it drives, so the port drove a millimetre of wire.
+# The muxes and the root gate are set beside their ports, made stronger and fixed there.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {round($clock_root_inset * $dbu)}]
@@ -28,15 +29,270 @@ dict for {clock cells} $clock_roots {
     $inst setPlacementStatus PLACED
   }
 }
-
-# clock trees
-# Non-default rules on the trunks made later repairs stop with ODB-0445, so the trees take the default rule.
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -apply_ndr none -dont_use_dummy_load
 set_placement_padding -masters $padding_tie_cell -left 1 -right 1
 detailed_placement
-repair_clock_nets
+dict for {clock cells} $clock_roots {
+  foreach {name master} $cells {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# clock trees
+# The tree builder kept clock gates apart from the registers and then delayed the register trees by up to
+# 1.6 ns to the gates' side, five to eight levels deep. The trees are built here instead, so that every
+# register sees the same number of stages below its domain's root.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc middle {units} {
+  set count [expr {double([llength $units])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / $count)}] \
+    [expr {round([tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / $count)}]]
+}
+
+# median cuts along the longer side until every group holds at most fanout units within span
+proc clusters {units fanout span} {
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $units] <= 1 || ([llength $units] <= $fanout && $dx + $dy <= $span)} {
+    return [list $units]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $units]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+    [clusters [lrange $sorted $half end] $fanout $span]]
+}
+
+# the units on the driver's net, a new one if it has none
+proc clock_net {name driver units} {
+  global block
+  set net [$driver getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $driver connect $net
+  }
+  foreach unit $units {
+    [lindex $unit 3] connect $net
+  }
+  return $net
+}
+
+proc clock_buffer {name master x y} {
+  global block clock_buffer_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  incr clock_buffer_count
+  return $buffer
+}
+
+# Units are {x y height pin}: a register is at height 0, and a buffer or a gate one above what it drives.
+# A gate whose registers fit one leaf drives them itself; a larger one drives a buffer beside it, which
+# drives the gate's own leaf buffers, so that its registers see as many stages as the others.
+proc gate_unit {name iterm} {
+  global dbu clock_stages clock_trunk_buffer
+  set inst [$iterm getInst]
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads [loads_of $gated]
+  lassign [lindex $clock_stages 0] fanout span master
+  set units {}
+  foreach load $loads {
+    $load disconnect
+    lappend units [list {*}[pin_location $load] 0 $load]
+  }
+  set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
+  if {[llength $groups] == 1} {
+    clock_net $name [$inst findITerm GCLK] $units
+    $inst setLocation {*}[middle $units]
+    return [list {*}[pin_location $iterm] 1 $iterm]
+  }
+  set leaves {}
+  set index 0
+  foreach group $groups {
+    lassign [middle $group] x y
+    set buffer [clock_buffer ${name}_leaf_$index $master $x $y]
+    clock_net ${name}_leaf_${index}_net [$buffer findITerm X] $group
+    lappend leaves [list $x $y 1 [$buffer findITerm A]]
+    incr index
+  }
+  lassign [middle $leaves] x y
+  set buffer [clock_buffer ${name}_gate $clock_trunk_buffer $x $y]
+  clock_net ${name}_gate_net [$buffer findITerm X] $leaves
+  $inst setLocation $x $y
+  clock_net $name [$inst findITerm GCLK] [list [list $x $y 2 [$buffer findITerm A]]]
+  return [list {*}[pin_location $iterm] 3 $iterm]
+}
+
+# Clusters the units of one height under new buffers one height above, leaving the others.
+proc level_up {name units height} {
+  global dbu clock_stages
+  lassign [lindex $clock_stages [expr {min($height, [llength $clock_stages] - 1)}]] fanout span master
+  set current {}
+  set others {}
+  foreach unit $units {
+    if {[lindex $unit 2] == $height} { lappend current $unit } else { lappend others $unit }
+  }
+  set index 0
+  foreach group [clusters $current $fanout [expr {round($span * $dbu)}]] {
+    lassign [middle $group] x y
+    set buffer [clock_buffer ${name}_${height}_$index $master $x $y]
+    clock_net ${name}_${height}_${index}_net [$buffer findITerm X] $group
+    lappend others [list $x $y [expr {$height + 1}] [$buffer findITerm A]]
+    incr index
+  }
+  return $others
+}
+
+# units of equal height for the loads of a net, the loads disconnected from it
+proc build_levels {name loads} {
+  set units {}
+  foreach iterm $loads {
+    $iterm disconnect
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend units [gate_unit ${name}_g[[$iterm getInst] getId] $iterm]
+    } else {
+      lappend units [list {*}[pin_location $iterm] 0 $iterm]
+    }
+  }
+  set top [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 2}]]
+  for {set height 0} {$height < $top} {incr height} {
+    set units [level_up $name $units $height]
+  }
+  return $units
+}
+
+# a buffer beside a weak driver, and one every step um on the way to the top of its tree
+proc trunk {name driver top} {
+  global dbu clock_trunk_step clock_trunk_buffer
+  lassign [pin_location $driver] x1 y1
+  lassign $top x2 y2
+  set count [expr {max(1, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / ($clock_trunk_step * $dbu))))}]
+  set pin $driver
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set buffer [clock_buffer ${name}_trunk_$index $clock_trunk_buffer \
+      [expr {round($x1 + ($x2 - $x1) * $fraction)}] [expr {round($y1 + ($y2 - $y1) * $fraction)}]]
+    clock_net ${name}_trunk_${index}_net $pin [list [list 0 0 0 [$buffer findITerm A]]]
+    set pin [$buffer findITerm X]
+  }
+  return $pin
+}
+
+# groups of units by median cuts, as many as fanout
+proc quarters {units fanout} {
+  set groups [list $units]
+  while {[llength $groups] < $fanout} {
+    set split {}
+    foreach group $groups {
+      set xs [lmap unit $group {lindex $unit 0}]
+      set ys [lmap unit $group {lindex $unit 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend split [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set groups $split
+  }
+  return $groups
+}
+
+# top-down tree over units of one height, every branch depth levels deep
+proc split_tree {name units fanout depth} {
+  global clock_trunk_buffer
+  if {$depth == 0} {
+    set children $units
+  } else {
+    set children {}
+    set index 0
+    foreach group [quarters $units $fanout] {
+      if {[llength $group]} {
+        lappend children [split_tree ${name}_$index $group $fanout [expr {$depth - 1}]]
+      }
+      incr index
+    }
+  }
+  lassign [middle $children] x y
+  set buffer [clock_buffer $name $clock_trunk_buffer $x $y]
+  clock_net ${name}_net [$buffer findITerm X] $children
+  return [list $x $y 0 [$buffer findITerm A]]
+}
+
+
+# registers below a net, through clock gates
+proc register_count {net} {
+  set count 0
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      incr count [register_count [[$inst findITerm GCLK] getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc build_tree {name driver loads} {
+  global clock_top_fanout clock_top_leaf
+  set units [build_levels $name $loads]
+  set depth [expr {max(0, int(ceil(log([llength $units] / double($clock_top_leaf)) / log($clock_top_fanout))))}]
+  set top [split_tree ${name}_top $units $clock_top_fanout $depth]
+  clock_net ${name}_root [trunk $name $driver [lrange $top 0 1]] [list $top]
+}
+
+proc output_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
+# of their own, delayed below to the domain's mean.
+set side_trees {}
+dict for {clock cells} $clock_roots {
+  set clock_buffer_count 0
+  set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
+  set registers [register_count $root]
+  set main $root
+  set side {}
+  foreach iterm [loads_of $root] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] && [register_count [[$inst findITerm GCLK] getNet]] > $registers / 2} {
+      set main [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend side $iterm
+    }
+  }
+  if {$main eq $root} {
+    set side {}
+  }
+  build_tree ${clock}_tree [output_of $main] [loads_of $main]
+  if {[llength $side]} {
+    build_tree ${clock}_side [output_of $root] $side
+    dict set side_trees $clock [[[$block findInst ${clock}_side_trunk_0] findITerm X] getNet]
+  }
+  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate" $clock $registers \
+    $clock_buffer_count [llength $side]]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -59,6 +315,37 @@ dict for {clock target} $clock_insertion_target {
     }
   }
   puts [format "%s: insertion %.3f ns at slow, %d cells added at the root" $clock $arrival $added]
+}
+
+# the registers beside a root gate arrive with the rest of their domain
+dict for {clock net} $side_trees {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets ${clock}_side*] -filter "direction == input"] {
+    if {![string match ${clock}_side* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set target [expr {[mean_clock_arrival $clock slow] - $clock_insertion_tolerance / 2}]
+  set added 0
+  while {1} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+      if {[get_full_name $pin] in $pins} {
+        lappend times [dict get $corners slow]
+      }
+    }
+    set arrival [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    if {$arrival >= $target} break
+    set cell [expr {$target - $arrival > 0.6 ? $clock_delay_cell : $clock_root_buffer}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${clock}_side_delay_$added \
+      -net_name ${clock}_side_delayed_$added
+    incr added
+    estimate_parasitics -placement
+    if {$added > 16} {
+      error "$clock: registers beside the root gate still at [format %.3f $arrival] ns after $added delay cells"
+    }
+  }
+  puts [format "%s: %d registers beside the root gate at %.3f ns, %d delay cells" $clock [llength $pins] $arrival $added]
 }
 set_dont_use [get_lib_cells $cts_dont_use]
 detailed_placement
