@@ -265,6 +265,16 @@ proc output_of {net} {
   return ""
 }
 
+# With the muxes at their own ports, the test clock port drove three wires across the die (3.2 ns of slew):
+# each mux gets its own buffered trunk from that port.
+dict for {clock cells} $clock_roots {
+  set test [[$block findInst [lindex $cells 0]] findITerm A1]
+  set port [lindex [[$test getNet] getBTerms] 0]
+  if {$port eq ""} continue
+  $test disconnect
+  clock_net ${clock}_test_root [trunk ${clock}_test $port [pin_location $test]] [list [list 0 0 0 $test]]
+}
+
 # A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
 # of their own, delayed below to the domain's mean.
 set side_trees {}
@@ -288,7 +298,7 @@ dict for {clock cells} $clock_roots {
   build_tree ${clock}_tree [output_of $main] [loads_of $main]
   if {[llength $side]} {
     build_tree ${clock}_side [output_of $root] $side
-    dict set side_trees $clock [[[$block findInst ${clock}_side_trunk_0] findITerm X] getNet]
+    dict set side_trees $clock [$block findNet ${clock}_side_root]
   }
   puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate" $clock $registers \
     $clock_buffer_count [llength $side]]
@@ -317,7 +327,8 @@ dict for {clock target} $clock_insertion_target {
   puts [format "%s: insertion %.3f ns at slow, %d cells added at the root" $clock $arrival $added]
 }
 
-# the registers beside a root gate arrive with the rest of their domain
+# The registers beside a root gate arrive with the rest of their domain. The delay cells go behind the trunk,
+# so that none of them drives its long wire.
 dict for {clock net} $side_trees {
   set pins {}
   foreach pin [get_pins -of_objects [get_nets ${clock}_side*] -filter "direction == input"] {
