@@ -9,22 +9,26 @@ module qlm_row_read
 );
 
   // The rows are read through a decoded select, so that no queue-number bit drives a mux
-  // tree over all the rows. Each bit is a reduction, which maps to a balanced tree where an
-  // OR accumulated row by row would map to a chain.
-  logic [WIDTH-1:0][255:0] gated;
+  // tree over all the rows. Each bit is a reduction over a column, which maps to a balanced
+  // tree where an OR accumulated row by row would map to a chain.
+  logic [255:0] enable;
 
-  for (genvar row = 0; row < 256; row++) begin : g_row
-    logic enable;
-
-    assign enable = select.group[row / 16] && select.member[row % 16];
-
-    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-      assign gated[bit_index][row] = rows[row][bit_index] && enable;
+  always_comb begin
+    for (int row = 0; row < 256; row++) begin
+      enable[row] = select.group[row / 16] && select.member[row % 16];
     end
   end
 
-  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_data
-    assign data[bit_index] = |gated[bit_index];
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    logic [255:0] column;
+
+    always_comb begin
+      for (int row = 0; row < 256; row++) begin
+        column[row] = rows[row][bit_index];
+      end
+    end
+
+    assign data[bit_index] = |(column & enable);
   end
 
 endmodule
