@@ -995,10 +995,9 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("balanced", window, 1'b1);
 
-    // a quarter of the queues, so the fill stays short
     deq_mode = DEQ_OFF;
     backlog.delete();
-    for (int q = $urandom() % 4; q < ALL_QUEUES; q += 4) backlog.push_back(q);
+    for (int q = 0; q < ALL_QUEUES; q++) backlog.push_back(q);
     enq_queues = backlog;
     fill_target = 68;
     fill_next = 0;
