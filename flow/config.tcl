@@ -101,7 +101,9 @@ set scan_band 40.0
 set synchronizer_first_stage {*.first_stage*}
 
 # placement
-set place_density 0.62
+# At 0.62 the bookkeeping rows packed into a 600 um square by the core's centre, and a three-iteration global
+# route left 136,323 tracks of overflow there; at 0.45 it left 97,056, for 8% more wire.
+set place_density 0.45
 set place_options {}
 set setup_repair_passes 5
 set flow_sdc constraints/flow_free_scan.sdc

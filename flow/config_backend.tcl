@@ -46,12 +46,16 @@ set reset_branch_buffer sky130_fd_sc_hd__buf_8
 set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 # Each overflow iteration took 40 s on this block; 60 of them would not have ended inside an hour.
 set congestion_iterations 15
-set antenna_iterations 5
+# With overflow left, each antenna pass reroutes thousands of nets through it (14,247 diodes and over 20 minutes
+# for one pass on R05's database), so global route makes one pass and the routed design gets the rest.
+set antenna_iterations 1
 set antenna_margin 30
 
 # detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set route_end_iteration 64
+# With global-route overflow left, the router's later iterations barely lower the violation count, so it stops
+# after 12 and the violations stand in the run's record.
+set route_end_iteration 12
 set final_odb $build_dir/final/timpani_qlm.odb
 set final_def $build_dir/final/timpani_qlm.def
 set final_netlist $build_dir/final/timpani_qlm.v
