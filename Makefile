@@ -108,8 +108,9 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff-early
 
+# the two models run side by side, each on half the threads
 model:
-	$(MAKE) -C model/murphi
+	$(MAKE) -C model/murphi -j2 THREADS=$$(( $(NUM_CORES) / 2 ))
 
 ci: bench ci-place early
 

@@ -103,8 +103,9 @@ Four FIFOs cross between lclk and mclk.
      - mclk flops
 
 Each FIFO keeps its storage on the write side, read by a mux on the read side, and passes Gray-coded pointers through
-three-stage synchronizers. The read data is qualified by the synchronized write pointer, so it is stable for at least
-one read-side cycle before it is used.
+three-stage synchronizers. The enqueue command FIFO's write pointer has a fourth stage, for the grant recovery
+described below. The read data is qualified by the synchronized write pointer, so it is stable for at least one
+read-side cycle before it is used.
 
 A FIFO's two sides are reset by different resets and are flushed together by a four-phase handshake. A side whose
 domain is reset clears its pointer, and its reset also sets its flush request flop. The other side takes the request
@@ -112,8 +113,11 @@ through a two-stage synchronizer, one stage fewer than the pointers have, so the
 the cleared pointer. From the cycle in which the synchronized request is high, that side pushes and pops nothing. It
 then clears its own pointer, and three cycles later raises its acknowledge, so that the cleared pointer has passed
 its synchronizer before the acknowledge is seen. The reset side stays not ready until the synchronized acknowledge is
-high, then lowers its request, and the other side lowers its acknowledge and resumes. A flush requested while the
-other clock is stopped completes when that clock restarts.
+high, then lowers its request, and the other side lowers its acknowledge and resumes. The acknowledge synchronizer
+has one stage fewer than the pointer synchronizer on the same side (three on the enqueue FIFO's mclk side, two
+elsewhere). Even when the reset side's clock stops between the other side's clear and its acknowledge, and both are
+then caught in the same cycle, the cleared pointer fills the pointer synchronizer by the cycle in which the request
+falls. A flush requested while the other clock is stopped completes when that clock restarts.
 
 A flush on the mclk side of a FIFO also has a side effect there:
 
@@ -123,14 +127,26 @@ A flush on the mclk side of a FIFO also has a side effect there:
 - the free-pointer grant FIFO passes every grant that the lclk side had not yet read, as far as the mclk side knows,
   back to the free-pointer manager, one a cycle, and counts them in RECOVERED_GRANTS before it acknowledges.
 
-Grants that the lclk side had read but whose read had not yet crossed are also recovered, which is safe because the
-packet processor drops its grants at lrst_n.
+The walk takes its view of the lclk read pointers from the cycle before the request was seen, because the cleared
+pointers can reach the synchronizer outputs in the same cycle as the request. Grants that the lclk side had read but
+whose read had not yet crossed are therefore also recovered. This is safe because the packet processor drops its
+grants at lrst_n, and because no command that carries such a grant is executed:
+
+- the fourth stage on the enqueue FIFO's write pointer makes a command visible to the core one mclk cycle later than
+  a grant read in the same lclk cycle becomes visible to the grant FIFO's mclk side;
+- the core takes no command while the grant FIFO's mclk side is flushing, because the requests of the two FIFOs pass
+  separate synchronizers and can be seen a cycle apart.
+
+A command that reaches the core before the grant FIFO's request was seen therefore carries a grant whose read is in
+the walk's view. A command whose grant was recovered is still in the enqueue FIFO when that FIFO's flush starts, and
+is discarded.
 
 ``pp_core_ready`` is the mclk core's ready state, taken to lclk through a two-stage synchronizer. The core is ready
 once its reset has been released and its flush handshakes with the lclk sides have completed. mrst_n also drives a
 reset synchronizer on lclk, so that pp_core_ready falls in the instant the core's reset is asserted rather than two
-lclk cycles later. The four lclk ports are gated by pp_core_ready, so none accepts a transfer while the core is in
-reset.
+lclk cycles later. pp_core_ready rises no earlier than one lclk cycle after that synchronizer releases, because a
+core_ready caught high just as a short mrst_n pulse cleared it can stay in the core_ready synchronizer until then. The
+four lclk ports are gated by pp_core_ready, so none accepts a transfer while the core is in reset.
 
 Stop controller
 ---------------

@@ -139,13 +139,13 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
    * - M3
      - A grant taken and used in an append within about one cycle of lrst_n is also recovered from the grant FIFO, so one pointer is both free and in a queue. Commands still in the enqueue FIFO are lost.
      - serious
-     - Open. The fix found by the model is to reset the lclk sides of the enqueue and grant FIFOs only with mrst_n, so that accepted commands run and untaken grants stay on offer. Until then the recovery walk skips the last grant it handed over, which narrows the window but does not close it.
-     - lrst_pointer_fifos (not yet a bench run)
+     - The enqueue FIFO's write pointer has a fourth synchronizer stage and the core takes no command while the grant FIFO's mclk side flushes, so a command is taken only once the recovery walk's view holds the read of its grant. A command whose grant is recovered is discarded. The acknowledge synchronizer on that side has a third stage, so the cleared pointer still fills the longer synchronizer before the request falls. Resetting the lclk sides of the two FIFOs with mrst_n alone was not taken, because it changes what an lrst_n does at the ports.
+     - lrst_grant_race; messages model; test=lrst_grant_race
    * - M4
      - A short mrst_n pulse leaves pp_core_ready high long enough for a stale grant to be appended.
      - serious
-     - mrst_n also drives a reset synchronizer on lclk, which closes pp_core_ready and the four ports at once.
-     - short_mrst_core_ready; test=reset_mid
+     - mrst_n also drives a reset synchronizer on lclk, which closes pp_core_ready and the four ports at once. They open one lclk cycle after it releases, because a high core_ready caught as the pulse cleared it can stay in the core_ready synchronizer until then.
+     - short_mrst_core_ready; messages model; test=reset_mid
    * - M5
      - DISCARDED_RETURNS counted with a pointer that was cleared in the same cycle reads wrong.
      - minor

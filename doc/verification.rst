@@ -17,8 +17,12 @@ stopped), QDR reads with in-order fixed-latency returns and the write-to-read wi
 mclk reset, recalibration with a reset during it, and grants and releases. It checks that no stale entry is popped,
 that no return is matched to the wrong read, that every pointer has exactly one owner, and that nothing deadlocks.
 It models one FIFO each way at a depth of 2, with the enqueue and grant pair and the request and return pair as
-separate scenarios, a QDR latency of 2, a write window of 3 and a WAIT of 3 cycles. The core is abstract, and the
-free stacks, SEC-DED and the error table are left out.
+separate scenarios, a QDR latency of 2, a write window of 3 and a WAIT of 3 cycles. The enqueue and grant scenario
+has one pointer and one reset of either domain, and the other scenarios two resets. The packet processor may append
+a grant in the cycle in which it takes it. The core is abstract, and the free stacks, SEC-DED and the error table
+are left out. ``make -C model/murphi counterexample SET='NAME: VALUE'`` checks the model with one constant changed
+and passes only if rumur finds an error trace, for example with ``COMMAND_STAGES: 3`` or with
+``COMMAND_WAITS_FOR_GRANT_FLUSH: false``.
 
 ``pipeline.m`` holds the mclk pipeline cycle by cycle: the pending cache, the bookkeeping rows with borrow and
 carry, the head-cache write queues, bypass, the fetch-pointer hand-off, fold slots and continuations. It checks

@@ -2,7 +2,8 @@ module qlm_cdc_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8,
   parameter bit RECOVER = 1'b0,
-  parameter bit READ_REGISTER = 1'b0
+  parameter bit READ_REGISTER = 1'b0,
+  parameter int WRITE_POINTER_STAGES = 3
 ) (
   input  logic                     write_clock,
   input  logic                     write_reset_n,
@@ -277,7 +278,11 @@ module qlm_cdc_fifo #(
   logic read_response_active;
   logic read_blocked;
 
-  qlm_flush_request u_read_request (
+  // the acknowledge has one stage fewer than the write pointer, so that the cleared pointer fills the
+  // synchronizer before the request falls, even if the read clock stopped during the flush
+  qlm_flush_request #(
+    .ACKNOWLEDGE_STAGES (WRITE_POINTER_STAGES - 1)
+  ) u_read_request (
     .clock        (read_clock),
     .reset_n      (read_reset_n),
     .acknowledge  (write_acknowledge),
@@ -313,7 +318,7 @@ module qlm_cdc_fifo #(
   logic                     output_full;
 
   qlm_sync #(
-    .STAGES (3),
+    .STAGES (WRITE_POINTER_STAGES),
     .WIDTH  (POINTER_WIDTH)
   ) u_write_pointer_sync (
     .clock    (read_clock),

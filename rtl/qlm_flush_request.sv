@@ -1,4 +1,6 @@
-module qlm_flush_request (
+module qlm_flush_request #(
+  parameter int ACKNOWLEDGE_STAGES = 2
+) (
   input  logic clock,
   input  logic reset_n,
   input  logic acknowledge,
@@ -9,7 +11,7 @@ module qlm_flush_request (
   logic acknowledge_synced;
 
   qlm_sync #(
-    .STAGES (2)
+    .STAGES (ACKNOWLEDGE_STAGES)
   ) u_acknowledge_sync (
     .clock    (clock),
     .reset_n  (reset_n),

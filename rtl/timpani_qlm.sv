@@ -127,6 +127,7 @@ module timpani_qlm (
   logic        command_write_valid;
   logic        command_write_ready;
 
+  logic        enqueue_fifo_valid;
   logic        enqueue_valid;
   logic [95:0] enqueue_data;
   logic        enqueue_pop;
@@ -134,9 +135,11 @@ module timpani_qlm (
   logic        discarded_commands_valid;
   logic [4:0]  discarded_commands_count;
 
+  // a fourth write pointer stage makes a command arrive a cycle after a grant pop of the same lclk cycle
   qlm_cdc_fifo #(
-    .WIDTH (96),
-    .DEPTH (16)
+    .WIDTH                (96),
+    .DEPTH                (16),
+    .WRITE_POINTER_STAGES (4)
   ) u_enqueue_fifo (
     .write_clock         (lclk_root),
     .write_reset_n       (lclk_reset_n),
@@ -153,7 +156,7 @@ module timpani_qlm (
     .read_clock          (mclk_gated),
     .read_reset_n        (mclk_reset_n),
     .read_test_enable    (scan_en),
-    .read_valid          (enqueue_valid),
+    .read_valid          (enqueue_fifo_valid),
     .read_data           (enqueue_data),
     .read_pop            (enqueue_pop),
     .read_flush_active   (enqueue_flush_active),
@@ -295,6 +298,10 @@ module timpani_qlm (
     .recovered_pointer (recovered_pointer)
   );
 
+  // a command whose grant pop the recovery walk has not seen reaches the core no earlier than the grant
+  // fifo's flush request, so the core takes no command while that fifo flushes
+  assign enqueue_valid = enqueue_fifo_valid && !grant_flush_active;
+
   // the writers count space up to 15, which is all their credit logic needs
   assign return_space = return_fifo_space[4] ? 4'd15 : return_fifo_space[3:0];
   assign grant_space = grant_fifo_space[4] ? 4'd15 : grant_fifo_space[3:0];
@@ -334,7 +341,19 @@ module timpani_qlm (
     .reset_out_n (mclk_reset_lclk_n)
   );
 
-  assign pp_core_ready = core_ready_lclk && mclk_reset_lclk_n;
+  // the ports open one cycle after that synchronizer releases, because a short mrst_n pulse can leave a high
+  // core_ready, caught as the reset cleared it, in the core_ready synchronizer until then
+  logic core_open;
+
+  always_ff @(posedge lclk_root or negedge mclk_reset_lclk_n) begin
+    if (!mclk_reset_lclk_n) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= 1'b1;
+    end
+  end
+
+  assign pp_core_ready = core_ready_lclk && core_open;
 
   // lclk ports, open only while the core is ready
   assign command_write_valid = pp_enq_valid && pp_core_ready;

@@ -31,5 +31,19 @@ $(BUILD)/%.pass: $(BUILD)/%.run
 	grep "states, " $(BUILD)/$*.log | tail -1
 	touch $@
 
+# the messages model with one rule or size changed must fail, e.g. make counterexample SET='COMMAND_STAGES: 3'
+SET ?= COMMAND_WAITS_FOR_GRANT_FLUSH: false
+CHANGED = $(BUILD)/changed
+
+.PHONY: counterexample
+counterexample: | $(BUILD)
+	sed 's/^  $(firstword $(SET)) .*;$$/  $(SET);/' messages.m > $(CHANGED).m
+	grep -q '^  $(SET);$$' $(CHANGED).m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(CHANGED).c $(CHANGED).m
+	$(CC) -std=c11 -O1 -mcx16 -o $(CHANGED).run $(CHANGED).c -lpthread
+	timeout $(LIMIT) $(CHANGED).run > $(CHANGED).log 2>&1; test $$? -ne 124
+	grep -A2 "error trace for the error" $(CHANGED).log
+
 clean:
+	rm -f $(CHANGED).*
 	rm -f $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.run) $(MODELS:%=$(BUILD)/%.log) $(MODELS:%=$(BUILD)/%.pass)

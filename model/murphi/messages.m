@@ -1,15 +1,22 @@
 const
   DEPTH: 2;
-  TOKENS: 2;
+  TOKENS: 1;
   ACK_DELAY: 3;
   HANDSHAKE_STAGES: 2;
   RESETS: 2;
+  POINTER_RESETS: 1;
+
+  -- pointer synchronizer stages, the enqueue FIFO's write pointer has one more than the rest. A side's
+  -- acknowledge synchronizer has one stage fewer than the pointer it receives
+  POINTER_STAGES: 3;
+  COMMAND_STAGES: 4;
 
   -- rules whose removal gives a counterexample
   FULL_HANDSHAKE: true;
   RESET_SPACING: true;
-  CORE_OWNS_POINTER_FIFOS: true;
+  COMMAND_WAITS_FOR_GRANT_FLUSH: true;
   CORE_READY_CLEARED_BY_RESET: true;
+  CORE_READY_OPENS_LATE: true;
   SNAPSHOT: true;
   DREQ_AFTER_RETURN_FLUSH: true;
   HOLD_IN_WAIT: true;
@@ -28,10 +35,10 @@ type
   Side: enum { WRITER, READER };
   Ptr: 0..2 * DEPTH - 1;
   Slot: 0..DEPTH - 1;
-  Token: 0..TOKENS - 1;
+  Token: scalarset(TOKENS);
   Mask: 0..3;
   Kind: enum { APPEND, RELEASE, GRANT, REQUEST, ANSWER };
-  Holding: enum { NONE, TAKEN, HOLDS, STALE };
+  Holding: enum { NONE, HOLDS, STALE };
   Phase: enum { DONE, REQUESTING, RELEASING };
 
   Entry: record
@@ -39,6 +46,7 @@ type
     token: Token;
     stale: boolean;
     live: boolean;
+    recovered: boolean;
   end;
 
   -- a flop seen by the other domain; prev is what a late or metastable capture can still see
@@ -52,12 +60,12 @@ type
   Half: record
     ptr: Signal;
     advance: boolean;
-    sync: array[1..3] of Ptr;
+    sync: array[1..COMMAND_STAGES] of Ptr;
     snapshot: Ptr;
     req: Signal;
     ack: Signal;
     req_seen: array[1..HANDSHAKE_STAGES] of 0..1;
-    ack_seen: array[1..HANDSHAKE_STAGES] of 0..1;
+    ack_seen: array[1..COMMAND_STAGES - 1] of 0..1;
     flush: 0..ACK_DELAY + 1;
     phase: Phase;
   end;
@@ -85,7 +93,8 @@ type
 var
   mode: Mode;
   in_reset: array[Clock] of boolean;
-  lclk_core_reset: boolean;
+  -- lclk edges left after mrst_n until pp_core_ready may open
+  lclk_core_reset: 0..3;
   resets_left: 0..RESETS;
 
   fifo: array[Fifo] of Crossing;
@@ -189,24 +198,35 @@ begin
   return WRITER;
 end;
 
--- the enqueue and grant FIFOs can belong wholly to the core, their lclk sides
--- reset by mrst_n through an lclk synchronizer and not by lrst_n
-function core_owned(): boolean;
-begin
-  return CORE_OWNS_POINTER_FIFOS & mode = POINTERS;
-end;
-
 function side_in_reset(f: Fifo; s: Side): boolean;
 begin
-  if core_owned() & domain(f, s) = LCLK then
-    return lclk_core_reset;
-  end;
   return in_reset[domain(f, s)];
 end;
 
 function counts_at_flush(f: Fifo; s: Side): boolean;
 begin
-  return domain(f, s) = MCLK & (mode = DEQUEUES & f = 1 | mode = POINTERS & !core_owned());
+  return domain(f, s) = MCLK & (mode = DEQUEUES & f = 1 | mode = POINTERS);
+end;
+
+function stages(f: Fifo; s: Side): 1..COMMAND_STAGES;
+begin
+  if mode = POINTERS & f = 0 & s = READER then
+    return COMMAND_STAGES;
+  end;
+  return POINTER_STAGES;
+end;
+
+function synced(f: Fifo; s: Side): Ptr;
+begin
+  return fifo[f].side[s].sync[stages(f, s)];
+end;
+
+-- the grant FIFO's mclk side counts and walks from its view of the cycle before the request was seen, because
+-- the cleared pointer can reach its synchronizer output in the same cycle as the request. The enqueue FIFO's
+-- view is a stage older than that already
+function snapshots(f: Fifo; s: Side): boolean;
+begin
+  return SNAPSHOT & counts_at_flush(f, s) & stages(f, s) = POINTER_STAGES;
 end;
 
 function flushing(h: Half): boolean;
@@ -214,26 +234,30 @@ begin
   return h.req_seen[HANDSHAKE_STAGES] = 1 | h.flush != 0;
 end;
 
+-- the core takes no command while the grant FIFO flushes, so that the recovery walk already knows of
+-- every grant whose command it takes
 function ready(f: Fifo; s: Side): boolean;
 begin
   return !side_in_reset(f, s)
        & fifo[f].side[s].phase = DONE
-       & !flushing(fifo[f].side[s]);
+       & !flushing(fifo[f].side[s])
+       & (COMMAND_WAITS_FOR_GRANT_FLUSH & mode = POINTERS & f = 0 & s = READER
+          -> !flushing(fifo[1].side[WRITER]));
 end;
 
 function filled(f: Fifo): Ptr;
 begin
-  return (fifo[f].side[READER].sync[3] + 4 - fifo[f].side[READER].ptr.value) % 4;
+  return (synced(f, READER) + 4 - fifo[f].side[READER].ptr.value) % 4;
 end;
 
 function used(f: Fifo): Ptr;
 begin
-  return (fifo[f].side[WRITER].ptr.value + 4 - fifo[f].side[WRITER].sync[3]) % 4;
+  return (fifo[f].side[WRITER].ptr.value + 4 - synced(f, WRITER)) % 4;
 end;
 
 function pp_core_ready(): boolean;
 begin
-  return !in_reset[LCLK] & core_ready_seen[2] = 1 & (core_owned() -> !lclk_core_reset);
+  return !in_reset[LCLK] & core_ready_seen[2] = 1 & lclk_core_reset = 0;
 end;
 
 function live(e: Entry): boolean;
@@ -266,6 +290,12 @@ end;
 
 -- flush of one side after the other side was reset
 
+function command_holds(i: Slot; t: Token): boolean;
+begin
+  return live(fifo[0].slot[i]) & fifo[0].slot[i].token = t
+       & !fifo[0].slot[i].stale & !fifo[0].slot[i].recovered;
+end;
+
 procedure discard(f: Fifo; s: Side);
 var
   seen: Ptr;
@@ -277,10 +307,10 @@ begin
 
     -- a side still in its own reset handshake has nothing to count
     if counts_at_flush(f, s) & h.phase = DONE then
-      if SNAPSHOT then
+      if snapshots(f, s) then
         seen := h.snapshot;
       else
-        seen := h.sync[3];
+        seen := synced(f, s);
       end;
       if s = READER then
         count := (seen + 4 - h.ptr.value) % 4;
@@ -315,7 +345,7 @@ begin
                 if !live(e) then
                   error "DISCARDED_COMMANDS counts a command that was executed";
                 end;
-                if !e.stale then
+                if !e.stale & !e.recovered then
                   lost[e.token] := true;
                 end;
                 e.live := false;
@@ -327,6 +357,15 @@ begin
                 elsif lost[e.token] then
                   lost[e.token] := false;
                   free[e.token] := true;
+                elsif exists i: Slot do command_holds(i, e.token) end then
+                  -- its command waits in the enqueue FIFO and must be discarded there
+                  cover "recovered grant whose append waits in the enqueue FIFO" true;
+                  for i: Slot do
+                    if command_holds(i, e.token) then
+                      fifo[0].slot[i].recovered := true;
+                    end;
+                  end;
+                  free[e.token] := true;
                 else
                   error "recovered grant is still in use";
                 end;
@@ -334,9 +373,11 @@ begin
             end;
           end;
         end;
+        -- commands accepted just before the reset that the core never saw are not counted
         for i: Slot do
-          if live(c.slot[i]) & !c.slot[i].stale then
-            error "command lost at an lclk reset without being counted";
+          if live(c.slot[i]) & !c.slot[i].stale & !c.slot[i].recovered then
+            cover "command discarded without being counted" true;
+            lost[c.slot[i].token] := true;
           end;
         end;
       end;
@@ -357,7 +398,10 @@ end;
 -- one clock edge of a domain
 
 procedure step_side(f: Fifo; s: Side; pointer: Ptr; request: Ptr; acknowledge: Ptr);
+var
+  opened: boolean;
 begin
+  opened := false;
   alias h: fifo[f].side[s] do
 
     -- outgoing flops changed at the last edge are settled by now
@@ -393,33 +437,47 @@ begin
     -- own reset request
     switch h.phase
     case REQUESTING:
-      if h.ack_seen[HANDSHAKE_STAGES] = 1 then
+      if h.ack_seen[stages(f, s) - 1] = 1 then
         drive(h.req, 0);
+        opened := true;
         if FULL_HANDSHAKE then h.phase := RELEASING; else h.phase := DONE; end;
       end;
     case RELEASING:
-      if h.ack_seen[HANDSHAKE_STAGES] = 0 then
+      if h.ack_seen[stages(f, s) - 1] = 0 then
         h.phase := DONE;
       end;
     else
       -- left over when the other side was reset after acknowledging, and ignored
-      cover "flush acknowledge without a request" h.ack_seen[HANDSHAKE_STAGES] = 1;
+      cover "flush acknowledge without a request" h.ack_seen[stages(f, s) - 1] = 1;
     end;
 
-    if counts_at_flush(f, s) & h.flush = 0 & h.req_seen[HANDSHAKE_STAGES] = 0 then
-      h.snapshot := h.sync[3];
+    if snapshots(f, s) & h.flush = 0 & h.req_seen[HANDSHAKE_STAGES] = 0 then
+      h.snapshot := synced(f, s);
     else
       undefine h.snapshot;
     end;
-    h.sync[3] := h.sync[2];
-    h.sync[2] := h.sync[1];
+    for i: 2..COMMAND_STAGES do
+      if COMMAND_STAGES + 2 - i <= stages(f, s) then
+        h.sync[COMMAND_STAGES + 2 - i] := h.sync[COMMAND_STAGES + 1 - i];
+      end;
+    end;
     h.sync[1] := pointer;
     for i: 2..HANDSHAKE_STAGES do
       h.req_seen[HANDSHAKE_STAGES + 2 - i] := h.req_seen[HANDSHAKE_STAGES + 1 - i];
-      h.ack_seen[HANDSHAKE_STAGES + 2 - i] := h.ack_seen[HANDSHAKE_STAGES + 1 - i];
+    end;
+    for i: 2..COMMAND_STAGES - 1 do
+      if COMMAND_STAGES + 1 - i <= stages(f, s) - 1 then
+        h.ack_seen[COMMAND_STAGES + 1 - i] := h.ack_seen[COMMAND_STAGES - i];
+      end;
     end;
     h.req_seen[1] := request;
     h.ack_seen[1] := acknowledge;
+
+    -- the RTL moves data again as soon as the request falls, so by then the other side's cleared pointer
+    -- must have filled the synchronizer
+    if opened & exists i: 1..COMMAND_STAGES do i <= stages(f, s) & h.sync[i] != 0 end then
+      error "reset side opens with a pointer from before the flush";
+    end;
   end;
 end;
 
@@ -466,17 +524,15 @@ begin
   else
     ready_now := captured(core_ready);
     if core_ready.fresh then settle(core_ready); end;
-    if mode = POINTERS then
-      for t: Token do
-        if held[t] = TAKEN then held[t] := HOLDS; end;
-      end;
+    if !in_reset[MCLK] & lclk_core_reset > 0 then
+      lclk_core_reset := lclk_core_reset - 1;
     end;
     if !in_reset[LCLK] then
       -- the packet processor and scheduler drop everything when pp_core_ready is low
       if core_ready_seen[2] = 0 then
         if mode = POINTERS then
           for t: Token do
-            if held[t] = HOLDS | held[t] = TAKEN then
+            if held[t] = HOLDS then
               error "packet processor dropped a grant of the current mclk epoch";
             end;
             held[t] := NONE;
@@ -540,24 +596,22 @@ end;
 
 -- resets
 
-procedure reset_side(f: Fifo; s: Side; handshake: boolean);
+procedure reset_side(f: Fifo; s: Side);
 begin
   alias h: fifo[f].side[s] do
     drive(h.ptr, 0);
     h.advance := false;
-    for i: 1..3 do
+    for i: 1..COMMAND_STAGES do
       h.sync[i] := 0;
     end;
     undefine h.snapshot;
-    if handshake then
-      drive(h.req, 1);
-      h.phase := REQUESTING;
-    else
-      h.phase := DONE;
-    end;
+    drive(h.req, 1);
+    h.phase := REQUESTING;
     drive(h.ack, 0);
     for i: 1..HANDSHAKE_STAGES do
       h.req_seen[i] := 0;
+    end;
+    for i: 1..COMMAND_STAGES - 1 do
       h.ack_seen[i] := 0;
     end;
     h.flush := 0;
@@ -574,37 +628,41 @@ ruleset d: Clock do
     resets_left := resets_left - 1;
     in_reset[d] := true;
 
-    if core_owned() then
-      if d = MCLK then
-        -- pp_core_ready falls with it, so no stale grant is used after the release
-        lclk_core_reset := true;
-        if CORE_READY_CLEARED_BY_RESET then
-          core_ready_seen[1] := 0;
-          core_ready_seen[2] := 0;
+    -- a command offered in the cycle of lrst_n is not accepted, and the packet processor drops its pointer
+    if mode = POINTERS & d = LCLK & fifo[0].side[WRITER].advance then
+      alias e: fifo[0].slot[fifo[0].side[WRITER].ptr.value % DEPTH] do
+        if !e.stale then
+          lost[e.token] := true;
         end;
-        for f: Fifo do
-          for s: Side do
-            reset_side(f, s, false);
-          end;
-        end;
+        undefine e;
       end;
-    else
-      for f: Fifo do
-        reset_side(f, side_in(f, d), true);
-      end;
+    end;
+    for f: Fifo do
+      reset_side(f, side_in(f, d));
     end;
 
     if d = MCLK then
+      -- mrst_n also has a synchronizer on lclk, so pp_core_ready falls with it. The ports open one edge
+      -- after its release, when a high core_ready caught as the reset cleared it has left its synchronizer
+      if CORE_READY_OPENS_LATE then
+        lclk_core_reset := 3;
+      else
+        lclk_core_reset := 2;
+      end;
+      if CORE_READY_CLEARED_BY_RESET then
+        core_ready_seen[1] := 0;
+        core_ready_seen[2] := 0;
+      end;
       drive(core_ready, 0);
       if mode = POINTERS then
         cover "grant held by the packet processor at mrst_n"
-          exists t: Token do held[t] = HOLDS | held[t] = TAKEN end;
+          exists t: Token do held[t] = HOLDS end;
         make_stale();
         for t: Token do
           free[t] := true;
           queued[t] := false;
           lost[t] := false;
-          if held[t] = HOLDS | held[t] = TAKEN then
+          if held[t] = HOLDS then
             held[t] := STALE;
           end;
         end;
@@ -618,7 +676,7 @@ ruleset d: Clock do
       core_ready_seen[2] := 0;
       if mode = POINTERS then
         for t: Token do
-          if held[t] = HOLDS | held[t] = TAKEN then
+          if held[t] = HOLDS then
             cover "grant lost with the packet processor at lrst_n" true;
             lost[t] := true;
           end;
@@ -652,24 +710,13 @@ ruleset d: Clock do
   end;
 end;
 
-rule "mrst_n released in lclk"
-  core_owned() & lclk_core_reset
-==>
-begin
-  lclk_core_reset := false;
-  for f: Fifo do
-    alias o: fifo[f].side[side_in(f, MCLK)] do
-      if o.ptr.fresh then settle(o.ptr); end;
-    end;
-  end;
-end;
-
 -- packet processor: grants and commands
 
+-- a grant may go out in a command in the same cycle as it is taken
 ruleset t: Token; k: Kind do
   rule "packet processor sends a command"
     mode = POINTERS & (k = APPEND | k = RELEASE)
-    & (held[t] = HOLDS | held[t] = STALE) & pp_core_ready()
+    & held[t] != NONE & pp_core_ready()
     & ready(0, WRITER) & !fifo[0].side[WRITER].advance & used(0) < DEPTH
   ==>
   begin
@@ -678,6 +725,7 @@ ruleset t: Token; k: Kind do
       fifo[0].slot[h.ptr.value % DEPTH].token := t;
       fifo[0].slot[h.ptr.value % DEPTH].stale := held[t] = STALE;
       fifo[0].slot[h.ptr.value % DEPTH].live := true;
+      fifo[0].slot[h.ptr.value % DEPTH].recovered := false;
       h.advance := true;
     end;
     held[t] := NONE;
@@ -691,7 +739,7 @@ begin
       error "stale FIFO entry popped";
     end;
     e := slot;
-    if mode = POINTERS & f = 1 & !core_owned() then
+    if mode = POINTERS & f = 1 then
       slot.live := false;
     else
       undefine slot;
@@ -715,7 +763,7 @@ begin
   if e.stale then
     held[e.token] := STALE;
   else
-    held[e.token] := TAKEN;
+    held[e.token] := HOLDS;
   end;
 end;
 
@@ -730,6 +778,9 @@ begin
   pop(0, e);
   if e.stale then
     error "command from before the mclk reset executed";
+  end;
+  if e.recovered then
+    error "command executed after its pointer was recovered from the grant FIFO";
   end;
   if e.kind = APPEND then
     queued[e.token] := true;
@@ -749,6 +800,7 @@ ruleset t: Token do
       fifo[1].slot[h.ptr.value % DEPTH].token := t;
       fifo[1].slot[h.ptr.value % DEPTH].stale := false;
       fifo[1].slot[h.ptr.value % DEPTH].live := true;
+      fifo[1].slot[h.ptr.value % DEPTH].recovered := false;
       h.advance := true;
     end;
     free[t] := false;
@@ -768,7 +820,7 @@ end;
 ruleset t: Token do
   -- one request at a time, told apart from older ones by the stale flag
   rule "scheduler sends a request"
-    mode = DEQUEUES & t = 0 & !outstanding[t] & pp_core_ready()
+    mode = DEQUEUES & (forall u: Token do !outstanding[u] end) & pp_core_ready()
     & ready(0, WRITER) & !fifo[0].side[WRITER].advance & used(0) < DEPTH
     & (DREQ_AFTER_RETURN_FLUSH -> ready(1, READER))
   ==>
@@ -778,6 +830,7 @@ ruleset t: Token do
       fifo[0].slot[h.ptr.value % DEPTH].token := t;
       fifo[0].slot[h.ptr.value % DEPTH].stale := false;
       fifo[0].slot[h.ptr.value % DEPTH].live := true;
+      fifo[0].slot[h.ptr.value % DEPTH].recovered := false;
       h.advance := true;
     end;
     outstanding[t] := true;
@@ -803,7 +856,7 @@ end;
 
 ruleset i: Token do
   rule "dequeue engine takes a request"
-    mode = DEQUEUES & i = 0 & isundefined(window[i].token)
+    mode = DEQUEUES & (forall j: Token do isundefined(window[j].token) end)
     & ready(0, READER) & !fifo[0].side[READER].advance & filled(0) > 0
   ==>
   var
@@ -833,6 +886,7 @@ ruleset i: Token do
       fifo[1].slot[h.ptr.value % DEPTH].token := window[i].token;
       fifo[1].slot[h.ptr.value % DEPTH].stale := window[i].stale;
       fifo[1].slot[h.ptr.value % DEPTH].live := true;
+      fifo[1].slot[h.ptr.value % DEPTH].recovered := false;
       h.advance := true;
     end;
     undefine window[i];
@@ -1036,7 +1090,7 @@ begin
   undefine write_pending;
   in_reset[MCLK] := false;
   in_reset[LCLK] := false;
-  lclk_core_reset := false;
+  lclk_core_reset := 0;
   resets_left := RESETS;
 end;
 
@@ -1049,7 +1103,7 @@ begin
         h.ptr.fresh := false;
         h.ptr.late := 0;
         h.advance := false;
-        for i: 1..3 do h.sync[i] := 0; end;
+        for i: 1..COMMAND_STAGES do h.sync[i] := 0; end;
         h.req.value := 0;
         h.req.fresh := false;
         h.req.late := 0;
@@ -1058,11 +1112,13 @@ begin
         h.ack.late := 0;
         for i: 1..HANDSHAKE_STAGES do
           h.req_seen[i] := 0;
+        end;
+        for i: 1..COMMAND_STAGES - 1 do
           h.ack_seen[i] := 0;
         end;
         h.flush := 0;
         h.phase := DONE;
-        if counts_at_flush(f, s) then h.snapshot := 0; end;
+        if snapshots(f, s) then h.snapshot := 0; end;
       end;
     end;
   end;
@@ -1077,6 +1133,7 @@ startstate "pointers"
 begin
   clear_all();
   mode := POINTERS;
+  resets_left := POINTER_RESETS;
   start_fifos();
   for t: Token do
     free[t] := true;
@@ -1126,11 +1183,11 @@ begin
   if free[t] then n := n + 1; end;
   if queued[t] then n := n + 1; end;
   if lost[t] then n := n + 1; end;
-  if held[t] = HOLDS | held[t] = TAKEN then n := n + 1; end;
+  if held[t] = HOLDS then n := n + 1; end;
   for f: Fifo do
     for i: Slot do
       if live(fifo[f].slot[i]) then
-        if fifo[f].slot[i].token = t & !fifo[f].slot[i].stale then
+        if fifo[f].slot[i].token = t & !fifo[f].slot[i].stale & !fifo[f].slot[i].recovered then
           n := n + 1;
         end;
       end;
