@@ -42,11 +42,17 @@ foreach domain [lsort [dict keys $scan_flops]] {
   for {set part 0} {$part < $count} {incr part} {
     set members [lrange $ordered [expr {round($part * $length)}] [expr {round(($part + 1) * $length) - 1}]]
 
-    # a chain never ends on the first stage of a synchronizer
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $scan_clock_ports]} {incr index -1} {}
+    # The flop nearest the chain's end that has an asynchronous reset and is no synchronizer's first stage is
+    # moved to the end, so that scan_out is known from the reset on in functional mode.
+    set index [llength $members]
+    while {[incr index -1] >= 0} {
+      set inst [lindex $members $index]
+      set master [$inst getMaster]
+      if {([$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL")
+          && ![first_stage $inst $scan_clock_ports]} break
+    }
     if {$index < 0} {
-      error "scan: chain $chain holds only synchronizer first stages"
+      error "scan: chain $chain has no flop with a reset outside a synchronizer's first stage"
     }
     set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 

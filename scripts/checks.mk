@@ -1,5 +1,6 @@
 SCAN_DATABASE ?= build/flow/place.odb
-RESET_NETLIST ?= build/flow/synth/timpani_qlm.v
+# the placed database, so that the scan outputs come from their chains
+RESET_NETLIST ?= build/flow/place.odb
 CHECKS_DIR ?= build/checks
 OPENROAD ?= openroad -no_init -exit
 
@@ -27,16 +28,17 @@ scan-sim-bad:
 reset-sim:
 	python3 scripts/reset_sim.py $(RESET_NETLIST) --work $(CHECKS_DIR)/reset_sim
 
-# a copy of the netlist with the stop controller's reset tied off must show qdr_cal_ack unknown after reset
+# a copy of the netlist with one reset tied off behind pp_core_ready must show pp_core_ready unknown after
+# reset. The stop controller's state, tied off before, reloads a known value during the reset.
 reset-sim-bad:
 	@mkdir -p $(CHECKS_DIR)/reset_sim_bad
 ifeq ($(suffix $(RESET_NETLIST)),.odb)
 	CHECK_DATABASE=$(RESET_NETLIST) CHECK_NETLIST=$(CHECKS_DIR)/reset_sim_bad/good.v \
 	  $(OPENROAD) -threads 4 scripts/write_netlist.tcl > $(CHECKS_DIR)/reset_sim_bad/netlist.log
-	python3 tests/cases/reset_sim/tie_reset.py --output qdr_cal_ack \
+	python3 tests/cases/reset_sim/tie_reset.py --output pp_core_ready \
 	  $(CHECKS_DIR)/reset_sim_bad/good.v $(CHECKS_DIR)/reset_sim_bad/broken.v
 else
-	python3 tests/cases/reset_sim/tie_reset.py --output qdr_cal_ack \
+	python3 tests/cases/reset_sim/tie_reset.py --output pp_core_ready \
 	  $(RESET_NETLIST) $(CHECKS_DIR)/reset_sim_bad/broken.v
 endif
 	@log=$(CHECKS_DIR)/reset_sim_bad/reset_sim.log; \
@@ -45,5 +47,5 @@ endif
 	  cat $$log; echo "reset-sim-bad: a register without reset passed"; exit 1; \
 	fi; \
 	cat $$log; \
-	if grep -q "^qdr_cal_ack .*(after reset)" $$log; then echo "reset-sim-bad: fails on qdr_cal_ack as it must"; \
+	if grep -q "^pp_core_ready .*(after reset)" $$log; then echo "reset-sim-bad: fails on pp_core_ready as it must"; \
 	else echo "reset-sim-bad: failed for another reason"; exit 1; fi

@@ -91,9 +91,10 @@ from = [
 reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's ready state, each through a qlm_sync chain on the receiving clock"
 
 # The lclk and xclk chains end on their own flops, while the SDC bounds every scan_out on mclk in func mode.
+# Each chain ends on the flop with an asynchronous reset nearest its end, so these names follow the placement.
 [[crossing]]
 scheme = "other"
-from = ["u_xclk_reset.second_stage", "u_enqueue_fifo.g_row[*].row_data"]
+from = ["u_return_fifo.u_write_pointer_sync.data_out[0]", "u_enqueue_fifo.u_write_response.wait_count[0]", "cb_out_valid"]
 to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
