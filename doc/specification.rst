@@ -128,10 +128,11 @@ needs a backlog and none in flight, and a return needs one in flight.
 The row writes of a cycle are registered and land in the rows at the end of the next cycle, and every read compares
 its queue with the landing writes and takes their values, so a read always sees the row with every earlier decision
 in it. A read takes its queue as a select decoded one-hot into a group of 16 and a member of the group, and each
-bit is an AND-OR over the 256 rows. The P0, D0 and return selects are registered with their queue numbers. Two
+bit is an AND-OR over the 256 rows. The P0, DR and return selects are registered with their queue numbers. Three
 reads are made one cycle before their use and registered with the writes landing meanwhile: the enqueue engine's
-at E1 and the fetch return's at the raw return. Their compares against the writes landing in the cycle of use are
-made in the cycle of the read.
+at E1, the fetch return's at the raw return and the dequeue engine's at DR. The enqueue and return reads make their
+compares against the writes landing in the cycle of use in the cycle of the read. D0 makes its own, so the pop row
+at D0 is the registered read, then the writes that landed at the end of DR, then those landing at the end of D0.
 
 Units and pipeline
 ------------------
@@ -264,12 +265,18 @@ Dequeue engine
 
 Requests enter a window of 8 entries in order, each with a 4-bit sequence number, and a request is admitted only while
 it is within 8 of the oldest request not yet done, so no return is overtaken by more than seven later requests. In
-each cycle the engine serves the oldest entry that is the oldest for
-its queue in the window and whose queue either has a cached element (a pop) or holds nothing at all (an empty
-return). It takes a new operation only with room for its return in the return FIFO, counting those in its pipeline.
-Configuration responses take the return path in cycles in which no pop is selected.
+each cycle the engine picks the oldest entry that is the oldest for its queue among the entries not in DR or D0 and
+is not waiting for its queue to change. The entry's row is read at DR and decided at D0. A pop is made when the
+queue has a cached element, and an empty return when it holds nothing at all. Otherwise the entry waits in the window
+until an element arrives in its queue's head cache. The engine takes a new operation only with room for its return
+in the return FIFO, counting those in its pipeline. Configuration responses take the return path in cycles in which
+no pop is selected.
 
-- D0 selects, presents the head-cache read of slot head, and updates count, head and sentinel.
+- DS picks an entry, or the request entering the window, and registers its queue and select.
+- DR reads the row of that queue and registers it together with the writes landing at the end of the cycle.
+- D0 merges the registered row with the writes landing at the end of D0 and decides. It presents the head-cache read
+  of slot head, and updates count, head and sentinel. An entry of the same queue may be in DR behind an entry in D0,
+  and its row at D0 takes the pop of the entry before it from the landing writes.
 - D1 waits for the entry, which is captured at the end of the cycle.
 - D2 formats the return and pushes it into the return FIFO, and frees the popped pointer if its successor was already
   cached when the pop was made (count of 2 or more).
@@ -330,9 +337,9 @@ Dequeue latency budget
    * - write pointer synchronizer, with the crossing
      - 4 mclk
      - 48.0 ns
-   * - window entry and D0
-     - 2 mclk
-     - 24.0 ns
+   * - window entry, DR and D0
+     - 3 mclk
+     - 36.0 ns
    * - D1 and D2
      - 2 mclk
      - 24.0 ns
@@ -344,10 +351,13 @@ Dequeue latency budget
      - 12.8 ns
    * - total
      -
-     - 172.8 ns, 13.5 lclk cycles
+     - 184.8 ns, 14.4 lclk cycles
 
-The requirement is 14 lclk cycles (180 ns). The margin is small because the three-stage pointer synchronizers
-that make the flush safe cost one cycle on each side.
+The requirement is 14 lclk cycles (180 ns). The sum in the table takes both crossings at their worst phase, which no
+request meets. The return is written on an mclk edge at most 12.8 + 12.0 + 8 x 12.0 = 120.8 ns after the request,
+and the lclk edge at 128.0 ns samples it with 7.2 ns to spare, so the return leaves at most 128.0 + 38.4 + 12.8 =
+179.2 ns (14 lclk cycles) after the request. The margin is small because the three-stage pointer synchronizers
+that make the flush safe cost one cycle on each side, and DR costs one mclk cycle.
 
 Pointer space
 -------------

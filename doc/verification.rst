@@ -25,8 +25,10 @@ carry, the head-cache write queues, bypass, the fetch-pointer hand-off, fold slo
 pointer ownership, that each descriptor returned is the one appended, per-queue order, and deadlock. It models 2
 queues, 2 head-cache slots and 6 pointers, with a low-part threshold of 2, a high part up to 2, a pending cache of 2
 entries, a window of 2, a hand-off queue of 3, a QDR latency of 2, a write window of 3 and one corrected error a run.
-Inputs arrive one a cycle and fold slots are chosen by the environment. Popped pointers are freed at D0 rather than
-D2. The free-pointer manager, the configuration decoder, return-FIFO space, core_hold, resets and uncorrectable
+Inputs arrive one a cycle and fold slots are chosen by the environment. A dequeue entry is picked one cycle before
+D0 decides on it, and a request is picked no earlier than the cycle after it enters the window. D0 sees its row with
+every write in it, and the forwarding that gives it that row is checked by the RTL assertions. Popped pointers are
+freed at D0 rather than D2. The free-pointer manager, the configuration decoder, return-FIFO space, core_hold, resets and uncorrectable
 errors are left out. Two queues cannot reach a four-way bank collision or a hand-off starved behind other queues'
 fetches, so those two rules rest on analysis.
 

@@ -79,6 +79,8 @@ module qlm_core
   logic              return_continue;
   logic              return_frees_pointer;
   logic              return_room;
+  logic [7:0]        pop_read_queue;
+  queue_select_t     pop_read_select;
   logic [7:0]        pop_queue;
   queue_select_t     pop_select;
   logic [2:0]        pop_count;
@@ -207,6 +209,8 @@ module qlm_core
     .return_continue      (return_continue),
     .return_frees_pointer (return_frees_pointer),
     .return_room          (return_room),
+    .pop_read_queue       (pop_read_queue),
+    .pop_read_select      (pop_read_select),
     .pop_queue            (pop_queue),
     .pop_select           (pop_select),
     .pop_count            (pop_count),
@@ -322,6 +326,8 @@ module qlm_core
     .config_response_valid (config_response_valid),
     .config_response_data  (config_response_data),
     .config_response_pop   (config_response_pop),
+    .pop_read_queue        (pop_read_queue),
+    .pop_read_select       (pop_read_select),
     .pop_queue             (pop_queue),
     .pop_select            (pop_select),
     .pop_count             (pop_count),

@@ -20,6 +20,8 @@ module qlm_dequeue
   input  logic [83:0] config_response_data,
   output logic        config_response_pop,
 
+  output logic [7:0]  pop_read_queue,
+  output queue_select_t pop_read_select,
   output logic [7:0]  pop_queue,
   output queue_select_t pop_select,
   input  logic [2:0]  pop_count,
@@ -68,6 +70,7 @@ module qlm_dequeue
   logic [WINDOW-1:0] entry_discard;
   logic [WINDOW-1:0] entry_blocked;
   logic [WINDOW-1:0] entry_tried;
+  logic [WINDOW-1:0] entry_reading;
   logic [WINDOW-1:0] entry_picked;
   logic [7:0]        entry_queue [WINDOW];
   logic [3:0]        entry_sequence [WINDOW];
@@ -76,6 +79,7 @@ module qlm_dequeue
   logic [3:0]        sequence_distance;
   logic              admit;
 
+  logic [WINDOW-1:0] entry_staged;
   logic [WINDOW-1:0] older_any;
   logic [WINDOW-1:0] older_waiting;
   logic              incoming_behind;
@@ -93,13 +97,17 @@ module qlm_dequeue
   logic [WINDOW:0]   next_discard;
   logic [WINDOW:0]   next_blocked;
   logic [WINDOW:0]   next_tried;
+  logic [WINDOW:0]   next_reading;
   logic [WINDOW:0]   next_picked;
   logic [7:0]        next_queue [WINDOW+1];
   logic [3:0]        next_sequence [WINDOW+1];
   logic [WINDOW-1:0] shift;
   logic [WINDOW-1:0] insert;
 
-  // D0 to D2
+  // DR to D2
+  logic              dr_valid;
+  logic [7:0]        dr_queue;
+  queue_select_t     dr_select;
   logic              d0_valid;
   logic [7:0]        d0_queue;
   queue_select_t     d0_select;
@@ -153,6 +161,7 @@ module qlm_dequeue
 
   // per-queue order inside the window, among the entries still waiting
   assign entry_waiting = entry_valid & ~entry_leaving;
+  assign entry_staged = entry_reading | entry_picked;
 
   always_comb begin
     incoming_behind = 1'b0;
@@ -162,10 +171,10 @@ module qlm_dequeue
       for (int earlier = 0; earlier < later; earlier++) begin
         if (entry_waiting[earlier] && entry_queue[earlier] == entry_queue[later]) begin
           older_any[later] = 1'b1;
-          older_waiting[later] |= !entry_picked[earlier];
+          older_waiting[later] |= !entry_staged[earlier];
         end
       end
-      incoming_behind |= entry_waiting[later] && !entry_picked[later] && entry_queue[later] == request_queue;
+      incoming_behind |= entry_waiting[later] && !entry_staged[later] && entry_queue[later] == request_queue;
     end
   end
 
@@ -178,29 +187,39 @@ module qlm_dequeue
   assign sequence_distance = request_sequence - oldest_sequence;
   assign admit = !(|entry_waiting) || sequence_distance < 4'd8;
 
-  // DS: the oldest entry that is first for its queue, not counting one now in D0, and
-  // not waiting for its queue to change. A fetch return releases its waiting entry in the
-  // same cycle, because the pop in the next cycle sees the element.
+  // DS: the oldest entry that is first for its queue, not counting those now in DR and D0,
+  // and not waiting for its queue to change. A fetch return releases its waiting entry in
+  // the same cycle, because the pop two cycles later sees the element.
   assign request_pop = request_valid && (!entry_valid[WINDOW-1] || |entry_leaving) && admit
                        && !core_hold && !request_flush;
-  assign eligible = entry_waiting & ~(entry_blocked & ~return_hit) & ~entry_picked & ~older_waiting;
+  assign eligible = entry_waiting & ~(entry_blocked & ~return_hit) & ~entry_staged & ~older_waiting;
   assign pick_found = lowest_index(eligible);
   assign pick_incoming = !pick_found[3] && request_pop && !incoming_behind;
 
+  // DR reads the pick's row, which D0 takes with the writes landed since
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      dr_valid <= 1'b0;
+      dr_queue <= '0;
+      dr_select <= '{group: 16'd1, member: 16'd1};
       d0_valid <= 1'b0;
       d0_queue <= '0;
       d0_select <= '{group: 16'd1, member: 16'd1};
     end else begin
-      d0_valid <= pick_found[3] || pick_incoming;
-      d0_queue <= pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue;
-      d0_select <= queue_select(pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue);
+      dr_valid <= pick_found[3] || pick_incoming;
+      dr_queue <= pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue;
+      dr_select <= queue_select(pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue);
+      d0_valid <= dr_valid;
+      d0_queue <= dr_queue;
+      d0_select <= dr_select;
     end
   end
 
+  assign pop_read_queue = dr_queue;
+  assign pop_read_select = dr_select;
+
   // the oldest dry request, for the prefetcher
-  assign starving = entry_waiting & entry_blocked & ~entry_tried & ~older_any & ~entry_picked;
+  assign starving = entry_waiting & entry_blocked & ~entry_tried & ~older_any & ~entry_staged;
   assign starving_found = lowest_index(starving);
   assign starving_valid = starving_found[3];
   assign starving_queue = entry_queue[starving_found[2:0]];
@@ -246,7 +265,8 @@ module qlm_dequeue
       // the entry that becomes the oldest is offered to the prefetcher again, now as urgent
       next_tried[entry] = (entry_tried[entry] || (starving_taken && starving_found[2:0] == 3'(entry)))
                           && !event_hit[entry] && !(entry == 1 && entry_leaving[0]);
-      next_picked[entry] = pick_found[3] && pick_found[2:0] == 3'(entry);
+      next_reading[entry] = pick_found[3] && pick_found[2:0] == 3'(entry);
+      next_picked[entry] = entry_reading[entry];
       next_queue[entry] = entry_queue[entry];
       next_sequence[entry] = entry_sequence[entry];
     end
@@ -255,6 +275,7 @@ module qlm_dequeue
     next_discard[WINDOW] = 1'b0;
     next_blocked[WINDOW] = 1'b0;
     next_tried[WINDOW] = 1'b0;
+    next_reading[WINDOW] = 1'b0;
     next_picked[WINDOW] = 1'b0;
     next_queue[WINDOW] = '0;
     next_sequence[WINDOW] = '0;
@@ -278,6 +299,7 @@ module qlm_dequeue
       entry_discard <= '0;
       entry_blocked <= '0;
       entry_tried <= '0;
+      entry_reading <= '0;
       entry_picked <= '0;
     end else begin
       for (int entry = 0; entry < WINDOW; entry++) begin
@@ -287,13 +309,15 @@ module qlm_dequeue
           entry_discard[entry] <= 1'b0;
           entry_blocked[entry] <= 1'b0;
           entry_tried[entry] <= 1'b0;
-          entry_picked[entry] <= pick_incoming;
+          entry_reading[entry] <= pick_incoming;
+          entry_picked[entry] <= 1'b0;
         end else if (shift[entry]) begin
           entry_valid[entry] <= next_valid[entry+1];
           entry_leaving[entry] <= next_leaving[entry+1];
           entry_discard[entry] <= next_discard[entry+1];
           entry_blocked[entry] <= next_blocked[entry+1];
           entry_tried[entry] <= next_tried[entry+1];
+          entry_reading[entry] <= next_reading[entry+1];
           entry_picked[entry] <= next_picked[entry+1];
         end else begin
           entry_valid[entry] <= next_valid[entry];
@@ -301,6 +325,7 @@ module qlm_dequeue
           entry_discard[entry] <= next_discard[entry];
           entry_blocked[entry] <= next_blocked[entry];
           entry_tried[entry] <= next_tried[entry];
+          entry_reading[entry] <= next_reading[entry];
           entry_picked[entry] <= next_picked[entry];
         end
       end
@@ -391,10 +416,15 @@ module qlm_dequeue
     ((entry_valid + 1'b1) & entry_valid) == '0);
   two_in_d0 : assert property (@(posedge clock) disable iff (!reset_n)
     (entry_picked & (entry_picked - 1'b1)) == '0 && (entry_picked & ~entry_waiting) == '0);
+  two_in_dr : assert property (@(posedge clock) disable iff (!reset_n)
+    (entry_reading & (entry_reading - 1'b1)) == '0 && (entry_reading & ~entry_waiting) == '0
+    && (entry_reading & entry_picked) == '0);
   two_leaving : assert property (@(posedge clock) disable iff (!reset_n)
     (entry_leaving & (entry_leaving - 1'b1)) == '0 && (entry_leaving & ~entry_valid) == '0);
   d0_without_entry : assert property (@(posedge clock) disable iff (!reset_n)
     d0_valid == |entry_picked);
+  dr_without_entry : assert property (@(posedge clock) disable iff (!reset_n)
+    dr_valid == |entry_reading);
   config_response_missing : assert property (@(posedge clock) disable iff (!reset_n)
     config_response_pop |-> config_response_valid);
 `endif

@@ -31,6 +31,8 @@ module qlm_queue_book
   output logic              return_frees_pointer,
   output logic              return_room,
 
+  input  logic [7:0]        pop_read_queue,
+  input  queue_select_t     pop_read_select,
   input  logic [7:0]        pop_queue,
   input  queue_select_t     pop_select,
   input  logic              pop_valid,
@@ -80,6 +82,8 @@ module qlm_queue_book
   logic [15:0]        lookup_data;
   logic [15:0]        take_data;
   logic [13:0]        pop_data;
+  logic [13:0]        popped_data;
+  landing_t           popped_landing;
   logic [10:0]        return_data;
   queue_row_t         looked_up;
   landing_hits_t      enqueue_hits;
@@ -237,7 +241,7 @@ module qlm_queue_book
   );
 
   qlm_row_read #(.WIDTH(14)) u_pop_read (
-    .select (pop_select),
+    .select (pop_read_select),
     .rows   (pop_fields),
     .data   (pop_data)
   );
@@ -251,12 +255,13 @@ module qlm_queue_book
   // Each port sees its row as it stands once the writes now landing are in. The E1 read
   // takes its landing writes at E1, and the queue compares for the writes landing at E2
   // are made at E1 against the ports that will decide them, so E2 only selects. The return
-  // row is read in the same way a cycle ahead, at the raw return.
+  // row is read in the same way a cycle ahead, at the raw return. The pop row is read at DR
+  // and kept apart from the writes landing with it, and D0 merges both with its own.
   always_comb begin
     take_row = apply(take_data, landing(hits(take_queue)));
     pop_row = '0;
-    {pop_row.count, pop_row.head, pop_row.fetching, pop_row.low, pop_row.high_nonzero} = pop_data;
-    pop_row = apply(pop_row, landing(hits(pop_queue)));
+    {pop_row.count, pop_row.head, pop_row.fetching, pop_row.low, pop_row.high_nonzero} = popped_data;
+    pop_row = apply(apply(pop_row, popped_landing), landing(hits(pop_queue)));
     return_row = apply(fetched_up, landing(return_hits));
     enqueue_row = apply(looked_up, landing(enqueue_hits));
   end
@@ -289,6 +294,8 @@ module qlm_queue_book
   always_ff @(posedge clock) begin
     taken_data <= take_data;
     taken_landing <= landing(hits(take_queue));
+    popped_data <= pop_data;
+    popped_landing <= landing(hits(pop_read_queue));
   end
 
   assign taken_row = apply(taken_data, taken_landing);

@@ -132,6 +132,7 @@ var
   focus: Queue;
 
   window: array[0..WINDOW_ENTRIES - 1] of Queue;
+  reading: -1..WINDOW_ENTRIES - 1;
 
   ghost: array[Pointer] of Ghost;
   expected: array[Queue] of array[0..MAX_LENGTH - 1] of Pointer;
@@ -323,6 +324,7 @@ ruleset command: 0..2; cq: Queue; ask: boolean; rq: Queue; err: boolean; swap: b
     slot: Slot;
     element: Element;
     served: -1..WINDOW_ENTRIES - 1;
+    staged: -1..WINDOW_ENTRIES - 1;
     q: Queue;
     candidate: boolean;
     best: Count;
@@ -365,20 +367,21 @@ ruleset command: 0..2; cq: Queue; ask: boolean; rq: Queue; err: boolean; swap: b
       end;
     end;
 
-    -- dequeue D0: oldest entry that is oldest for its queue and can be served
+    -- dequeue D0: the entry read at DR in the last cycle, now first for its queue, pops or
+    -- answers empty from its row as forwarded to this cycle, or else waits in the window
     served := -1;
-    for i: 0..WINDOW_ENTRIES - 1 do
-      if served = -1 & !isundefined(window[i]) then
-        q := window[i];
-        candidate := true;
-        for j: 0..WINDOW_ENTRIES - 1 do
-          if j < i then
-            if window[j] = q then candidate := false; end;
-          end;
+    if reading >= 0 then
+      q := window[reading];
+      candidate := true;
+      for j: 0..WINDOW_ENTRIES - 1 do
+        if j < reading then
+          if window[j] = q then candidate := false; end;
         end;
-        if candidate & (start[q].count > 0 | holds_nothing(start[q])) then
-          served := i;
-        end;
+      end;
+      if candidate & (start[q].count > 0 | holds_nothing(start[q])) then
+        served := reading;
+      else
+        cover "entry read at DR finds its queue changed at D0" candidate;
       end;
     end;
     if served >= 0 then
@@ -441,6 +444,28 @@ ruleset command: 0..2; cq: Queue; ask: boolean; rq: Queue; err: boolean; swap: b
         end;
       end;
       undefine window[WINDOW_ENTRIES - 1];
+    end;
+
+    -- DS: the oldest entry first for its queue among those not in D0, read at DR next
+    staged := -1;
+    if served = -1 then
+      staged := reading;
+    end;
+    reading := -1;
+    for i: 0..WINDOW_ENTRIES - 1 do
+      if reading = -1 & i != staged & !isundefined(window[i]) then
+        q := window[i];
+        candidate := true;
+        for j: 0..WINDOW_ENTRIES - 1 do
+          if j < i & j != staged then
+            if window[j] = q then candidate := false; end;
+          end;
+        end;
+        if candidate & (start[q].count > 0 | holds_nothing(start[q])) then
+          reading := i;
+          cover "entry read at DR behind a pop of its queue at D0" !isundefined(popped.queue) & popped.queue = q;
+        end;
+      end;
     end;
 
     -- decoded return: the corrected entry goes to slot head + count
@@ -916,6 +941,7 @@ begin
   undefine pipe;
   undefine decoded;
   undefine window;
+  reading := -1;
   undefine expected;
   errors_left := ERRORS;
   appends_allowed := true;
