@@ -103,7 +103,7 @@ SIGNOFF_CONFIG := signoff/timpani_qlm.toml
 .PHONY: bench early model ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff-early
@@ -122,7 +122,8 @@ signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) gds views check-floorplan NUM_CORES=8 || exit 1; \
 	$(MAKE) signoff-full || status=1; \
-	$(MAKE) -k clock-metrics clock-metrics-cases scan-sim reset-sim || status=1; \
+	$(MAKE) -k clock-metrics clock-metrics-cases scan-sim scan-sim-bad reset-sim reset-sim-bad \
+	  SCAN_DATABASE=$(FINAL)/timpani_qlm.odb RESET_NETLIST=$(FINAL)/timpani_qlm.odb || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/logs/times.txt; exit $$status
 
 signoff-full:
