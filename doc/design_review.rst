@@ -140,7 +140,7 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - A grant taken and used in an append within about one cycle of lrst_n is also recovered from the grant FIFO, so one pointer is both free and in a queue. Commands still in the enqueue FIFO are lost.
      - serious
      - The enqueue FIFO's write pointer has a fourth synchronizer stage and the core takes no command while the grant FIFO's mclk side flushes, so a command is taken only once the recovery walk's view holds the read of its grant. A command whose grant is recovered is discarded. The acknowledge synchronizer on that side has a third stage, so the cleared pointer still fills the longer synchronizer before the request falls. Resetting the lclk sides of the two FIFOs with mrst_n alone was not taken, because it changes what an lrst_n does at the ports.
-     - lrst_grant_race; messages model; test=lrst_grant_race
+     - case lrst_grant_race (tests/cases); messages model; test=directed_reset (a grant appended at once with lrst_n 0 to 4 lclk cycles later, ten trials)
    * - M4
      - A short mrst_n pulse leaves pp_core_ready high long enough for a stale grant to be appended.
      - serious
