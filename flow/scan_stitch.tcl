@@ -32,6 +32,12 @@ proc serpentine {insts band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+proc chain_end {inst clock_ports} {
+  set master [$inst getMaster]
+  expr {([$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL")
+        && ![first_stage $inst $clock_ports]}
+}
+
 set tie_nets {}
 set chain 0
 set dbu [$block getDbUnitsPerMicron]
@@ -39,23 +45,52 @@ foreach domain [lsort [dict keys $scan_flops]] {
   set ordered [serpentine [dict get $scan_flops $domain] [expr {round($scan_band * $dbu)}]]
   set count [dict get $chains_of $domain]
   set length [expr {double([llength $ordered]) / $count}]
+  set parts {}
   for {set part 0} {$part < $count} {incr part} {
-    set members [lrange $ordered [expr {round($part * $length)}] [expr {round(($part + 1) * $length) - 1}]]
+    lappend parts [lrange $ordered [expr {round($part * $length)}] [expr {round(($part + 1) * $length) - 1}]]
+  }
 
-    # The flop nearest the chain's end that has an asynchronous reset and is no synchronizer's first stage is
-    # moved to the end, so that scan_out is known from the reset on in functional mode.
+  # The flop nearest the chain's end that has an asynchronous reset and is no synchronizer's first stage is
+  # moved to the end, so that scan_out is known from the reset on in functional mode.
+  set missing {}
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lindex $parts $part]
     set index [llength $members]
-    while {[incr index -1] >= 0} {
-      set inst [lindex $members $index]
-      set master [$inst getMaster]
-      if {([$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL")
-          && ![first_stage $inst $scan_clock_ports]} break
-    }
+    while {[incr index -1] >= 0 && ![chain_end [lindex $members $index] $scan_clock_ports]} {}
     if {$index < 0} {
-      error "scan: chain $chain has no flop with a reset outside a synchronizer's first stage"
+      lappend missing $part
+      continue
     }
-    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    lset parts $part [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+  }
 
+  # A chain of FIFO rows alone has no such flop, so it takes the one nearest its end from another chain of
+  # the domain, whose own end stays.
+  foreach part $missing {
+    lassign [[lindex $parts $part end] getLocation] end_x end_y
+    set best {}
+    for {set other 0} {$other < $count} {incr other} {
+      if {$other == $part || $other in $missing} continue
+      foreach inst [lrange [lindex $parts $other] 0 end-1] {
+        if {![chain_end $inst $scan_clock_ports]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other $inst]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "scan: chain [expr {$chain + $part}] has no flop with a reset outside a synchronizer's first stage"
+    }
+    lassign $best distance other inst
+    set donor [lindex $parts $other]
+    set position [lsearch -exact $donor $inst]
+    lset parts $other [lreplace $donor $position $position]
+    lset parts $part [concat [lindex $parts $part] [list $inst]]
+  }
+
+  foreach members $parts {
     set source [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
     foreach inst $members {
       [$inst findITerm SCD] connect $source
