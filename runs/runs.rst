@@ -67,3 +67,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - 83,758 nets
      - `R05 clock tree and global route <05-landed-global-route.rst>`_
+   * - R06
+     - placement of the restructured RTL
+     - -3.02 / -290
+     - -0.04
+     - +2.20
+     - not measured
+     - not measured
+     - not measured
+     - 77,015
+     - `R06 placement of the restructured RTL <06-restructured-placement.rst>`_

@@ -94,7 +94,7 @@ reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's r
 # Each chain ends on the flop with an asynchronous reset nearest its end, so these names follow the placement.
 [[crossing]]
 scheme = "other"
-from = ["u_return_fifo.u_write_pointer_sync.data_out[0]", "u_enqueue_fifo.u_write_response.wait_count[0]", "cb_out_valid"]
+from = ["u_enqueue_fifo.u_read_pointer_sync.stage[5]", "u_enqueue_fifo.u_read_pointer_sync.stage[6]", "u_xclk_reset.second_stage"]
 to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
