@@ -53,9 +53,11 @@ set antenna_margin 30
 
 # detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# With global-route overflow left, the router's later iterations barely lower the violation count, so it stops
-# after 12 and the violations stand in the run's record.
-set route_end_iteration 12
+# With global-route overflow left, the router's later iterations barely lower the violation count and each
+# takes many minutes on this block, so it stops after 4 and the violations stand in the run's record.
+set route_end_iteration 4
+# Antenna repair reroutes the whole block, so it is run only once the routing is nearly clean.
+set antenna_route_violations_max 1000
 set final_odb $build_dir/final/timpani_qlm.odb
 set final_def $build_dir/final/timpani_qlm.def
 set final_netlist $build_dir/final/timpani_qlm.v

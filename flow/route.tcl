@@ -14,7 +14,11 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
   -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # diodes for what the routed wires still break, then one more pass
-if {[check_antennas -report_file $reports/route_antennas.rpt]} {
+set channel [open $reports/route_drc.rpt r]
+set route_violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "route: $route_violations violations after detailed routing"
+if {[check_antennas -report_file $reports/route_antennas.rpt] && $route_violations <= $antenna_route_violations_max} {
   repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1
