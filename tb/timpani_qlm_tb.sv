@@ -1031,7 +1031,15 @@ module timpani_qlm_tb;
     $display("FIGURE dequeue_rate %0.4f", dequeue_rate_low);
     conservation("after the workload");
 
-    // a full drain would take as long as the fill, so a sample of queues is emptied, in turn
+    // A full drain would take as long as the fill. Every queue instead gets a burst of requests,
+    // whose pops meet the refill that the first one started, and a sample is then emptied in turn.
+    begin
+      int burst = 3;
+      for (int q = 0; q < ALL_QUEUES; q++) begin
+        for (int i = 0; i < burst && i < scoreboard.length(q); i++) sched_script.push_back(q);
+        while (sched_script.size() > burst) @(posedge lclk);
+      end
+    end
     begin
       int sample [$];
       int left = 0;
