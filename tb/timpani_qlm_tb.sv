@@ -1678,6 +1678,20 @@ module timpani_qlm_tb;
     enq_mode = ENQ_OFF;
     drain();
 
+    // Each append goes to an empty queue with its head at slot 0 and is requested a few cycles
+    // later, among pops of six backlogged queues whose fetch returns arrive in most cycles. Some
+    // pops thus read the element while it waits behind a return in the bank's write queue.
+    bench_note("appends requested at once, among fetch returns of six backlogged queues");
+    for (int i = 0; i < 30; i++) for (int a = 0; a < 6; a++) push_append(90 + a);
+    wait_script(2000);
+    for (int i = 0; i < 80; i++) begin
+      push_append(170 + i);
+      for (int k = 0; k < i % 6; k++) sched_script.push_back(90 + (i + k) % 6);
+      sched_script.push_back(170 + i);
+      while (sched_script.size() > 0) @(posedge lclk);
+    end
+    drain();
+
     bench_note($sformatf("longest empty return so far %0d lclk cycles", empty_latency_worst));
     bench_note("requests to empty queues behind a backlogged one");
     append_burst(150, 100);
