@@ -51,7 +51,8 @@ document. Every run ends with the pointer conservation check of the interface do
    * - Run
      - Checks
    * - test=workload
-     - full load over five queue mixes, the rate figures, and the activity for power
+     - full load over five queue mixes, the rate figures, the activity for power, and three requests in a row to
+       every queue, whose pops meet the refill started by the first
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
@@ -67,7 +68,7 @@ document. Every run ends with the pointer conservation check of the interface do
    * - test=exhaust
      - unused pointers spent, grants from the free stacks with dequeues paused
    * - test=directed_queue
-     - review rows R1 to R4, R9, D1 and D6
+     - review rows R1 to R4, R9, D1 and D6, and pops of elements still in a head-cache bank's write queue
    * - test=directed_reset
      - review rows R5 to R7, R10, D2 to D5 and M3
    * - test=capture
