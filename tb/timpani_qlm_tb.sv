@@ -1031,7 +1031,15 @@ module timpani_qlm_tb;
     $display("FIGURE dequeue_rate %0.4f", dequeue_rate_low);
     conservation("after the workload");
 
-    // a full drain would take as long as the fill, so a sample of queues is emptied, in turn
+    // A full drain would take as long as the fill. Every queue instead gets a burst of requests,
+    // whose pops meet the refill that the first one started, and a sample is then emptied in turn.
+    begin
+      int burst = 3;
+      for (int q = 0; q < ALL_QUEUES; q++) begin
+        for (int i = 0; i < burst && i < scoreboard.length(q); i++) sched_script.push_back(q);
+        while (sched_script.size() > burst) @(posedge lclk);
+      end
+    end
     begin
       int sample [$];
       int left = 0;
@@ -1668,6 +1676,20 @@ module timpani_qlm_tb;
       while (sched_script.size() > 2) @(posedge lclk);
     end
     enq_mode = ENQ_OFF;
+    drain();
+
+    // Each append goes to an empty queue with its head at slot 0 and is requested a few cycles
+    // later, among pops of six backlogged queues whose fetch returns arrive in most cycles. Some
+    // pops thus read the element while it waits behind a return in the bank's write queue.
+    bench_note("appends requested at once, among fetch returns of six backlogged queues");
+    for (int i = 0; i < 30; i++) for (int a = 0; a < 6; a++) push_append(90 + a);
+    wait_script(2000);
+    for (int i = 0; i < 80; i++) begin
+      push_append(170 + i);
+      for (int k = 0; k < i % 6; k++) sched_script.push_back(90 + (i + k) % 6);
+      sched_script.push_back(170 + i);
+      while (sched_script.size() > 0) @(posedge lclk);
+    end
     drain();
 
     bench_note($sformatf("longest empty return so far %0d lclk cycles", empty_latency_worst));
