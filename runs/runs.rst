@@ -77,3 +77,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not measured
      - 77,015
      - `R06 placement of the restructured RTL <06-restructured-placement.rst>`_
+   * - R07
+     - clock tree and global route of the restructured RTL
+     - -3.54 / -1211 after the tree; -12.62 at global route (both corners)
+     - see record
+     - see record
+     - +0.050 after the tree; -1.17 at global route
+     - 124,479 (met1 62.1%, met2 63.3%)
+     - not routed
+     - 81,485 before hold repair, 4,470 hold buffers
+     - `R07 clock tree and global route <07-restructured-backend.rst>`_

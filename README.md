@@ -7,39 +7,51 @@ with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
 ![floorplan with the seven SRAMs and the met4 straps, run R02](runs/02-clock-tree.png)
 
-The design is **not signed off**. The RTL and the testbench are complete at full size and the flow reaches
-placement; mclk setup at placement and the later stages are open, as the table shows.
+The design is **not signed off**. The RTL and the testbench are complete at full size, and the flow runs
+through placement, the clock trees and global routing. Placed mclk setup, the clock targets, global-route
+overflow and everything from detailed routing on are open, as the table shows. RTL freeze is not declared:
+the prefetcher's take read and member pick still need a pipeline stage for mclk timing.
 
 ## Targets and results
 
-Bench figures are from the ten runs of `make bench` on the RTL of commit c1a246b; layout figures name the run record
-in `runs/`.
+Bench, coverage and mutant figures are from `make bench` on commit 90bcc68; layout figures name the run
+record in `runs/`.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | enqueue rate, lowest over the mixes | at least 0.999 | 1.000 | test=workload |
-| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.838 (eight hot queues): **missed** | test=workload |
-| dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 0.998 / 1.000 / 1.000 | test=workload |
-| dequeue rate, one backlogged queue | listed miss (review R1) | 0.177 | test=workload |
-| dequeue latency, head cached | at most 14 lclk | 11 | test=latency |
-| resume after a restart or reset | at most 16 mclk | 29 (23 to 31 over 40 seeds): **missed** | test=stop_restart |
+| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.825 (eight hot queues): **missed** | test=workload |
+| dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 1.000 / 1.000 / 1.000 | test=workload |
+| dequeue rate, one backlogged queue | listed miss (review R1) | 0.178 | test=workload |
+| dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
+| resume after a restart or reset | at most 16 mclk | 24 (21 to 26 over seeds): **missed** | test=stop_restart |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| mutants caught, all modules / control | 85% / 70% | 73% (22 of 30) / met | `signoff --only mutants` |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -7.90 ns: **missed** | R04 |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | -0.37 / +2.21 ns | R04 |
-| shift mode at placement | clean | +16.2 ns | R01 |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 72,608 | R04 |
-| starting utilization | 46% | 46.0% | R01 |
-| clock skew and insertion | 0.6 / 3.5 ns (mclk, lclk), 0.5 / 3.0 ns (xclk) | not met: see the record | R02 |
-| global route overflow | none | 483,570 tracks over the bookkeeping rows | R03 |
-| setup and hold at every corner after routing, IR drop, DRC, LVS | signoff | not reached | |
+| bench run time, all runs | under 40 s | 59 to 66 s: **missed** | `make bench` |
+| coverage, lines / branches | 90% / 90% | 98.7% / 98.0% | `make bench` |
+| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 75% (15 of 20) | `make bench` |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -3.02 ns: **missed** | R06 |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | -0.04 / +2.20 ns | R06 |
+| recovery and removal at placement | met | +1.79 ns | R06 |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 77,015 | R06 |
+| starting utilization | 46% | 46.0% | R06 |
+| mclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 4.77 / 6.48 ns: **missed** | R07 |
+| lclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 3.53 / 4.39 ns: **missed** | R07 |
+| xclk latency, ss (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.90 / 3.30 / 3.25 ns | R07 |
+| global route overflow | none | 124,479 tracks, over the bookkeeping rows: **missed** | R07 |
+| scan shift, four-state reset simulation | every chain, no unknown control output | 14 chains pass; 23 outputs known | R06 |
+| setup and hold after routing, IR drop, DRC, LVS, gatesim | signoff | not reached | |
 
-Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run
-passes), the flow through placement, the floorplan and scan checks, and the scan shift and reset simulations.
-Open: mclk timing (the 256:1 bookkeeping reads and the 256-way fetch selection need another pipeline stage), the
-dequeue rate with eight hot queues, the resume time after a reset, better tests for eight mutant survivors, the
-clock tree targets, and everything from routing on. Review row M3 (grant recovery at an lclk reset) is open in
-`doc/design_review.rst`.
+Closed: the specification and review table (review rows M3 and M4 are now fixed), the protocol models, the
+full RTL and its testbench (every run passes, coverage and mutants above their bars and in CI), the flow
+through global routing with flow-built clock trees, the floorplan and scan checks, and the scan shift and
+reset simulations. Open: mclk timing (the take read and the fetch member pick need a stage ahead, as the pop
+read now has), the congestion over the bookkeeping rows that follows from the same reads, the clock
+insertion and skew of mclk and lclk, the dequeue rate with eight hot queues, the resume time after a reset,
+and detailed routing, GDS and the full `signoff run`.
+
+Known weaknesses: the bench runs take 59 to 66 s together, over the 40 s target, because the backlog-64 mix
+fills all 256 queues; `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions
+are not evaluated there; placed WNS moves by up to 1.5 ns between placements with the same logic.
 
 ## Running it
 
@@ -49,11 +61,13 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, in about 18 minutes at 8 threads): `signoff run --only lock,design,bench,mutants`, the flow through placement with the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
+| `make ci` | the test command (CI runs it through `.ci/run`, in about 25 minutes at 8 threads): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs on the RTL, through `signoff` |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and stitching, under `build/flow/` |
 | `make model` | the two Murphi models of the protocol and the mclk pipeline |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation through every chain, and the four-state reset simulation |
+| `make global-route`, `make route`, `make gds`, `make views` | the clock and reset trees, global and detailed routing, the GDS streamed with KLayout, and the hand-off views (LEF, Liberty and SDC for each mode and corner, SPEF, netlist) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; it has not yet been run to its end, so its run time is not known |
 
 `build/` is a link to a folder under `/var/cache` on a developer's machine and a plain folder elsewhere; nothing in
 it is committed.
