@@ -85,5 +85,5 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - +0.050 after the tree; -1.17 at global route
      - 124,479 (met1 62.1%, met2 63.3%)
      - not routed
-     - 81,485 before hold repair, 4,470 hold buffers
+     - 84,210 after the tree, 4,470 of them hold buffers
      - `R07 clock tree and global route <07-restructured-backend.rst>`_
