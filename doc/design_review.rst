@@ -126,6 +126,17 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - None found inside the memory organisation that the requirements fix and the window of eight. The mix stays a
        listed miss, with its figure, like R1.
      - test=workload, figure dequeue_rate_hot8
+   * - D8
+     - The per-queue bookkeeping in flops is read by four 256-row ports (lookup, take, pop, return) and feeds the
+       256-way fetch selection. Placed, one such read costs 8 to 9 ns at ss_100C_1v60, so a decision in the same
+       mclk cycle misses the period by up to 8 ns, and the read trees overflow global routing over the rows
+       (362,570 tracks in run R05).
+     - serious
+     - Reads through registered one-hot group and member selects and AND-OR column reductions, the return row read a
+       cycle ahead, and the pop row read a stage ahead of the dequeue decision (DR stage): mclk -3.02 ns and
+       124,479 tracks of overflow (runs R06, R07). Open: the take read and the fetch member pick need the same stage
+       ahead, and the rows' wiring still overflows routing.
+     - runs R04 to R07; SVA on every port read and its forwarding
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious
