@@ -18,6 +18,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 pin_access
+file delete -force $reports/congestion.rpt
 # With overflow left the route is still written, so that the congestion map can be read.
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
   -allow_congestion -verbose
@@ -25,9 +26,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Nets into the SRAMs get their gate area from the run-time LEF, so these repairs cover them too.
+# Nets into the SRAMs get their gate area from the run-time LEF, so these repairs cover them too. Each
+# repair reroutes the nets it touches, which through an overflowed region had not ended after 35 minutes
+# (run R07), so with overflow left the repair waits for the routed design.
+set overflowed 0
+if {[file exists $reports/congestion.rpt]} {
+  set channel [open $reports/congestion.rpt r]
+  set overflowed [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
 set_placement_padding -masters $padding_tie_cell -left 1 -right 1
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+if {$overflowed == 0} {
+  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+} else {
+  puts "global route: $overflowed overflowed tiles in the report, antenna repair left to the routed design"
+}
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 
