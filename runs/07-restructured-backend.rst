@@ -72,7 +72,10 @@ Global route
    [INFO GRT-0015] Inserted 12608 diodes.
    [INFO GRT-0009] rerouting 13846 nets.
 
-Pin access took 6 min and global routing 30 min. The overflow fell from 362,570 (R05) to 124,479 and the
+Pin access took 6 min and global routing 30 min. The one antenna-repair pass then inserted 12,608 diodes
+and rerouted 13,846 nets through the overflowed region; that reroute had not ended after 35 minutes and the
+run was stopped there, so this attempt wrote no global-route database. Global route now leaves antenna
+repair to the routed design while overflow remains (commit after this record). The overflow fell from 362,570 (R05) to 124,479 and the
 total wire from 15.7 to 11.4 m, but the hot spot stands where it was: the 200 um tiles with the most
 overflow are the four around (800 to 1200, 800 to 1200) um, and the named nets in the overflowed tiles are
 still mostly the bookkeeping rows (24,331 entries of ``u_core.u_book``, against 34,848 in R05). With that
