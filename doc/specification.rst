@@ -128,11 +128,12 @@ needs a backlog and none in flight, and a return needs one in flight.
 The row writes of a cycle are registered and land in the rows at the end of the next cycle, and every read compares
 its queue with the landing writes and takes their values, so a read always sees the row with every earlier decision
 in it. A read takes its queue as a select decoded one-hot into a group of 16 and a member of the group, and each
-bit is an AND-OR over the 256 rows. The P0, DR and return selects are registered with their queue numbers. Three
-reads are made one cycle before their use and registered with the writes landing meanwhile: the enqueue engine's
-at E1, the fetch return's at the raw return and the dequeue engine's at DR. The enqueue and return reads make their
-compares against the writes landing in the cycle of use in the cycle of the read. D0 makes its own, so the pop row
-at D0 is the registered read, then the writes that landed at the end of DR, then those landing at the end of D0.
+bit is an AND-OR over the 256 rows. The PR, DR and return selects are registered with their queue numbers. Every
+read is made one cycle before its use and registered with the writes landing meanwhile: the enqueue engine's at E1,
+the fetch return's at the raw return, the prefetcher's at PR and the dequeue engine's at DR. The enqueue and return
+reads make their compares against the writes landing in the cycle of use in the cycle of the read. P0 and D0 make
+their own, so the take row at P0 and the pop row at D0 are the registered read, then the writes that landed at the
+end of PR or DR, then those landing at the end of the cycle of use.
 
 Units and pipeline
 ------------------
@@ -234,7 +235,11 @@ that no queue waits behind another for ever. A pop starts the refill of its queu
 table and one P2 slot are kept for the read of the oldest dry request, because a table full of elements that no
 request wants would otherwise stop the window.
 
-- P0 selects the queue, sets fetching and takes one element from the backlog.
+- S1 picks the group and class, and S2 picks the queue. A queue in PR or P0 is not picked again.
+- PR reads the row of the queue and registers it together with the writes landing at the end of the cycle.
+- P0 checks the queue against its row as forwarded to the cycle, sets fetching and takes one element from the
+  backlog. While a continuation takes the bookkeeping write, P0 and the stages before it wait, and the P0 row is
+  registered again as it stands at the end of the cycle, so that the next cycle adds only its own landing writes.
 - P1 reads the head state, which is captured at the end of the cycle.
 - P2 presents the QDR read of the fetch pointer, with the queue as its tag. The QDR interface may hold it (write
   window or a read slot taken by a continuation), and P0 and P1 then wait.

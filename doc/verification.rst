@@ -31,8 +31,10 @@ queues, 2 head-cache slots and 6 pointers, with a low-part threshold of 2, a hig
 entries, a window of 2, a hand-off queue of 3, a QDR latency of 2, a write window of 3 and one corrected error a run.
 Inputs arrive one a cycle and fold slots are chosen by the environment. A dequeue entry is picked one cycle before
 D0 decides on it, and a request is picked no earlier than the cycle after it enters the window. D0 sees its row with
-every write in it, and the forwarding that gives it that row is checked by the RTL assertions. Popped pointers are
-freed at D0 rather than D2. The free-pointer manager, the configuration decoder, return-FIFO space, core_hold, resets and uncorrectable
+every write in it, and the forwarding that gives it that row is checked by the RTL assertions. The model's
+prefetcher picks its queue in the cycle of the take. The RTL picks it at S2, two cycles earlier and from rows that
+lag, which is safe because P0 takes a queue only while its row as forwarded to that cycle allows it. Popped
+pointers are freed at D0 rather than D2. The free-pointer manager, the configuration decoder, return-FIFO space, core_hold, resets and uncorrectable
 errors are left out. Two queues cannot reach a four-way bank collision or a hand-off starved behind other queues'
 fetches, so those two rules rest on analysis.
 

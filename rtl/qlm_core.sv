@@ -66,6 +66,9 @@ module qlm_core
   logic              update_fold_nonzero;
   logic              carry;
   logic              frees_tail;
+  logic [7:0]        take_read_queue;
+  queue_select_t     take_read_select;
+  logic              take_hold;
   logic [7:0]        take_queue;
   queue_select_t     take_select;
   logic              take_fetchable;
@@ -196,6 +199,9 @@ module qlm_core
     .enqueue_fold_nonzero (update_fold_nonzero),
     .enqueue_carry        (carry),
     .enqueue_frees_tail   (frees_tail),
+    .take_read_queue      (take_read_queue),
+    .take_read_select     (take_read_select),
+    .take_hold            (take_hold),
     .take_queue           (take_queue),
     .take_select          (take_select),
     .take_fetchable       (take_fetchable),
@@ -240,6 +246,9 @@ module qlm_core
     .cached                (cached),
     .continue_ready        (continue_ready),
     .park_ready            (park_ready),
+    .take_read_queue       (take_read_queue),
+    .take_read_select      (take_read_select),
+    .take_hold             (take_hold),
     .take_queue            (take_queue),
     .take_select           (take_select),
     .take_fetchable        (take_fetchable),

@@ -11,6 +11,9 @@ module qlm_prefetch
   input  logic [255:0][1:0] cached,
   input  logic [255:0]      continue_ready,
   input  logic [255:0]      park_ready,
+  output logic [7:0]        take_read_queue,
+  output queue_select_t     take_read_select,
+  output logic              take_hold,
   output logic [7:0]        take_queue,
   output queue_select_t     take_select,
   input  logic              take_fetchable,
@@ -104,7 +107,10 @@ module qlm_prefetch
   logic [3:0]        last_group;
   logic [15:0][3:0]  member_next;
 
-  // P0 to P2
+  // PR to P2
+  logic              pr_valid;
+  logic [7:0]        pr_queue;
+  queue_select_t     pr_select;
   logic              p0_valid;
   logic [7:0]        p0_queue;
   queue_select_t     p0_select;
@@ -360,13 +366,19 @@ module qlm_prefetch
   assign round_robin_valid = s1_valid && member_found[4];
   assign candidate_queue = starving_fetchable ? s1_starving_queue : {s1_group, member_found[3:0]};
 
-  // a queue now in P0 is not taken again, with both compares made ahead of the late choice
-  assign starving_repeat = p0_valid && s1_starving_queue == p0_queue;
-  assign round_robin_repeat = p0_valid && {s1_group, member_found[3:0]} == p0_queue;
+  // a queue now in PR or P0 is not taken again, with the compares made ahead of the late choice
+  assign starving_repeat = (pr_valid && s1_starving_queue == pr_queue)
+                           || (p0_valid && s1_starving_queue == p0_queue);
+  assign round_robin_repeat = (pr_valid && {s1_group, member_found[3:0]} == pr_queue)
+                              || (p0_valid && {s1_group, member_found[3:0]} == p0_queue);
   assign candidate_valid = starving_fetchable ? !starving_repeat : round_robin_valid && !round_robin_repeat;
 
+  // PR reads the candidate's row, which P0 takes with the writes landed since
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      pr_valid <= 1'b0;
+      pr_queue <= '0;
+      pr_select <= '{group: 16'd1, member: 16'd1};
       p0_valid <= 1'b0;
       p0_queue <= '0;
       p0_select <= '{group: 16'd1, member: 16'd1};
@@ -374,10 +386,13 @@ module qlm_prefetch
       member_next <= {16{4'd1}};
     end else begin
       if (!p0_hold) begin
-        p0_valid <= candidate_valid;
-        p0_queue <= candidate_queue;
-        p0_select <= starving_fetchable ? s1_starving_select
+        pr_valid <= candidate_valid;
+        pr_queue <= candidate_queue;
+        pr_select <= starving_fetchable ? s1_starving_select
                      : '{group: s1_group_select, member: 16'd1 << member_found[3:0]};
+        p0_valid <= pr_valid;
+        p0_queue <= pr_queue;
+        p0_select <= pr_select;
       end
       if (!p0_hold && !starving_fetchable && round_robin_valid) begin
         last_group <= candidate_queue[7:4];
@@ -391,6 +406,9 @@ module qlm_prefetch
   // write, and P0 waits for that cycle.
   assign take_continue = active && ret_continued;
   assign p0_hold = take_continue && p0_valid;
+  assign take_read_queue = pr_queue;
+  assign take_read_select = pr_select;
+  assign take_hold = p0_hold;
   assign take_queue = p0_queue;
   assign take_select = p0_select;
   assign take_valid = p0_issue;

@@ -16,6 +16,9 @@ module qlm_queue_book
   output logic              enqueue_carry,
   output logic              enqueue_frees_tail,
 
+  input  logic [7:0]        take_read_queue,
+  input  queue_select_t     take_read_select,
+  input  logic              take_hold,
   input  logic [7:0]        take_queue,
   input  queue_select_t     take_select,
   input  logic              take_valid,
@@ -81,6 +84,8 @@ module qlm_queue_book
   logic [255:0][10:0] return_fields;
   logic [15:0]        lookup_data;
   logic [15:0]        take_data;
+  queue_row_t         take_read_data;
+  landing_t           take_read_landing;
   logic [13:0]        pop_data;
   logic [13:0]        popped_data;
   landing_t           popped_landing;
@@ -235,7 +240,7 @@ module qlm_queue_book
   );
 
   qlm_row_read #(.WIDTH(16)) u_take_read (
-    .select (take_select),
+    .select (take_read_select),
     .rows   (rows),
     .data   (take_data)
   );
@@ -255,10 +260,11 @@ module qlm_queue_book
   // Each port sees its row as it stands once the writes now landing are in. The E1 read
   // takes its landing writes at E1, and the queue compares for the writes landing at E2
   // are made at E1 against the ports that will decide them, so E2 only selects. The return
-  // row is read in the same way a cycle ahead, at the raw return. The pop row is read at DR
-  // and kept apart from the writes landing with it, and D0 merges both with its own.
+  // row is read in the same way a cycle ahead, at the raw return. The take and pop rows are
+  // read at PR and DR and kept apart from the writes landing with them, and P0 and D0 merge
+  // both with their own.
   always_comb begin
-    take_row = apply(take_data, landing(hits(take_queue)));
+    take_row = apply(apply(take_read_data, take_read_landing), landing(hits(take_queue)));
     pop_row = '0;
     {pop_row.count, pop_row.head, pop_row.fetching, pop_row.low, pop_row.high_nonzero} = popped_data;
     pop_row = apply(apply(pop_row, popped_landing), landing(hits(pop_queue)));
@@ -289,10 +295,22 @@ module qlm_queue_book
   assign take_fetchable = take_row.valid && !take_row.fetching && !take_row.count[2]
                           && (take_row.low[6:1] != 6'd0
                               || (!take_row.borrow && (take_row.low[0] || take_row.high_nonzero)));
+  // While P0 waits for a continuation, its row is reloaded as it stands at the end of the
+  // cycle, so that the next cycle adds only its own landing writes.
+  always_ff @(posedge clock) begin
+    if (take_hold) begin
+      take_read_data <= take_row;
+      take_read_landing <= '0;
+    end else begin
+      take_read_data <= take_data;
+      take_read_landing <= landing(hits(take_read_queue));
+    end
+  end
+
   // The slot of the last cycle's take, for P1. Its read and its landing writes are kept
   // apart and merged at P1.
   always_ff @(posedge clock) begin
-    taken_data <= take_data;
+    taken_data <= apply(take_read_data, take_read_landing);
     taken_landing <= landing(hits(take_queue));
     popped_data <= pop_data;
     popped_landing <= landing(hits(pop_read_queue));
