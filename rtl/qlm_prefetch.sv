@@ -77,6 +77,8 @@ module qlm_prefetch
 
   // selection
   logic [3:0][255:0] class_vector;
+  logic [3:0][255:0] class_ready;
+  logic [255:0]      fetch_ready;
   logic [3:0][15:0]  group_any;
   logic [3:0][15:0]  s0_group_any;
   logic [3:0]        class_any;
@@ -280,6 +282,14 @@ module qlm_prefetch
     end
   end
 
+  // S2 picks from the vector as it stood in the last cycle, so that its pick starts from
+  // flops beside it rather than from the rows. P0 checks the queue against its current row.
+  always_ff @(posedge clock) begin
+    class_ready <= class_vector;
+  end
+
+  assign fetch_ready = class_ready[0] | class_ready[1] | class_ready[2] | class_ready[3];
+
   // S1: the class with the fewest cached elements, then one of its groups in rotation
   always_comb begin
     for (int level = 0; level < 4; level++) begin
@@ -344,7 +354,7 @@ module qlm_prefetch
 
   // The oldest waiting request whose queue is dry goes first if its queue can be fetched,
   // then a refill after a pop. P0 checks the refill against the current row.
-  assign starving_fetchable = s1_starving_valid && (s1_refetch || select_bit(s1_starving_select, fetchable));
+  assign starving_fetchable = s1_starving_valid && (s1_refetch || select_bit(s1_starving_select, fetch_ready));
 
   // S2: a queue of the group, in rotation after the last one picked in that group. Each
   // group keeps its own place, so that no fetchable queue waits behind a lower one forever.
@@ -355,7 +365,7 @@ module qlm_prefetch
       for (int group = 0; group < 16; group++) begin
         for (int level = 0; level < 4; level++) begin
           member_terms[member][group*4 + level] = s1_group_select[group] && s1_class_select[level]
-                                                  && class_vector[level][group*16 + member];
+                                                  && class_ready[level][group*16 + member];
         end
       end
       member_candidates[member] = |member_terms[member];
