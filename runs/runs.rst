@@ -87,3 +87,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - 84,210 after the tree, 4,470 of them hold buffers
      - `R07 clock tree and global route <07-restructured-backend.rst>`_
+   * - R08
+     - placement from a fresh clone in CI, take and member-pick stages
+     - -2.11 / -509
+     - +0.19
+     - +2.20
+     - not measured
+     - not measured
+     - not measured
+     - 77,532
+     - `R08 placement from a fresh clone <08-ci-placement.rst>`_
