@@ -75,7 +75,19 @@ Global route
 Pin access took 6 min and global routing 30 min. The one antenna-repair pass then inserted 12,608 diodes
 and rerouted 13,846 nets through the overflowed region; that reroute had not ended after 35 minutes and the
 run was stopped there, so this attempt wrote no global-route database. Global route now leaves antenna
-repair to the routed design while overflow remains (commit after this record). The overflow fell from 362,570 (R05) to 124,479 and the
+repair to the routed design while overflow remains. Run again so (``make global-route``, 40 min in all, the
+clock-tree stage rebuilt identically), global route gave the same overflow and wrote its database, with
+2,467 nets and 3,641 pins over the antenna rules for the routed design to repair:
+
+.. code-block:: text
+
+   global route: 20000 overflowed tiles in the report, antenna repair left to the routed design
+   [INFO ANT-0002] Found 2467 net violations.
+   [INFO ANT-0001] Found 3641 pin violations.
+
+The congestion map (`07-global-route-congestion.png <07-global-route-congestion.png>`_, overflow of the
+report's first 20,000 tiles summed over the layers of each tile, full red at 20 tracks; north is up) shows
+the hot spot left of the die's centre between the two SRAM rows, where the bookkeeping rows are placed. The overflow fell from 362,570 (R05) to 124,479 and the
 total wire from 15.7 to 11.4 m, but the hot spot stands where it was: the 200 um tiles with the most
 overflow are the four around (800 to 1200, 800 to 1200) um, and the named nets in the overflowed tiles are
 still mostly the bookkeeping rows (24,331 entries of ``u_core.u_book``, against 34,848 in R05). With that
