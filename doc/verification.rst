@@ -70,7 +70,8 @@ document. Every run ends with the pointer conservation check of the interface do
    * - test=exhaust
      - unused pointers spent, grants from the free stacks with dequeues paused
    * - test=directed_queue
-     - review rows R1 to R4, R9, D1 and D6, and pops of elements still in a head-cache bank's write queue
+     - review rows R1 to R4, R9, D1 and D6, pops of elements still in a head-cache bank's write queue, and
+       bypasses into one bank in most cycles among fetch returns, which fill that bank's write queue
    * - test=directed_reset
      - review rows R5 to R7, R10, D2 to D5 and M3
    * - test=capture

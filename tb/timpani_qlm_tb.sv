@@ -1692,6 +1692,27 @@ module timpani_qlm_tb;
     end
     drain();
 
+    // Fresh queues hold one element at slot 0, so one pass of appends bypasses into slot 1 and the
+    // next into slot 2. Each pass sends a bypass to one bank in most cycles while the fetch returns
+    // of six backlogged queues land in both, so the bank's write queue fills behind its returns.
+    bench_note("bypasses into one bank at a time, among fetch returns of six backlogged queues");
+    begin
+      int fresh [$];
+      for (int q = 0; q < 60; q++) if (q != 11 && !(q inside {[20:35]})) fresh.push_back(q);
+      foreach (fresh[i]) push_append(fresh[i]);
+      for (int i = 0; i < 30; i++) for (int a = 0; a < 6; a++) push_append(90 + a);
+      wait_script(2000);
+      wait_lclk(40);
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (fresh[i]) push_append(fresh[i]);
+        while (pp_script.size() > 0 || pp_enq_valid) begin
+          if (sched_script.size() < 2) sched_script.push_back(90 + $urandom() % 6);
+          @(posedge lclk);
+        end
+      end
+    end
+    drain();
+
     bench_note($sformatf("longest empty return so far %0d lclk cycles", empty_latency_worst));
     bench_note("requests to empty queues behind a backlogged one");
     append_burst(150, 100);
