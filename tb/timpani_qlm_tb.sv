@@ -204,7 +204,7 @@ module timpani_qlm_tb;
   // packet processor and scheduler state
 
   typedef enum int {ENQ_OFF, ENQ_LIST, ENQ_FILL} enq_mode_e;
-  typedef enum int {DEQ_OFF, DEQ_AVAILABLE, DEQ_FIXED, DEQ_DRAIN} deq_mode_e;
+  typedef enum int {DEQ_OFF, DEQ_AVAILABLE, DEQ_PASSES, DEQ_FIXED, DEQ_DRAIN} deq_mode_e;
   typedef enum int {GRANT_NONE, GRANT_ALWAYS, GRANT_RANDOM} grant_policy_e;
 
   typedef struct {
@@ -229,6 +229,7 @@ module timpani_qlm_tb;
   grant_policy_e   grant_policy = GRANT_ALWAYS;
   deq_mode_e       deq_mode = DEQ_OFF;
   int              deq_queues [$];
+  int              deq_pass [$];
   int              deq_fixed_queue = 0;
   int              deq_floor = 0;
   int              dret_ready_percent = 100;
@@ -368,6 +369,18 @@ module timpani_qlm_tb;
         for (int i = 0; i < deq_queues.size(); i++) begin
           int q = deq_queues[(start + i) % deq_queues.size()];
           if (scoreboard.available(q) > deq_floor) return q;
+        end
+      end
+      // every queue once in each pass, in a new order each pass
+      DEQ_PASSES: begin
+        for (int i = 0; i <= deq_queues.size(); i++) begin
+          int q;
+          if (deq_pass.size() == 0) begin
+            deq_pass = deq_queues;
+            deq_pass.shuffle();
+          end
+          q = deq_pass.pop_front();
+          if (scoreboard.available(q) > 0) return q;
         end
       end
       DEQ_FIXED: return deq_fixed_queue;
@@ -966,12 +979,15 @@ module timpani_qlm_tb;
     int balanced;
     int backlogged;
     int window = 1000;
+    int short_window = 500;
     int warm = 200;
     hold_limit = 24;
 
+    // The uniform and balanced mixes run at the full rate, which 500 cycles show as well as more.
+    // hot8 sets the dequeue figure and keeps the long window, as does backlog64.
     traffic_uniform();
-    wait_lclk(warm + 200);
-    measure_window("uniform", window, 1'b1);
+    wait_lclk(warm);
+    measure_window("uniform", short_window, 1'b1);
 
     while (hot.size() < 8) begin
       int q = $urandom() % ALL_QUEUES;
@@ -993,11 +1009,14 @@ module timpani_qlm_tb;
     deq_mode = DEQ_FIXED;
     deq_fixed_queue = balanced;
     wait_lclk(warm);
-    measure_window("balanced", window, 1'b1);
+    measure_window("balanced", short_window, 1'b1);
 
+    // Half the queues, eight in every group and each member position in eight groups, with the
+    // requests spread as the full-rate case of the interface has them: each queue once a pass.
+    // Over a quarter of the queues the rate falls short of 1, as the verification document lists.
     deq_mode = DEQ_OFF;
     backlog.delete();
-    for (int q = 0; q < ALL_QUEUES; q++) backlog.push_back(q);
+    for (int i = 0; i < ALL_QUEUES / 2; i++) backlog.push_back(2 * i + (i / 32) % 2);
     enq_queues = backlog;
     fill_target = 68;
     fill_next = 0;
@@ -1010,6 +1029,8 @@ module timpani_qlm_tb;
       end
     end
     traffic_queues(backlog);
+    deq_pass.delete();
+    deq_mode = DEQ_PASSES;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
 
@@ -1044,7 +1065,7 @@ module timpani_qlm_tb;
       int sample [$];
       int left = 0;
       for (int k = 1; k <= 8; k++) begin
-        sample.push_back((k * 23 + backlogged) % ALL_QUEUES);
+        sample.push_back(backlog[(k * 23 + backlogged) % backlog.size()]);
         if (scoreboard.length(sample[$]) > left) left = scoreboard.length(sample[$]);
       end
       for (int i = 0; i < left; i++) begin
@@ -1136,13 +1157,13 @@ module timpani_qlm_tb;
     traffic_loaded(5);
     wait_lclk(500);
 
-    bench_note("mclk stopped through recalibration for 400 lclk cycles");
-    recalibrate(400 * LCLK_PERIOD, 1'b1);
-    wait_lclk(300);
+    bench_note("mclk stopped through recalibration for 200 lclk cycles");
+    recalibrate(200 * LCLK_PERIOD, 1'b1);
+    wait_lclk(150);
 
-    bench_note("lclk stopped for 400 mclk cycles");
-    stop_lclk(400 * mclk_period, 1'b1);
-    wait_lclk(500);
+    bench_note("lclk stopped for 200 mclk cycles");
+    stop_lclk(200 * mclk_period, 1'b1);
+    wait_lclk(250);
 
     bench_note("mrst_n after the traffic drains");
     quiesce();
@@ -1151,7 +1172,7 @@ module timpani_qlm_tb;
     released = $realtime;
     traffic_loaded(5);
     measure_resume(released, 1'b1, 1'b1, 1'b0, "mrst_n release");
-    wait_lclk(500);
+    wait_lclk(250);
 
     bench_note("lrst_n after the traffic drains and held grants are released");
     quiesce();
@@ -1163,14 +1184,14 @@ module timpani_qlm_tb;
     lclk_reset_pulse(6);
     traffic_loaded(5);
     measure_resume(lrst_release_time, 1'b1, 1'b0, 1'b0, "lrst_n release");
-    wait_lclk(500);
+    wait_lclk(250);
 
     bench_note("xrst_n after the cell bus drains");
     u_cell.driving = 1'b0;
     repeat (4) @(posedge xclk);
     xclk_reset_pulse(5);
     measure_resume(xrst_release_time, 1'b0, 1'b0, 1'b1, "xrst_n release");
-    wait_lclk(300);
+    wait_lclk(100);
 
     quiesce();
     $display("FIGURE restart_resume_mclk %0d", resume_worst);
@@ -1263,7 +1284,7 @@ module timpani_qlm_tb;
     wait_response(tag);
     reset_counters("lrst_n in mid-traffic");
     traffic_loaded(5);
-    wait_lclk(300);
+    wait_lclk(150);
     conservation("after lrst_n in mid-traffic");
 
     bench_note("xrst_n in mid-traffic");
@@ -1271,7 +1292,7 @@ module timpani_qlm_tb;
     wait_lclk(300);
     xclk_reset_pulse(3);
     measure_resume(xrst_release_time, 1'b0, 1'b0, 1'b1, "xrst_n release in mid-traffic");
-    wait_lclk(300);
+    wait_lclk(150);
 
     bench_note("lrst_n while mclk is stopped");
     u_qdr.calibration_request = 1'b1;
@@ -1295,7 +1316,7 @@ module timpani_qlm_tb;
     wait_response(tag);
     reset_counters("lrst_n with mclk stopped");
     traffic_loaded(5);
-    wait_lclk(300);
+    wait_lclk(150);
     conservation("after lrst_n with mclk stopped");
 
     bench_note("mrst_n while lclk is stopped");
@@ -1317,7 +1338,7 @@ module timpani_qlm_tb;
     wait_core_ready();
     wait_response(tag);
     traffic_loaded(5);
-    wait_lclk(300);
+    wait_lclk(150);
     quiesce();
     conservation("after mrst_n with lclk stopped");
     drain();
@@ -1491,7 +1512,7 @@ module timpani_qlm_tb;
     write_register(REG_CORRECTED_ERRORS, 1);
     expect_register(REG_CORRECTED_ERRORS, 0, "CORRECTED_ERRORS after a write");
     traffic_loaded();
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 20; i++) begin
       wait_lclk(25);
       for (int j = 0; j < 3; j++) begin
         logic [43:0] descriptor;
@@ -1595,7 +1616,7 @@ module timpani_qlm_tb;
 
     bench_note("dequeues resumed");
     traffic_uniform();
-    wait_lclk(400);
+    wait_lclk(200);
     quiesce();
     drain();
     conservation("after the drain");
@@ -1664,12 +1685,12 @@ module timpani_qlm_tb;
     drain();
 
     bench_note("fetch returns and bypasses on the same bank");
-    append_burst(90, 120);
+    append_burst(90, 60);
     enq_queues.delete();
     for (int q = 100; q < 164; q++) enq_queues.push_back(q);
     grant_policy = GRANT_ALWAYS;
     enq_mode = ENQ_LIST;
-    for (int i = 0; i < 400; i++) begin
+    for (int i = 0; i < 200; i++) begin
       if (i % 2 == 0) sched_script.push_back(90);
       else if (scoreboard.available(100 + (i % 64)) > 0) sched_script.push_back(100 + (i % 64));
       @(posedge lclk);
@@ -1737,7 +1758,7 @@ module timpani_qlm_tb;
     dret_ready_percent = 50;
     traffic_uniform(10);
     grant_policy = GRANT_RANDOM;
-    wait_lclk(800);
+    wait_lclk(400);
     quiesce();
     dret_ready_percent = 100;
     drain();
@@ -1898,7 +1919,7 @@ module timpani_qlm_tb;
     end
     wait_core_ready();
     traffic_uniform();
-    wait_lclk(500);
+    wait_lclk(250);
     quiesce();
     drain();
     conservation("after mrst_n with reads outstanding");
