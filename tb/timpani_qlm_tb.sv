@@ -373,6 +373,7 @@ module timpani_qlm_tb;
       end
       // every queue once in each pass, in a new order each pass
       DEQ_PASSES: begin
+        if (deq_queues.size() == 0) return -1;
         for (int i = 0; i <= deq_queues.size(); i++) begin
           int q;
           if (deq_pass.size() == 0) begin
