@@ -114,16 +114,16 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
      - A dry request whose queue was appended to is still fetched through the fewest-cached round robin a few
        mclk cycles later. The QDR read order changes, but no return crosses a latency bound or a rate figure.
    * - grant FIFO flush left out of the enqueue valid
-     - In zero-delay simulation the enqueue FIFO flush starts in the same mclk cycle as the grant FIFO flush, so
-       no command reaches the core in the window that the term closes. M3 at all 15 phases of lclk against mclk,
-       with lrst_n 0 to 3 cycles after the grant, ends the same with and without the mutant. The term covers a
-       synchronizer that resolves one cycle later than the other.
+     - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
+       without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
+       The term guards the case in which the crossings of the two FIFOs resolve in different cycles, which
+       zero-delay simulation does not produce.
    * - prefetch hand-off compare stuck at 1
-     - Takes wait while any queue's hand-off waits, which is a few cycles. Refill order changes, but no latency
-       bound or rate figure.
+     - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
+       no return crosses a latency bound or a rate figure.
    * - prefetch group and member positions updated only on dry-request picks
-     - A queue in PR or P0 is not taken again, so every fetchable queue is still taken within a few cycles. Refill
-       order changes, but no latency bound or rate figure.
+     - A queue in PR or P0 is not taken again, so every fetchable queue is still taken within a few cycles. The
+       refill order changes, but no return crosses a latency bound or a rate figure.
    * - dequeue queue compare of an incoming request behind a waiting one stuck at 0
      - The incoming request is read at DR, but D0 holds it back behind the older entry of its queue, so order and
        outcome are the same and only an idle DR slot is used.
