@@ -76,12 +76,10 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
 if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
   repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
 }
 filler_placement $filler_cells
 global_connect

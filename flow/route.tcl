@@ -10,8 +10,7 @@ source flow/corners.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # diodes for what the routed wires still break, then one more pass
 set channel [open $reports/route_drc.rpt r]
@@ -20,8 +19,7 @@ close $channel
 puts "route: $route_violations violations after detailed routing"
 if {[check_antennas -report_file $reports/route_antennas.rpt] && $route_violations <= $antenna_route_violations_max} {
   repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1
   check_antennas -report_file $reports/route_antennas.rpt
 }
 
