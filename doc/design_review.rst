@@ -134,9 +134,11 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - serious
      - Reads through registered one-hot group and member selects and AND-OR column reductions, the return row read a
        cycle ahead, and the pop row read a stage ahead of the dequeue decision (DR stage): mclk -3.02 ns and
-       124,479 tracks of overflow (runs R06, R07). Open: the take read and the fetch member pick need the same stage
-       ahead, and the rows' wiring still overflows routing.
-     - runs R04 to R07; SVA on every port read and its forwarding
+       124,479 tracks of overflow (runs R06, R07). The take read (PR stage) and the fetch member pick from registered
+       eligibility followed (run R08, mclk -2.11 ns). Open: the lookup read, and the overflow, which sits where the
+       rows' write logic and the 256-queue reductions meet and which no placement setting removed (run R09). The
+       remedy is to broadcast fewer values to the rows and to reduce each group of 16 queues beside its rows.
+     - runs R04 to R09; SVA on every port read and its forwarding
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious

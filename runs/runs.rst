@@ -97,3 +97,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not measured
      - 77,532
      - `R08 placement from a fresh clone <08-ci-placement.rst>`_
+   * - R09
+     - placement probes with a short global route
+     - -1.89 to -6.11 after placement repair, by probe
+     - not read
+     - not read
+     - not measured
+     - 76,495 to 123,647 (3 iterations, by probe)
+     - not routed
+     - see record
+     - `R09 placement probes against the bookkeeping hot spot <09-placement-congestion-probes.rst>`_
