@@ -5,12 +5,17 @@ set reports $build_dir/reports
 file mkdir $reports [file dirname $final_odb]
 
 read_db $build_dir/global_route.odb
+# A first pass over an overflowed global route may cap the router further from the command line.
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
 set block [ord::get_db_block]
 source flow/corners.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 
 detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+write_db $build_dir/detail_route.odb
 
 # diodes for what the routed wires still break, then one more pass
 set channel [open $reports/route_drc.rpt r]
