@@ -303,6 +303,8 @@ Dequeue return
    * - 5
      - configuration write acknowledge, data in 31:0 is the value written
 
+Status codes 6 to 15 are not used, so bit 83 is always 0.
+
 Length field
 ~~~~~~~~~~~~
 

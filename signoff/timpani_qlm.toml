@@ -54,6 +54,12 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
 
+# Status codes run from 0 to 5, so the status field's top bit is never set.
+[[allow]]
+what = "constant_output"
+names = ["pp_dret_data[83]"]
+reason = "bit 3 of the return status is 0 for every defined status code"
+
 # Gray pointers, the flush request and acknowledge of each crossing FIFO, and core_ready pass two- or
 # three-stage synchronizers on the receiving clock.
 [[crossing]]
@@ -91,10 +97,11 @@ from = [
 reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's ready state, each through a qlm_sync chain on the receiving clock"
 
 # The lclk and xclk chains end on their own flops, while the SDC bounds every scan_out on mclk in func mode.
-# Each chain ends on the flop with an asynchronous reset nearest its end, so these names follow the placement.
+# Each chain ends on the flop with an asynchronous reset nearest its end, which for the two lclk chains is a
+# later stage of the enqueue FIFO's read-pointer synchronizer; the bit follows the placement.
 [[crossing]]
 scheme = "other"
-from = ["u_enqueue_fifo.u_read_pointer_sync.stage[5]", "u_enqueue_fifo.u_read_pointer_sync.stage[6]", "u_xclk_reset.second_stage"]
+from = ["u_enqueue_fifo.u_read_pointer_sync.stage[*]", "u_xclk_reset.second_stage"]
 to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
