@@ -1012,12 +1012,11 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("balanced", short_window, 1'b1);
 
-    // Half the queues, eight in every group and each member position in eight groups, with the
-    // requests spread as the full-rate case of the interface has them: each queue once a pass.
-    // Over a quarter of the queues the rate falls short of 1, as the verification document lists.
+    // Every queue at a backlog of 64, with the requests spread as the full-rate case of the interface
+    // has them: each queue once a pass.
     deq_mode = DEQ_OFF;
     backlog.delete();
-    for (int i = 0; i < ALL_QUEUES / 2; i++) backlog.push_back(2 * i + (i / 32) % 2);
+    for (int q = 0; q < ALL_QUEUES; q++) backlog.push_back(q);
     enq_queues = backlog;
     fill_target = 68;
     fill_next = 0;
@@ -1158,12 +1157,12 @@ module timpani_qlm_tb;
     traffic_loaded(5);
     wait_lclk(500);
 
-    bench_note("mclk stopped through recalibration for 200 lclk cycles");
-    recalibrate(200 * LCLK_PERIOD, 1'b1);
+    bench_note("mclk stopped through recalibration for 2000 lclk cycles");
+    recalibrate(2000 * LCLK_PERIOD, 1'b1);
     wait_lclk(150);
 
-    bench_note("lclk stopped for 200 mclk cycles");
-    stop_lclk(200 * mclk_period, 1'b1);
+    bench_note("lclk stopped for 2000 mclk cycles");
+    stop_lclk(2000 * mclk_period, 1'b1);
     wait_lclk(250);
 
     bench_note("mrst_n after the traffic drains");
