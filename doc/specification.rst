@@ -244,8 +244,14 @@ request wants would otherwise stop the window.
   backlog. While a continuation takes the bookkeeping write, S1, S2, PR and P0 wait, and the P0 row is
   registered again as it stands at the end of the cycle, so that the next cycle adds only its own landing writes.
 - P1 reads the head state, which is captured at the end of the cycle.
-- P2 presents the QDR read of the fetch pointer, with the queue as its tag. The QDR interface may hold it (write
-  window or a read slot taken by a continuation), and P0 and P1 then wait.
+- P2 presents the QDR read of the fetch pointer, with the queue as its tag. It is held while its address is in the
+  QDR write window or a continuation takes the read slot, and P0 and P1 then wait.
+
+The read port takes a new continuation first, then the waiting continuations and replays in rotation, the urgent P2
+read, released parked continuations and other P2 reads. Every one of these addresses (the raw next pointer, four
+waiting, four parked, the P2 head and the head-state word) is compared with the QDR write window in parallel, and the
+port choice only selects the result. A read whose chosen address is in the window is not presented in that cycle,
+and the port is not given to the next source.
 
 A list is followed one read at a time. When a fetch returns, the raw next pointer is available one cycle before the
 SEC-DED result. If the queue still has a backlog to take from and will have room for one more element, the prefetcher
@@ -312,7 +318,9 @@ QDR interface
 
 Writes come from the enqueue engine, which has priority, and from stack spills. Reads come from prefetch
 continuations, from P2 reads and from stack refills, in that order, except that a refill goes first while the ring
-holds fewer than 16 pointers. A read whose address was written in any of the last 8 cycles is held. Commands leave
+holds fewer than 16 pointers. A read whose address was written in any of the last 8 cycles is held. The interface
+makes this check for refills, and passes its write window (the output register and the seven writes before it) to
+the prefetcher, which checks its own reads before it presents them. Commands leave
 through output registers, SEC-DED check bits are added on the way out, and an in-order tag FIFO of 8 entries matches
 returns to their readers. Read data is captured in an input register, its raw next pointer is passed on at once, and
 the decoded entry follows one cycle later. The interface reports idle when the tag FIFO is empty and no write is

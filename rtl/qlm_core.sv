@@ -26,6 +26,8 @@ module qlm_core
   output logic [19:0] qdr_write_address,
   output logic [63:0] qdr_write_data,
 
+  input  logic [7:0]  write_window_valid,
+  input  logic [7:0][19:0] write_window_address,
   output logic        prefetch_read_valid,
   output logic        prefetch_read_continuation,
   output logic [19:0] prefetch_read_address,
@@ -274,6 +276,8 @@ module qlm_core
     .handoff_queue         (handoff_queue),
     .handoff_pointer       (handoff_pointer),
     .handoff_ready         (handoff_ready),
+    .write_window_valid    (write_window_valid),
+    .write_window_address  (write_window_address),
     .read_valid            (prefetch_read_valid),
     .read_continuation     (prefetch_read_continuation),
     .read_address          (prefetch_read_address),

@@ -42,6 +42,8 @@ module qlm_prefetch
   input  logic [19:0]       handoff_pointer,
   output logic              handoff_ready,
 
+  input  logic [7:0]        write_window_valid,
+  input  logic [7:0][19:0]  write_window_address,
   output logic              read_valid,
   output logic              read_continuation,
   output logic [19:0]       read_address,
@@ -137,6 +139,8 @@ module qlm_prefetch
   logic [3:0]        p2_loaded;
   logic [3:0]        p2_urgent;
   logic [3:0]        urgent_now;
+  logic [3:0]        urgent_kept;
+  logic [3:0]        urgent_sent;
   logic              urgent_head;
   logic [1:0]        urgent_index;
   logic              pipe_swap;
@@ -150,6 +154,12 @@ module qlm_prefetch
   logic              parked_choice;
   logic [7:0]        present_queue;
   logic [1:0]        present_slot;
+  logic              present_any;
+  logic [3:0]        pending_conflict;
+  logic [PARKED-1:0] parked_conflict;
+  logic              continue_conflict;
+  logic              pipe_conflict;
+  logic              read_conflict;
   logic              accepted;
 
   // reads in flight, in return order
@@ -161,6 +171,7 @@ module qlm_prefetch
   logic [19:0]       read_pointer [READS];
   logic [READS-1:0]  read_drop;
   logic [3:0]        committed;
+  logic [3:0]        committed_kept;
 
   // continuations and replays waiting for the read port
   logic [3:0]        pending_valid;
@@ -238,6 +249,15 @@ module qlm_prefetch
   logic [19:0]       handoff_entry_pointer [4];
   logic              handoff_pop;
   logic [2:0]        handoff_count_next;
+
+  function automatic logic in_window(input logic [19:0] address, input logic [7:0] window_valid,
+                                     input logic [7:0][19:0] window_address);
+    logic [7:0] hits;
+    for (int entry = 0; entry < 8; entry++) begin
+      hits[entry] = window_valid[entry] && window_address[entry] == address;
+    end
+    return |hits;
+  endfunction
 
   function automatic logic [4:0] lowest_set(input logic [15:0] bits);
     logic [4:0] result;
@@ -476,16 +496,22 @@ module qlm_prefetch
 
   // The P2 read for the oldest request's queue while that request waits dry is flagged one
   // cycle late, which keeps the compare off the read port. In a cycle in which P2 presents
-  // nothing it changes places with the head entry.
+  // nothing it changes places with the head entry. The head entry leaving with an accepted
+  // read is cleared after the swap, so that the acceptance drives one gate.
   always_comb begin
     urgent_index = p2_head;
     for (int entry = 3; entry >= 0; entry--) begin
-      urgent_now[entry] = 3'(2'(entry - p2_head)) < p2_count && oldest_blocked && p2_queue[entry] == oldest_queue
-                          && !(present_pipe && accepted && p2_head == 2'(entry));
+      urgent_now[entry] = 3'(2'(entry - p2_head)) < p2_count && oldest_blocked && p2_queue[entry] == oldest_queue;
       if (p2_urgent[entry]) begin
         urgent_index = 2'(entry);
       end
     end
+    urgent_kept = urgent_now;
+    if (pipe_swap) begin
+      urgent_kept[p2_head] = urgent_now[urgent_index];
+      urgent_kept[urgent_index] = urgent_now[p2_head];
+    end
+    urgent_sent = present_pipe ? 4'd1 << p2_head : 4'd0;
   end
 
   assign urgent_head = p2_urgent[p2_head];
@@ -495,11 +521,7 @@ module qlm_prefetch
     if (!reset_n) begin
       p2_urgent <= '0;
     end else begin
-      p2_urgent <= urgent_now;
-      if (pipe_swap) begin
-        p2_urgent[p2_head] <= urgent_now[urgent_index];
-        p2_urgent[urgent_index] <= urgent_now[p2_head];
-      end
+      p2_urgent <= accepted ? urgent_kept & ~urgent_sent : urgent_kept;
     end
   end
 
@@ -543,8 +565,26 @@ module qlm_prefetch
   assign parked_choice = parked_take && !(urgent_head && pipe_ready);
   assign present_parked = !present_pending && !present_continue && parked_choice;
   assign present_pipe = !present_pending && !present_continue && !parked_choice && pipe_ready;
-  assign read_valid = present_pending || present_continue || parked_choice || pipe_ready;
+  assign present_any = present_pending || present_continue || parked_choice || pipe_ready;
   assign read_continuation = present_pending || present_continue || present_parked;
+
+  // Every source is checked against the QDR write window before the choice, which then
+  // selects a result. The read is presented only outside the window.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_pending_window
+    assign pending_conflict[entry] = in_window(pending_address[entry], write_window_valid, write_window_address);
+  end
+
+  for (genvar entry = 0; entry < PARKED; entry++) begin : g_parked_window
+    assign parked_conflict[entry] = in_window(parked_address[entry], write_window_valid, write_window_address);
+  end
+
+  assign continue_conflict = in_window(raw_next, write_window_valid, write_window_address);
+  assign pipe_conflict = p2_loaded[p2_head] ? in_window(p2_address[p2_head], write_window_valid, write_window_address)
+                         : in_window(head_word[19:0], write_window_valid, write_window_address);
+  assign read_conflict = present_continue ? continue_conflict
+                         : present_pending ? pending_conflict[pending_index]
+                         : parked_choice ? parked_conflict[parked_index] : pipe_conflict;
+  assign read_valid = present_any && !read_conflict;
 
   always_comb begin
     if (present_continue) begin
@@ -620,12 +660,14 @@ module qlm_prefetch
   assign room = committed < 4'(ERRORS);
   assign room_reserved = committed < 4'(ERRORS - 1);
 
+  assign committed_kept = 4'(5'(committed) + 5'(continue_now) - 5'(active) + 5'(error_insert)
+                             - 5'(status_remove && |error_match));
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       committed <= '0;
     end else begin
-      committed <= 4'(5'(committed) + 5'((present_pipe || present_parked) && accepted) + 5'(continue_now)
-                      - 5'(active) + 5'(error_insert) - 5'(status_remove && |error_match));
+      committed <= (present_pipe || present_parked) && accepted ? committed_kept + 4'd1 : committed_kept;
     end
   end
 
@@ -763,7 +805,9 @@ module qlm_prefetch
       pending_slot[replay_index] <= ret_slot + 2'd1;
       pending_address[replay_index] <= decoded_data[63:44];
     end
-    if (push_continue) begin
+    // A continuation is written into its free entry whether or not the port takes it, so
+    // that the acceptance only sets the valid bit.
+    if (continue_now) begin
       pending_queue[continue_index] <= read_queue[read_head];
       pending_slot[continue_index] <= read_slot[read_head] + 2'd1;
       pending_address[continue_index] <= raw_next;
@@ -951,6 +995,10 @@ module qlm_prefetch
     handoff_count <= 3'd4);
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     error_insert |-> !(&error_valid));
+  read_window_choice : assert property (@(posedge clock) disable iff (!reset_n)
+    present_any |-> read_conflict == in_window(read_address, write_window_valid, write_window_address));
+  continue_entry_free : assert property (@(posedge clock) disable iff (!reset_n)
+    continue_now |-> !pending_valid[continue_index] && !(push_replay && replay_index == continue_index));
   committed_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     committed <= 4'(ERRORS) && committed >= error_used);
 `endif

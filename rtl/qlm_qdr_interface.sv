@@ -12,6 +12,8 @@ module qlm_qdr_interface (
   input  logic [63:0] spill_write_data,
   output logic        spill_write_ready,
 
+  output logic [7:0]  write_window_valid,
+  output logic [7:0][19:0] write_window_address,
   input  logic        prefetch_read_valid,
   input  logic        prefetch_read_continuation,
   input  logic [19:0] prefetch_read_address,
@@ -58,7 +60,6 @@ module qlm_qdr_interface (
 
   logic        history_valid [WINDOW-1];
   logic [19:0] history_address [WINDOW-1];
-  logic        prefetch_conflict;
   logic        refill_conflict;
 
   logic        read_allowed;
@@ -151,17 +152,25 @@ module qlm_qdr_interface (
   end
 
   always_comb begin
-    prefetch_conflict = qdr_wr_valid && qdr_wr_addr == prefetch_read_address;
-    refill_conflict = qdr_wr_valid && qdr_wr_addr == refill_read_address;
+    write_window_valid[0] = qdr_wr_valid;
+    write_window_address[0] = qdr_wr_addr;
     for (int index = 0; index < WINDOW - 1; index++) begin
-      prefetch_conflict |= history_valid[index] && history_address[index] == prefetch_read_address;
-      refill_conflict |= history_valid[index] && history_address[index] == refill_read_address;
+      write_window_valid[index+1] = history_valid[index];
+      write_window_address[index+1] = history_address[index];
     end
   end
 
-  // read arbitration
+  always_comb begin
+    refill_conflict = 1'b0;
+    for (int index = 0; index < WINDOW; index++) begin
+      refill_conflict |= write_window_valid[index] && write_window_address[index] == refill_read_address;
+    end
+  end
+
+  // The prefetcher checks each of its sources against the window before its port choice, so
+  // that the compare is off that choice. It presents a read only outside the window.
   assign read_allowed = !read_block && !core_hold && tag_count != 4'(TAG_DEPTH);
-  assign prefetch_eligible = prefetch_read_valid && !prefetch_conflict;
+  assign prefetch_eligible = prefetch_read_valid;
   assign refill_eligible = refill_read_valid && !refill_conflict;
   assign refill_first = refill_read_urgent && !prefetch_read_continuation;
   assign prefetch_read_ready = read_allowed && prefetch_eligible && !(refill_first && refill_eligible);
@@ -198,7 +207,7 @@ module qlm_qdr_interface (
       end
       tag_read_pointer <= tag_read_pointer_next;
       tag_count <= tag_count_next;
-      tag_nonempty <= tag_count_next != 4'd0;
+      tag_nonempty <= tag_push || tag_count > 4'(tag_pop);
     end
   end
 

@@ -371,6 +371,8 @@ module timpani_qlm (
   logic        enqueue_write_valid;
   logic [19:0] enqueue_write_address;
   logic [63:0] enqueue_write_data;
+  logic [7:0]  write_window_valid;
+  logic [7:0][19:0] write_window_address;
   logic        prefetch_read_valid;
   logic        prefetch_read_continuation;
   logic [19:0] prefetch_read_address;
@@ -418,6 +420,8 @@ module timpani_qlm (
     .qdr_write_valid               (enqueue_write_valid),
     .qdr_write_address             (enqueue_write_address),
     .qdr_write_data                (enqueue_write_data),
+    .write_window_valid            (write_window_valid),
+    .write_window_address          (write_window_address),
     .prefetch_read_valid           (prefetch_read_valid),
     .prefetch_read_continuation    (prefetch_read_continuation),
     .prefetch_read_address         (prefetch_read_address),
@@ -472,6 +476,8 @@ module timpani_qlm (
     .spill_write_address           (spill_write_address),
     .spill_write_data              (spill_write_data),
     .spill_write_ready             (spill_write_ready),
+    .write_window_valid            (write_window_valid),
+    .write_window_address          (write_window_address),
     .prefetch_read_valid           (prefetch_read_valid),
     .prefetch_read_continuation    (prefetch_read_continuation),
     .prefetch_read_address         (prefetch_read_address),
