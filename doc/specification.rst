@@ -249,9 +249,11 @@ request wants would otherwise stop the window.
 
 The read port takes a new continuation first, then the waiting continuations and replays in rotation, the urgent P2
 read, released parked continuations and other P2 reads. Every one of these addresses (the raw next pointer, four
-waiting, four parked, the P2 head and the head-state word) is compared with the QDR write window in parallel, and the
-port choice only selects the result. A read whose chosen address is in the window is not presented in that cycle,
-and the port is not given to the next source.
+waiting, four parked, four P2 entries and the head-state word) is compared with the QDR write window in parallel,
+and the port choice only selects the result. For a waiting, parked or loaded P2 address, the match against the seven
+writes that stay in the window is registered in the cycle before, from the address as it is written, and only the
+newest write is compared in the cycle of the read. A read whose chosen address is in the window is not presented in
+that cycle, and the port is not given to the next source.
 
 A list is followed one read at a time. When a fetch returns, the raw next pointer is available one cycle before the
 SEC-DED result. If the queue still has a backlog to take from and will have room for one more element, the prefetcher

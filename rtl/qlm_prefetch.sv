@@ -155,8 +155,18 @@ module qlm_prefetch
   logic [7:0]        present_queue;
   logic [1:0]        present_slot;
   logic              present_any;
+  logic [3:0][7:0]   pending_hits;
+  logic [3:0]        pending_older;
   logic [3:0]        pending_conflict;
+  logic [3:0][7:0]   parked_hits;
+  logic [PARKED-1:0] parked_older;
   logic [PARKED-1:0] parked_conflict;
+  logic [3:0][7:0]   p2_hits;
+  logic [3:0]        p2_older;
+  logic [3:0]        p2_conflict;
+  logic [7:0]        raw_hits;
+  logic [7:0]        decoded_hits;
+  logic [7:0]        head_hits;
   logic              continue_conflict;
   logic              pipe_conflict;
   logic              read_conflict;
@@ -250,13 +260,11 @@ module qlm_prefetch
   logic              handoff_pop;
   logic [2:0]        handoff_count_next;
 
-  function automatic logic in_window(input logic [19:0] address, input logic [7:0] window_valid,
-                                     input logic [7:0][19:0] window_address);
-    logic [7:0] hits;
+  function automatic logic [7:0] window_hits(input logic [19:0] address, input logic [7:0] window_valid,
+                                             input logic [7:0][19:0] window_address);
     for (int entry = 0; entry < 8; entry++) begin
-      hits[entry] = window_valid[entry] && window_address[entry] == address;
+      window_hits[entry] = window_valid[entry] && window_address[entry] == address;
     end
-    return |hits;
   endfunction
 
   function automatic logic [4:0] lowest_set(input logic [15:0] bits);
@@ -531,17 +539,21 @@ module qlm_prefetch
       p2_slot[p2_tail] <= p1_slot;
     end
     for (int entry = 0; entry < 4; entry++) begin
+      p2_older[entry] <= |p2_hits[entry][6:0];
       if (!p2_loaded[entry]) begin
         p2_address[entry] <= head_word[19:0];
+        p2_older[entry] <= |head_hits[6:0];
       end
     end
     if (pipe_swap) begin
       p2_queue[p2_head] <= p2_queue[urgent_index];
       p2_slot[p2_head] <= p2_slot[urgent_index];
       p2_address[p2_head] <= p2_loaded[urgent_index] ? p2_address[urgent_index] : head_word[19:0];
+      p2_older[p2_head] <= p2_loaded[urgent_index] ? |p2_hits[urgent_index][6:0] : |head_hits[6:0];
       p2_queue[urgent_index] <= p2_queue[p2_head];
       p2_slot[urgent_index] <= p2_slot[p2_head];
       p2_address[urgent_index] <= p2_address[p2_head];
+      p2_older[urgent_index] <= |p2_hits[p2_head][6:0];
     end
   end
 
@@ -569,18 +581,23 @@ module qlm_prefetch
   assign read_continuation = present_pending || present_continue || present_parked;
 
   // Every source is checked against the QDR write window before the choice, which then
-  // selects a result. The read is presented only outside the window.
-  for (genvar entry = 0; entry < 4; entry++) begin : g_pending_window
-    assign pending_conflict[entry] = in_window(pending_address[entry], write_window_valid, write_window_address);
+  // selects a result. The read is presented only outside the window. A stored address has
+  // its match against the seven writes that stay in the window registered a cycle ahead,
+  // so that only the newest write is compared in the cycle of the read.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_window
+    assign pending_hits[entry] = window_hits(pending_address[entry], write_window_valid, write_window_address);
+    assign pending_conflict[entry] = pending_older[entry] || pending_hits[entry][0];
+    assign parked_hits[entry] = window_hits(parked_address[entry], write_window_valid, write_window_address);
+    assign parked_conflict[entry] = parked_older[entry] || parked_hits[entry][0];
+    assign p2_hits[entry] = window_hits(p2_address[entry], write_window_valid, write_window_address);
+    assign p2_conflict[entry] = p2_older[entry] || p2_hits[entry][0];
   end
 
-  for (genvar entry = 0; entry < PARKED; entry++) begin : g_parked_window
-    assign parked_conflict[entry] = in_window(parked_address[entry], write_window_valid, write_window_address);
-  end
-
-  assign continue_conflict = in_window(raw_next, write_window_valid, write_window_address);
-  assign pipe_conflict = p2_loaded[p2_head] ? in_window(p2_address[p2_head], write_window_valid, write_window_address)
-                         : in_window(head_word[19:0], write_window_valid, write_window_address);
+  assign raw_hits = window_hits(raw_next, write_window_valid, write_window_address);
+  assign decoded_hits = window_hits(decoded_data[63:44], write_window_valid, write_window_address);
+  assign head_hits = window_hits(head_word[19:0], write_window_valid, write_window_address);
+  assign continue_conflict = |raw_hits;
+  assign pipe_conflict = p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits;
   assign read_conflict = present_continue ? continue_conflict
                          : present_pending ? pending_conflict[pending_index]
                          : parked_choice ? parked_conflict[parked_index] : pipe_conflict;
@@ -797,13 +814,18 @@ module qlm_prefetch
   end
 
   always_ff @(posedge clock) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      pending_older[entry] <= |pending_hits[entry][6:0];
+    end
     if (patch && decoded_next_changed) begin
       pending_address[ret_pending_index] <= decoded_data[63:44];
+      pending_older[ret_pending_index] <= |decoded_hits[6:0];
     end
     if (push_replay) begin
       pending_queue[replay_index] <= ret_queue;
       pending_slot[replay_index] <= ret_slot + 2'd1;
       pending_address[replay_index] <= decoded_data[63:44];
+      pending_older[replay_index] <= |decoded_hits[6:0];
     end
     // A continuation is written into its free entry whether or not the port takes it, so
     // that the acceptance only sets the valid bit.
@@ -811,6 +833,7 @@ module qlm_prefetch
       pending_queue[continue_index] <= read_queue[read_head];
       pending_slot[continue_index] <= read_slot[read_head] + 2'd1;
       pending_address[continue_index] <= raw_next;
+      pending_older[continue_index] <= |raw_hits[6:0];
     end
   end
 
@@ -878,10 +901,14 @@ module qlm_prefetch
   end
 
   always_ff @(posedge clock) begin
+    for (int entry = 0; entry < PARKED; entry++) begin
+      parked_older[entry] <= |parked_hits[entry][6:0];
+    end
     if (active && ret_parked) begin
       parked_queue[parked_free_found[1:0]] <= ret_queue;
       parked_slot[parked_free_found[1:0]] <= ret_slot + 2'd1;
       parked_address[parked_free_found[1:0]] <= decoded_data[63:44];
+      parked_older[parked_free_found[1:0]] <= |decoded_hits[6:0];
     end
   end
 
@@ -996,7 +1023,15 @@ module qlm_prefetch
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     error_insert |-> !(&error_valid));
   read_window_choice : assert property (@(posedge clock) disable iff (!reset_n)
-    present_any |-> read_conflict == in_window(read_address, write_window_valid, write_window_address));
+    present_any |-> read_conflict == |window_hits(read_address, write_window_valid, write_window_address));
+  for (genvar entry = 0; entry < 4; entry++) begin : g_window_check
+    pending_window : assert property (@(posedge clock) disable iff (!reset_n)
+      pending_valid[entry] |-> pending_conflict[entry] == |pending_hits[entry]);
+    parked_window : assert property (@(posedge clock) disable iff (!reset_n)
+      parked_valid[entry] |-> parked_conflict[entry] == |parked_hits[entry]);
+    p2_window : assert property (@(posedge clock) disable iff (!reset_n)
+      p2_loaded[entry] && 3'(2'(entry - p2_head)) < p2_count |-> p2_conflict[entry] == |p2_hits[entry]);
+  end
   continue_entry_free : assert property (@(posedge clock) disable iff (!reset_n)
     continue_now |-> !pending_valid[continue_index] && !(push_replay && replay_index == continue_index));
   committed_overflow : assert property (@(posedge clock) disable iff (!reset_n)
