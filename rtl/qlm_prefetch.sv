@@ -181,7 +181,7 @@ module qlm_prefetch
   logic [19:0]       read_pointer [READS];
   logic [READS-1:0]  read_drop;
   logic [3:0]        committed;
-  logic [3:0]        committed_kept;
+  logic              committed_sent;
 
   // continuations and replays waiting for the read port
   logic [3:0]        pending_valid;
@@ -673,18 +673,20 @@ module qlm_prefetch
   // Error table places in use or held by reads sent or decided and not yet returned. A P2
   // read and a continuation each go out only while the table has room for every read
   // outstanding, and one place is kept for the urgent read. The sum is kept in one counter
-  // so that the read port sees a compare and no adder.
-  assign room = committed < 4'(ERRORS);
-  assign room_reserved = committed < 4'(ERRORS - 1);
-
-  assign committed_kept = 4'(5'(committed) + 5'(continue_now) - 5'(active) + 5'(error_insert)
-                             - 5'(status_remove && |error_match));
+  // so that the read port sees a compare and no adder. An accepted P2 or parked read is
+  // flagged first and added a cycle later, so that the acceptance drives one flop, and the
+  // compares take the flag as one more place.
+  assign room = committed_sent ? committed < 4'(ERRORS - 1) : committed < 4'(ERRORS);
+  assign room_reserved = committed_sent ? committed < 4'(ERRORS - 2) : committed < 4'(ERRORS - 1);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       committed <= '0;
+      committed_sent <= 1'b0;
     end else begin
-      committed <= (present_pipe || present_parked) && accepted ? committed_kept + 4'd1 : committed_kept;
+      committed <= 4'(5'(committed) + 5'(committed_sent) + 5'(continue_now) - 5'(active) + 5'(error_insert)
+                      - 5'(status_remove && |error_match));
+      committed_sent <= (present_pipe || present_parked) && accepted;
     end
   end
 
@@ -1035,7 +1037,7 @@ module qlm_prefetch
   continue_entry_free : assert property (@(posedge clock) disable iff (!reset_n)
     continue_now |-> !pending_valid[continue_index] && !(push_replay && replay_index == continue_index));
   committed_overflow : assert property (@(posedge clock) disable iff (!reset_n)
-    committed <= 4'(ERRORS) && committed >= error_used);
+    5'(committed) + 5'(committed_sent) <= 5'(ERRORS) && 5'(committed) + 5'(committed_sent) >= 5'(error_used));
 `endif
 
 endmodule

@@ -192,7 +192,7 @@ module qlm_qdr_interface (
   assign tag_push = read_valid;
   assign tag_pop = return_valid;
   assign tag_read_pointer_next = tag_read_pointer + 3'(tag_pop);
-  assign tag_count_next = tag_count + 4'(tag_push) - 4'(tag_pop);
+  assign tag_count_next = tag_push ? tag_count + 4'd1 - 4'(tag_pop) : tag_count - 4'(tag_pop);
   assign {tag_head_refill, tag_head} = tag_head_entry;
 
   always_ff @(posedge clock or negedge reset_n) begin
