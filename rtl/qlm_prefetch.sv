@@ -42,6 +42,8 @@ module qlm_prefetch
   input  logic [19:0]       handoff_pointer,
   output logic              handoff_ready,
 
+  input  logic [7:0]        write_window_valid,
+  input  logic [7:0][19:0]  write_window_address,
   output logic              read_valid,
   output logic              read_continuation,
   output logic [19:0]       read_address,
@@ -137,6 +139,8 @@ module qlm_prefetch
   logic [3:0]        p2_loaded;
   logic [3:0]        p2_urgent;
   logic [3:0]        urgent_now;
+  logic [3:0]        urgent_kept;
+  logic [3:0]        urgent_sent;
   logic              urgent_head;
   logic [1:0]        urgent_index;
   logic              pipe_swap;
@@ -150,6 +154,22 @@ module qlm_prefetch
   logic              parked_choice;
   logic [7:0]        present_queue;
   logic [1:0]        present_slot;
+  logic              present_any;
+  logic [3:0][7:0]   pending_hits;
+  logic [3:0]        pending_older;
+  logic [3:0]        pending_conflict;
+  logic [3:0][7:0]   parked_hits;
+  logic [PARKED-1:0] parked_older;
+  logic [PARKED-1:0] parked_conflict;
+  logic [3:0][7:0]   p2_hits;
+  logic [3:0]        p2_older;
+  logic [3:0]        p2_conflict;
+  logic [7:0]        raw_hits;
+  logic [7:0]        decoded_hits;
+  logic [7:0]        head_hits;
+  logic              continue_conflict;
+  logic              pipe_conflict;
+  logic              read_conflict;
   logic              accepted;
 
   // reads in flight, in return order
@@ -161,6 +181,7 @@ module qlm_prefetch
   logic [19:0]       read_pointer [READS];
   logic [READS-1:0]  read_drop;
   logic [3:0]        committed;
+  logic              committed_sent;
 
   // continuations and replays waiting for the read port
   logic [3:0]        pending_valid;
@@ -238,6 +259,13 @@ module qlm_prefetch
   logic [19:0]       handoff_entry_pointer [4];
   logic              handoff_pop;
   logic [2:0]        handoff_count_next;
+
+  function automatic logic [7:0] window_hits(input logic [19:0] address, input logic [7:0] window_valid,
+                                             input logic [7:0][19:0] window_address);
+    for (int entry = 0; entry < 8; entry++) begin
+      window_hits[entry] = window_valid[entry] && window_address[entry] == address;
+    end
+  endfunction
 
   function automatic logic [4:0] lowest_set(input logic [15:0] bits);
     logic [4:0] result;
@@ -476,16 +504,22 @@ module qlm_prefetch
 
   // The P2 read for the oldest request's queue while that request waits dry is flagged one
   // cycle late, which keeps the compare off the read port. In a cycle in which P2 presents
-  // nothing it changes places with the head entry.
+  // nothing it changes places with the head entry. The head entry leaving with an accepted
+  // read is cleared after the swap, so that the acceptance drives one gate.
   always_comb begin
     urgent_index = p2_head;
     for (int entry = 3; entry >= 0; entry--) begin
-      urgent_now[entry] = 3'(2'(entry - p2_head)) < p2_count && oldest_blocked && p2_queue[entry] == oldest_queue
-                          && !(present_pipe && accepted && p2_head == 2'(entry));
+      urgent_now[entry] = 3'(2'(entry - p2_head)) < p2_count && oldest_blocked && p2_queue[entry] == oldest_queue;
       if (p2_urgent[entry]) begin
         urgent_index = 2'(entry);
       end
     end
+    urgent_kept = urgent_now;
+    if (pipe_swap) begin
+      urgent_kept[p2_head] = urgent_now[urgent_index];
+      urgent_kept[urgent_index] = urgent_now[p2_head];
+    end
+    urgent_sent = present_pipe ? 4'd1 << p2_head : 4'd0;
   end
 
   assign urgent_head = p2_urgent[p2_head];
@@ -495,11 +529,7 @@ module qlm_prefetch
     if (!reset_n) begin
       p2_urgent <= '0;
     end else begin
-      p2_urgent <= urgent_now;
-      if (pipe_swap) begin
-        p2_urgent[p2_head] <= urgent_now[urgent_index];
-        p2_urgent[urgent_index] <= urgent_now[p2_head];
-      end
+      p2_urgent <= accepted ? urgent_kept & ~urgent_sent : urgent_kept;
     end
   end
 
@@ -509,17 +539,21 @@ module qlm_prefetch
       p2_slot[p2_tail] <= p1_slot;
     end
     for (int entry = 0; entry < 4; entry++) begin
+      p2_older[entry] <= |p2_hits[entry][6:0];
       if (!p2_loaded[entry]) begin
         p2_address[entry] <= head_word[19:0];
+        p2_older[entry] <= |head_hits[6:0];
       end
     end
     if (pipe_swap) begin
       p2_queue[p2_head] <= p2_queue[urgent_index];
       p2_slot[p2_head] <= p2_slot[urgent_index];
       p2_address[p2_head] <= p2_loaded[urgent_index] ? p2_address[urgent_index] : head_word[19:0];
+      p2_older[p2_head] <= p2_loaded[urgent_index] ? |p2_hits[urgent_index][6:0] : |head_hits[6:0];
       p2_queue[urgent_index] <= p2_queue[p2_head];
       p2_slot[urgent_index] <= p2_slot[p2_head];
       p2_address[urgent_index] <= p2_address[p2_head];
+      p2_older[urgent_index] <= |p2_hits[p2_head][6:0];
     end
   end
 
@@ -543,8 +577,31 @@ module qlm_prefetch
   assign parked_choice = parked_take && !(urgent_head && pipe_ready);
   assign present_parked = !present_pending && !present_continue && parked_choice;
   assign present_pipe = !present_pending && !present_continue && !parked_choice && pipe_ready;
-  assign read_valid = present_pending || present_continue || parked_choice || pipe_ready;
+  assign present_any = present_pending || present_continue || parked_choice || pipe_ready;
   assign read_continuation = present_pending || present_continue || present_parked;
+
+  // Every source is checked against the QDR write window before the choice, which then
+  // selects a result. The read is presented only outside the window. A stored address has
+  // its match against the seven writes that stay in the window registered a cycle ahead,
+  // so that only the newest write is compared in the cycle of the read.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_window
+    assign pending_hits[entry] = window_hits(pending_address[entry], write_window_valid, write_window_address);
+    assign pending_conflict[entry] = pending_older[entry] || pending_hits[entry][0];
+    assign parked_hits[entry] = window_hits(parked_address[entry], write_window_valid, write_window_address);
+    assign parked_conflict[entry] = parked_older[entry] || parked_hits[entry][0];
+    assign p2_hits[entry] = window_hits(p2_address[entry], write_window_valid, write_window_address);
+    assign p2_conflict[entry] = p2_older[entry] || p2_hits[entry][0];
+  end
+
+  assign raw_hits = window_hits(raw_next, write_window_valid, write_window_address);
+  assign decoded_hits = window_hits(decoded_data[63:44], write_window_valid, write_window_address);
+  assign head_hits = window_hits(head_word[19:0], write_window_valid, write_window_address);
+  assign continue_conflict = |raw_hits;
+  assign pipe_conflict = p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits;
+  assign read_conflict = present_continue ? continue_conflict
+                         : present_pending ? pending_conflict[pending_index]
+                         : parked_choice ? parked_conflict[parked_index] : pipe_conflict;
+  assign read_valid = present_any && !read_conflict;
 
   always_comb begin
     if (present_continue) begin
@@ -616,16 +673,20 @@ module qlm_prefetch
   // Error table places in use or held by reads sent or decided and not yet returned. A P2
   // read and a continuation each go out only while the table has room for every read
   // outstanding, and one place is kept for the urgent read. The sum is kept in one counter
-  // so that the read port sees a compare and no adder.
-  assign room = committed < 4'(ERRORS);
-  assign room_reserved = committed < 4'(ERRORS - 1);
+  // so that the read port sees a compare and no adder. An accepted P2 or parked read is
+  // flagged first and added a cycle later, so that the acceptance drives one flop, and the
+  // compares take the flag as one more place.
+  assign room = committed_sent ? committed < 4'(ERRORS - 1) : committed < 4'(ERRORS);
+  assign room_reserved = committed_sent ? committed < 4'(ERRORS - 2) : committed < 4'(ERRORS - 1);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       committed <= '0;
+      committed_sent <= 1'b0;
     end else begin
-      committed <= 4'(5'(committed) + 5'((present_pipe || present_parked) && accepted) + 5'(continue_now)
-                      - 5'(active) + 5'(error_insert) - 5'(status_remove && |error_match));
+      committed <= 4'(5'(committed) + 5'(committed_sent) + 5'(continue_now) - 5'(active) + 5'(error_insert)
+                      - 5'(status_remove && |error_match));
+      committed_sent <= (present_pipe || present_parked) && accepted;
     end
   end
 
@@ -755,18 +816,26 @@ module qlm_prefetch
   end
 
   always_ff @(posedge clock) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      pending_older[entry] <= |pending_hits[entry][6:0];
+    end
     if (patch && decoded_next_changed) begin
       pending_address[ret_pending_index] <= decoded_data[63:44];
+      pending_older[ret_pending_index] <= |decoded_hits[6:0];
     end
     if (push_replay) begin
       pending_queue[replay_index] <= ret_queue;
       pending_slot[replay_index] <= ret_slot + 2'd1;
       pending_address[replay_index] <= decoded_data[63:44];
+      pending_older[replay_index] <= |decoded_hits[6:0];
     end
-    if (push_continue) begin
+    // A continuation is written into its free entry whether or not the port takes it, so
+    // that the acceptance only sets the valid bit.
+    if (continue_now) begin
       pending_queue[continue_index] <= read_queue[read_head];
       pending_slot[continue_index] <= read_slot[read_head] + 2'd1;
       pending_address[continue_index] <= raw_next;
+      pending_older[continue_index] <= |raw_hits[6:0];
     end
   end
 
@@ -834,10 +903,14 @@ module qlm_prefetch
   end
 
   always_ff @(posedge clock) begin
+    for (int entry = 0; entry < PARKED; entry++) begin
+      parked_older[entry] <= |parked_hits[entry][6:0];
+    end
     if (active && ret_parked) begin
       parked_queue[parked_free_found[1:0]] <= ret_queue;
       parked_slot[parked_free_found[1:0]] <= ret_slot + 2'd1;
       parked_address[parked_free_found[1:0]] <= decoded_data[63:44];
+      parked_older[parked_free_found[1:0]] <= |decoded_hits[6:0];
     end
   end
 
@@ -951,8 +1024,20 @@ module qlm_prefetch
     handoff_count <= 3'd4);
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     error_insert |-> !(&error_valid));
+  read_window_choice : assert property (@(posedge clock) disable iff (!reset_n)
+    present_any |-> read_conflict == |window_hits(read_address, write_window_valid, write_window_address));
+  for (genvar entry = 0; entry < 4; entry++) begin : g_window_check
+    pending_window : assert property (@(posedge clock) disable iff (!reset_n)
+      pending_valid[entry] |-> pending_conflict[entry] == |pending_hits[entry]);
+    parked_window : assert property (@(posedge clock) disable iff (!reset_n)
+      parked_valid[entry] |-> parked_conflict[entry] == |parked_hits[entry]);
+    p2_window : assert property (@(posedge clock) disable iff (!reset_n)
+      p2_loaded[entry] && 3'(2'(entry - p2_head)) < p2_count |-> p2_conflict[entry] == |p2_hits[entry]);
+  end
+  continue_entry_free : assert property (@(posedge clock) disable iff (!reset_n)
+    continue_now |-> !pending_valid[continue_index] && !(push_replay && replay_index == continue_index));
   committed_overflow : assert property (@(posedge clock) disable iff (!reset_n)
-    committed <= 4'(ERRORS) && committed >= error_used);
+    5'(committed) + 5'(committed_sent) <= 5'(ERRORS) && 5'(committed) + 5'(committed_sent) >= 5'(error_used));
 `endif
 
 endmodule
