@@ -128,7 +128,9 @@ needs a backlog and none in flight, and a return needs one in flight.
 The row writes of a cycle are registered and land in the rows at the end of the next cycle, and every read compares
 its queue with the landing writes and takes their values, so a read always sees the row with every earlier decision
 in it. A read takes its queue as a select decoded one-hot into a group of 16 and a member of the group, and each
-bit is an AND-OR over the 256 rows. The PR, DR and return selects are registered with their queue numbers. Every
+bit is an AND-OR over the 256 rows. The PR, DR and return selects are registered with their queue numbers. The E1
+read takes 256 row enables, decoded from the E0 queue and registered one flop per row, so the read starts next to
+its rows and the select is not spread over the row area in the cycle of the read. Every
 read is made one cycle before its use and registered with the writes landing meanwhile: the enqueue engine's at E1,
 the fetch return's at the raw return, the prefetcher's at PR and the dequeue engine's at DR. The enqueue and return
 reads make their compares against the writes landing in the cycle of use in the cycle of the read. P0 and D0 make
@@ -186,18 +188,22 @@ Enqueue engine
 
 The enqueue engine is a three-stage pipeline and takes at most one operation a cycle.
 
-- E0 takes a command from the enqueue FIFO, or a fold operation, and presents the tail-state read for its queue.
-- E1 waits for the tail-state word, which is captured at the end of the cycle.
-- E2 matches the queue against the pending-pointer cache, selects the tail state, reads the queue's bookkeeping row,
-  decides, and updates the pending cache, the tail state, the bookkeeping and the QDR write in the same cycle.
+- E0 takes a command from the enqueue FIFO, or a fold operation, presents the tail-state read for its queue and
+  decodes the queue into the E1 row enables.
+- E1 waits for the tail-state word, which is captured at the end of the cycle. It reads the queue's bookkeeping row
+  and matches the queue against the pending-pointer cache, and registers both.
+- E2 selects the tail state, decides, and updates the pending cache, the tail state, the bookkeeping and the QDR
+  write in the same cycle.
 
 The pending-pointer cache holds the tail state {queue, tail, high} of the last ``PENDING_ENTRIES`` operations, one
-entry per queue. At E2 the queue is compared with every entry. A hit gives the newest state, and a miss means that
+entry per queue. At E1 the queue is compared with every entry, and the state of the entry that hits is registered
+for E2. A hit gives the newest state, and a miss means that
 the queue's last update was at least ``PENDING_ENTRIES`` operations ago, so the captured SRAM word is current. The
 operation writes its new state into the entry at the allocation pointer and invalidates the entry that hit, so the
-entries stay in age order and the one overwritten is always the oldest. Because an operation's result is in the cache
-at the next cycle's E2, the tail of one append is forwarded to a following append to the same queue with no stall.
-The match, select and forward take one mclk cycle by design. ``PENDING_ENTRIES`` may be 24 to 48 and is 24, the
+entries stay in age order and the one overwritten is always the oldest. The E2 write of a cycle is forwarded to the
+E1 match of the same cycle: an operation on the queue being written hits the new entry, and an operation on the
+queue whose entry is being overwritten misses. So the tail of one append is passed to a following append to the same
+queue with no stall. ``PENDING_ENTRIES`` may be 24 to 48 and is 24, the
 value nearest the planned instance count; the pipeline needs at least 2.
 
 At E2 an append of (P, D) to queue q, whose tail is T:

@@ -34,7 +34,8 @@ D0 decides on it, and a request is picked no earlier than the cycle after it ent
 every write in it, and the forwarding that gives it that row is checked by the RTL assertions. The model's
 prefetcher picks its queue in the cycle of the take. The RTL picks it at S2, two cycles earlier and from rows that
 lag, which is safe because P0 takes a queue only while its row as forwarded to that cycle allows it. Popped
-pointers are freed at D0 rather than D2. The free-pointer manager, the configuration decoder, return-FIFO space, core_hold, resets and uncorrectable
+pointers are freed at D0 rather than D2. The model matches the pending cache at E2, and the RTL at E1 with the E2
+write forwarded, which the RTL assertions check against the entry that hits. The free-pointer manager, the configuration decoder, return-FIFO space, core_hold, resets and uncorrectable
 errors are left out. Two queues cannot reach a four-way bank collision or a hand-off starved behind other queues'
 fetches, so those two rules rest on analysis.
 

@@ -25,6 +25,12 @@ package qlm_core_pkg;
     return select.group[row / 16] && select.member[row % 16];
   endfunction
 
+  function automatic logic [255:0] row_enable(input queue_select_t select);
+    for (int row = 0; row < 256; row++) begin
+      row_enable[row] = select_row(select, row);
+    end
+  endfunction
+
   // one bit of a per-queue vector, read as an AND-OR tree
   function automatic logic select_bit(input queue_select_t select, input logic [255:0] bits);
     logic [255:0] gated;

@@ -13,6 +13,7 @@ module qlm_enqueue
   input  logic [95:0]  enqueue_data,
   output logic         enqueue_pop,
 
+  output logic [7:0]   next_lookup_queue,
   output logic [7:0]   lookup_queue,
   input  queue_row_t   row,
   output logic [7:0]   update_queue,
@@ -72,6 +73,7 @@ module qlm_enqueue
   logic        config_credit;
   logic        take_command;
   logic        take_fold;
+  logic [7:0]  e0_queue;
 
   logic        e1_valid;
   logic        e1_append;
@@ -105,6 +107,8 @@ module qlm_enqueue
   logic        append;
   logic        fold;
   logic        write_state;
+  logic        written_carry;
+  logic        written_fold;
   logic [5:0]  high_next;
   logic [19:0] tail_next;
 
@@ -163,6 +167,8 @@ module qlm_enqueue
   assign take_command = enqueue_valid && !fold_turn && credit && (!command_config || config_credit);
   assign take_fold = fold_turn && !core_hold;
   assign enqueue_pop = take_command;
+  assign e0_queue = take_fold ? fold_queue : command_queue[7:0];
+  assign next_lookup_queue = e0_queue;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -181,7 +187,7 @@ module qlm_enqueue
   end
 
   always_ff @(posedge clock) begin
-    e1_queue <= take_fold ? fold_queue : command_queue[7:0];
+    e1_queue <= e0_queue;
     e1_command <= enqueue_data;
   end
 
@@ -193,7 +199,7 @@ module qlm_enqueue
     .write_address (e2_queue),
     .write_data    ({6'd0, high_next, tail_next}),
     .read_enable   (take_fold || enqueue_valid),
-    .read_address  (take_fold ? fold_queue : command_queue[7:0]),
+    .read_address  (e0_queue),
     .read_data     (state_word)
   );
 
@@ -255,7 +261,14 @@ module qlm_enqueue
   assign append = e2_append && !full && !bypass;
   assign fold = ((e2_append && !full) || e2_fold) && row.borrow;
   assign write_state = (e2_append && !full) || (e2_fold && row.borrow);
-  assign high_next = row.valid ? high + 6'(carry) - 6'(fold) : 6'd0;
+
+  // The new high part is only stored when the operation writes its state, and then the
+  // append is not rejected and is not bypassed if it carries (a valid queue at 127 has a
+  // backlog). So the carry and fold terms leave out the full and bypass checks, which would
+  // put the length compare ahead of the tail-state and pending-cache writes.
+  assign written_carry = e2_append && row.low == 7'd127;
+  assign written_fold = (e2_append || e2_fold) && row.borrow;
+  assign high_next = row.valid ? high + 6'(written_carry) - 6'(written_fold) : 6'd0;
   assign tail_next = e2_fold ? tail : pointer;
 
   assign update_queue = e2_queue;
@@ -306,6 +319,8 @@ module qlm_enqueue
     e2_valid && row.valid && row.borrow |-> high != 6'd0);
   carry_and_fold_together : assert property (@(posedge clock) disable iff (!reset_n)
     !(carry && fold));
+  written_high_part : assert property (@(posedge clock) disable iff (!reset_n)
+    write_state |-> high_next == (row.valid ? high + 6'(carry) - 6'(fold) : 6'd0));
   high_part_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     carry |-> high != 6'd63);
 `endif

@@ -5,6 +5,7 @@ module qlm_queue_book
   input  logic              reset_n,
   input  logic              test_enable,
 
+  input  logic [7:0]        next_lookup_queue,
   input  logic [7:0]        lookup_queue,
   output queue_row_t        enqueue_row,
 
@@ -82,6 +83,7 @@ module qlm_queue_book
   logic [255:0][15:0] rows;
   logic [255:0][13:0] pop_fields;
   logic [255:0][10:0] return_fields;
+  logic [255:0]       lookup_enable;
   logic [15:0]        lookup_data;
   logic [15:0]        take_data;
   queue_row_t         take_read_data;
@@ -232,27 +234,33 @@ module qlm_queue_book
     end
   endfunction
 
+  // The E1 row enables are decoded from the E0 queue and registered one flop per row, so
+  // that the E1 read starts at a local flop and not at a select spread over the row area.
+  always_ff @(posedge clock) begin
+    lookup_enable <= row_enable(queue_select(next_lookup_queue));
+  end
+
   // port reads
   qlm_row_read #(.WIDTH(16)) u_lookup_read (
-    .select (queue_select(lookup_queue)),
+    .enable (lookup_enable),
     .rows   (rows),
     .data   (lookup_data)
   );
 
   qlm_row_read #(.WIDTH(16)) u_take_read (
-    .select (take_read_select),
+    .enable (row_enable(take_read_select)),
     .rows   (rows),
     .data   (take_data)
   );
 
   qlm_row_read #(.WIDTH(14)) u_pop_read (
-    .select (pop_read_select),
+    .enable (row_enable(pop_read_select)),
     .rows   (pop_fields),
     .data   (pop_data)
   );
 
   qlm_row_read #(.WIDTH(11)) u_return_read (
-    .select (fetch_select),
+    .enable (row_enable(fetch_select)),
     .rows   (return_fields),
     .data   (return_data)
   );
@@ -563,6 +571,8 @@ module qlm_queue_book
     return_valid |-> return_select == queue_select(return_queue));
   pop_select_mismatch : assert property (@(posedge clock) disable iff (!reset_n)
     pop_valid |-> pop_select == queue_select(pop_queue));
+  lookup_enable_mismatch : assert property (@(posedge clock) disable iff (!reset_n)
+    lookup_enable == row_enable(queue_select(lookup_queue)));
   length_queue_not_pop : assert property (@(posedge clock) disable iff (!reset_n)
     length_queue == write_pop_queue);
 

@@ -1,24 +1,14 @@
-module qlm_row_read
-  import qlm_core_pkg::*;
-#(
+module qlm_row_read #(
   parameter int WIDTH = 1
 ) (
-  input  queue_select_t           select,
+  input  logic [255:0]            enable,
   input  logic [255:0][WIDTH-1:0] rows,
   output logic [WIDTH-1:0]        data
 );
 
-  // The rows are read through a decoded select, so that no queue-number bit drives a mux
-  // tree over all the rows. Each bit is a reduction over a column, which maps to a balanced
-  // tree where an OR accumulated row by row would map to a chain.
-  logic [255:0] enable;
-
-  always_comb begin
-    for (int row = 0; row < 256; row++) begin
-      enable[row] = select.group[row / 16] && select.member[row % 16];
-    end
-  end
-
+  // Each bit is a reduction over a column, which maps to a balanced tree where an OR
+  // accumulated row by row would map to a chain. The callers pass decoded row enables, so
+  // that no queue-number bit drives a mux tree over all the rows.
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
     logic [255:0] column;
 
