@@ -57,7 +57,7 @@ module qlm_core
 );
 
   // bookkeeping ports
-  logic [7:0]        next_lookup_queue;
+  logic [255:0]      lookup_enable;
   logic [7:0]        lookup_queue;
   queue_row_t        enqueue_row;
   logic [7:0]        update_queue;
@@ -154,7 +154,7 @@ module qlm_core
     .enqueue_valid        (enqueue_valid),
     .enqueue_data         (enqueue_data),
     .enqueue_pop          (enqueue_pop),
-    .next_lookup_queue    (next_lookup_queue),
+    .lookup_enable        (lookup_enable),
     .lookup_queue         (lookup_queue),
     .row                  (enqueue_row),
     .update_queue         (update_queue),
@@ -192,7 +192,7 @@ module qlm_core
     .clock                (clock),
     .reset_n              (reset_n),
     .test_enable          (test_enable),
-    .next_lookup_queue    (next_lookup_queue),
+    .lookup_enable        (lookup_enable),
     .lookup_queue         (lookup_queue),
     .enqueue_row          (enqueue_row),
     .enqueue_queue        (update_queue),

@@ -13,7 +13,7 @@ module qlm_enqueue
   input  logic [95:0]  enqueue_data,
   output logic         enqueue_pop,
 
-  output logic [7:0]   next_lookup_queue,
+  output logic [255:0] lookup_enable,
   output logic [7:0]   lookup_queue,
   input  queue_row_t   row,
   output logic [7:0]   update_queue,
@@ -74,6 +74,7 @@ module qlm_enqueue
   logic        take_command;
   logic        take_fold;
   logic [7:0]  e0_queue;
+  logic [255:0] fold_enable;
 
   logic        e1_valid;
   logic        e1_append;
@@ -168,7 +169,6 @@ module qlm_enqueue
   assign take_fold = fold_turn && !core_hold;
   assign enqueue_pop = take_command;
   assign e0_queue = take_fold ? fold_queue : command_queue[7:0];
-  assign next_lookup_queue = e0_queue;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -189,6 +189,15 @@ module qlm_enqueue
   always_ff @(posedge clock) begin
     e1_queue <= e0_queue;
     e1_command <= enqueue_data;
+  end
+
+  // The E1 row enables are registered one flop per row, so that the E1 read starts next to
+  // its rows. The command queue arrives late from the enqueue FIFO, so it is decoded on its
+  // own and the fold choice is made on the decoded enables.
+  assign fold_enable = row_enable(queue_select(fold_queue));
+
+  always_ff @(posedge clock) begin
+    lookup_enable <= take_fold ? fold_enable : row_enable(queue_select(command_queue[7:0]));
   end
 
   // The tail state is read for every waiting command, taken or not, so that the read enable

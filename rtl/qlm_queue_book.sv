@@ -5,7 +5,7 @@ module qlm_queue_book
   input  logic              reset_n,
   input  logic              test_enable,
 
-  input  logic [7:0]        next_lookup_queue,
+  input  logic [255:0]      lookup_enable,
   input  logic [7:0]        lookup_queue,
   output queue_row_t        enqueue_row,
 
@@ -83,7 +83,6 @@ module qlm_queue_book
   logic [255:0][15:0] rows;
   logic [255:0][13:0] pop_fields;
   logic [255:0][10:0] return_fields;
-  logic [255:0]       lookup_enable;
   logic [15:0]        lookup_data;
   logic [15:0]        take_data;
   queue_row_t         take_read_data;
@@ -233,12 +232,6 @@ module qlm_queue_book
       apply.head = writes.head_value;
     end
   endfunction
-
-  // The E1 row enables are decoded from the E0 queue and registered one flop per row, so
-  // that the E1 read starts at a local flop and not at a select spread over the row area.
-  always_ff @(posedge clock) begin
-    lookup_enable <= row_enable(queue_select(next_lookup_queue));
-  end
 
   // port reads
   qlm_row_read #(.WIDTH(16)) u_lookup_read (
