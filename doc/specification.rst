@@ -241,10 +241,12 @@ that no queue waits behind another for ever. A pop starts the refill of its queu
 table and one P2 slot are kept for the read of the oldest dry request, because a table full of elements that no
 request wants would otherwise stop the window.
 
-- S0 registers, for each cached count, which groups hold a fetchable queue. Every queue's fetchable flag, split by
-  its cached count, is registered in each cycle as well.
-- S1 picks the class and the group, and S2 picks the queue, each from the values registered in the cycle before, so
-  a pick can name a queue that has just become unfetchable. A queue in PR or P0 is not picked again.
+- S0 registers, for each cached count, which groups hold a fetchable queue, and every queue's fetchable flag.
+- S1 picks the class and the group from the values registered in the cycle before. In the same cycle, the next queue
+  of every group in that class is found from the current flags and registered. A group that S2 advances in that
+  cycle is searched from its new position.
+- S2 takes the registered pick of its group, so a pick can name a queue that has just become unfetchable. A queue in
+  PR or P0 is not picked again.
 - PR reads the row of the queue and registers it together with the writes landing at the end of the cycle.
 - P0 checks the queue against its row as forwarded to the cycle, sets fetching and takes one element from the
   backlog. While a continuation takes the bookkeeping write, S1, S2, PR and P0 wait, and the P0 row is

@@ -79,7 +79,6 @@ module qlm_prefetch
 
   // selection
   logic [3:0][255:0] class_vector;
-  logic [3:0][255:0] class_ready;
   logic [255:0]      fetch_ready;
   logic [3:0][15:0]  group_any;
   logic [3:0][15:0]  s0_group_any;
@@ -90,7 +89,7 @@ module qlm_prefetch
   logic              s1_valid;
   logic [3:0]        s1_group;
   logic [15:0]       s1_group_select;
-  logic [3:0]        s1_class_select;
+  logic [1:0]        s1_level;
   queue_select_t     s1_starving_select;
   logic              s1_starving_valid;
   logic [7:0]        s1_starving_queue;
@@ -100,8 +99,13 @@ module qlm_prefetch
   logic              refetch_valid;
   logic [7:0]        refetch_queue;
   logic              starving_fetchable;
-  logic [15:0][63:0] member_terms;
-  logic [15:0]       member_candidates;
+  logic [1:0]        pick_level;
+  logic [15:0][15:0] group_members;
+  logic [15:0][4:0]  group_pick;
+  logic [4:0][15:0]  pick_bits;
+  logic              member_step;
+  logic [15:0]       member_advance;
+  logic [3:0]        member_after;
   logic [4:0]        member_found;
   logic              round_robin_valid;
   logic              candidate_valid;
@@ -310,13 +314,11 @@ module qlm_prefetch
     end
   end
 
-  // S2 picks from the vector as it stood in the last cycle, so that its pick starts from
-  // flops beside it rather than from the rows. P0 checks the queue against its current row.
+  // The dry-request check uses the vector as it stood in the last cycle, so that it starts
+  // from flops beside it rather than from the rows. P0 checks the queue against its current row.
   always_ff @(posedge clock) begin
-    class_ready <= class_vector;
+    fetch_ready <= fetchable;
   end
-
-  assign fetch_ready = class_ready[0] | class_ready[1] | class_ready[2] | class_ready[3];
 
   // S1: the class with the fewest cached elements, then one of its groups in rotation
   always_comb begin
@@ -374,7 +376,7 @@ module qlm_prefetch
     if (!p0_hold) begin
       s1_group <= group_found[3:0];
       s1_group_select <= 16'd1 << group_found[3:0];
-      s1_class_select <= 4'd1 << class_found[1:0];
+      s1_level <= class_found[1:0];
       s1_starving_queue <= starving_valid ? starving_queue : refetch_queue;
       s1_starving_select <= queue_select(starving_valid ? starving_queue : refetch_queue);
     end
@@ -386,21 +388,34 @@ module qlm_prefetch
 
   // S2: a queue of the group, in rotation after the last one picked in that group. Each
   // group keeps its own place, so that no fetchable queue waits behind a lower one forever.
-  // The group and the class are one-hot, so that no queue-number register drives the
-  // 256-way select.
-  always_comb begin
-    for (int member = 0; member < 16; member++) begin
-      for (int group = 0; group < 16; group++) begin
-        for (int level = 0; level < 4; level++) begin
-          member_terms[member][group*4 + level] = s1_group_select[group] && s1_class_select[level]
-                                                  && class_ready[level][group*16 + member];
-        end
-      end
-      member_candidates[member] = |member_terms[member];
+  // Every group's pick in the class S1 is choosing is made a cycle ahead from the live
+  // vector, so that S2 only selects one of 16 registered picks. The group S2 advances in
+  // the same cycle is picked again from its new place, which keeps the picks exactly those
+  // of a pick made in S2.
+  assign pick_level = p0_hold ? s1_level : class_found[1:0];
+  assign member_step = !p0_hold && !starving_fetchable && round_robin_valid;
+  assign member_advance = member_step ? s1_group_select : 16'd0;
+  assign member_after = member_found[3:0] + 4'd1;
+
+  for (genvar group = 0; group < 16; group++) begin : g_pick
+    for (genvar member = 0; member < 16; member++) begin : g_member
+      assign group_members[group][member] = fetchable[group*16 + member] && cached[group*16 + member] == pick_level;
+    end
+
+    always_ff @(posedge clock) begin
+      group_pick[group] <= member_advance[group] ? rotate_pick(group_members[group], member_after)
+                           : rotate_pick(group_members[group], member_next[group]);
+    end
+
+    for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_bit
+      assign pick_bits[bit_index][group] = group_pick[group][bit_index];
     end
   end
 
-  assign member_found = rotate_pick(member_candidates, member_next[s1_group]);
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_found
+    assign member_found[bit_index] = |(pick_bits[bit_index] & s1_group_select);
+  end
+
   assign round_robin_valid = s1_valid && member_found[4];
   assign candidate_queue = starving_fetchable ? s1_starving_queue : {s1_group, member_found[3:0]};
 
@@ -432,9 +447,9 @@ module qlm_prefetch
         p0_queue <= pr_queue;
         p0_select <= pr_select;
       end
-      if (!p0_hold && !starving_fetchable && round_robin_valid) begin
-        last_group <= candidate_queue[7:4];
-        member_next[candidate_queue[7:4]] <= candidate_queue[3:0] + 4'd1;
+      if (member_step) begin
+        last_group <= s1_group;
+        member_next[s1_group] <= member_after;
       end
     end
   end
@@ -1036,6 +1051,15 @@ module qlm_prefetch
   end
   continue_entry_free : assert property (@(posedge clock) disable iff (!reset_n)
     continue_now |-> !pending_valid[continue_index] && !(push_replay && replay_index == continue_index));
+  // reference S2 pick from the registered vector
+  logic [3:0][255:0] class_ready;
+
+  always_ff @(posedge clock) begin
+    class_ready <= class_vector;
+  end
+
+  member_pick_ahead : assert property (@(posedge clock) disable iff (!reset_n)
+    s1_valid |-> member_found == rotate_pick(class_ready[s1_level][s1_group*16 +: 16], member_next[s1_group]));
   committed_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     5'(committed) + 5'(committed_sent) <= 5'(ERRORS) && 5'(committed) + 5'(committed_sent) >= 5'(error_used));
 `endif
