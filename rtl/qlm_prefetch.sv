@@ -83,6 +83,7 @@ module qlm_prefetch
   logic [3:0][15:0]  group_any;
   logic [3:0][15:0]  s0_group_any;
   logic [3:0]        class_any;
+  logic [3:0]        s0_class_any;
   logic [2:0]        class_found;
   logic [15:0]       group_candidates;
   logic [4:0]        group_found;
@@ -306,11 +307,20 @@ module qlm_prefetch
     end
   end
 
+  always_comb begin
+    for (int level = 0; level < 4; level++) begin
+      class_any[level] = |group_any[level];
+    end
+  end
+
+  // the class flags are registered apart, so that the class S1 picks reaches every group early
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       s0_group_any <= '0;
+      s0_class_any <= '0;
     end else begin
       s0_group_any <= group_any;
+      s0_class_any <= class_any;
     end
   end
 
@@ -321,14 +331,8 @@ module qlm_prefetch
   end
 
   // S1: the class with the fewest cached elements, then one of its groups in rotation
-  always_comb begin
-    for (int level = 0; level < 4; level++) begin
-      class_any[level] = |s0_group_any[level];
-    end
-  end
-
-  assign class_found = class_any[0] ? 3'b100 : class_any[1] ? 3'b101 : class_any[2] ? 3'b110
-                       : class_any[3] ? 3'b111 : 3'b000;
+  assign class_found = s0_class_any[0] ? 3'b100 : s0_class_any[1] ? 3'b101 : s0_class_any[2] ? 3'b110
+                       : s0_class_any[3] ? 3'b111 : 3'b000;
   assign group_candidates = s0_group_any[class_found[1:0]];
   assign group_found = rotate_pick(group_candidates, last_group + 4'd1);
 
