@@ -128,9 +128,10 @@ needs a backlog and none in flight, and a return needs one in flight.
 The row writes of a cycle are registered and land in the rows at the end of the next cycle, and every read compares
 its queue with the landing writes and takes their values, so a read always sees the row with every earlier decision
 in it. A read takes its queue as a select decoded one-hot into a group of 16 and a member of the group, and each
-bit is an AND-OR over the 256 rows. The PR, DR and return selects are registered with their queue numbers. The E1
-read takes 256 row enables, decoded from the E0 queue and registered one flop per row, so the read starts next to
-its rows and the select is not spread over the row area in the cycle of the read. Every
+bit is an AND-OR over the 256 rows. The PR and DR selects are registered with their queue numbers. The E1 and
+return reads take 256 row enables, decoded a cycle ahead (from the E0 queue and from the head of the reads in flight)
+and registered one flop per row, so the read starts next to its rows and the select is not spread over the row area
+in the cycle of the read. Every
 read is made one cycle before its use and registered with the writes landing meanwhile: the enqueue engine's at E1,
 the fetch return's at the raw return, the prefetcher's at PR and the dequeue engine's at DR. The enqueue and return
 reads make their compares against the writes landing in the cycle of use in the cycle of the read. P0 and D0 make

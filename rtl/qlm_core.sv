@@ -78,7 +78,7 @@ module qlm_core
   logic [1:0]        take_slot;
   logic              take_valid;
   logic [7:0]        fetch_queue;
-  queue_select_t     fetch_select;
+  logic [255:0]      fetch_enable;
   logic [7:0]        return_queue;
   queue_select_t     return_select;
   logic              return_valid;
@@ -213,7 +213,7 @@ module qlm_core
     .take_slot            (take_slot),
     .take_valid           (take_valid),
     .fetch_queue          (fetch_queue),
-    .fetch_select         (fetch_select),
+    .fetch_enable         (fetch_enable),
     .return_queue         (return_queue),
     .return_select        (return_select),
     .return_valid         (return_valid),
@@ -263,7 +263,7 @@ module qlm_core
     .return_queue          (return_queue),
     .return_select         (return_select),
     .fetch_queue           (fetch_queue),
-    .fetch_select          (fetch_select),
+    .fetch_enable          (fetch_enable),
     .return_continue       (return_continue),
     .return_frees_pointer  (return_frees_pointer),
     .return_room           (return_room),

@@ -23,7 +23,7 @@ module qlm_prefetch
   output logic [7:0]        return_queue,
   output queue_select_t     return_select,
   output logic [7:0]        fetch_queue,
-  output queue_select_t     fetch_select,
+  output logic [255:0]      fetch_enable,
   output logic              return_continue,
   input  logic              return_frees_pointer,
   input  logic              return_room,
@@ -716,11 +716,13 @@ module qlm_prefetch
   assign next_read_head = read_head + 3'(raw_valid);
 
   // The selects of the head entry and the one behind it are decoded a cycle ahead, and the
-  // raw return only chooses between their reads. An entry written in the last cycle is
-  // decoded late, which is safe because no read returns within two cycles of its issue.
+  // raw return only chooses between their reads. The return row read takes the head entry
+  // as one flop per row. An entry written in the last cycle is decoded late, which is safe
+  // because no read returns within two cycles of its issue.
   always_ff @(posedge clock) begin
     head_select <= queue_select(read_queue[next_read_head]);
     head_next_select <= queue_select(read_queue[3'(next_read_head + 3'd1)]);
+    fetch_enable <= row_enable(queue_select(read_queue[next_read_head]));
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -776,7 +778,6 @@ module qlm_prefetch
   assign return_queue = ret_queue;
   assign return_select = ret_select;
   assign fetch_queue = read_queue[read_head];
-  assign fetch_select = head_select;
   assign return_continue = ret_continued;
   assign free_valid = active && return_frees_pointer;
   assign free_pointer = ret_pointer;
@@ -1019,6 +1020,8 @@ module qlm_prefetch
 
   head_select_stale : assert property (@(posedge clock) disable iff (!reset_n)
     raw_valid |-> head_select == queue_select(read_queue[read_head]));
+  fetch_enable_stale : assert property (@(posedge clock) disable iff (!reset_n)
+    raw_valid |-> fetch_enable == row_enable(queue_select(fetch_queue)));
   ok_select_stale : assert property (@(posedge clock) disable iff (!reset_n)
     raw_valid |-> ok_select == queue_select(read_queue[read_head]));
   raw_tag_mismatch : assert property (@(posedge clock) disable iff (!reset_n)

@@ -27,7 +27,7 @@ module qlm_queue_book
   output logic [1:0]        take_slot,
 
   input  logic [7:0]        fetch_queue,
-  input  queue_select_t     fetch_select,
+  input  logic [255:0]      fetch_enable,
   input  logic [7:0]        return_queue,
   input  queue_select_t     return_select,
   input  logic              return_valid,
@@ -253,7 +253,7 @@ module qlm_queue_book
   );
 
   qlm_row_read #(.WIDTH(11)) u_return_read (
-    .enable (row_enable(fetch_select)),
+    .enable (fetch_enable),
     .rows   (return_fields),
     .data   (return_data)
   );
