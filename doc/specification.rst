@@ -281,6 +281,9 @@ Each bank takes at most one write a cycle, from a four-entry write queue, and E0
 bank holds at most one queued write. A fetch return and a bypass can arrive for the same bank in the same cycle, and
 the return is queued first. The pop read is forwarded from the write queue and from a
 write presented in the same cycle, so an element can be popped in the cycle after it arrived.
+The youngest queued write to the word is forwarded. Each entry is matched and ordered against the head of the queue
+on its own, so the data is taken with one AND-OR select. The room for E0 is registered from both banks and is formed
+for a bypass into either bank before the bypass is known.
 
 Dequeue engine
 ~~~~~~~~~~~~~~
@@ -314,7 +317,10 @@ Free-pointer manager
 Freed pointers arrive from four sources, up to four in a cycle: the dequeue engine, fetch returns, the enqueue
 engine's bypass or rejected pointer, and release fields, and recovered grants as a fifth. They enter an input
 buffer of 20 entries in five banks of four, filled in turn so that no bank takes two in a cycle, and the manager tells
-the engines to stop taking new work while the buffer is nearly full. Grants are taken from the input
+the engines to stop taking new work while the buffer is nearly full. The stall is registered when the buffer after
+this cycle's pop, together with the frees arriving in the cycle, would hold more than four pointers. The frees are
+counted as a thermometer and the grant room is applied last, because both arrive late, and the ring count is formed
+for either grant-room value in the same way. Grants are taken from the input
 buffer first, then from the free-pointer cache ring, then from NEXT_UNUSED. When the ring holds more than 448
 pointers, three pointers from the input buffer are spilled as a node of one of four free stacks in QDR (one write).
 When the ring holds fewer than 64, NEXT_UNUSED is spent and a stack is not empty, a node is read (the stacks in

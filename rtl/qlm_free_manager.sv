@@ -46,6 +46,7 @@ module qlm_free_manager (
   logic [19:0] staged_pointer [SOURCES];
   logic [2:0]  staged_count;
   logic [2:0]  incoming_count;
+  logic [SOURCES:0] incoming_level;
   logic [2:0]  staged_ahead [SOURCES];
 
   logic [19:0] bank_head [BANKS];
@@ -55,6 +56,10 @@ module qlm_free_manager (
   logic [2:0]  buffer_read_bank;
   logic [4:0]  buffer_count;
   logic [5:0]  buffer_count_next;
+  logic [5:0]  buffer_count_sum;
+  logic [STALL_LEVEL+1:0] buffer_level [2];
+  logic [1:0]  buffer_pop_given;
+  logic [1:0]  stall_given;
   logic        buffer_any;
   logic [19:0] buffer_head;
   logic        buffer_pop;
@@ -69,6 +74,7 @@ module qlm_free_manager (
   logic [8:0]  ring_read_pointer;
   logic [31:0] ring_read_data;
   logic [9:0]  ring_stored;
+  logic [9:0]  ring_stored_given [2];
   logic        ring_read_stage1;
   logic        ring_read_stage2;
   logic        ring_busy;
@@ -80,6 +86,9 @@ module qlm_free_manager (
 
   logic [3:0]  grant_reserved;
   logic        grant_room;
+  logic [1:0]  grant_from_buffer_given;
+  logic [1:0]  ring_write_given;
+  logic [1:0]  ring_read_given;
   logic        unused_available;
   logic        grant_from_buffer;
   logic        grant_from_unused;
@@ -134,13 +143,30 @@ module qlm_free_manager (
   end
 
   always_comb begin
-    staged_count = '0;
     incoming_count = {2'd0, recovered_valid};
-    for (int source = 0; source < SOURCES; source++) begin
-      staged_count += 3'(staged_valid[source]);
-    end
     for (int source = 0; source < 4; source++) begin
       incoming_count += 3'(free_valid[source]);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      staged_count <= '0;
+    end else begin
+      staged_count <= incoming_count;
+    end
+  end
+
+  // The frees arrive late, so the stall level counts them as a thermometer with the
+  // latest source added last, instead of through an adder.
+  always_comb begin
+    incoming_level = '0;
+    incoming_level[0] = 1'b1;
+    incoming_level[1] = recovered_valid;
+    for (int source = 0; source < 4; source++) begin
+      for (int level = SOURCES; level > 0; level--) begin
+        incoming_level[level] = incoming_level[level] || (incoming_level[level-1] && free_valid[source]);
+      end
     end
   end
 
@@ -210,6 +236,20 @@ module qlm_free_manager (
   assign buffer_write_sum = buffer_write_bank + staged_count;
   assign buffer_write_bank_next = 3'(buffer_write_sum >= 4'(BANKS) ? buffer_write_sum - 4'(BANKS) : buffer_write_sum);
   assign buffer_count_next = {1'b0, buffer_count} + {3'd0, staged_count} - {5'd0, buffer_pop};
+  assign buffer_count_sum = {1'b0, buffer_count} + {3'd0, staged_count};
+
+  // stall terms for either grant room, chosen by the room last
+  always_comb begin
+    for (int room = 0; room < 2; room++) begin
+      for (int level = 0; level <= STALL_LEVEL + 1; level++) begin
+        buffer_level[room][level] = buffer_count_sum >= 6'(level) + 6'(buffer_pop_given[room]);
+      end
+      stall_given[room] = 1'b0;
+      for (int level = 0; level <= SOURCES; level++) begin
+        stall_given[room] |= incoming_level[level] && buffer_level[room][STALL_LEVEL + 1 - level];
+      end
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -223,7 +263,7 @@ module qlm_free_manager (
         buffer_read_bank <= buffer_read_bank == 3'(BANKS - 1) ? 3'd0 : buffer_read_bank + 3'd1;
       end
       buffer_count <= buffer_count_next[4:0];
-      free_stall <= buffer_count_next + {3'd0, incoming_count} > 6'(STALL_LEVEL);
+      free_stall <= grant_room ? stall_given[1] : stall_given[0];
     end
   end
 
@@ -270,6 +310,27 @@ module qlm_free_manager (
   assign ring_write = ring_write_from_buffer || ring_write_from_nodes;
   assign ring_read = ring_stored != 10'd0 && !buffer_any && grant_room;
 
+  // The grant room comes late from the grant fifo, so the buffer pop and the ring count
+  // are formed for either value of it and chosen by it last.
+  always_comb begin
+    for (int room = 0; room < 2; room++) begin
+      grant_from_buffer_given[room] = room == 1 && buffer_any && !ring_read_stage2;
+      ring_write_given[room] = (buffer_any && !grant_from_buffer_given[room] && !spill_mode
+                                && !(ring_read_stage2 && room == 1))
+                            || node_returned != 3'd0;
+      ring_read_given[room] = room == 1 && ring_stored != 10'd0 && !buffer_any;
+      buffer_pop_given[room] = buffer_any && (grant_from_buffer_given[room] || !spill_mode
+                                              && !(ring_read_stage2 && room == 1)
+                                              || spill_mode && assembly_count != 2'd3);
+      ring_stored_given[room] = ring_stored;
+      if (ring_write_given[room] && !ring_read_given[room]) begin
+        ring_stored_given[room] = ring_stored + 10'd1;
+      end else if (ring_read_given[room] && !ring_write_given[room]) begin
+        ring_stored_given[room] = ring_stored - 10'd1;
+      end
+    end
+  end
+
   always_comb begin
     ring_write_data = buffer_head;
     if (!ring_write_from_buffer) begin
@@ -301,7 +362,7 @@ module qlm_free_manager (
     end else begin
       ring_write_pointer <= ring_write_pointer + {8'd0, ring_write};
       ring_read_pointer <= ring_read_pointer + {8'd0, ring_read};
-      ring_stored <= ring_stored + {9'd0, ring_write} - {9'd0, ring_read};
+      ring_stored <= grant_room ? ring_stored_given[1] : ring_stored_given[0];
       ring_read_stage1 <= ring_read;
       ring_read_stage2 <= ring_read_stage1;
     end
@@ -491,6 +552,15 @@ module qlm_free_manager (
   free_count_range : assert property (@(posedge clock) free_count <= POINTER_SPACE);
   ring_overflow : assert property (@(posedge clock) ring_stored <= 10'd512);
   refill_return_expected : assert property (@(posedge clock) !refill_return_valid || node_count != node_returned);
+
+  // terms formed ahead of the grant room
+  staged_count_match : assert property (@(posedge clock) disable iff (!reset_n)
+    staged_count == 3'($countones({staged_valid[0], staged_valid[1], staged_valid[2], staged_valid[3], staged_valid[4]})));
+  stall_level_match : assert property (@(posedge clock) disable iff (!reset_n)
+    stall_given[grant_room] == (buffer_count_next + {3'd0, incoming_count} > 6'(STALL_LEVEL)));
+  ring_count_match : assert property (@(posedge clock) disable iff (!reset_n)
+    buffer_pop_given[grant_room] == buffer_pop
+    && ring_stored_given[grant_room] == ring_stored + {9'd0, ring_write} - {9'd0, ring_read});
 `endif
 
 endmodule

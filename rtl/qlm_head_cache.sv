@@ -29,6 +29,8 @@ module qlm_head_cache (
   logic [63:0] slot_forward_data [4];
   logic [63:0] bank_read_data [2];
   logic [1:0]  bank_room;
+  logic [1:0]  room_given [2];
+  logic        bypass_room;
 
   logic        forward_d1;
   logic [63:0] forward_data_d1;
@@ -59,6 +61,7 @@ module qlm_head_cache (
     logic              push_bypass;
     logic [1:0]        fill_index;
     logic [1:0]        bypass_index;
+    logic [DEPTH-1:0]  younger [DEPTH];
 
     assign fill_here = fill_valid && fill_slot[0] == 1'(bank);
     assign bypass_here = bypass_valid && bypass_slot[0] == 1'(bank);
@@ -132,29 +135,65 @@ module qlm_head_cache (
       assign entry_data[entry] = stored_data;
     end
 
+    // entry order from the head pointer alone
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_order
+      for (genvar other = 0; other < DEPTH; other++) begin : g_other
+        assign younger[entry][other] = 2'(other - head_index) > 2'(entry - head_index);
+      end
+    end
+
     // The youngest queued write to the word being read wins. Both words of the queue in
     // this bank are looked up ahead of the slot, which comes late from the bookkeeping read.
+    // Every entry is matched and picked on its own, so that the data select is one AND-OR.
     for (genvar word = 0; word < 2; word++) begin : g_word
-      logic        hit;
-      logic [63:0] data;
+      logic [DEPTH-1:0] match;
+      logic [DEPTH-1:0] pick;
+      logic [63:0]      data;
 
       always_comb begin
-        hit = 1'b0;
-        data = entry_data[head_index];
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          match[entry] = entry_valid[entry] && entry_address[entry] == {read_queue, 1'(word)};
+        end
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          pick[entry] = match[entry] && !(|(match & younger[entry]));
+        end
+        data = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          data = data | (entry_data[entry] & {64{pick[entry]}});
+        end
+      end
+
+      assign slot_forward[word*2 + bank] = |match;
+      assign slot_forward_data[word*2 + bank] = data;
+
+`ifndef SYNTHESIS
+      logic [63:0] youngest;
+
+      always_comb begin
+        youngest = '0;
         for (int age = 0; age < DEPTH; age++) begin
-          if (entry_valid[2'(head_index + 2'(age))]
-              && entry_address[2'(head_index + 2'(age))] == {read_queue, 1'(word)}) begin
-            hit = 1'b1;
-            data = entry_data[2'(head_index + 2'(age))];
+          if (match[2'(head_index + 2'(age))]) begin
+            youngest = entry_data[2'(head_index + 2'(age))];
           end
         end
       end
 
-      assign slot_forward[word*2 + bank] = hit;
-      assign slot_forward_data[word*2 + bank] = data;
+      forward_pick_match : assert property (@(posedge clock) disable iff (!reset_n)
+        data == youngest);
+`endif
     end
 
     assign bank_room[bank] = occupancy_next <= 3'd1;
+
+    // room with and without a bypass into this bank, because the bypass comes late
+    for (genvar bypass = 0; bypass < 2; bypass++) begin : g_room
+      logic       write_given;
+      logic [2:0] next_given;
+
+      assign write_given = occupancy != 3'd0 || fill_here || bypass == 1;
+      assign next_given = occupancy + 3'(fill_here) + 3'(bypass) - 3'(write_given);
+      assign room_given[bank][bypass] = next_given <= 3'd1;
+    end
 
     qlm_sram_512x32 u_low (
       .clock         (clock),
@@ -182,13 +221,23 @@ module qlm_head_cache (
 `endif
   end
 
+  always_comb begin
+    if (!bypass_valid) begin
+      bypass_room = room_given[0][0] && room_given[1][0];
+    end else if (bypass_slot[0]) begin
+      bypass_room = room_given[0][0] && room_given[1][1];
+    end else begin
+      bypass_room = room_given[0][1] && room_given[1][0];
+    end
+  end
+
   // a bypass is taken at E0 only while every bank holds at most one queued write, which
   // covers two more operations in the pipeline and a return in each cycle
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       bypass_ready <= 1'b0;
     end else begin
-      bypass_ready <= &bank_room;
+      bypass_ready <= bypass_room;
     end
   end
 
@@ -213,6 +262,9 @@ module qlm_head_cache (
   assign read_data = forward_d2 ? forward_data_d2 : bank_read_data[bank_d2];
 
 `ifndef SYNTHESIS
+  bypass_room_match : assert property (@(posedge clock) disable iff (!reset_n)
+    bypass_room == &bank_room);
+
   fill_and_bypass_same_word : assert property (@(posedge clock) disable iff (!reset_n)
     !(fill_valid && bypass_valid && fill_queue == bypass_queue));
 `endif
