@@ -56,7 +56,8 @@ document. Every run ends with the pointer conservation check of the interface do
    * - test=workload
      - full load over five queue mixes, the rate figures, the activity for power, and three requests in a row to
        every queue, whose pops meet the refill started by the first. The backlogged mix fills every queue to 68
-       elements and requests each once a pass
+       elements and requests each once a pass. Once the round robin has refilled the head caches, four requests in
+       a row to every queue must each return within 14 lclk cycles
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
@@ -83,7 +84,7 @@ document. Every run ends with the pointer conservation check of the interface do
 
 The rate windows are 1,000 lclk cycles for hot8, which sets the dequeue figure, and for the backlogged mix,
 600 for one backlogged queue, and 500 for the uniform and balanced mixes, which run at the full rate. All runs
-together take about 59 s, over the 40 s target.
+together take about 63 s, over the 40 s target.
 
 With a backlog of 64 in a quarter of the queues (four in every group) and the requests spread over them once a
 pass, the dequeue rate is 0.983 over 1,000 cycles and pp_dreq_ready falls in 9 of them. The interface promises the
@@ -100,10 +101,6 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
 
    * - Mutant
      - Reason
-   * - prefetch member term of queue 202 at three cached elements stuck at 0
-     - The queue must sit at three cached elements with a backlog and no pop of its own, which a pop's refill and
-       a dry request's fetch otherwise cover. Only a paced four-request probe of that queue sees it, and such a
-       probe of all 256 queues would add about 4.5 s.
    * - bit 12 of the DISCARDED_RETURNS increment stuck at 0
      - The counter must pass 4,096, and an lrst_n discards at most about 14 returns, so about 300 resets would
        be needed.
@@ -115,6 +112,11 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
    * - bypass and append taken out of the dequeue engine's enqueue event
      - A dry request whose queue was appended to is still fetched through the fewest-cached round robin a few
        mclk cycles later. The QDR read order changes, but no return crosses a latency bound or a rate figure.
+   * - bit 0 of group 14's round-robin position stuck at 0
+     - After an even member is taken, the group's next pick names that queue again while it sits in PR or P0, so
+       the pick is dropped and the search moves on once the queue's fetchable flag falls. Every fetchable queue of
+       the group is still taken a few mclk cycles later, and the four-request probe of every queue with its head
+       cache refilled sees no return over 12 lclk cycles.
    * - grant FIFO flush left out of the enqueue valid
      - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
        without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
@@ -123,9 +125,6 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
    * - prefetch hand-off compare stuck at 1
      - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
        no return crosses a latency bound or a rate figure.
-   * - prefetch group and member positions updated only on dry-request picks
-     - A queue in PR or P0 is not taken again, so every fetchable queue is still taken within a few cycles. The
-       refill order changes, but no return crosses a latency bound or a rate figure.
    * - dequeue queue compare of an incoming request behind a waiting one stuck at 0
      - The incoming request is read at DR, but D0 holds it back behind the older entry of its queue, so order and
        outcome are the same and only an idle DR slot is used.

@@ -272,6 +272,7 @@ module timpani_qlm_tb;
   bit      measure_latency = 1'b1;
   bit      mrst_event = 1'b0;
   longint  latency_worst = 0;
+  int      latency_worst_queue = 0;
   longint  empty_latency_worst = 0;
   int      resume_worst = 0;
 
@@ -472,7 +473,10 @@ module timpani_qlm_tb;
       if (message != "") bench_fail(message);
       if (kind == 0) begin
         count_element++;
-        if (scoreboard.last_latency > latency_worst && measure_latency) latency_worst = scoreboard.last_latency;
+        if (scoreboard.last_latency > latency_worst && measure_latency) begin
+          latency_worst = scoreboard.last_latency;
+          latency_worst_queue = scoreboard.last_return_queue;
+        end
       end else if (kind == 1) begin
         count_empty++;
         if (scoreboard.last_latency > empty_latency_worst && measure_latency) empty_latency_worst = scoreboard.last_latency;
@@ -1061,6 +1065,27 @@ module timpani_qlm_tb;
         while (sched_script.size() > burst) @(posedge lclk);
       end
     end
+
+    // Those bursts leave most head caches below four, with a fetch started by the first pop only, so
+    // the rest falls to the round robin. Once it has topped every queue up, four requests in a row to
+    // each queue return within the cached latency. Two idle cycles after each queue keep the requests
+    // from waiting behind the previous queue's.
+    wait_script(100);
+    quiesce();
+    wait_mclk(400);
+    latency_worst = 0;
+    for (int q = 0; q < ALL_QUEUES; q++) begin
+      repeat (4) sched_script.push_back(q);
+      wait_script(100);
+      wait_lclk(2);
+    end
+    quiesce();
+    bench_note($sformatf("four requests in a row to every queue after the refill: longest return %0d lclk cycles (queue %0d)",
+                         latency_worst, latency_worst_queue));
+    if (latency_worst > 14)
+      bench_fail($sformatf("a request to queue %0d took %0d lclk cycles with its head cache refilled", latency_worst_queue,
+                           latency_worst));
+
     begin
       int sample [$];
       int left = 0;
