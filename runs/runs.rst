@@ -107,3 +107,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - see record
      - `R09 placement probes against the bookkeeping hot spot <09-placement-congestion-probes.rst>`_
+   * - R11
+     - placement from a fresh clone in CI, pipelined read ports
+     - -0.60 / -34
+     - +1.17
+     - +2.16
+     - not measured
+     - not measured
+     - not measured
+     - 83,127
+     - `R11 placement of the pipelined read ports <11-integrated-placement.rst>`_
