@@ -117,3 +117,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not measured
      - 83,127
      - `R11 placement of the pipelined read ports <11-integrated-placement.rst>`_
+   * - R10
+     - first full pass: clock trees, global route, two router iterations
+     - -3.56 / -1318 after the tree; -11.51 at global route (both corners)
+     - see record
+     - see record
+     - +0.050 after the tree; -0.92 at global route
+     - 84,692 (met1 57.8%, met2 61.6%)
+     - 917,651 router markers after iteration 0
+     - 77,532 placed, 3,779 hold buffers
+     - `R10 first full pass <10-first-full-pass.rst>`_

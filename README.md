@@ -7,52 +7,54 @@ with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
 ![floorplan with the seven SRAMs and the met4 straps, run R02](runs/02-clock-tree.png)
 
-The design is **not signed off**. The RTL and the testbench are complete at full size, and the flow runs
-through placement, the clock trees and global routing. Placed mclk setup, the clock targets, global-route
-overflow and everything from detailed routing on are open, as the table shows. RTL freeze is not declared:
-the enqueue lookup read and the prefetcher's read-port choice still need RTL changes for mclk timing.
+The design is **not signed off**. The RTL and the testbench are complete at full size, and placed setup now
+meets its bounds on every clock. The flow runs through the clock trees and global routing; the global-route
+overflow over the bookkeeping rows, the mclk and lclk clock targets and everything from detailed routing on are
+open, as the table shows. RTL freeze is not declared, because the routing congestion calls for RTL changes to the
+bookkeeping rows.
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from `make ci` on a fresh clone of commit 67283bd (run R08); layout
-figures name the run record in `runs/`. The clock-tree and global-route figures (R07) are from the RTL of R06,
-one step before the current RTL.
+Bench, coverage, mutant and placement figures are from `make ci` on a fresh clone of commit 8edd036 (run R11);
+other layout figures name the run record in `runs/`. The clock-tree and global-route figures (R10) are from the RTL
+of R08, one step before the current RTL.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | enqueue rate, lowest over the mixes | at least 0.999 | 1.000 | test=workload |
-| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.821 (eight hot queues): **missed** | test=workload |
+| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.819 (eight hot queues): **missed** | test=workload |
 | dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 1.000 / 1.000 / 1.000 | test=workload |
 | dequeue rate, one backlogged queue | listed miss (review R1) | 0.178 | test=workload |
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
 | resume after a restart or reset | at most 16 mclk | 24 (21 to 26 over seeds): **missed** | test=stop_restart |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 62 s: **missed** | `make bench` |
+| bench run time, all runs | under 40 s | 63 s: **missed** | `make bench` |
 | coverage, lines / branches | 90% / 90% | 98.8% / 98.0% | `make bench` |
-| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 75% (15 of 20) | `make bench` |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -2.11 ns: **missed** | R08 |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.19 / +2.20 ns | R08 |
-| recovery and removal at placement | met | +1.31 ns | R08 |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 77,532 | R08 |
+| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 85% (17 of 20) | `make bench` |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.597 ns, TNS -34 ns (met by 3 ps) | R11 |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +1.17 / +2.16 ns | R11 |
+| shift setup at placement | clean | +15.36 ns | R11 |
+| recovery and removal at placement, func / shift | met | +1.86 / +23.00 ns | R11 |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 83,127 | R11 |
 | starting utilization | 46% | 46.0% | R08 |
-| mclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 4.77 / 6.48 ns: **missed** | R07 |
-| lclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 3.53 / 4.39 ns: **missed** | R07 |
-| xclk latency, ss (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.90 / 3.30 / 3.25 ns | R07 |
-| global route overflow | none | 124,479 tracks, over the bookkeeping rows: **missed** | R07 |
+| mclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 4.63 / 6.55 ns: **missed** | R10 |
+| lclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 3.33 / 4.21 ns: **missed** | R10 |
+| xclk latency, ss (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.90 / 3.31 / 3.26 ns | R10 |
+| global route overflow | none | 84,692 tracks, over the bookkeeping rows: **missed** | R10 |
 | scan shift, four-state reset simulation | every chain, no unknown control output | 14 chains pass; 23 outputs known | R06 |
 | setup and hold after routing, IR drop, DRC, LVS, gatesim | signoff | not reached | |
 
 Closed: the specification and review table (review rows M3 and M4 are now fixed), the protocol models, the
-full RTL and its testbench (every run passes, coverage and mutants above their bars and in CI), the flow
-through global routing with flow-built clock trees, the floorplan and scan checks, and the scan shift and
-reset simulations. Open: mclk timing (the enqueue lookup read and the prefetcher's read-port choice, now that the pop
-and take reads and the member pick have a stage ahead), the congestion over the bookkeeping rows, the clock
-insertion and skew of mclk and lclk, the dequeue rate with eight hot queues, the resume time after a reset,
-and detailed routing, GDS and the full `signoff run`.
+full RTL and its testbench (every run passes, coverage and mutants above their bars and in CI), placed setup on
+every clock in both modes, the flow through global routing with flow-built clock trees, the floorplan and scan
+checks, and the scan shift and reset simulations. Open: the congestion over the bookkeeping rows, which leaves
+detailed routing far from clean (run R10), the clock insertion and skew of mclk and lclk, the dequeue rate with
+eight hot queues, the resume time after a reset, and the sign-off items that follow from the routing.
 
-Known weaknesses: the bench runs take about 62 s together, over the 40 s target, because the backlog-64 mix
-fills all 256 queues; `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions
-are not evaluated there; placed WNS moves by up to 1.5 ns between placements with the same logic.
+Known weaknesses: the bench runs take about 63 s together, over the 40 s target; `signoff`'s bench build runs
+Verilator without `--assert`, so the RTL's SVA assertions are not evaluated there; placed WNS moves by up to
+1.5 ns between placements of similar netlists, as large as R11's margin; with a backlog of 64 in only a quarter of
+the queues the dequeue rate was 0.983 (doc/verification.rst).
 
 ## Running it
 
@@ -62,7 +64,7 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, in about 21 minutes at 8 threads): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
+| `make ci` | the test command (CI runs it through `.ci/run`, in about 20 minutes at 8 threads): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs on the RTL, through `signoff` |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and stitching, under `build/flow/` |
 | `make model` | the two Murphi models of the protocol and the mclk pipeline |
