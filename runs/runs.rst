@@ -107,16 +107,6 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - see record
      - `R09 placement probes against the bookkeeping hot spot <09-placement-congestion-probes.rst>`_
-   * - R11
-     - placement from a fresh clone in CI, pipelined read ports
-     - -0.60 / -34
-     - +1.17
-     - +2.16
-     - not measured
-     - not measured
-     - not measured
-     - 83,127
-     - `R11 placement of the pipelined read ports <11-integrated-placement.rst>`_
    * - R10
      - first full pass: clock trees, global route, two router iterations
      - -3.56 / -1318 after the tree; -11.51 at global route (both corners)
@@ -127,3 +117,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 917,651 router markers after iteration 0
      - 77,532 placed, 3,779 hold buffers
      - `R10 first full pass <10-first-full-pass.rst>`_
+   * - R11
+     - placement from a fresh clone in CI, pipelined read ports
+     - -0.60 / -34
+     - +1.17
+     - +2.16
+     - not measured
+     - not measured
+     - not measured
+     - 83,127
+     - `R11 placement of the pipelined read ports <11-integrated-placement.rst>`_
