@@ -38,7 +38,7 @@ proc clock_root {net} {
       set net [[$cell findITerm A0] getNet]
     } elseif {[string match *lclkp* $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+    } elseif {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)} $master]} {
       set net [[$cell findITerm A] getNet]
     } else {
       break
@@ -92,7 +92,8 @@ for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"}
     if {[$cell findITerm SCD] ne "NULL"} {
       lappend flops $cell
       set net [[$cell findITerm SCD] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv)_} $master -> clock kind]} {
+    } elseif {[regexp {__(clk)?(buf|inv|dlygate4sd\d|dlymetal6s\d+|dlybuf4s\d+)_} $master -> clock kind]} {
+      # hold repair puts delay cells on the short scan paths
       incr inversions [expr {$kind eq "inv"}]
       set net [[$cell findITerm A] getNet]
     } else {
