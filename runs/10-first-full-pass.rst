@@ -64,6 +64,124 @@ With 84,692 tracks of global-route overflow left, the router was capped for this
    Total wire length = 11169027 um.
 
 Nine tenths of the markers are shorts, most of them on met1 and met2 in the hot spot, where the demand that
-global routing could not place is now drawn over other nets. Iteration 1 raised the count (1,092,249 at 90% of
-its work), as a router does when rip-up and reroute has no free tracks to move into, which is why further
-iterations were not worth their hour each.
+global routing could not place is now drawn over other nets. Iteration 1 took 76 minutes and raised the count,
+as a router does when rip-up and reroute has no free tracks to move into, so further iterations were not worth
+their hour each:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1152564.
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0  85215      0  50230      0  20496      0   2457
+   Short                0 574630   1398 307267    578  83330    578  23460
+   [INFO ANT-0002] Found 2314 net violations.
+   [INFO ANT-0001] Found 3507 pin violations.
+   route: done in 8966.5 s
+
+With that many markers the route stage skipped its antenna reroute (limit ``antenna_route_violations_max``),
+placed 338,242 filler cells and wrote the database. The GDS streamed with KLayout in 29 s (251 MB).
+
+.. image:: 10-routed-layout.png
+
+The routed layout (met2 magenta, met3 green, met4 orange, cell outlines grey) shows the wiring piled over the core's
+centre between the head-cache row (north) and the state SRAMs (south).
+
+Sign-off run
+------------
+
+The sign-off command ran on this database from a checkout of commit 2cdb566 (the R08 RTL, the flow above), in
+two parts so that the decks could start as soon as the GDS was written: every check but drc and lvs with
+``--record`` (34 minutes), and ``--only drc,lvs`` beside it. ``runs/signoff.csv`` is the file that the first part
+wrote. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL timpani_qlm (not signed off): 20 passed; failed: routing, antenna, ir, slack, clocks,
+   electrical; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
+   FAIL  lvs          8 of 11 items passed, 1558 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure and cause
+   * - lock, design, bench, coverage, mutants, size
+     - pass
+     - every run passes, 98.8% lines, 26 of 30 mutants, 69,875 cells after synthesis
+   * - gatesim
+     - pass
+     - every run, the stop and restart test included, on the synthesized and the routed netlist
+   * - equiv, rtl, structure, crossings
+     - pass
+     - the routed netlist equals the synthesized one and the RTL with scan held off
+   * - placement, macros, grid, power, parasitics, corners
+     - pass
+     - 161.7 mW on the workload (SRAMs at the 5 mW that the limits assume)
+   * - sdc, constrained, exceptions
+     - pass
+     - 18 exceptions, each with its reason
+   * - routing
+     - fail
+     - the router's markers, shorts on met1 and met2 first, over the overflowed region
+   * - antenna
+     - fail
+     - 2,314 nets; no diode reroute was made with the router's markers left
+   * - slack
+     - fail
+     - setup -21.3 ns and recovery -8.9 ns at ss, hold -1.09 ns at ss and -0.50 ns at ff, removal -2.09 ns in shift
+       on the mclk reset synchronizer; shift setup passes at every corner
+   * - clocks
+     - fail
+     - port-register skew 1.35 ns on mclk and 1.13 ns on xclk against 0.5, clock-pin slew to 2.17 ns
+   * - electrical
+     - fail
+     - 19,671 slew and 2,558 capacitance misses at ss
+   * - ir
+     - error
+     - two feed points in the configuration, made on an earlier die, lay on no strap of this layout
+   * - goals
+     - open
+     - the eight-hot-queue dequeue rate and the resume time, both on the pending list
+   * - lvs
+     - fail
+     - 870 shorted nets and 24,191 wires touching the SRAMs' inner met1
+   * - drc
+     - see below
+     -
+
+The misses are consequences of the unrouted hot spot. Wires that global routing could not place were drawn over
+other nets or around the SRAM row, so every net through that region is long or shorted. A reset-tree buffer on the
+worst recovery path takes 9.3 ns there, clock branches through it reach 2 ns of slew, and the mask pins of the
+head-cache SRAMs on its edge see 27 ns. The logic checks, gatesim and the power figure do not depend on the
+routing and pass.
+
+Own scripts on the routed database
+----------------------------------
+
+.. code-block:: text
+
+   clock tree at slow, timpani_qlm.odb, timpani_qlm.slow.spef
+   clock   sinks        min        max       skew       mean     target
+   mclk    12871      5.777      8.082      2.305      6.949     <= 3.5
+   lclk     1923      3.572      4.843      1.272      4.152     <= 3.5
+   xclk     1060      4.397      5.656      1.259      5.192        3.0
+   utilization 46.0% (cells after synthesis and macros over the core), planned 46.0%
+   CLOCK CHECK FAILED: 6 misses at slow
+   CLOCK CHECK FAILED: 2 misses at fast (mclk skew 1.50 ns, xclk skew 0.85 ns)
+
+   SCAN SIM PASSED: 14 chains, 15840 flops
+   scan-sim-bad: fails on chain 4 as it must
+   RESET SIM FAILED: 1 control outputs unknown, first scan_out[3] at 96.0 ns
+
+xclk met its insertion target with placement parasitics (mean 3.26 ns) and misses it routed (5.19 ns), because its
+branches cross the overflowed region too. The scan tracer first stopped at a dlygate4sd3 that hold repair had put
+on chain 0, and read the clocks of three chains as reaching no port through the trees' delay cells; it now follows
+delay cells, and all 14 chains shift. The reset simulation fails on scan_out[3]: chain 3 ends on
+u_core.u_book.enqueue_hits[1], which has a reset but takes its next value from queue numbers that unreset storage
+leaves unknown in a four-state simulation, so the chain-end rule of the stitcher must also require an input that
+is known after reset. ``make reset-sim-bad`` failed as it must (nine unknown outputs).
+
+Not done in this pass: metal fill, the antenna reroute, an ECO round (nothing to gain on this routing), and
+``make signoff`` from a clean checkout in one command, so its run time is still unknown; the stages here took
+2 h 30 min for routing, 30 s for the GDS, 9 min for the views and 34 min for the sign-off run.

@@ -5,7 +5,7 @@ queues in an external QDR-II SRAM, caches four list heads per queue on chip, gra
 processor, and passes a 528-bit cell bus through its outline. It is one flat block, `timpani_qlm`, in sky130hd,
 with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
-![floorplan with the seven SRAMs and the met4 straps, run R02](runs/02-clock-tree.png)
+![routed layout of run R10, wiring piled over the bookkeeping rows between the SRAM rows](runs/10-routed-layout.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size, and placed setup now
 meets its bounds on every clock. The flow runs through the clock trees and global routing; the global-route
@@ -16,8 +16,8 @@ bookkeeping rows.
 ## Targets and results
 
 Bench, coverage, mutant and placement figures are from `make ci` on a fresh clone of commit 8edd036 (run R11);
-other layout figures name the run record in `runs/`. The clock-tree and global-route figures (R10) are from the RTL
-of R08, one step before the current RTL.
+other layout figures name the run record in `runs/`. The first full pass (R10: clock trees, routing, GDS and the
+sign-off run) is of the R08 RTL, one step before the current RTL, and `runs/signoff.csv` holds its figures.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -37,12 +37,19 @@ of R08, one step before the current RTL.
 | recovery and removal at placement, func / shift | met | +1.86 / +23.00 ns | R11 |
 | placed cells | about 35,000 (estimate), 70,000 planned in the limits | 83,127 | R11 |
 | starting utilization | 46% | 46.0% | R08 |
-| mclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 4.63 / 6.55 ns: **missed** | R10 |
-| lclk latency, ss (min / max) | at most 3.5 ns, skew 0.6 ns | 3.33 / 4.21 ns: **missed** | R10 |
-| xclk latency, ss (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.90 / 3.31 / 3.26 ns | R10 |
+| mclk latency at ss (min / max), after the tree / routed | at most 3.5 ns, skew 0.6 ns | 4.63 / 6.55 ns; 5.78 / 8.08 ns: **missed** | R10 |
+| lclk latency at ss (min / max), after the tree / routed | at most 3.5 ns, skew 0.6 ns | 3.33 / 4.21 ns; 3.57 / 4.84 ns: **missed** | R10 |
+| xclk latency at ss (min / max / mean), after the tree / routed | 3.0 within 0.25 ns, skew 0.5 ns | 2.90 / 3.31 / 3.26 ns; 4.40 / 5.66 / 5.19 ns: **missed** routed | R10 |
 | global route overflow | none | 84,692 tracks, over the bookkeeping rows: **missed** | R10 |
-| scan shift, four-state reset simulation | every chain, no unknown control output | 14 chains pass; 23 outputs known | R06 |
-| setup and hold after routing, IR drop, DRC, LVS, gatesim | signoff | not reached | |
+| scan shift, four-state reset simulation, routed | every chain, no unknown control output | 14 chains pass; scan_out[3] unknown: **missed** | R10 |
+| gatesim, stop and restart test on the routed netlist | every run passes | pass | R10 |
+| equivalence and RTL match of the routed netlist, crossings | signoff | pass | R10 |
+| router markers after detailed routing | none | 1,152,564: **missed** | R10 |
+| setup / hold after routing, ss | 0 ns | -21.3 / -1.09 ns: **missed** | R10 |
+| LVS, antennas | clean | 870 shorted nets, 2,314 antenna nets: **missed** | R10 |
+| power on the workload (SRAMs at 5 mW each) | reported | 161.7 mW | R10 |
+| IR drop | at most 2.5% | not measured: the feed points missed two straps (now regenerated) | R10 |
+| DRC | clean | see R10 | R10 |
 
 Closed: the specification and review table (review rows M3 and M4 are now fixed), the protocol models, the
 full RTL and its testbench (every run passes, coverage and mutants above their bars and in CI), placed setup on
