@@ -135,10 +135,20 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - Reads through registered one-hot group and member selects and AND-OR column reductions, the return row read a
        cycle ahead, and the pop row read a stage ahead of the dequeue decision (DR stage): mclk -3.02 ns and
        124,479 tracks of overflow (runs R06, R07). The take read (PR stage) and the fetch member pick from registered
-       eligibility followed (run R08, mclk -2.11 ns). Open: the lookup read, and the overflow, which sits where the
-       rows' write logic and the 256-queue reductions meet and which no placement setting removed (run R09). The
-       remedy is to broadcast fewer values to the rows and to reduce each group of 16 queues beside its rows.
-     - runs R04 to R09; SVA on every port read and its forwarding
+       eligibility followed (run R08, mclk -2.11 ns), then the lookup and return reads through registered row
+       enables and the S2 pick from registered group picks (run R11, mclk -0.60 ns). Open: the overflow, which sits
+       where the rows' write logic and the 256-queue reductions meet, which no placement setting removed (run R09),
+       and which left the router with 1.15 million markers (run R10). The remedy is to broadcast fewer values to the
+       rows and to reduce each group of 16 queues beside its rows.
+     - runs R04 to R11; SVA on every port read and its forwarding
+   * - D9
+     - Sixty-four queues, four in every group, each hold a backlog of 64, and the requests visit each of them once a
+       pass in random order. The dequeue rate is 0.983 over 1,000 lclk cycles and pp_dreq_ready falls in 9 of them,
+       although the interface promises the full rate for requests spread over six or more backlogged queues. Over
+       128 or 256 such queues the rate is 1.000.
+     - minor
+     - None yet. The cause was not traced; the group rotation of the refill choice is the first suspect.
+     - a bench variant of the backlog-64 mix, measured once and not kept as a run
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious
