@@ -138,8 +138,10 @@ wrote. Its verdict:
      - fail
      - 19,671 slew and 2,558 capacitance misses at ss
    * - ir
-     - error
-     - two feed points in the configuration, made on an earlier die, lay on no strap of this layout
+     - error, then pass
+     - two feed points in the configuration, made on an earlier die, lay on no strap of this layout; with the
+       points generated again from this database (``scripts/power_sources.tcl``), ``--only ir`` passed with a drop
+       of 0.61% (11 mV) at 758 points
    * - goals
      - open
      - the eight-hot-queue dequeue rate and the resume time, both on the pending list

@@ -48,7 +48,7 @@ sign-off run) is of the R08 RTL, one step before the current RTL, and `runs/sign
 | setup / hold after routing, ss | 0 ns | -21.3 / -1.09 ns: **missed** | R10 |
 | LVS, antennas | clean | 870 shorted nets, 2,314 antenna nets: **missed** | R10 |
 | power on the workload (SRAMs at 5 mW each) | reported | 161.7 mW | R10 |
-| IR drop | at most 2.5% | not measured: the feed points missed two straps (now regenerated) | R10 |
+| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.61% (11 mV) | R10 |
 | DRC | clean | see R10 | R10 |
 
 Closed: the specification and review table (review rows M3 and M4 are now fixed), the protocol models, the
