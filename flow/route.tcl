@@ -5,10 +5,6 @@ set reports $build_dir/reports
 file mkdir $reports [file dirname $final_odb]
 
 read_db $build_dir/global_route.odb
-# A first pass over an overflowed global route may cap the router further from the command line.
-if {[info exists ::env(ROUTE_END_ITERATION)]} {
-  set route_end_iteration $::env(ROUTE_END_ITERATION)
-}
 set block [ord::get_db_block]
 source flow/corners.tcl
 source $platform_dir/setRC.tcl

@@ -49,7 +49,7 @@ Detailed route
 --------------
 
 With 84,692 tracks of global-route overflow left, the router was capped for this pass
-(``ROUTE_END_ITERATION=1``, which runs iterations 0 and 1). Iteration 0 took 65 minutes at 12 threads and 7.9 GB:
+(``ROUTE_END_ITERATION=1``, which runs iterations 0 and 1; the flow's setting is now 1 as well). Iteration 0 took 65 minutes at 12 threads and 7.9 GB:
 
 .. code-block:: text
 
