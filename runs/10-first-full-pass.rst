@@ -149,8 +149,9 @@ wrote. Its verdict:
      - fail
      - 870 shorted nets and 24,191 wires touching the SRAMs' inner met1
    * - drc
-     - see below
-     -
+     - not finished
+     - the kit's KLayout deck was still running on the 426 MB checked GDS (2.9 million polygons on one layer
+       alone) when this record was written, over 25 minutes in; with the router's shorts in the layout it cannot pass
 
 The misses are consequences of the unrouted hot spot. Wires that global routing could not place were drawn over
 other nets or around the SRAM row, so every net through that region is long or shorted. A reset-tree buffer on the
