@@ -67,4 +67,8 @@ mclk now meets its -0.60 ns bound at placement, by 3 ps. The same netlists place
 steps gave -1.2 to -1.7 ns, set by the S2 pick family whose RTL had not changed between those placements, so the
 spread between placements (up to about 1.5 ns) is as large as the margin. The worst family is the new group pick,
 through the dry-request check over the 256 fetch flags into the group's advance. The bench runs took 63 s in
-signoff's measure, over the 40 s target. Not run on this RTL: the clock trees and routing.
+signoff's measure, over the 40 s target.
+
+The short global route of R09 (3 overflow iterations, clock nets unbuffered) on this placement left 84,746 tracks
+of overflow (met1 43,950, met2 18,085, met3 17,422, met4 5,289) against 85,583 on R08's, so the added registers
+neither relieve nor crowd the hot spot. Not run on this RTL: the clock trees and detailed routing.
