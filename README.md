@@ -8,7 +8,7 @@ with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 ![routed layout of run R10, wiring piled over the bookkeeping rows between the SRAM rows](runs/10-routed-layout.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size, and placed setup now
-meets its bounds on every clock. The flow runs from a clean checkout to GDS and through the whole sign-off run
+meets its bounds on every clock. The flow runs to GDS and through the whole sign-off run
 (R10), but the global-route overflow over the bookkeeping rows leaves detailed routing with over a million
 markers, so routing, LVS, post-route timing and the clock targets fail, as the table shows. RTL freeze is not
 declared, because the routing congestion calls for RTL changes to the bookkeeping rows.
