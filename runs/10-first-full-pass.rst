@@ -99,6 +99,7 @@ wrote. Its verdict:
    SIGNOFF FAIL timpani_qlm (not signed off): 20 passed; failed: routing, antenna, ir, slack, clocks,
    electrical; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
    FAIL  lvs          8 of 11 items passed, 1558 s
+   FAIL  drc          3 of 22 items passed, 2772 s
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +150,9 @@ wrote. Its verdict:
      - fail
      - 870 shorted nets and 24,191 wires touching the SRAMs' inner met1
    * - drc
-     - not finished
-     - the kit's KLayout deck was still running on the 426 MB checked GDS (2.9 million polygons on one layer
-       alone) when this record was written, over 25 minutes in; with the router's shorts in the layout it cannot pass
+     - fail
+     - 144,992 markers over 19 rules in 46 minutes, first m1.2 (64,276), m2.2 (39,920), m1.7 (15,562) and m3.2
+       (12,734); the GDS matches the database (no missing shape or cell)
 
 The misses are consequences of the unrouted hot spot. Wires that global routing could not place were drawn over
 other nets or around the SRAM row, so every net through that region is long or shorted. A reset-tree buffer on the

@@ -49,7 +49,7 @@ sign-off run) is of the R08 RTL, one step before the current RTL, and `runs/sign
 | LVS, antennas | clean | 870 shorted nets, 2,314 antenna nets: **missed** | R10 |
 | power on the workload (SRAMs at 5 mW each) | reported | 161.7 mW | R10 |
 | static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.61% (11 mV) | R10 |
-| DRC | clean | not finished (the deck was still running); cannot pass with the router's shorts | R10 |
+| DRC, kit deck | clean | 144,992 markers over 19 rules: **missed** | R10 |
 
 Closed: the specification and review table (review rows M3 and M4 are now fixed), the protocol models, the
 full RTL and its testbench (every run passes, coverage and mutants above their bars and in CI), placed setup on
