@@ -77,7 +77,7 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 | `make model` | the two Murphi models of the protocol and the mclk pipeline |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make global-route`, `make route`, `make gds`, `make views` | the clock and reset trees, global and detailed routing, the GDS streamed with KLayout, and the hand-off views (LEF, Liberty and SDC for each mode and corner, SPEF, netlist) |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; it has not yet been run in one command; run R10 ran its stages one by one (placement 9 min, clock trees 10 min, global route 50 min, two router iterations 2 h 30 min, GDS and views 10 min, sign-off 34 min) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; it has not yet been run in one command; run R10 ran its stages one by one (placement 9 min, clock trees 10 min, global route 50 min, two router iterations 2 h 30 min, GDS and views 10 min, sign-off 34 min beside the decks' 46 min) |
 
 `build/` is a link to a folder under `/var/cache` on a developer's machine and a plain folder elsewhere; nothing in
 it is committed.
