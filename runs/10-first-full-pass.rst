@@ -188,4 +188,4 @@ is known after reset. ``make reset-sim-bad`` failed as it must (nine unknown out
 
 Not done in this pass: metal fill, the antenna reroute, an ECO round (nothing to gain on this routing), and
 ``make signoff`` from a clean checkout in one command, so its run time is still unknown; the stages here took
-2 h 30 min for routing, 30 s for the GDS, 9 min for the views 34 min for the sign-off run and 46 min for the decks beside it.
+2 h 30 min for routing, 30 s for the GDS, 9 min for the views, 34 min for the sign-off run and 46 min for the decks beside it.
