@@ -405,6 +405,7 @@ Test
 
 Full scan uses sky130_fd_sc_hd__sdfrtp and sdfxtp flops, swapped in by the flow. Fourteen chains of about 1,000
 flops each (eleven on mclk, two on lclk, one on xclk) stay inside one clock domain, so no lockup latch is needed.
-Each chain ends on a flop with an asynchronous reset that is not the first stage of a synchronizer, so scan_out is
-known in functional mode from the reset on. scan_in and scan_out are declared in the RTL, with scan_out tied
-low until the chains are stitched.
+Each chain ends on a flop that stays known after reset and is not the first stage of a synchronizer, so scan_out is
+known in functional mode from the reset on. Such a flop has an asynchronous reset, and neither storage without a
+reset nor an SRAM output reaches its data input, through logic or through other registers. scan_in and scan_out
+are declared in the RTL, with scan_out tied low until the chains are stitched.

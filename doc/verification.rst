@@ -135,7 +135,9 @@ Netlist simulations
 ``make scan-sim`` writes the netlist of a placed or routed database, traces each scan chain, and shifts a pattern
 through all of them in Icarus with test_mode and scan_en at 1. ``make reset-sim`` runs the netlist of the placed
 database (or the netlist or database given as RESET_NETLIST) in Icarus with the kit's cell models, and fails on any
-unknown value on a control output, the scan outputs included. Each chain ends on a flop with an asynchronous reset,
-so scan_out is known in functional mode from the reset on. ``make scan-sim-bad`` and
+unknown value on a control output, the scan outputs included. Each chain ends on a flop with an asynchronous reset
+whose data input no storage without a reset and no SRAM output reaches, through logic or through other registers,
+so scan_out is known in functional mode from the reset on. The stitcher does not trace the enables of clock gates,
+and this simulation covers them. ``make scan-sim-bad`` and
 ``make reset-sim-bad`` run the same checks on a netlist with one chain broken and on one with a reset tied off, and
 must see them fail.

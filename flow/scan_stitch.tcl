@@ -32,10 +32,74 @@ proc serpentine {insts band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-proc chain_end {inst clock_ports} {
+# registers with an asynchronous reset or set that is not tied off
+foreach pin [all_registers -async_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact [lmap term [[$driver getInst] getITerms] {$term isInputSignal}] 1] < 0} continue
+  set resettable([$iterm getInst]) 1
+}
+foreach cell [get_cells * -filter is_clock_gate] {
+  set clock_gate([sta::sta_to_db_inst $cell]) 1
+}
+
+# Unknown values after reset start at storage without a reset, at macro outputs and at undriven nets, and
+# spread through logic and into registers by every pin but the clock and the scan data, which scan_en
+# holds off. Clock gates pass nothing on. Traced through their enables, the root mclk gate alone would mark
+# nearly every mclk register unknown, so gated clocks are left to the reset simulation.
+set unknown_nets {}
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  expr {([$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL")
-        && ![first_stage $inst $clock_ports]}
+  if {([$master isSequential] || [$master isBlock]) && ![info exists resettable($inst)]
+      && ![info exists clock_gate($inst)]} {
+    set unknown($inst) 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend unknown_nets [$iterm getNet]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getFirstOutput] eq "NULL"
+      && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] < 0} {
+    lappend unknown_nets $net
+  }
+}
+for {set index 0} {$index < [llength $unknown_nets]} {incr index} {
+  foreach iterm [[lindex $unknown_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[info exists unknown($inst)] || [info exists clock_gate($inst)] || ![$iterm isInputSignal]} continue
+    set mterm [$iterm getMTerm]
+    if {[info exists resettable($inst)] && ([$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "SCD")} continue
+    set unknown($inst) 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend unknown_nets [$output getNet]
+      }
+    }
+  }
+}
+
+proc nearest {insts target} {
+  lassign [$target getLocation] target_x target_y
+  set best ""
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc chain_end {inst clock_ports} {
+  global resettable unknown
+  expr {[info exists resettable($inst)] && ![info exists unknown($inst)] && ![first_stage $inst $clock_ports]}
 }
 
 set tie_nets {}
@@ -50,43 +114,39 @@ foreach domain [lsort [dict keys $scan_flops]] {
     lappend parts [lrange $ordered [expr {round($part * $length)}] [expr {round(($part + 1) * $length) - 1}]]
   }
 
-  # The flop nearest the chain's end that has an asynchronous reset and is no synchronizer's first stage is
-  # moved to the end, so that scan_out is known from the reset on in functional mode.
+  # Each chain ends on the flop nearest its last one that stays known after reset and is no synchronizer's
+  # first stage, so that scan_out is known from the reset on in functional mode. A chain without such a flop
+  # takes the nearest from another chain of the domain, whose own end stays.
+  set candidates [lmap members $parts {
+    lmap inst $members {expr {[chain_end $inst $scan_clock_ports] ? $inst : [continue]}}
+  }]
+  set ends [llength [concat {*}$candidates]]
+  puts "scan: $ends flops on $domain stay known after reset and can end a chain"
   set missing {}
   for {set part 0} {$part < $count} {incr part} {
-    set members [lindex $parts $part]
-    set index [llength $members]
-    while {[incr index -1] >= 0 && ![chain_end [lindex $members $index] $scan_clock_ports]} {}
-    if {$index < 0} {
+    if {![llength [lindex $candidates $part]]} {
       lappend missing $part
       continue
     }
-    lset parts $part [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    set members [lindex $parts $part]
+    set inst [nearest [lindex $candidates $part] [lindex $members end]]
+    set position [lsearch -exact $members $inst]
+    lset parts $part [concat [lreplace $members $position $position] [list $inst]]
+    lset candidates $part [lsearch -all -inline -not -exact [lindex $candidates $part] $inst]
   }
-
-  # A chain of FIFO rows alone has no such flop, so it takes the one nearest its end from another chain of
-  # the domain, whose own end stays.
   foreach part $missing {
-    lassign [[lindex $parts $part end] getLocation] end_x end_y
-    set best {}
+    set pool [concat {*}$candidates]
+    if {![llength $pool]} {
+      error "scan: chain [expr {$chain + $part}] on $domain has no flop left to end it, $ends flops of the\
+        domain stay known after reset outside a synchronizer's first stage for $count chains"
+    }
+    set inst [nearest $pool [lindex $parts $part end]]
     for {set other 0} {$other < $count} {incr other} {
-      if {$other == $part || $other in $missing} continue
-      foreach inst [lrange [lindex $parts $other] 0 end-1] {
-        if {![chain_end $inst $scan_clock_ports]} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $other $inst]
-        }
-      }
+      set position [lsearch -exact [lindex $parts $other] $inst]
+      if {$position >= 0} break
     }
-    if {$best eq ""} {
-      error "scan: chain [expr {$chain + $part}] has no flop with a reset outside a synchronizer's first stage"
-    }
-    lassign $best distance other inst
-    set donor [lindex $parts $other]
-    set position [lsearch -exact $donor $inst]
-    lset parts $other [lreplace $donor $position $position]
+    lset parts $other [lreplace [lindex $parts $other] $position $position]
+    lset candidates $other [lsearch -all -inline -not -exact [lindex $candidates $other] $inst]
     lset parts $part [concat [lindex $parts $part] [list $inst]]
   }
 
