@@ -201,10 +201,10 @@ module qlm_dequeue
     if (!reset_n) begin
       dr_valid <= 1'b0;
       dr_queue <= '0;
-      dr_select <= '{group: 16'd1, member: 16'd1};
+      dr_select <= queue_select(8'd0);
       d0_valid <= 1'b0;
       d0_queue <= '0;
-      d0_select <= '{group: 16'd1, member: 16'd1};
+      d0_select <= queue_select(8'd0);
     end else begin
       dr_valid <= pick_found[3] || pick_incoming;
       dr_queue <= pick_found[3] ? entry_queue[pick_found[2:0]] : request_queue;

@@ -435,10 +435,10 @@ module qlm_prefetch
     if (!reset_n) begin
       pr_valid <= 1'b0;
       pr_queue <= '0;
-      pr_select <= '{group: 16'd1, member: 16'd1};
+      pr_select <= queue_select(8'd0);
       p0_valid <= 1'b0;
       p0_queue <= '0;
-      p0_select <= '{group: 16'd1, member: 16'd1};
+      p0_select <= queue_select(8'd0);
       last_group <= '0;
       member_next <= {16{4'd1}};
     end else begin
@@ -446,7 +446,7 @@ module qlm_prefetch
         pr_valid <= candidate_valid;
         pr_queue <= candidate_queue;
         pr_select <= starving_fetchable ? s1_starving_select
-                     : '{group: s1_group_select, member: 16'd1 << member_found[3:0]};
+                     : queue_select({s1_group, member_found[3:0]});
         p0_valid <= pr_valid;
         p0_queue <= pr_queue;
         p0_select <= pr_select;
