@@ -126,6 +126,21 @@ module qlm_queue_book
   logic [2:0]         write_pop_count;
   logic [1:0]         write_pop_head;
 
+  // the write values as each group of rows takes them
+  typedef struct packed {
+    logic [1:0] flags_value;
+    logic [7:0] backlog_value;
+    logic [2:0] count_value;
+    logic [7:0] take_value;
+    logic [2:0] return_count;
+    logic       return_fetching;
+    logic [2:0] pop_count;
+    logic [1:0] pop_head;
+  } group_values_t;
+
+  group_values_t [15:0] group_values;
+  logic [7:0]           take_write_queue;
+
   logic enqueue_writes_flags;
   logic enqueue_writes_backlog;
   logic continuation;
@@ -395,7 +410,7 @@ module qlm_queue_book
     write_flags_value <= enqueue_flags_next;
     write_backlog_value <= enqueue_backlog_next;
     write_count_value <= enqueue_count_next;
-    write_take_queue <= continuation ? return_queue : take_queue;
+    write_take_queue <= take_write_queue;
     write_take_select <= continuation ? return_select : take_select;
     write_take_value <= take_backlog_next;
     write_return_queue <= return_queue;
@@ -406,6 +421,33 @@ module qlm_queue_book
     write_pop_select <= pop_select;
     write_pop_count <= pop_count_next;
     write_pop_head <= pop_head_next;
+  end
+
+  // Each group of rows takes its write values from a copy of its own, registered beside it, so
+  // that the values cross the rows once per group rather than once per row. A copy holds zero
+  // unless its group is written, which keeps the copies distinct through synthesis.
+  assign take_write_queue = continuation ? return_queue : take_queue;
+
+  always_ff @(posedge clock) begin
+    for (int group = 0; group < 16; group++) begin
+      group_values[group] <= '0;
+      if (enqueue_queue[7:4] == 4'(group)) begin
+        group_values[group].flags_value <= enqueue_flags_next;
+        group_values[group].backlog_value <= enqueue_backlog_next;
+        group_values[group].count_value <= enqueue_count_next;
+      end
+      if (take_write_queue[7:4] == 4'(group)) begin
+        group_values[group].take_value <= take_backlog_next;
+      end
+      if (return_queue[7:4] == 4'(group)) begin
+        group_values[group].return_count <= return_count_next;
+        group_values[group].return_fetching <= return_continue;
+      end
+      if (pop_queue[7:4] == 4'(group)) begin
+        group_values[group].pop_count <= pop_count_next;
+        group_values[group].pop_head <= pop_head_next;
+      end
+    end
   end
 
   // rows, one local clock gate per field group
@@ -427,7 +469,9 @@ module qlm_queue_book
     logic       take_hit;
     logic       return_hit;
     logic       pop_hit;
+    group_values_t values;
 
+    assign values = group_values[queue / 16];
     assign enqueue_hit = select_row(write_enqueue_select, queue);
     assign take_hit = write_take && select_row(write_take_select, queue);
     assign return_hit = write_return && select_row(write_return_select, queue);
@@ -473,7 +517,7 @@ module qlm_queue_book
         valid <= 1'b0;
         high_nonzero <= 1'b0;
       end else begin
-        {valid, high_nonzero} <= write_flags_value;
+        {valid, high_nonzero} <= values.flags_value;
       end
     end
 
@@ -482,7 +526,7 @@ module qlm_queue_book
         low <= '0;
         borrow <= 1'b0;
       end else begin
-        {low, borrow} <= take_hit ? write_take_value : write_backlog_value;
+        {low, borrow} <= take_hit ? values.take_value : values.backlog_value;
       end
     end
 
@@ -490,11 +534,11 @@ module qlm_queue_book
       if (!reset_n) begin
         count <= '0;
       end else if (pop_hit) begin
-        count <= write_pop_count;
+        count <= values.pop_count;
       end else if (enqueue_hit && write_count) begin
-        count <= write_count_value;
+        count <= values.count_value;
       end else begin
-        count <= write_return_count;
+        count <= values.return_count;
       end
     end
 
@@ -502,7 +546,7 @@ module qlm_queue_book
       if (!reset_n) begin
         fetching <= 1'b0;
       end else begin
-        fetching <= take_hit || write_return_fetching;
+        fetching <= take_hit || values.return_fetching;
       end
     end
 
@@ -510,7 +554,7 @@ module qlm_queue_book
       if (!reset_n) begin
         head <= '0;
       end else begin
-        head <= write_pop_head;
+        head <= values.pop_head;
       end
     end
 
@@ -568,6 +612,22 @@ module qlm_queue_book
     lookup_enable == row_enable(queue_select(lookup_queue)));
   length_queue_not_pop : assert property (@(posedge clock) disable iff (!reset_n)
     length_queue == write_pop_queue);
+
+  // each written group's copy against the values the ports formed
+  group_flags_copy : assert property (@(posedge clock) disable iff (!reset_n)
+    write_flags |-> group_values[write_enqueue_queue[7:4]].flags_value == write_flags_value);
+  group_backlog_copy : assert property (@(posedge clock) disable iff (!reset_n)
+    write_backlog |-> group_values[write_enqueue_queue[7:4]].backlog_value == write_backlog_value);
+  group_count_copy : assert property (@(posedge clock) disable iff (!reset_n)
+    write_count |-> group_values[write_enqueue_queue[7:4]].count_value == write_count_value);
+  group_take_copy : assert property (@(posedge clock) disable iff (!reset_n)
+    write_take |-> group_values[write_take_queue[7:4]].take_value == write_take_value);
+  group_return_copy : assert property (@(posedge clock) disable iff (!reset_n)
+    write_return |-> group_values[write_return_queue[7:4]].return_count == write_return_count
+                     && group_values[write_return_queue[7:4]].return_fetching == write_return_fetching);
+  group_pop_copy : assert property (@(posedge clock) disable iff (!reset_n)
+    write_pop |-> group_values[write_pop_queue[7:4]].pop_count == write_pop_count
+                  && group_values[write_pop_queue[7:4]].pop_head == write_pop_head);
 
   // every port read, forwarding included, against the rows read directly
   enqueue_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
