@@ -64,8 +64,7 @@ module qlm_enqueue
   logic [15:0] fold_groups;
   logic [4:0]  fold_group_found;
   logic [3:0]  fold_group;
-  logic [15:0] fold_bits;
-  logic [4:0]  fold_bit_found;
+  logic [15:0][3:0] fold_members;
   logic        fold_valid;
   logic [7:0]  fold_queue;
   logic        fold_turn;
@@ -133,21 +132,24 @@ module qlm_enqueue
   assign command_config = command_queue == 9'd256 && command_opcode[1] == 1'b0;
   assign command_invalid = !command_append && !command_release && !command_config;
 
-  // fold candidate, the lowest queue with a borrow, found over two cycles
+  // Fold candidate, the lowest queue with a borrow, found over two cycles. Each group's lowest
+  // member is registered beside its rows, so that the second cycle chooses among 16 registered
+  // picks and no group number drives a mux over all the rows. Only a fold clears a borrow, and
+  // the last one landed long before the next turn, so the candidate still has its borrow.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fold_groups <= '0;
+      fold_members <= '0;
     end else begin
       for (int group = 0; group < 16; group++) begin
         fold_groups[group] <= |borrow_pending[group*16 +: 16];
+        fold_members[group] <= 4'(lowest_set(borrow_pending[group*16 +: 16]));
       end
     end
   end
 
   assign fold_group_found = lowest_set(fold_groups);
   assign fold_group = fold_group_found[3:0];
-  assign fold_bits = borrow_pending[fold_group*16 +: 16];
-  assign fold_bit_found = lowest_set(fold_bits);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -156,8 +158,8 @@ module qlm_enqueue
       fold_queue <= '0;
     end else begin
       slot_counter <= slot_counter + 4'd1;
-      fold_valid <= fold_bit_found[4];
-      fold_queue <= {fold_group, fold_bit_found[3:0]};
+      fold_valid <= fold_group_found[4];
+      fold_queue <= {fold_group, fold_members[fold_group]};
     end
   end
 
@@ -318,6 +320,8 @@ module qlm_enqueue
   end
 
 `ifndef SYNTHESIS
+  fold_without_borrow : assert property (@(posedge clock) disable iff (!reset_n)
+    take_fold |-> borrow_pending[fold_queue]);
   pop_without_command : assert property (@(posedge clock) disable iff (!reset_n)
     enqueue_pop |-> enqueue_valid);
   bypass_with_backlog : assert property (@(posedge clock) disable iff (!reset_n)
