@@ -139,6 +139,18 @@ module qlm_queue_book
   } group_values_t;
 
   group_values_t [15:0] group_values;
+
+  // the write enables as each group of rows takes them
+  typedef struct packed {
+    logic flags;
+    logic backlog;
+    logic count;
+    logic take;
+    logic returned;
+    logic pop;
+  } group_writes_t;
+
+  group_writes_t [15:0] group_writes;
   logic [7:0]           take_write_queue;
 
   logic enqueue_writes_flags;
@@ -450,6 +462,21 @@ module qlm_queue_book
     end
   end
 
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      group_writes <= '0;
+    end else begin
+      for (int group = 0; group < 16; group++) begin
+        group_writes[group].flags <= enqueue_writes_flags && enqueue_queue[7:4] == 4'(group);
+        group_writes[group].backlog <= enqueue_writes_backlog && enqueue_queue[7:4] == 4'(group);
+        group_writes[group].count <= enqueue_bypass && enqueue_queue[7:4] == 4'(group);
+        group_writes[group].take <= (take_valid || continuation) && take_write_queue[7:4] == 4'(group);
+        group_writes[group].returned <= return_valid && return_queue[7:4] == 4'(group);
+        group_writes[group].pop <= pop_valid && pop_queue[7:4] == 4'(group);
+      end
+    end
+  end
+
   // rows, one local clock gate per field group
   for (genvar queue = 0; queue < 256; queue++) begin : g_row
     logic       enqueue_hit;
@@ -470,30 +497,32 @@ module qlm_queue_book
     logic       return_hit;
     logic       pop_hit;
     group_values_t values;
+    group_writes_t writes;
 
     assign values = group_values[queue / 16];
+    assign writes = group_writes[queue / 16];
     assign enqueue_hit = select_row(write_enqueue_select, queue);
-    assign take_hit = write_take && select_row(write_take_select, queue);
-    assign return_hit = write_return && select_row(write_return_select, queue);
-    assign pop_hit = write_pop && select_row(write_pop_select, queue);
+    assign take_hit = writes.take && select_row(write_take_select, queue);
+    assign return_hit = writes.returned && select_row(write_return_select, queue);
+    assign pop_hit = writes.pop && select_row(write_pop_select, queue);
 
     qlm_clock_gate u_flags_gate (
       .clock       (clock),
-      .enable      (enqueue_hit && write_flags),
+      .enable      (enqueue_hit && writes.flags),
       .test_enable (test_enable),
       .gated_clock (flags_clock)
     );
 
     qlm_clock_gate u_backlog_gate (
       .clock       (clock),
-      .enable      ((enqueue_hit && write_backlog) || take_hit),
+      .enable      ((enqueue_hit && writes.backlog) || take_hit),
       .test_enable (test_enable),
       .gated_clock (backlog_clock)
     );
 
     qlm_clock_gate u_count_gate (
       .clock       (clock),
-      .enable      ((enqueue_hit && write_count) || return_hit || pop_hit),
+      .enable      ((enqueue_hit && writes.count) || return_hit || pop_hit),
       .test_enable (test_enable),
       .gated_clock (count_clock)
     );
@@ -535,7 +564,7 @@ module qlm_queue_book
         count <= '0;
       end else if (pop_hit) begin
         count <= values.pop_count;
-      end else if (enqueue_hit && write_count) begin
+      end else if (enqueue_hit && writes.count) begin
         count <= values.count_value;
       end else begin
         count <= values.return_count;
@@ -628,6 +657,17 @@ module qlm_queue_book
   group_pop_copy : assert property (@(posedge clock) disable iff (!reset_n)
     write_pop |-> group_values[write_pop_queue[7:4]].pop_count == write_pop_count
                   && group_values[write_pop_queue[7:4]].pop_head == write_pop_head);
+
+  // each group's write enables against the ports' enables and queue numbers
+  for (genvar group = 0; group < 16; group++) begin : g_writes_check
+    group_writes_copy : assert property (@(posedge clock) disable iff (!reset_n)
+      group_writes[group] == {write_flags && write_enqueue_queue[7:4] == 4'(group),
+                              write_backlog && write_enqueue_queue[7:4] == 4'(group),
+                              write_count && write_enqueue_queue[7:4] == 4'(group),
+                              write_take && write_take_queue[7:4] == 4'(group),
+                              write_return && write_return_queue[7:4] == 4'(group),
+                              write_pop && write_pop_queue[7:4] == 4'(group)});
+  end
 
   // every port read, forwarding included, against the rows read directly
   enqueue_row_forwarding : assert property (@(posedge clock) disable iff (!reset_n)
