@@ -136,10 +136,13 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        cycle ahead, and the pop row read a stage ahead of the dequeue decision (DR stage): mclk -3.02 ns and
        124,479 tracks of overflow (runs R06, R07). The take read (PR stage) and the fetch member pick from registered
        eligibility followed (run R08, mclk -2.11 ns), then the lookup and return reads through registered row
-       enables and the S2 pick from registered group picks (run R11, mclk -0.60 ns). Open: the overflow, which sits
-       where the rows' write logic and the 256-queue reductions meet, which no placement setting removed (run R09),
-       and which left the router with 1.15 million markers (run R10). The remedy is to broadcast fewer values to the
-       rows and to reduce each group of 16 queues beside its rows.
+       enables and the S2 pick from registered group picks (run R11, mclk -0.60 ns). The overflow sat where the rows'
+       write logic and the 256-queue reductions meet, which no placement setting removed (run R09), and left the
+       router with 1.15 million markers (run R10). Global routes of R11's placement with chosen nets taken out showed
+       the shares (run R12): the queue selects' 16 member lines, which every group of rows decodes, the write values
+       and enables sent to every row, and the cell bus. The selects now carry a member number per group, gated by
+       the group bit, the write values and enables are registered once per group beside its rows, and the fold search
+       registers each group's lowest borrowing queue: overflow 82,798 to 17,346 tracks in the same short global route.
      - runs R04 to R11; SVA on every port read and its forwarding
    * - D9
      - Sixty-four queues, four in every group, each hold a backlog of 64, and the requests visit each of them once a

@@ -125,10 +125,14 @@ their effects, all computed from the row as it stood at the start of the cycle:
 The decisions of the units never conflict on one queue: a bypass needs no backlog and no fetch in flight, an issue
 needs a backlog and none in flight, and a return needs one in flight.
 
-The row writes of a cycle are registered and land in the rows at the end of the next cycle, and every read compares
+The row writes of a cycle are registered and land in the rows at the end of the next cycle. The values and write
+enables are registered once for each group of 16 rows, a copy holding zero unless its group is written, so that
+each crosses the row area once per group rather than once per row. Every read compares
 its queue with the landing writes and takes their values, so a read always sees the row with every earlier decision
-in it. A read takes its queue as a select decoded one-hot into a group of 16 and a member of the group, and each
-bit is an AND-OR over the 256 rows. The PR and DR selects are registered with their queue numbers. The E1 and
+in it. A read takes its queue as a select made of a one-hot group bit for each group of 16 and, for each group, the
+member number gated by that group's bit, and each bit is an AND-OR over the 256 rows. Each group decodes its 16 rows
+from its own member number, so only the 16 group bits and four member bits of each group cross the row area, where
+a one-hot member would send 16 lines over every group. The PR and DR selects are registered with their queue numbers. The E1 and
 return reads take 256 row enables, decoded a cycle ahead (from the E0 queue and from the head of the reads in flight)
 and registered one flop per row, so the read starts next to its rows and the select is not spread over the row area
 in the cycle of the read. Every
@@ -222,7 +226,7 @@ state). A release field frees its pointer. Commands on queue 256 go to the confi
 commands only increment a counter.
 
 Fold slots: in one mclk cycle in 16 the enqueue engine takes a fold operation instead of a command, if any queue's
-borrow flag is set. The queue is the lowest-numbered one with its flag set, and the fold reads and writes that queue's
+borrow flag is set. The queue is the lowest-numbered one with its flag set two cycles before the slot, and the fold reads and writes that queue's
 tail state through the same pipeline. A fold whose flag has already been cleared by an append does nothing. Because
 mclk is 16/15 of lclk, these cycles cost no enqueue throughput.
 

@@ -134,8 +134,8 @@ module qlm_enqueue
 
   // Fold candidate, the lowest queue with a borrow, found over two cycles. Each group's lowest
   // member is registered beside its rows, so that the second cycle chooses among 16 registered
-  // picks and no group number drives a mux over all the rows. Only a fold clears a borrow, and
-  // the last one landed long before the next turn, so the candidate still has its borrow.
+  // picks and no group number drives a mux over all the rows. An append that folds the borrow
+  // meanwhile leaves a candidate whose fold does nothing.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fold_groups <= '0;
@@ -320,8 +320,17 @@ module qlm_enqueue
   end
 
 `ifndef SYNTHESIS
-  fold_without_borrow : assert property (@(posedge clock) disable iff (!reset_n)
-    take_fold |-> borrow_pending[fold_queue]);
+  function automatic logic [8:0] lowest_borrow(input logic [255:0] bits);
+    lowest_borrow = '0;
+    for (int queue = 255; queue >= 0; queue--) begin
+      if (bits[queue]) begin
+        lowest_borrow = {1'b1, 8'(queue)};
+      end
+    end
+  endfunction
+
+  fold_candidate : assert property (@(posedge clock) disable iff (!reset_n)
+    {fold_valid, fold_valid ? fold_queue : 8'd0} == $past(lowest_borrow(borrow_pending), 2));
   pop_without_command : assert property (@(posedge clock) disable iff (!reset_n)
     enqueue_pop |-> enqueue_valid);
   bypass_with_backlog : assert property (@(posedge clock) disable iff (!reset_n)
