@@ -137,34 +137,36 @@ module timpani_qlm_tb;
 
   initial begin
     #0.7;
-    forever begin
+    if (!tclk_only) forever begin
       #(mclk_period / 2.0);
-      if (!tclk_only && (mclk_run || mclk)) mclk = ~mclk;
+      if (mclk_run || mclk) mclk = ~mclk;
     end
   end
 
   initial begin
     #3.3;
-    forever begin
+    if (!tclk_only) forever begin
       #(LCLK_PERIOD / 2.0);
-      if (!tclk_only && (lclk_run || lclk)) lclk = ~lclk;
+      if (lclk_run || lclk) lclk = ~lclk;
     end
   end
 
   initial begin
     #1.9;
-    forever begin
+    if (!tclk_only) forever begin
       #(XCLK_PERIOD / 2.0);
-      if (!tclk_only) xclk = ~xclk;
+      xclk = ~xclk;
     end
   end
 
-  // in test mode tclk clocks every domain, and the agents follow it through their own clocks
+  // In test mode tclk clocks every domain, and the agents follow it through their own clocks. The
+  // loops of the clocks that do not run are left out, because every wake-up is a time step of the
+  // whole design.
   initial begin
     #2.5;
-    forever begin
+    if (tclk_only) forever begin
       #(TCLK_PERIOD / 2.0);
-      if (tclk_only) tclk = ~tclk;
+      tclk = ~tclk;
     end
   end
 
