@@ -135,11 +135,23 @@ module timpani_qlm_tb;
     if ($value$plusargs("test=%s", name)) tclk_only = name == "capture";
   end
 
+  // A stopped clock waits for its restart and then rises on its own grid of edges, as if it had
+  // counted out the stop in half periods.
+  function automatic realtime to_next_edge(realtime first, realtime half);
+    real edges = $floor(($realtime - first) / half + 1.0e-6) + 1.0;
+    return first + edges * half - $realtime;
+  endfunction
+
   initial begin
     #0.7;
     if (!tclk_only) forever begin
       #(mclk_period / 2.0);
       if (mclk_run || mclk) mclk = ~mclk;
+      else begin
+        wait (mclk_run);
+        #(to_next_edge(0.7, mclk_period / 2.0));
+        mclk = 1'b1;
+      end
     end
   end
 
@@ -148,6 +160,11 @@ module timpani_qlm_tb;
     if (!tclk_only) forever begin
       #(LCLK_PERIOD / 2.0);
       if (lclk_run || lclk) lclk = ~lclk;
+      else begin
+        wait (lclk_run);
+        #(to_next_edge(3.3, LCLK_PERIOD / 2.0));
+        lclk = 1'b1;
+      end
     end
   end
 
@@ -1018,15 +1035,29 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("balanced", short_window, 1'b1);
 
-    // Every queue at a backlog of 64, with the requests spread as the full-rate case of the interface
-    // has them: each queue once a pass.
+    // One backlogged queue is requested in every cycle while the backlog fill of the next mix appends
+    // to all the others at the full rate, so the fill is that mix's enqueue traffic.
+    backlogged = $urandom() % ALL_QUEUES;
+    enq_mode = ENQ_OFF;
     deq_mode = DEQ_OFF;
+    wait_script(100);
+    append_burst(backlogged, 200);
     backlog.delete();
     for (int q = 0; q < ALL_QUEUES; q++) backlog.push_back(q);
-    enq_queues = backlog;
+    enq_queues.delete();
+    for (int q = 0; q < ALL_QUEUES; q++) if (q != backlogged) enq_queues.push_back(q);
     fill_target = 68;
     fill_next = 0;
     enq_mode = ENQ_FILL;
+    deq_mode = DEQ_FIXED;
+    deq_fixed_queue = backlogged;
+    wait_lclk(warm);
+    measure_window("one_backlogged", 600, 1'b0);
+
+    // Every queue at a backlog of 64, with the requests spread as the full-rate case of the interface
+    // has them: each queue once a pass.
+    deq_mode = DEQ_OFF;
+    enq_queues = backlog;
     begin
       int waited = 0;
       while (pick_enqueue_queue() >= 0) begin
@@ -1039,19 +1070,6 @@ module timpani_qlm_tb;
     deq_mode = DEQ_PASSES;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
-
-    backlogged = $urandom() % ALL_QUEUES;
-    enq_mode = ENQ_OFF;
-    deq_mode = DEQ_OFF;
-    wait_script(100);
-    append_burst(backlogged, 200);
-    enq_queues.delete();
-    for (int q = 0; q < ALL_QUEUES; q++) if (q != backlogged) enq_queues.push_back(q);
-    enq_mode = ENQ_LIST;
-    deq_mode = DEQ_FIXED;
-    deq_fixed_queue = backlogged;
-    wait_lclk(warm);
-    measure_window("one_backlogged", 600, 1'b0);
 
     quiesce();
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
@@ -1072,9 +1090,21 @@ module timpani_qlm_tb;
     // the rest falls to the round robin. Once it has topped every queue up, four requests in a row to
     // each queue return within the cached latency. Two idle cycles after each queue keep the requests
     // from waiting behind the previous queue's.
+    // the round robin is done once no QDR read has been issued for 32 mclk cycles
     wait_script(100);
     quiesce();
-    wait_mclk(400);
+    begin
+      longint reads = u_qdr.reads_issued;
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 32 && waited < 400) begin
+        @(posedge mclk);
+        waited++;
+        quiet = u_qdr.reads_issued == reads ? quiet + 1 : 0;
+        reads = u_qdr.reads_issued;
+      end
+      bench_note($sformatf("head caches refilled after %0d mclk cycles", waited));
+    end
     latency_worst = 0;
     for (int q = 0; q < ALL_QUEUES; q++) begin
       repeat (4) sched_script.push_back(q);
