@@ -7,6 +7,7 @@ module timpani_qlm_tb;
 
   localparam real LCLK_PERIOD = 12.8;
   localparam real XCLK_PERIOD = 10.0;
+  localparam real XCLK_SLOW_PERIOD = 40.0;
   localparam real TCLK_PERIOD = 40.0;
   localparam int  ALL_QUEUES = QUEUE_COUNT;
   localparam int  LIVENESS_LCLK = 3000;
@@ -14,6 +15,7 @@ module timpani_qlm_tb;
   // clocks and resets
 
   real  mclk_period = 12.0;
+  real  xclk_period = XCLK_PERIOD;
   logic mclk = 1'b0;
   logic lclk = 1'b0;
   logic xclk = 1'b0;
@@ -133,6 +135,9 @@ module timpani_qlm_tb;
     string name;
     if ($value$plusargs("period_ns=%f", period)) mclk_period = period;
     if ($value$plusargs("test=%s", name)) tclk_only = name == "capture";
+    // The cell bus shares no logic with the other domains, and every xclk edge is a time step of the
+    // whole design. The directed runs of the core therefore clock it at a quarter of its rate.
+    if (name inside {"config", "secded", "full_queue", "directed_queue", "directed_reset"}) xclk_period = XCLK_SLOW_PERIOD;
   end
 
   // A stopped clock waits for its restart and then rises on its own grid of edges, as if it had
@@ -171,7 +176,7 @@ module timpani_qlm_tb;
   initial begin
     #1.9;
     if (!tclk_only) forever begin
-      #(XCLK_PERIOD / 2.0);
+      #(xclk_period / 2.0);
       xclk = ~xclk;
     end
   end
