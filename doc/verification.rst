@@ -83,13 +83,93 @@ document. Every run ends with the pointer conservation check of the interface do
        rising edge of tclk
 
 The rate windows are 1,000 lclk cycles for hot8, which sets the dequeue figure, and for the backlogged mix,
-600 for one backlogged queue, and 500 for the uniform and balanced mixes, which run at the full rate. All runs
-together take about 63 s, over the 40 s target.
+600 for one backlogged queue, and 500 for the uniform and balanced mixes, which run at the full rate. The one
+backlogged queue is measured while the backlog fill appends to every other queue, so the fill is that mix's enqueue
+traffic.
 
 With a backlog of 64 in a quarter of the queues (four in every group) and the requests spread over them once a
 pass, the dequeue rate is 0.983 over 1,000 cycles and pp_dreq_ready falls in 9 of them. The interface promises the
 full rate for requests spread over six or more backlogged queues. The workload's mix over all 256 queues runs at the full
 rate.
+
+Run time
+~~~~~~~~
+
+A run's time is set by the evaluation of the design, not by the testbench. Each of the 256 bookkeeping rows has
+five clock gates, and with those of the crossing FIFOs, the free manager and the caches, Verilator checks 1,456
+clock triggers in its active region at every time step. The testbench, the reference model and the agents take
+about 3% of a run (perf on the workload run). Before the changes below, the latency run had 14,835 time steps
+with 1.85 active-region passes each, at about 0.1 ms a step. The steps are the clock edges (mclk every 6 ns, lclk
+every 6.4 ns, xclk every 5 ns) and the SRAM models' output changes 1 ns after a rising edge, so every run takes
+about 1 s for 15 to 18 µs of simulated time.
+
+The testbench keeps the number of time steps down in three ways:
+
+- A clock's loop runs only in the runs in which that clock toggles, tclk in the capture run and mclk, lclk and xclk
+  in the others. A stopped mclk or lclk waits for its restart and then rises on its own grid of edges, so a stop
+  adds no steps of its own.
+- xclk runs at 40 ns in the config, secded, full_queue, directed_queue and directed_reset runs. The cell bus shares
+  no logic with the other domains. It runs at 10 ns in the workload, latency, stop_restart, reset_mid and exhaust
+  runs, and the workload gives the power activity.
+- The refill probe of the workload starts once no QDR read has been issued for 32 mclk cycles, at most 400. The
+  round robin issues reads only while a head cache has room and its queue has a backlog, and it is done after 229
+  cycles.
+
+The times below were measured with ``build/sb/bench/obj/bench +verilator+seed+1 +test=NAME +period_ns=12`` from
+the project's root (the command in ``run.test=NAME.log.cmd``), one run at a time. The programs before and after
+these changes were run in turn, five times each, and the shortest time is given. The host was shared, so single
+times vary by 10 to 20%. ``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3``, which runs three at
+a time, gave 62 s for all runs before and between 42 and 48 s in three runs after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (s)
+     - After (s)
+   * - workload
+     - 19.7
+     - 18.2
+   * - latency
+     - 1.3
+     - 1.3
+   * - stop_restart
+     - 3.8
+     - 3.5
+   * - reset_mid
+     - 2.3
+     - 2.3
+   * - config
+     - 1.1
+     - 0.9
+   * - secded
+     - 2.5
+     - 2.1
+   * - full_queue
+     - 4.0
+     - 3.0
+   * - exhaust
+     - 3.1
+     - 3.0
+   * - directed_queue
+     - 4.6
+     - 3.5
+   * - directed_reset
+     - 4.5
+     - 3.7
+   * - capture
+     - 0.9
+     - 0.2
+   * - all runs
+     - 47.7
+     - 41.7
+
+The runs stay over the 40 s target because of what they must hold. The backlog fill of the workload is 17,408
+appends at one an lclk cycle (223 µs, about 13 s), the full queue takes 4,095 appends (52 µs), and the two stops
+take 2,000 cycles each. The hot8, restart and exhaust figures also depend on the random draw. With seeds 2 and 3,
+hot8 is 0.817 and 0.881, the restart time 24 and 26 mclk cycles, and the exhaust rate 0.928 and 0.914. The part of
+those runs ahead of the figure cannot move in time without moving the figure, so only their later parts were
+shortened.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~

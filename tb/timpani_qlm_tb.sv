@@ -136,7 +136,7 @@ module timpani_qlm_tb;
     if ($value$plusargs("period_ns=%f", period)) mclk_period = period;
     if ($value$plusargs("test=%s", name)) tclk_only = name == "capture";
     // The cell bus shares no logic with the other domains, and every xclk edge is a time step of the
-    // whole design. The directed runs of the core therefore clock it at a quarter of its rate.
+    // whole design. The runs aimed at the core alone therefore clock it at a quarter of its rate.
     if (name inside {"config", "secded", "full_queue", "directed_queue", "directed_reset"}) xclk_period = XCLK_SLOW_PERIOD;
   end
 
@@ -1092,10 +1092,10 @@ module timpani_qlm_tb;
     end
 
     // Those bursts leave most head caches below four, with a fetch started by the first pop only, so
-    // the rest falls to the round robin. Once it has topped every queue up, four requests in a row to
-    // each queue return within the cached latency. Two idle cycles after each queue keep the requests
-    // from waiting behind the previous queue's.
-    // the round robin is done once no QDR read has been issued for 32 mclk cycles
+    // the rest falls to the round robin. Once it has topped every queue up, which shows as 32 mclk
+    // cycles without a QDR read, four requests in a row to each queue return within the cached
+    // latency. Two idle cycles after each queue keep the requests from waiting behind the previous
+    // queue's.
     wait_script(100);
     quiesce();
     begin
