@@ -98,8 +98,8 @@ Run time
 A run's time is set by the evaluation of the design, not by the testbench. Each of the 256 bookkeeping rows has
 five clock gates, and with those of the crossing FIFOs, the free manager and the caches, Verilator checks 1,456
 clock triggers in its active region at every time step. The testbench, the reference model and the agents take
-about 3% of a run (perf on the workload run). Before the changes below, the latency run had 14,835 time steps
-with 1.85 active-region passes each, at about 0.1 ms a step. The steps are the clock edges (mclk every 6 ns, lclk
+about 3% of a run (perf on the workload run). The latency run has 14,835 time steps with 1.85 active-region
+passes each, at about 0.1 ms a step. The steps are the clock edges (mclk every 6 ns, lclk
 every 6.4 ns, xclk every 5 ns) and the SRAM models' output changes 1 ns after a rising edge, so every run takes
 about 1 s for 15 to 18 µs of simulated time.
 
