@@ -7,6 +7,7 @@ module timpani_qlm_tb;
 
   localparam real LCLK_PERIOD = 12.8;
   localparam real XCLK_PERIOD = 10.0;
+  localparam real XCLK_SLOW_PERIOD = 40.0;
   localparam real TCLK_PERIOD = 40.0;
   localparam int  ALL_QUEUES = QUEUE_COUNT;
   localparam int  LIVENESS_LCLK = 3000;
@@ -14,6 +15,7 @@ module timpani_qlm_tb;
   // clocks and resets
 
   real  mclk_period = 12.0;
+  real  xclk_period = XCLK_PERIOD;
   logic mclk = 1'b0;
   logic lclk = 1'b0;
   logic xclk = 1'b0;
@@ -133,38 +135,60 @@ module timpani_qlm_tb;
     string name;
     if ($value$plusargs("period_ns=%f", period)) mclk_period = period;
     if ($value$plusargs("test=%s", name)) tclk_only = name == "capture";
+    // The cell bus shares no logic with the other domains, and every xclk edge is a time step of the
+    // whole design. The runs aimed at the core alone therefore clock it at a quarter of its rate.
+    if (name inside {"config", "secded", "full_queue", "directed_queue", "directed_reset"}) xclk_period = XCLK_SLOW_PERIOD;
   end
+
+  // A stopped clock waits for its restart and then rises on its own grid of edges, as if it had
+  // counted out the stop in half periods.
+  function automatic realtime to_next_edge(realtime first, realtime half);
+    real edges = $floor(($realtime - first) / half + 1.0e-6) + 1.0;
+    return first + edges * half - $realtime;
+  endfunction
 
   initial begin
     #0.7;
-    forever begin
+    if (!tclk_only) forever begin
       #(mclk_period / 2.0);
-      if (!tclk_only && (mclk_run || mclk)) mclk = ~mclk;
+      if (mclk_run || mclk) mclk = ~mclk;
+      else begin
+        wait (mclk_run);
+        #(to_next_edge(0.7, mclk_period / 2.0));
+        mclk = 1'b1;
+      end
     end
   end
 
   initial begin
     #3.3;
-    forever begin
+    if (!tclk_only) forever begin
       #(LCLK_PERIOD / 2.0);
-      if (!tclk_only && (lclk_run || lclk)) lclk = ~lclk;
+      if (lclk_run || lclk) lclk = ~lclk;
+      else begin
+        wait (lclk_run);
+        #(to_next_edge(3.3, LCLK_PERIOD / 2.0));
+        lclk = 1'b1;
+      end
     end
   end
 
   initial begin
     #1.9;
-    forever begin
-      #(XCLK_PERIOD / 2.0);
-      if (!tclk_only) xclk = ~xclk;
+    if (!tclk_only) forever begin
+      #(xclk_period / 2.0);
+      xclk = ~xclk;
     end
   end
 
-  // in test mode tclk clocks every domain, and the agents follow it through their own clocks
+  // In test mode tclk clocks every domain, and the agents follow it through their own clocks. The
+  // loops of the clocks that do not run are left out, because every wake-up is a time step of the
+  // whole design.
   initial begin
     #2.5;
-    forever begin
+    if (tclk_only) forever begin
       #(TCLK_PERIOD / 2.0);
-      if (tclk_only) tclk = ~tclk;
+      tclk = ~tclk;
     end
   end
 
@@ -1016,15 +1040,29 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("balanced", short_window, 1'b1);
 
-    // Every queue at a backlog of 64, with the requests spread as the full-rate case of the interface
-    // has them: each queue once a pass.
+    // One backlogged queue is requested in every cycle while the backlog fill of the next mix appends
+    // to all the others at the full rate, so the fill is that mix's enqueue traffic.
+    backlogged = $urandom() % ALL_QUEUES;
+    enq_mode = ENQ_OFF;
     deq_mode = DEQ_OFF;
+    wait_script(100);
+    append_burst(backlogged, 200);
     backlog.delete();
     for (int q = 0; q < ALL_QUEUES; q++) backlog.push_back(q);
-    enq_queues = backlog;
+    enq_queues.delete();
+    for (int q = 0; q < ALL_QUEUES; q++) if (q != backlogged) enq_queues.push_back(q);
     fill_target = 68;
     fill_next = 0;
     enq_mode = ENQ_FILL;
+    deq_mode = DEQ_FIXED;
+    deq_fixed_queue = backlogged;
+    wait_lclk(warm);
+    measure_window("one_backlogged", 600, 1'b0);
+
+    // Every queue at a backlog of 64, with the requests spread as the full-rate case of the interface
+    // has them: each queue once a pass.
+    deq_mode = DEQ_OFF;
+    enq_queues = backlog;
     begin
       int waited = 0;
       while (pick_enqueue_queue() >= 0) begin
@@ -1037,19 +1075,6 @@ module timpani_qlm_tb;
     deq_mode = DEQ_PASSES;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
-
-    backlogged = $urandom() % ALL_QUEUES;
-    enq_mode = ENQ_OFF;
-    deq_mode = DEQ_OFF;
-    wait_script(100);
-    append_burst(backlogged, 200);
-    enq_queues.delete();
-    for (int q = 0; q < ALL_QUEUES; q++) if (q != backlogged) enq_queues.push_back(q);
-    enq_mode = ENQ_LIST;
-    deq_mode = DEQ_FIXED;
-    deq_fixed_queue = backlogged;
-    wait_lclk(warm);
-    measure_window("one_backlogged", 600, 1'b0);
 
     quiesce();
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
@@ -1067,12 +1092,24 @@ module timpani_qlm_tb;
     end
 
     // Those bursts leave most head caches below four, with a fetch started by the first pop only, so
-    // the rest falls to the round robin. Once it has topped every queue up, four requests in a row to
-    // each queue return within the cached latency. Two idle cycles after each queue keep the requests
-    // from waiting behind the previous queue's.
+    // the rest falls to the round robin. Once it has topped every queue up, which shows as 32 mclk
+    // cycles without a QDR read, four requests in a row to each queue return within the cached
+    // latency. Two idle cycles after each queue keep the requests from waiting behind the previous
+    // queue's.
     wait_script(100);
     quiesce();
-    wait_mclk(400);
+    begin
+      longint reads = u_qdr.reads_issued;
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 32 && waited < 400) begin
+        @(posedge mclk);
+        waited++;
+        quiet = u_qdr.reads_issued == reads ? quiet + 1 : 0;
+        reads = u_qdr.reads_issued;
+      end
+      bench_note($sformatf("head caches refilled after %0d mclk cycles", waited));
+    end
     latency_worst = 0;
     for (int q = 0; q < ALL_QUEUES; q++) begin
       repeat (4) sched_script.push_back(q);
