@@ -53,9 +53,10 @@ set antenna_margin 30
 
 # detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# With global-route overflow left, the router's second iteration raised the marker count and took 76 minutes
-# on this block (run R10), so it stops after iterations 0 and 1 and the markers stand in the run's record.
-set route_end_iteration 1
+# With 84,692 tracks of global-route overflow, the router's second iteration raised the marker count and took
+# 76 minutes on this block (run R10). With the overflow cut by the per-group row writes, the router gets up to 20
+# iterations, and it stops earlier once no marker is left.
+set route_end_iteration 20
 # Antenna repair reroutes the whole block, so it is run only once the routing is nearly clean.
 set antenna_route_violations_max 1000
 set final_odb $build_dir/final/timpani_qlm.odb
