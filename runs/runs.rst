@@ -127,3 +127,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not measured
      - 83,127
      - `R11 placement of the pipelined read ports <11-integrated-placement.rst>`_
+   * - R12
+     - placement probes with a short global route, per-group row writes
+     - -0.50 / -23 after the last step (4 threads)
+     - +0.49
+     - not read
+     - not measured
+     - 82,798 to 15,349 (3 iterations)
+     - not routed
+     - 85,763
+     - `R12 congestion shares and the per-group row writes <12-congestion-shares.rst>`_
