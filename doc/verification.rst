@@ -95,13 +95,13 @@ rate.
 Run time
 ~~~~~~~~
 
-A run's time is set by the evaluation of the design, not by the testbench. Each of the 256 bookkeeping rows has
-five clock gates, and with those of the crossing FIFOs, the free manager and the caches, Verilator checks 1,456
-clock triggers in its active region at every time step. The testbench, the reference model and the agents take
-about 3% of a run (perf on the workload run). The latency run has 14,835 time steps with 1.85 active-region
-passes each, at about 0.1 ms a step. The steps are the clock edges (mclk every 6 ns, lclk
-every 6.4 ns, xclk every 5 ns) and the SRAM models' output changes 1 ns after a rising edge, so every run takes
-about 1 s for 15 to 18 µs of simulated time.
+A run's time is set by the evaluation of the design, not by the testbench. Verilator checks every gated clock in
+its active region at every time step. With five clock gates in each of the 256 bookkeeping rows the design had 1,456
+gated clocks, and the testbench, the reference model and the agents took about 3% of a run (perf on the workload
+run). The latency run has 14,835 time steps with 1.85 active-region passes each. The steps are the clock edges
+(mclk every 6 ns, lclk every 6.4 ns, xclk every 5 ns) and the SRAM models' output changes 1 ns after a rising edge.
+The rows now have one clock gate each, which leaves 432 gated clocks, and the runs take about a quarter of the
+time they took before (last table).
 
 The testbench keeps the number of time steps down in three ways:
 
@@ -164,12 +164,59 @@ a time, gave 62 s for all runs before and between 42 and 48 s in three runs afte
      - 47.7
      - 41.7
 
-The runs stay over the 40 s target because of what they must hold. The backlog fill of the workload is 17,408
-appends at one an lclk cycle (223 µs, about 13 s), the full queue takes 4,095 appends (52 µs), and the two stops
-take 2,000 cycles each. The hot8, restart and exhaust figures also depend on the random draw. With seeds 2 and 3,
-hot8 is 0.817 and 0.881, the restart time 24 and 26 mclk cycles, and the exhaust rate 0.928 and 0.914. The part of
-those runs ahead of the figure cannot move in time without moving the figure, so only their later parts were
-shortened.
+The runs stayed over the 40 s target with five clock gates a row because of what they must hold. The backlog fill
+of the workload is 17,408 appends at one an lclk cycle (223 µs), the full queue takes 4,095 appends (52 µs), and the
+two stops take 2,000 cycles each. The hot8, restart and exhaust figures also depend on the random draw. With seeds
+2 and 3, hot8 is 0.817 and 0.881, the restart time 24 and 26 mclk cycles, and the exhaust rate 0.928 and 0.914. The
+part of those runs ahead of the figure cannot move in time without moving the figure, so only their later parts
+were shortened.
+
+The row clock gates were then merged into one a row. Both RTL versions, with the testbench above, were timed with
+the commands of ``run.test=NAME.log.cmd`` one run after another, on a host with a load of about 11 from other jobs,
+so both columns are slower than the shortest times above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Five gates a row (s)
+     - One gate a row (s)
+   * - workload
+     - 21.4
+     - 6.7
+   * - latency
+     - 1.7
+     - 0.3
+   * - stop_restart
+     - 4.5
+     - 1.2
+   * - reset_mid
+     - 3.2
+     - 0.7
+   * - config
+     - 1.1
+     - 0.4
+   * - secded
+     - 2.1
+     - 0.9
+   * - full_queue
+     - 3.8
+     - 1.1
+   * - exhaust
+     - 4.2
+     - 0.9
+   * - directed_queue
+     - 4.3
+     - 1.4
+   * - directed_reset
+     - 5.3
+     - 1.5
+   * - capture
+     - 0.3
+     - 0.1
+   * - all runs
+     - 51.9
+     - 15.2
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
