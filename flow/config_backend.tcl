@@ -13,11 +13,21 @@ set clock_root_inset 12.0
 # fanout, span (um) and buffer by height: registers into leaves, leaves into branches, and so on
 set clock_stages {
   {16 150 sky130_fd_sc_hd__clkbuf_8}
-  {8 300 sky130_fd_sc_hd__clkbuf_16}
-  {6 500 sky130_fd_sc_hd__clkbuf_16}
+  {8 300 sky130_fd_sc_hd__clkinv_16}
+  {6 500 sky130_fd_sc_hd__clkinv_16}
 }
-set clock_top_fanout 4
-set clock_top_leaf 12
+set clock_top_leaf 4
+set clock_inverter sky130_fd_sc_hd__clkinv_16
+set clock_gate_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_leaf sky130_fd_sc_hd__clkbuf_8
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_strong 4
+# delay cells for units that arrive early, in ascending order of their delay at ss ahead of an inverter (ns)
+set clock_pad_cells {
+  sky130_fd_sc_hd__clkbuf_16 0.3 sky130_fd_sc_hd__clkbuf_2 0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.85
+  sky130_fd_sc_hd__clkdlybuf4s25_1 1.05 sky130_fd_sc_hd__clkdlybuf4s50_1 1.35
+}
+set clock_pad_rounds 6
 set clock_trunk_step 1000.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

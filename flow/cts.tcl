@@ -104,11 +104,16 @@ proc clock_buffer {name master x y} {
   return $buffer
 }
 
+proc output_pin {inst} {
+  return [$inst findITerm [expr {[[$inst getMaster] findMTerm Y] ne "NULL" ? "Y" : "X"}]]
+}
+
 # Units are {x y height pin}: a register is at height 0, and a buffer or a gate one above what it drives.
-# A gate whose registers fit one leaf drives them itself; a larger one drives a buffer beside it, which
-# drives the gate's own leaf buffers, so that its registers see as many stages as the others.
+# A gate whose registers fit one leaf drives them itself. A larger one drives a buffer beside it, which drives
+# the gate's own leaf buffers. Such a gate with its buffers is slower than two levels of inverters, so it is
+# marked to hang two levels higher in the top tree.
 proc gate_unit {name iterm} {
-  global dbu clock_stages clock_trunk_buffer
+  global dbu clock_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set loads [loads_of $gated]
@@ -120,6 +125,9 @@ proc gate_unit {name iterm} {
   }
   set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
   if {[llength $groups] == 1} {
+    if {[llength $units] > $clock_gate_strong} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+    }
     clock_net $name [$inst findITerm GCLK] $units
     $inst setLocation {*}[middle $units]
     return [list {*}[pin_location $iterm] 1 $iterm]
@@ -128,17 +136,18 @@ proc gate_unit {name iterm} {
   set index 0
   foreach group $groups {
     lassign [middle $group] x y
-    set buffer [clock_buffer ${name}_leaf_$index $master $x $y]
-    clock_net ${name}_leaf_${index}_net [$buffer findITerm X] $group
+    set buffer [clock_buffer ${name}_leaf_$index $clock_gate_leaf $x $y]
+    clock_net ${name}_leaf_${index}_net [output_pin $buffer] $group
     lappend leaves [list $x $y 1 [$buffer findITerm A]]
     incr index
   }
   lassign [middle $leaves] x y
-  set buffer [clock_buffer ${name}_gate $clock_trunk_buffer $x $y]
-  clock_net ${name}_gate_net [$buffer findITerm X] $leaves
+  set buffer [clock_buffer ${name}_gate $clock_gate_buffer $x $y]
+  clock_net ${name}_gate_net [output_pin $buffer] $leaves
+  $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
   $inst setLocation $x $y
   clock_net $name [$inst findITerm GCLK] [list [list $x $y 2 [$buffer findITerm A]]]
-  return [list {*}[pin_location $iterm] 3 $iterm]
+  return [list {*}[pin_location $iterm] 3 $iterm lift]
 }
 
 # Clusters the units of one height under new buffers one height above, leaving the others.
@@ -154,7 +163,7 @@ proc level_up {name units height} {
   foreach group [clusters $current $fanout [expr {round($span * $dbu)}]] {
     lassign [middle $group] x y
     set buffer [clock_buffer ${name}_${height}_$index $master $x $y]
-    clock_net ${name}_${height}_${index}_net [$buffer findITerm X] $group
+    clock_net ${name}_${height}_${index}_net [output_pin $buffer] $group
     lappend others [list $x $y [expr {$height + 1}] [$buffer findITerm A]]
     incr index
   }
@@ -179,19 +188,21 @@ proc build_levels {name loads} {
   return $units
 }
 
-# a buffer beside a weak driver, and one every step um on the way to the top of its tree
-proc trunk {name driver top} {
-  global dbu clock_trunk_step clock_trunk_buffer
+# A stage every step um from a driver to the top of its tree. The stages are inverters, which at ss take about
+# half the delay of a clock buffer of the same drive, and the first is a buffer where the count must change parity.
+proc trunk {name driver top inverted} {
+  global dbu clock_trunk_step clock_trunk_buffer clock_inverter
   lassign [pin_location $driver] x1 y1
   lassign $top x2 y2
   set count [expr {max(1, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / ($clock_trunk_step * $dbu))))}]
   set pin $driver
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
-    set buffer [clock_buffer ${name}_trunk_$index $clock_trunk_buffer \
+    set master [expr {$index == 0 && $count % 2 != $inverted ? $clock_trunk_buffer : $clock_inverter}]
+    set buffer [clock_buffer ${name}_trunk_$index $master \
       [expr {round($x1 + ($x2 - $x1) * $fraction)}] [expr {round($y1 + ($y2 - $y1) * $fraction)}]]
     clock_net ${name}_trunk_${index}_net $pin [list [list 0 0 0 [$buffer findITerm A]]]
-    set pin [$buffer findITerm X]
+    set pin [$buffer findITerm [expr {$master eq $clock_inverter ? "Y" : "X"}]]
   }
   return $pin
 }
@@ -214,27 +225,38 @@ proc quarters {units fanout} {
   return $groups
 }
 
-# top-down tree over units of one height, every branch depth levels deep
-proc split_tree {name units fanout depth} {
-  global clock_trunk_buffer
+# Top-down tree of inverters over units of one height, halved by median cuts, every branch depth levels deep.
+# Each inverter lies midway between its two children, so that both wires are equally long. Units marked to be
+# lifted hang two levels above the others.
+proc split_tree {name units depth} {
+  global clock_inverter tree_units
+  set children {}
   if {$depth == 0} {
     set children $units
+    lappend tree_units {*}[lmap unit $units {lindex $unit 3}]
   } else {
-    set children {}
+    set rest {}
+    foreach unit $units {
+      if {$depth == 2 && [lindex $unit 4] eq "lift"} {
+        lappend children $unit
+        lappend tree_units [lindex $unit 3]
+      } else {
+        lappend rest $unit
+      }
+    }
     set index 0
-    foreach group [quarters $units $fanout] {
+    foreach group [expr {[llength $rest] ? [quarters $rest 2] : {}}] {
       if {[llength $group]} {
-        lappend children [split_tree ${name}_$index $group $fanout [expr {$depth - 1}]]
+        lappend children [split_tree ${name}_$index $group [expr {$depth - 1}]]
       }
       incr index
     }
   }
   lassign [middle $children] x y
-  set buffer [clock_buffer $name $clock_trunk_buffer $x $y]
-  clock_net ${name}_net [$buffer findITerm X] $children
-  return [list $x $y 0 [$buffer findITerm A]]
+  set inverter [clock_buffer $name $clock_inverter $x $y]
+  clock_net ${name}_net [$inverter findITerm Y] $children
+  return [list $x $y 0 [$inverter findITerm A]]
 }
-
 
 # registers below a net, through clock gates
 proc register_count {net} {
@@ -251,11 +273,29 @@ proc register_count {net} {
 }
 
 proc build_tree {name driver loads} {
-  global clock_top_fanout clock_top_leaf
+  global clock_top_leaf
   set units [build_levels $name $loads]
-  set depth [expr {max(0, int(ceil(log([llength $units] / double($clock_top_leaf)) / log($clock_top_fanout))))}]
-  set top [split_tree ${name}_top $units $clock_top_fanout $depth]
-  clock_net ${name}_root [trunk $name $driver [lrange $top 0 1]] [list $top]
+  set depth [expr {max(0, int(ceil(log([llength $units] / double($clock_top_leaf)) / log(2))))}]
+  set top [split_tree ${name}_top $units $depth]
+  clock_net ${name}_root [trunk $name $driver [lrange $top 0 1] [expr {($depth + 1) % 2}]] [list $top]
+  return [list [llength $units] [expr {$depth + 1}]]
+}
+
+# Every register and gate below a net must see an even number of inverters.
+proc inverted_sinks {net inverted} {
+  set count 0
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_clock_gate $inst]} {
+      incr count [expr {$inverted + [inverted_sinks [[$inst findITerm GCLK] getNet] 0]}]
+    } elseif {[regexp {__clk(buf|inv)_} $master -> kind]} {
+      incr count [inverted_sinks [[output_pin $inst] getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+    } else {
+      incr count $inverted
+    }
+  }
+  return $count
 }
 
 proc output_of {net} {
@@ -272,7 +312,34 @@ dict for {clock cells} $clock_roots {
   set port [lindex [[$test getNet] getBTerms] 0]
   if {$port eq ""} continue
   $test disconnect
-  clock_net ${clock}_test_root [trunk ${clock}_test $port [pin_location $test]] [list [list 0 0 0 $test]]
+  clock_net ${clock}_test_root [trunk ${clock}_test $port [pin_location $test] 0] [list [list 0 0 0 $test]]
+}
+
+# clock pins of the registers below a pin
+proc registers_below {iterm} {
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst]} {
+    set net [[$inst findITerm GCLK] getNet]
+  } elseif {[regexp {__clk(buf|inv|dlybuf4s\d+)_} [[$inst getMaster] getName]]} {
+    set net [[output_pin $inst] getNet]
+  } else {
+    return [list $iterm]
+  }
+  set found {}
+  foreach load [loads_of $net] {
+    lappend found {*}[registers_below $load]
+  }
+  return $found
+}
+
+# a delay cell ahead of a pin
+proc pad {name iterm master} {
+  global block
+  set net [$iterm getNet]
+  set cell [clock_buffer $name $master {*}[pin_location $iterm]]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  clock_net ${name}_net [output_pin $cell] [list [list 0 0 0 $iterm]]
 }
 
 # A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
@@ -295,21 +362,68 @@ dict for {clock cells} $clock_roots {
   if {$main eq $root} {
     set side {}
   }
-  build_tree ${clock}_tree [output_of $main] [loads_of $main]
+  set tree_units {}
+  lassign [build_tree ${clock}_tree [output_of $main] [loads_of $main]] units levels
+  dict set bottom_units $clock $tree_units
   if {[llength $side]} {
     build_tree ${clock}_side [output_of $root] $side
     dict set side_trees $clock [$block findNet ${clock}_side_root]
   }
-  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate" $clock $registers \
-    $clock_buffer_count [llength $side]]
+  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate, %d units below %d levels" \
+    $clock $registers $clock_buffer_count [llength $side] $units $levels]
+  if {[set inverted [inverted_sinks $root 0]]} {
+    error "$clock: $inverted registers or gates see an inverted clock"
+  }
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tree builder has no insertion target, so a clock that must arrive later gets delay cells at its root,
-# behind its clock mux, where both the functional and the test clock pass them.
+# Median cuts give sparse regions longer wires, so the branches of a top tree differ by up to a nanosecond at ss.
+# Each unit below a top tree whose registers arrive early on average gets a delay cell ahead of it, in rounds
+# towards the latest unit of the first round.
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells */$clock_delay_cell]
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  set latencies [::clock_arrival::latencies]
+  dict for {clock units} $bottom_units {
+    set arrival {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      dict set arrival [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e9}]
+    }
+    set means {}
+    foreach iterm $units {
+      set times {}
+      foreach register [registers_below $iterm] {
+        if {[dict exists $arrival $register]} { lappend times [dict get $arrival $register] }
+      }
+      if {![llength $times]} continue
+      lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $iterm]
+    }
+    set means [lsort -real -index 0 $means]
+    if {$round == 0} {
+      dict set pad_target $clock [lindex $means end 0]
+    }
+    set target [dict get $pad_target $clock]
+    set padded 0
+    foreach item $means {
+      lassign $item mean iterm
+      set cell ""
+      foreach {master delay} $clock_pad_cells {
+        if {$delay <= $target - $mean} { set cell $master }
+      }
+      if {$cell ne ""} {
+        pad ${clock}_pad_${round}_$padded $iterm $cell
+        incr padded
+      }
+    }
+    puts [format "%s: round %d, unit means %.3f to %.3f ns at slow, %d of %d units padded" $clock $round \
+      [lindex $means 0 0] [lindex $means end 0] $padded [llength $means]]
+  }
+  estimate_parasitics -placement
+}
+
+# The tree builder has no insertion target, so a clock that must arrive later gets delay cells at its root,
+# behind its clock mux, where both the functional and the test clock pass them.
 dict for {clock target} $clock_insertion_target {
   set mux [$block findInst u_${clock}_mux.u_mux]
   set added 0
@@ -346,8 +460,11 @@ dict for {clock net} $side_trees {
       }
     }
     set arrival [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-    if {$arrival >= $target} break
-    set cell [expr {$target - $arrival > 0.6 ? $clock_delay_cell : $clock_root_buffer}]
+    set cell ""
+    foreach {master delay} $clock_pad_cells {
+      if {$delay <= $target - $arrival} { set cell $master }
+    }
+    if {$cell eq ""} break
     insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${clock}_side_delay_$added \
       -net_name ${clock}_side_delayed_$added
     incr added
