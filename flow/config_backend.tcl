@@ -28,7 +28,7 @@ set clock_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 1.05 sky130_fd_sc_hd__clkdlybuf4s50_1 1.35
 }
 set clock_pad_rounds 6
-set clock_trunk_step 1000.0
+set clock_trunk_step 1600.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -50,6 +50,7 @@ set reset_leaf_fanout 24
 set reset_branch_fanout 4
 set reset_leaf_buffer sky130_fd_sc_hd__buf_4
 set reset_branch_buffer sky130_fd_sc_hd__buf_8
+set reset_sync_delay {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
 
 # global route
 # At 0.45 and 0.35 on met1 and met2 those layers were 98% and 93% used while met3 and met4 stayed near half.

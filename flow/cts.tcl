@@ -343,8 +343,7 @@ proc pad {name iterm master} {
 }
 
 # A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
-# of their own, delayed below to the domain's mean.
-set side_trees {}
+# of their own, whose units are padded below with the others.
 dict for {clock cells} $clock_roots {
   set clock_buffer_count 0
   set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
@@ -364,11 +363,10 @@ dict for {clock cells} $clock_roots {
   }
   set tree_units {}
   lassign [build_tree ${clock}_tree [output_of $main] [loads_of $main]] units levels
-  dict set bottom_units $clock $tree_units
   if {[llength $side]} {
     build_tree ${clock}_side [output_of $root] $side
-    dict set side_trees $clock [$block findNet ${clock}_side_root]
   }
+  dict set bottom_units $clock $tree_units
   puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate, %d units below %d levels" \
     $clock $registers $clock_buffer_count [llength $side] $units $levels]
   if {[set inverted [inverted_sinks $root 0]]} {
@@ -384,6 +382,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells */$clock_delay_cell]
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  set padded_total 0
   set latencies [::clock_arrival::latencies]
   dict for {clock units} $bottom_units {
     set arrival {}
@@ -418,7 +417,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     }
     puts [format "%s: round %d, unit means %.3f to %.3f ns at slow, %d of %d units padded" $clock $round \
       [lindex $means 0 0] [lindex $means end 0] $padded [llength $means]]
+    incr padded_total $padded
   }
+  if {!$padded_total} break
   estimate_parasitics -placement
 }
 
@@ -441,40 +442,6 @@ dict for {clock target} $clock_insertion_target {
   puts [format "%s: insertion %.3f ns at slow, %d cells added at the root" $clock $arrival $added]
 }
 
-# The registers beside a root gate arrive with the rest of their domain. The delay cells go behind the trunk,
-# so that none of them drives its long wire.
-dict for {clock net} $side_trees {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_nets ${clock}_side*] -filter "direction == input"] {
-    if {![string match ${clock}_side* [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  set target [expr {[mean_clock_arrival $clock slow] - $clock_insertion_tolerance / 2}]
-  set added 0
-  while {1} {
-    set times {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-      if {[get_full_name $pin] in $pins} {
-        lappend times [dict get $corners slow]
-      }
-    }
-    set arrival [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-    set cell ""
-    foreach {master delay} $clock_pad_cells {
-      if {$delay <= $target - $arrival} { set cell $master }
-    }
-    if {$cell eq ""} break
-    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${clock}_side_delay_$added \
-      -net_name ${clock}_side_delayed_$added
-    incr added
-    estimate_parasitics -placement
-    if {$added > 16} {
-      error "$clock: registers beside the root gate still at [format %.3f $arrival] ns after $added delay cells"
-    }
-  }
-  puts [format "%s: %d registers beside the root gate at %.3f ns, %d delay cells" $clock [llength $pins] $arrival $added]
-}
 set_dont_use [get_lib_cells $cts_dont_use]
 detailed_placement
 

@@ -75,6 +75,43 @@ proc reset_branch {name items} {
   return [$buffer findITerm A]
 }
 
+# In shift mode a synchronizer's own reset pins are timed from its port against tclk, which reaches the mclk
+# side about a nanosecond after the mean arrival that the port's delay refers to, and removal failed by 1.3 ns
+# at ss. Delay cells beside each synchronizer hold the release there; recovery keeps over 20 ns.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $reset_drivers $name]} continue
+  set port_net [[$inst findITerm A1] getNet]
+  if {$port_net eq "NULL" || ![llength [$port_net getBTerms]]} continue
+  set prefix [regsub {\.u_bypass$} $name {}]
+  set pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}
+        && [string match $prefix.* [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+  set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [center $pin] 0}]] / double([llength $pins]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [center $pin] 1}]] / double([llength $pins]))}]
+  set net $port_net
+  set index 0
+  foreach master $reset_sync_delay {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_delay_[string map {. _} $prefix]_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block reset_delay_[string map {. _} $prefix]_${index}_net]
+    [$cell findITerm X] connect $net
+    incr index
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  puts [format "reset synchronizer: %-22s %d reset pins behind %d delay cells" $prefix [llength $pins] $index]
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $reset_drivers $name]} continue
