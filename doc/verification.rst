@@ -101,6 +101,14 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
 
    * - Mutant
      - Reason
+   * - member compare stuck at 1 in the prefetcher's dry-request check, so that any queue of the group counts
+       as fetchable
+     - A dry request whose own queue cannot be fetched then holds S1 for one cycle while another queue of its group
+       can, and P0 drops it. A request is offered once, and again only after an append to its queue, so each offer
+       costs at most one round-robin pick, and pops start their own refills. With six queues of one group requested
+       in every cycle and a seventh kept dry by six outstanding requests and an append in every cycle, a third of
+       the round-robin picks are lost over 600 lclk cycles, yet the dequeue rate and the QDR read count stay within
+       2 % of those of the unmutated RTL.
    * - bit 12 of the DISCARDED_RETURNS increment stuck at 0
      - The counter must pass 4,096, and an lrst_n discards at most about 14 returns, so about 300 resets would
        be needed.
@@ -117,17 +125,6 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
        the pick is dropped and the search moves on once the queue's fetchable flag falls. Every fetchable queue of
        the group is still taken a few mclk cycles later, and the four-request probe of every queue with its head
        cache refilled sees no return over 12 lclk cycles.
-   * - grant FIFO flush left out of the enqueue valid
-     - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
-       without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
-       The term guards the case in which the crossings of the two FIFOs resolve in different cycles, which
-       zero-delay simulation does not produce.
-   * - prefetch hand-off compare stuck at 1
-     - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
-       no return crosses a latency bound or a rate figure.
-   * - dequeue queue compare of an incoming request behind a waiting one stuck at 0
-     - The incoming request is read at DR, but D0 holds it back behind the older entry of its queue, so order and
-       outcome are the same and only an idle DR slot is used.
 
 Netlist simulations
 -------------------
