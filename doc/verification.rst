@@ -125,6 +125,14 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
        the pick is dropped and the search moves on once the queue's fetchable flag falls. Every fetchable queue of
        the group is still taken a few mclk cycles later, and the four-request probe of every queue with its head
        cache refilled sees no return over 12 lclk cycles.
+   * - grant FIFO flush left out of the enqueue valid
+     - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
+       without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
+       The term guards the case in which the crossings of the two FIFOs resolve in different cycles, which
+       zero-delay simulation does not produce.
+   * - prefetch hand-off compare stuck at 1
+     - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
+       no return crosses a latency bound or a rate figure.
 
 Netlist simulations
 -------------------
