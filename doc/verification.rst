@@ -228,6 +228,14 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
 
    * - Mutant
      - Reason
+   * - member compare stuck at 1 in the prefetcher's dry-request check, so that any queue of the group counts
+       as fetchable
+     - A dry request whose own queue cannot be fetched then holds S1 for one cycle while another queue of its group
+       can, and P0 drops it. A request is offered once, and again only after an append to its queue, so each offer
+       costs at most one round-robin pick, and pops start their own refills. With six queues of one group requested
+       in every cycle and a seventh kept dry by six outstanding requests and an append in every cycle, a third of
+       the round-robin picks are lost over 600 lclk cycles, yet the dequeue rate and the QDR read count stay within
+       2 % of those of the unmutated RTL.
    * - bit 12 of the DISCARDED_RETURNS increment stuck at 0
      - The counter must pass 4,096, and an lrst_n discards at most about 14 returns, so about 300 resets would
        be needed.
@@ -252,9 +260,6 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
    * - prefetch hand-off compare stuck at 1
      - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
        no return crosses a latency bound or a rate figure.
-   * - dequeue queue compare of an incoming request behind a waiting one stuck at 0
-     - The incoming request is read at DR, but D0 holds it back behind the older entry of its queue, so order and
-       outcome are the same and only an idle DR slot is used.
 
 Netlist simulations
 -------------------
