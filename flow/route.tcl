@@ -5,6 +5,10 @@ set reports $build_dir/reports
 file mkdir $reports [file dirname $final_odb]
 
 read_db $build_dir/global_route.odb
+# a capped pass for a run that must end in time, recorded as such
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
 set block [ord::get_db_block]
 source flow/corners.tcl
 source $platform_dir/setRC.tcl
