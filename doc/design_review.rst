@@ -148,10 +148,29 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - Sixty-four queues, four in every group, each hold a backlog of 64, and the requests visit each of them once a
        pass in random order. The dequeue rate is 0.983 over 1,000 lclk cycles and pp_dreq_ready falls in 9 of them,
        although the interface promises the full rate for requests spread over six or more backlogged queues. Over
-       128 or 256 such queues the rate is 1.000.
-     - minor
+       128 or 256 such queues the rate is 1.000. With six backlogged queues requested in a random order each pass,
+       the rate was 0.85 to 0.86 over 600 lclk cycles.
+     - serious
      - None yet. The cause was not traced; the group rotation of the refill choice is the first suspect.
-     - a bench variant of the backlog-64 mix, measured once and not kept as a run
+     - bench variants of the backlog-64 mix and of a six-queue mix, measured and not kept as runs
+   * - D10
+     - With the per-group row writes, the cell bus is most of the global-route overflow left: 17,346 tracks with the
+       bus, 4,525 with its nets left out (run R12), and the router's first iteration leaves 413,068 markers, half of
+       them met1 shorts, where the bus crosses the rows (run R13).
+     - serious
+     - None yet. The bus in two bands of adjacent met3 tracks along the corridor's edges, with and without the bands
+       kept free of other cells, gave 21,537 and 22,508 tracks (run R12), so the plan's spread bus stays. Global-route
+       layer adjustments that leave met1 to the cells' pins are the next step.
+     - runs R12, R13
+   * - D11
+     - Five clock gates in each of the 256 bookkeeping rows made 1,456 gated clocks. Verilator evaluates every one
+       at each time step, so the bench runs took 42 to 58 s against 40, and the tree builder balanced 1,280 gated
+       branches of two to eight registers.
+     - minor
+     - One clock gate a row, the fields held by enables: 432 gated clocks, the runs take 15.2 s against 51.9 s timed
+       the same way, 10,000 cells more (mostly hold muxes), and the placed mclk path into the group copies of the
+       write values reads -1.56 ns (run R14).
+     - bench run time in doc/verification.rst; run R14
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious
