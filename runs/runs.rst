@@ -137,3 +137,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - 85,763
      - `R12 congestion shares and the per-group row writes <12-congestion-shares.rst>`_
+   * - R13
+     - make signoff from a clean clone, stopped after the router's first iteration
+     - -0.50 / -23 placed; -2.31 / -620 after the tree; -8.00 at global route
+     - +0.49 placed
+     - +2.39 placed
+     - +0.050 after the tree; -0.61 at global route
+     - 10,880 (met1 49.4%, met2 54.3%)
+     - 413,068 router markers after iteration 0
+     - 85,763 placed, 3,859 hold buffers
+     - `R13 make signoff, stopped in detailed routing <13-make-signoff.rst>`_
