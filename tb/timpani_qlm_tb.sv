@@ -1868,6 +1868,46 @@ module timpani_qlm_tb;
     qlm_command_record records [$];
     hold_limit = 24;
 
+    // Requests to queues never appended to return status 3 at once, and 14 of them fit in the return
+    // path, so every one is taken by the core before the reset and each pulse discards all of them.
+    // The return FIFO's mclk side counts what it discards, so the return already offered on the port
+    // is cleared with the lclk side and not counted.
+    bench_note("DISCARDED_RETURNS past 4,096 over short lrst_n pulses");
+    begin
+      longint requests;
+      longint returns;
+      longint discarded = 0;
+      longint offered = 0;
+      int pulses = 0;
+      grant_policy = GRANT_NONE;
+      wait_lclk(2);
+      repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
+      wait_script(200);
+      write_register(REG_DISCARDED_RETURNS, 0);
+      requests = count_request;
+      returns = count_element + count_empty;
+      dret_ready_percent = 0;
+      while (discarded - offered <= 4100) begin
+        for (int i = 0; i < 14; i++) sched_script.push_back(100 + i);
+        wait_script(200);
+        wait_lclk(24);
+        if (pp_dret_valid) offered++;
+        lclk_reset_pulse(1);
+        wait_core_ready();
+        pulses++;
+        discarded = count_request - requests - (count_element + count_empty - returns);
+      end
+      dret_ready_percent = 100;
+      read_register(REG_DISCARDED_RETURNS, discarded_returns);
+      bench_note($sformatf("DISCARDED_RETURNS %0d after %0d lrst_n pulses, %0d returns discarded, %0d of them on the port",
+                           discarded_returns, pulses, discarded, offered));
+      if (discarded_returns != discarded - offered)
+        bench_fail($sformatf("DISCARDED_RETURNS %0d, %0d returns discarded from the return FIFO", discarded_returns,
+                             discarded - offered));
+      grant_policy = GRANT_ALWAYS;
+      conservation("after the discarded returns");
+    end
+
     bench_note("lrst_n with dequeues in progress");
     for (int q = 30; q < 34; q++) append_burst(q, 40);
     wait_lclk(60);
