@@ -77,7 +77,10 @@ document. Every run ends with the pointer conservation check of the interface do
      - review rows R1 to R4, R9, D1 and D6, pops of elements still in a head-cache bank's write queue, and
        bypasses into one bank in most cycles among fetch returns, which fill that bank's write queue
    * - test=directed_reset
-     - review rows R5 to R7, R10, D2 to D5 and M3
+     - review rows R5 to R7, R10, D2 to D5 and M3, and DISCARDED_RETURNS past 4,096: 316 lrst_n pulses of one lclk
+       cycle, each with 14 status-3 returns waiting, after which the counter must equal the returns discarded. The
+       return offered on pp_dret_data when lrst_n falls is cleared with the lclk side and is not counted, because the
+       count is made by the return FIFO's mclk side
    * - test=capture
      - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
        rising edge of tclk
@@ -88,9 +91,12 @@ backlogged queue is measured while the backlog fill appends to every other queue
 traffic.
 
 With a backlog of 64 in a quarter of the queues (four in every group) and the requests spread over them once a
-pass, the dequeue rate is 0.983 over 1,000 cycles and pp_dreq_ready falls in 9 of them. The interface promises the
-full rate for requests spread over six or more backlogged queues. The workload's mix over all 256 queues runs at the full
-rate.
+pass, the dequeue rate is 0.983 over 1,000 cycles and pp_dreq_ready falls in 9 of them. With the requests spread
+over the 16 queues of one group, each with a backlog of about 60, it is 0.8925 for group 14, 0.9000 for group 3 and
+0.9200 for group 10 without queue 171, measured in windows of 400 cycles that follow the workload's backlog64
+window (seed 1), and pp_dreq_ready falls in 32 to 41 of them. These mixes fall short of the full rate that the
+interface promises for requests spread over six or more backlogged queues, and the bench holds no rate check for
+them. The workload's mix over all 256 queues runs at the full rate.
 
 Run time
 ~~~~~~~~
@@ -218,10 +224,15 @@ so both columns are slower than the shortest times above.
      - 51.9
      - 15.2
 
+The DISCARDED_RETURNS phase was then added to directed_reset. It simulates 274 µs, about 4 s, and the run took 5.5 s
+in the signoff bench stage, which runs three at a time, on a host with a load of about 15. All runs took 16.6 s
+there.
+
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The mutants drawn by ``signoff`` that no run catches are listed with the reason.
+The mutants drawn by ``signoff`` that no run catches are listed with the reason. The first five are of the main
+draw, in which 25 of 30 are caught, and the last five of the control draw, in which 15 of 20 are caught.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +247,6 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
        in every cycle and a seventh kept dry by six outstanding requests and an append in every cycle, a third of
        the round-robin picks are lost over 600 lclk cycles, yet the dequeue rate and the QDR read count stay within
        2 % of those of the unmutated RTL.
-   * - bit 12 of the DISCARDED_RETURNS increment stuck at 0
-     - The counter must pass 4,096, and an lrst_n discards at most about 14 returns, so about 300 resets would
-       be needed.
    * - first stage of the lclk copy of the mrst_n synchronizer never reset
      - It matters only when the core_ready synchronizer still captures a high core_ready at the first lclk edge
        after mrst_n falls, which takes the delay of the reset tree. In zero-delay simulation the synchronizer is
@@ -247,11 +255,20 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
    * - bypass and append taken out of the dequeue engine's enqueue event
      - A dry request whose queue was appended to is still fetched through the fewest-cached round robin a few
        mclk cycles later. The QDR read order changes, but no return crosses a latency bound or a rate figure.
-   * - bit 0 of group 14's round-robin position stuck at 0
-     - After an even member is taken, the group's next pick names that queue again while it sits in PR or P0, so
-       the pick is dropped and the search moves on once the queue's fetchable flag falls. Every fetchable queue of
-       the group is still taken a few mclk cycles later, and the four-request probe of every queue with its head
-       cache refilled sees no return over 12 lclk cycles.
+   * - bit 0 of group 14's round-robin position stuck at 0 while the position is held
+     - The position falls back to an even member in every cycle in which S2 does not advance the group. After an
+       even member is taken and a cycle passes without a pick in the group, such as a held P0, the next pick names
+       that queue again while it sits in PR or P0 and is dropped. Once the queue is fetching the search moves on, so
+       the fetches keep their order and single S2 cycles are lost. With the requests spread over the 16 queues of
+       group 14 the dequeue rate is 0.8925 with and without the mutant, a recalibration among those requests is
+       followed by the same QDR reads in the same cycles, and the head caches refill after the workload's bursts in
+       231 mclk cycles against 229.
+   * - fetchable flag of queue 171 stuck at 1 in the prefetcher's group picks
+     - Group 10's pick can then name queue 171 when the two low bits of its cached count equal the class being
+       served, also with four cached. P0 checks the row and drops the take, and the group's position moves past 171,
+       so one pick is lost once in a rotation of the group. With the requests spread over the other 15 queues of
+       group 10 and queue 171 backlogged and full, the workload runs exactly as without the mutant (dequeue rate
+       0.9200), and so do the refills of group 10 after a recalibration.
    * - grant FIFO flush left out of the enqueue valid
      - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
        without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
@@ -260,6 +277,18 @@ The mutants drawn by ``signoff`` that no run catches are listed with the reason.
    * - prefetch hand-off compare stuck at 1
      - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
        no return crosses a latency bound or a rate figure.
+   * - count write of row 122 inverted in the enable of the row's clock gate
+     - Every enqueue write of a count also writes the row's flags, and returns and pops have their own terms in the
+       enable, so the gate still opens for every write. The mutant only opens it in more cycles, and each field
+       keeps its own write enable.
+   * - enqueue select of row 42 inverted in the row's count write
+     - The count write feeds only the enable of the clock gate, and the count itself is loaded under the
+       uninverted select. The row's own enqueue count write opens the gate through its flags write.
+   * - borrow of row 99 loaded on every write of the row except its backlog writes
+     - The borrow of queue 99 then almost always stays clear. That matters only once a fetch takes the queue's low
+       part below zero, which needs a backlog of 128 or more in that queue. The runs build such backlogs in queue 77
+       (full_queue), in the workload's one backlogged queue and in queues 11, 78 and 79 (directed_queue), and queue
+       99 is none of them.
 
 Netlist simulations
 -------------------
