@@ -100,12 +100,12 @@ module qlm_prefetch
   logic              refetch_valid;
   logic [7:0]        refetch_queue;
   logic              starving_fetchable;
-  logic [15:0][15:0] held_members;
-  logic [15:0][15:0] new_members;
-  logic [15:0]       new_advance;
+  logic [1:0]        pick_level;
+  logic [15:0][15:0] group_members;
   logic [15:0][4:0]  group_pick;
   logic [4:0][15:0]  pick_bits;
   logic              member_step;
+  logic [15:0]       member_advance;
   logic [3:0]        member_after;
   logic [4:0]        member_found;
   logic              round_robin_valid;
@@ -396,26 +396,19 @@ module qlm_prefetch
   // vector, so that S2 only selects one of 16 registered picks. The group S2 advances in
   // the same cycle is picked again from its new place, which keeps the picks exactly those
   // of a pick made in S2.
-  // A held P0 keeps S1's class and every group's place, so the picks for that case are made
-  // apart and the late hold only selects between registered inputs.
+  assign pick_level = p0_hold ? s1_level : class_found[1:0];
   assign member_step = !p0_hold && !starving_fetchable && round_robin_valid;
-  assign new_advance = !starving_fetchable && round_robin_valid ? s1_group_select : 16'd0;
+  assign member_advance = member_step ? s1_group_select : 16'd0;
   assign member_after = member_found[3:0] + 4'd1;
 
   for (genvar group = 0; group < 16; group++) begin : g_pick
     for (genvar member = 0; member < 16; member++) begin : g_member
-      assign held_members[group][member] = fetchable[group*16 + member] && cached[group*16 + member] == s1_level;
-      assign new_members[group][member] = fetchable[group*16 + member] && cached[group*16 + member] == class_found[1:0];
+      assign group_members[group][member] = fetchable[group*16 + member] && cached[group*16 + member] == pick_level;
     end
 
     always_ff @(posedge clock) begin
-      if (p0_hold) begin
-        group_pick[group] <= rotate_pick(held_members[group], member_next[group]);
-      end else if (new_advance[group]) begin
-        group_pick[group] <= rotate_pick(new_members[group], member_after);
-      end else begin
-        group_pick[group] <= rotate_pick(new_members[group], member_next[group]);
-      end
+      group_pick[group] <= member_advance[group] ? rotate_pick(group_members[group], member_after)
+                           : rotate_pick(group_members[group], member_next[group]);
     end
 
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_bit
@@ -1013,23 +1006,6 @@ module qlm_prefetch
   );
 
 `ifndef SYNTHESIS
-  // every group's pick against one made from the live vector at the class S1 will hold
-  logic [1:0]        pick_level;
-  logic [15:0]       member_advance;
-  logic [15:0][15:0] group_members;
-
-  assign pick_level = p0_hold ? s1_level : class_found[1:0];
-  assign member_advance = member_step ? s1_group_select : 16'd0;
-  for (genvar group = 0; group < 16; group++) begin : g_pick_check
-    for (genvar member = 0; member < 16; member++) begin : g_member
-      assign group_members[group][member] = fetchable[group*16 + member] && cached[group*16 + member] == pick_level;
-    end
-
-    group_pick_split : assert property (@(posedge clock) disable iff (!reset_n)
-      group_pick[group] == $past(member_advance[group] ? rotate_pick(group_members[group], member_after)
-                                 : rotate_pick(group_members[group], member_next[group])));
-  end
-
   queue_select_t ok_select;
 
   always_ff @(posedge clock) begin

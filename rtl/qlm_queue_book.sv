@@ -477,16 +477,14 @@ module qlm_queue_book
     end
   end
 
-  // Rows, one local clock gate each. A gate for each field group would spare the clock pins of
-  // the fields not written, but five gates a row made 1,280 gated clocks, each one a branch of
-  // the tree and a trigger in simulation, so the fields hold their values through enables.
+  // rows, one local clock gate per field group
   for (genvar queue = 0; queue < 256; queue++) begin : g_row
     logic       enqueue_hit;
-    logic       row_clock;
-    logic       flags_write;
-    logic       backlog_write;
-    logic       count_write;
-    logic       fetch_write;
+    logic       flags_clock;
+    logic       backlog_clock;
+    logic       count_clock;
+    logic       fetch_clock;
+    logic       head_clock;
     logic       valid;
     logic       high_nonzero;
     logic [6:0] low;
@@ -508,47 +506,84 @@ module qlm_queue_book
     assign return_hit = writes.returned && select_row(write_return_select, queue);
     assign pop_hit = writes.pop && select_row(write_pop_select, queue);
 
-    assign flags_write = enqueue_hit && writes.flags;
-    assign backlog_write = (enqueue_hit && writes.backlog) || take_hit;
-    assign count_write = (enqueue_hit && writes.count) || return_hit || pop_hit;
-    assign fetch_write = take_hit || return_hit;
-
-    qlm_clock_gate u_row_gate (
+    qlm_clock_gate u_flags_gate (
       .clock       (clock),
-      .enable      (flags_write || backlog_write || count_write || fetch_write || pop_hit),
+      .enable      (enqueue_hit && writes.flags),
       .test_enable (test_enable),
-      .gated_clock (row_clock)
+      .gated_clock (flags_clock)
     );
 
-    always_ff @(posedge row_clock or negedge reset_n) begin
+    qlm_clock_gate u_backlog_gate (
+      .clock       (clock),
+      .enable      ((enqueue_hit && writes.backlog) || take_hit),
+      .test_enable (test_enable),
+      .gated_clock (backlog_clock)
+    );
+
+    qlm_clock_gate u_count_gate (
+      .clock       (clock),
+      .enable      ((enqueue_hit && writes.count) || return_hit || pop_hit),
+      .test_enable (test_enable),
+      .gated_clock (count_clock)
+    );
+
+    qlm_clock_gate u_fetch_gate (
+      .clock       (clock),
+      .enable      (take_hit || return_hit),
+      .test_enable (test_enable),
+      .gated_clock (fetch_clock)
+    );
+
+    qlm_clock_gate u_head_gate (
+      .clock       (clock),
+      .enable      (pop_hit),
+      .test_enable (test_enable),
+      .gated_clock (head_clock)
+    );
+
+    always_ff @(posedge flags_clock or negedge reset_n) begin
       if (!reset_n) begin
         valid <= 1'b0;
         high_nonzero <= 1'b0;
+      end else begin
+        {valid, high_nonzero} <= values.flags_value;
+      end
+    end
+
+    always_ff @(posedge backlog_clock or negedge reset_n) begin
+      if (!reset_n) begin
         low <= '0;
         borrow <= 1'b0;
+      end else begin
+        {low, borrow} <= take_hit ? values.take_value : values.backlog_value;
+      end
+    end
+
+    always_ff @(posedge count_clock or negedge reset_n) begin
+      if (!reset_n) begin
         count <= '0;
+      end else if (pop_hit) begin
+        count <= values.pop_count;
+      end else if (enqueue_hit && writes.count) begin
+        count <= values.count_value;
+      end else begin
+        count <= values.return_count;
+      end
+    end
+
+    always_ff @(posedge fetch_clock or negedge reset_n) begin
+      if (!reset_n) begin
         fetching <= 1'b0;
+      end else begin
+        fetching <= take_hit || values.return_fetching;
+      end
+    end
+
+    always_ff @(posedge head_clock or negedge reset_n) begin
+      if (!reset_n) begin
         head <= '0;
       end else begin
-        if (flags_write) begin
-          {valid, high_nonzero} <= values.flags_value;
-        end
-        if (backlog_write) begin
-          {low, borrow} <= take_hit ? values.take_value : values.backlog_value;
-        end
-        if (pop_hit) begin
-          count <= values.pop_count;
-        end else if (enqueue_hit && writes.count) begin
-          count <= values.count_value;
-        end else if (return_hit) begin
-          count <= values.return_count;
-        end
-        if (fetch_write) begin
-          fetching <= take_hit || values.return_fetching;
-        end
-        if (pop_hit) begin
-          head <= values.pop_head;
-        end
+        head <= values.pop_head;
       end
     end
 
