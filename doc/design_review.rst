@@ -167,10 +167,11 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        at each time step, so the bench runs took 42 to 58 s against 40, and the tree builder balanced 1,280 gated
        branches of two to eight registers.
      - minor
-     - One clock gate a row, the fields held by enables: 432 gated clocks, the runs take 15.2 s against 51.9 s timed
-       the same way, 10,000 cells more (mostly hold muxes), and the placed mclk path into the group copies of the
-       write values reads -1.56 ns (run R14).
-     - bench run time in doc/verification.rst; run R14
+     - None kept. One clock gate a row, the fields held by enables, gave 432 gated clocks and runs of 15.2 s against
+       51.9 s timed the same way, but 10,315 cells more (mostly hold muxes), 15,598 tracks of global-route overflow
+       against 10,880 (run R13) and placed mclk -1.56 ns against -0.50 (run R14), so the rows keep five gates and
+       the bench its run time over the target.
+     - bench run time in doc/verification.rst; runs R13, R14
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious

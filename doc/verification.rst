@@ -106,8 +106,9 @@ its active region at every time step. With five clock gates in each of the 256 b
 gated clocks, and the testbench, the reference model and the agents took about 3% of a run (perf on the workload
 run). The latency run has 14,835 time steps with 1.85 active-region passes each. The steps are the clock edges
 (mclk every 6 ns, lclk every 6.4 ns, xclk every 5 ns) and the SRAM models' output changes 1 ns after a rising edge.
-The rows now have one clock gate each, which leaves 432 gated clocks, and the runs take about a quarter of the
-time they took before (last table).
+With one clock gate a row, 432 gated clocks, the runs took about a quarter of the time (second table), but the
+placed design grew by 10,000 cells and its global-route overflow by 43% (run R14), so the rows keep five gates and
+the runs stay over the 40 s target.
 
 The testbench keeps the number of time steps down in three ways:
 
@@ -177,7 +178,7 @@ two stops take 2,000 cycles each. The hot8, restart and exhaust figures also dep
 part of those runs ahead of the figure cannot move in time without moving the figure, so only their later parts
 were shortened.
 
-The row clock gates were then merged into one a row. Both RTL versions, with the testbench above, were timed with
+One clock gate a row was tried (run R14) and taken back. Both RTL versions, with the testbench above, were timed with
 the commands of ``run.test=NAME.log.cmd`` one run after another, on a host with a load of about 11 from other jobs,
 so both columns are slower than the shortest times above.
 
