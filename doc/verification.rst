@@ -225,15 +225,17 @@ so both columns are slower than the shortest times above.
      - 51.9
      - 15.2
 
-The DISCARDED_RETURNS phase was then added to directed_reset. It simulates 274 µs, about 4 s, and the run took 5.5 s
-in the signoff bench stage, which runs three at a time, on a host with a load of about 15. All runs took 16.6 s
-there.
+The DISCARDED_RETURNS phase was then added to directed_reset. It simulates 274 µs. With one gate a row the run took
+5.5 s and all runs 16.6 s, three at a time on a host with a load of about 15. With five gates a row, the RTL kept,
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 3`` noted 71 s for all runs on a
+host with a load of about 17.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The mutants drawn by ``signoff`` that no run catches are listed with the reason. The first five are of the main
-draw, in which 25 of 30 are caught, and the last five of the control draw, in which 15 of 20 are caught.
+The mutants drawn by ``signoff`` that no run catches are listed with the reason. The first four are of the main
+draw, in which 26 of 30 are caught, and the last two of the control draw, in which 18 of 20 are caught. The
+DISCARDED_RETURNS phase of directed_reset catches the counter's bit-12 adder stuck at 0.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +258,8 @@ draw, in which 25 of 30 are caught, and the last five of the control draw, in wh
    * - bypass and append taken out of the dequeue engine's enqueue event
      - A dry request whose queue was appended to is still fetched through the fewest-cached round robin a few
        mclk cycles later. The QDR read order changes, but no return crosses a latency bound or a rate figure.
-   * - bit 0 of group 14's round-robin position stuck at 0 while the position is held
+   * - bit 0 of group 14's round-robin position stuck at 0 while the position is held (measured with one clock
+       gate a row, the draw of run R14's RTL)
      - The position falls back to an even member in every cycle in which S2 does not advance the group. After an
        even member is taken and a cycle passes without a pick in the group, such as a held P0, the next pick names
        that queue again while it sits in PR or P0 and is dropped. Once the queue is fetching the search moves on, so
@@ -264,12 +267,6 @@ draw, in which 25 of 30 are caught, and the last five of the control draw, in wh
        group 14 the dequeue rate is 0.8925 with and without the mutant, a recalibration among those requests is
        followed by the same QDR reads in the same cycles, and the head caches refill after the workload's bursts in
        231 mclk cycles against 229.
-   * - fetchable flag of queue 171 stuck at 1 in the prefetcher's group picks
-     - Group 10's pick can then name queue 171 when the two low bits of its cached count equal the class being
-       served, also with four cached. P0 checks the row and drops the take, and the group's position moves past 171,
-       so one pick is lost once in a rotation of the group. With the requests spread over the other 15 queues of
-       group 10 and queue 171 backlogged and full, the workload runs exactly as without the mutant (dequeue rate
-       0.9200), and so do the refills of group 10 after a recalibration.
    * - grant FIFO flush left out of the enqueue valid
      - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
        without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
@@ -278,18 +275,6 @@ draw, in which 25 of 30 are caught, and the last five of the control draw, in wh
    * - prefetch hand-off compare stuck at 1
      - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
        no return crosses a latency bound or a rate figure.
-   * - count write of row 122 inverted in the enable of the row's clock gate
-     - Every enqueue write of a count also writes the row's flags, and returns and pops have their own terms in the
-       enable, so the gate still opens for every write. The mutant only opens it in more cycles, and each field
-       keeps its own write enable.
-   * - enqueue select of row 42 inverted in the row's count write
-     - The count write feeds only the enable of the clock gate, and the count itself is loaded under the
-       uninverted select. The row's own enqueue count write opens the gate through its flags write.
-   * - borrow of row 99 loaded on every write of the row except its backlog writes
-     - The borrow of queue 99 then almost always stays clear. That matters only once a fetch takes the queue's low
-       part below zero, which needs a backlog of 128 or more in that queue. The runs build such backlogs in queue 77
-       (full_queue), in the workload's one backlogged queue and in queues 11, 78 and 79 (directed_queue), and queue
-       99 is none of them.
 
 Netlist simulations
 -------------------
