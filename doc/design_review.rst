@@ -195,7 +195,7 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
    * - M5
      - DISCARDED_RETURNS counted with a pointer that was cleared in the same cycle reads wrong.
      - minor
-     - The count uses the synchronized pointer from the cycle before the request was seen. The counter is stated as approximate in the interface.
+     - The count uses the synchronized pointer from the cycle before the request was seen. The interface states that the return standing on pp_dret_data as lrst_n falls is dropped uncounted, and test=directed_reset checks the exact count over 316 resets.
      - lrst_discarded_returns; test=directed_reset
    * - M6
      - pp_dreq_ready rises before the return FIFO has flushed, and the restarted scheduler's first request is discarded.

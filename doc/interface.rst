@@ -465,7 +465,8 @@ and its valid and ready outputs are low.
        that the packet processor held. Grants still in the grant FIFO return to the free pool and are counted in
        RECOVERED_GRANTS. So may a grant taken less than four mclk cycles before the reset, and a command that
        carries such a grant is then discarded and never executed. Every dequeue request already taken by the core
-       completes, but its return is discarded and counted in DISCARDED_RETURNS, and the element it removed is
+       completes, but its return is discarded and counted in DISCARDED_RETURNS (all but the return standing on
+       pp_dret_data as lrst_n falls, which is dropped uncounted), and the element it removed is
        lost.
    * - xrst_n
      - the cell bus pipeline
