@@ -97,11 +97,11 @@ from = [
 reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's ready state, each through a qlm_sync chain on the receiving clock"
 
 # The lclk and xclk chains end on their own flops, while the SDC bounds every scan_out on mclk in func mode.
-# Each chain ends on the flop with an asynchronous reset nearest its end, which for the two lclk chains is a
-# later stage of the enqueue FIFO's read-pointer synchronizer; the bit follows the placement.
+# Each chain ends on a flop that stays known after reset (flow/scan_stitch.tcl), chosen near the chain's end, so
+# the names below follow the placement; these are the ends on the placement of this RTL (runs R13, R15).
 [[crossing]]
 scheme = "other"
-from = ["u_enqueue_fifo.u_read_pointer_sync.stage[*]", "u_xclk_reset.second_stage"]
+from = ["u_enqueue_fifo.u_write_response.state[0]", "u_request_fifo.u_write_response.wait_count[0]", "cb_out_valid"]
 to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
