@@ -147,3 +147,23 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 413,068 router markers after iteration 0
      - 85,763 placed, 3,859 hold buffers
      - `R13 make signoff, stopped in detailed routing <13-make-signoff.rst>`_
+   * - R14
+     - full pass to GDS and sign-off, one-gate variant, the router capped at one iteration
+     - -1.56 / -139 placed; -2.43 / -667 after the tree; -12.45 routed (ss)
+     - +1.15 placed
+     - +2.37 placed
+     - +0.050 after the tree; -2.65 routed (ss)
+     - 15,598 (met1 53.0%, met2 57.6%)
+     - 497,434 router markers; 48,268 rule markers and 195,512 shorts in sign-off
+     - 96,078 placed, 3,105 hold buffers
+     - `R14 full pass with the new clock trees <14-full-pass.rst>`_
+   * - R15
+     - the frozen RTL with the new clock trees, through global route
+     - -0.50 / -23 placed; -1.80 / -434 after the tree; -9.03 at global route
+     - +0.49 placed
+     - +2.39 placed
+     - +0.050 after the tree; -1.63 at global route
+     - 10,019 (met1 49.5%, met2 54.4%)
+     - not routed
+     - 85,763 placed, 2,805 hold buffers
+     - `R15 the frozen RTL with the new clock trees <15-frozen-rtl-clock-trees.rst>`_

@@ -1,5 +1,5 @@
 name,figure,value
-timpani_qlm,bench_cycles,24081
+timpani_qlm,bench_cycles,25017
 timpani_qlm,bench_dequeue_latency_lclk,12
 timpani_qlm,bench_dequeue_rate,0.819
 timpani_qlm,bench_dequeue_rate_backlog64,1
@@ -10,16 +10,16 @@ timpani_qlm,bench_dequeue_rate_uniform,1
 timpani_qlm,bench_enqueue_rate,1
 timpani_qlm,bench_exhaust_enqueue_rate,0.926
 timpani_qlm,bench_restart_resume_mclk,24
-timpani_qlm,cell_area_um2,1.05379e+06
-timpani_qlm,core_area_um2,5.45881e+06
-timpani_qlm,die_area_um2,5.50799e+06
-timpani_qlm,excepted_endpoints,880
+timpani_qlm,cell_area_um2,1.18844e+06
+timpani_qlm,core_area_um2,5.6645e+06
+timpani_qlm,die_area_um2,5.71459e+06
+timpani_qlm,excepted_endpoints,1488
 timpani_qlm,exceptions,18
-timpani_qlm,hold_slack_ns,-3.76232
+timpani_qlm,hold_slack_ns,-3.52666
 timpani_qlm,max_delays_ns,34.8
 timpani_qlm,period_ns,12
-timpani_qlm,power_mw,161.72
-timpani_qlm,setup_slack_ns,-21.3033
-timpani_qlm,synth_cells,69875
-timpani_qlm,timed_endpoints,78838
-timpani_qlm,wire_length_um,1.11638e+07
+timpani_qlm,power_mw,175.986
+timpani_qlm,setup_slack_ns,-12.45
+timpani_qlm,synth_cells,88292
+timpani_qlm,timed_endpoints,82364
+timpani_qlm,wire_length_um,1.10695e+07

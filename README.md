@@ -5,19 +5,24 @@ queues in an external QDR-II SRAM, caches four list heads per queue on chip, gra
 processor, and passes a 528-bit cell bus through its outline. It is one flat block, `timpani_qlm`, in sky130hd,
 with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
-![routed layout of run R10, wiring piled over the bookkeeping rows between the SRAM rows](runs/10-routed-layout.png)
+![routed layout of run R14 after the router's first iteration](runs/14-routed-layout.png)
 
-The design is **not signed off**. The RTL and the testbench are complete at full size, and placed setup now
-meets its bounds on every clock. The flow runs to GDS and through the whole sign-off run
-(R10), but the global-route overflow over the bookkeeping rows leaves detailed routing with over a million
-markers, so routing, LVS, post-route timing and the clock targets fail, as the table shows. RTL freeze is not
-declared, because the routing congestion calls for RTL changes to the bookkeeping rows.
+The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run, and
+**RTL freeze is declared at commit 06df90c**: its RTL is the one on this branch, and later RTL changes need a
+reason from a report, a review or a failing test. Writing every bookkeeping row's values, enables and selects once
+per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
+route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
+crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14). Before routing, the clock trees
+meet their skew limits on lclk and xclk and the xclk insertion target; mclk is 0.05 ns over its skew limit and
+1.1 ns over its insertion limit (R15).
 
 ## Targets and results
 
-Bench, coverage, mutant and placement figures are from `make ci` on a fresh clone of commit 8edd036 (run R11);
-other layout figures name the run record in `runs/`. The first full pass (R10: clock trees, routing, GDS and the
-sign-off run) is of the R08 RTL, one step before the current RTL, and `runs/signoff.csv` holds its figures.
+Bench, coverage and mutant figures are from `make ci` on a fresh clone of commit aaa3021, which has this RTL.
+Layout figures name their run in `runs/`: R13 is `make signoff` on this RTL with the earlier clock trees, stopped
+after the router's first iteration; R15 is this RTL with the flow's present clock trees, through global route; R14
+is the present trees on a variant with one clock gate a row, which was taken back (review D11), and it is the run
+that reached GDS and sign-off, so `runs/signoff.csv` holds its figures.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -28,40 +33,42 @@ sign-off run) is of the R08 RTL, one step before the current RTL, and `runs/sign
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
 | resume after a restart or reset | at most 16 mclk | 24 (21 to 26 over seeds): **missed** | test=stop_restart |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 63 s: **missed** | `make bench` |
-| coverage, lines / branches | 90% / 90% | 98.8% / 98.0% | `make bench` |
-| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 85% (17 of 20) | `make bench` |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.597 ns, TNS -34 ns (met by 3 ps) | R11 |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +1.17 / +2.16 ns | R11 |
-| shift setup at placement | clean | +15.36 ns | R11 |
-| recovery and removal at placement, func / shift | met | +1.86 / +23.00 ns | R11 |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 83,127 | R11 |
-| starting utilization | 46% | 46.0% | R08 |
-| mclk latency at ss (min / max), after the tree / routed | at most 3.5 ns, skew 0.6 ns | 4.63 / 6.55 ns; 5.78 / 8.08 ns: **missed** | R10 |
-| lclk latency at ss (min / max), after the tree / routed | at most 3.5 ns, skew 0.6 ns | 3.33 / 4.21 ns; 3.57 / 4.84 ns: **missed** | R10 |
-| xclk latency at ss (min / max / mean), after the tree / routed | 3.0 within 0.25 ns, skew 0.5 ns | 2.90 / 3.31 / 3.26 ns; 4.40 / 5.66 / 5.19 ns: **missed** routed | R10 |
-| global route overflow | none | 84,692 tracks, over the bookkeeping rows: **missed** | R10 |
-| scan shift, four-state reset simulation, routed | every chain, no unknown control output | 14 chains pass; scan_out[3] unknown: **missed** | R10 |
-| gatesim, stop and restart test on the routed netlist | every run passes | pass | R10 |
-| equivalence and RTL match of the routed netlist, crossings | signoff | pass | R10 |
-| router markers after detailed routing | none | 1,152,564: **missed** | R10 |
-| setup / hold after routing, ss | 0 ns | -21.3 / -1.09 ns: **missed** | R10 |
-| LVS, antennas | clean | 870 shorted nets, 2,314 antenna nets: **missed** | R10 |
-| power on the workload (SRAMs at 5 mW each) | reported | 161.7 mW | R10 |
-| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.61% (11 mV) | R10 |
-| DRC, kit deck | clean | 144,992 markers over 19 rules: **missed** | R10 |
+| bench run time, all runs | under 40 s | 80 s beside other runs on the host; 41.7 s timed alone before the DISCARDED_RETURNS phase was added: **missed** | `make ci` |
+| coverage, lines / branches | 90% / 90% | 98.7% / 98.0% | `make ci` |
+| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | `make ci` |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.497 ns, TNS -23 ns | R13 |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.485 / +2.386 ns | R13 |
+| shift setup at placement | clean | +15.33 ns | R13 |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,763 | R13 |
+| utilization after placement | 46% at the start | 50.7% | R13 |
+| mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 4.63 / 5.28 ns, 0.65: **missed** | R15 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 3.00 / 3.46 ns, 0.46 | R15 |
+| xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.88 / 3.18 / 3.11 ns, 0.30 | R15 |
+| global route overflow | none | 10,880 tracks (R13), 10,019 (R15), 15,598 (R14): **missed** | R13 to R15 |
+| router markers after the first iteration | none | 413,068 (R13), 497,434 (R14): **missed** | R13, R14 |
+| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R14 |
+| gatesim, the stop and restart test on the routed netlist | every run passes | pass | R14 |
+| equivalence and RTL match of the routed netlist | signoff | pass | R14 |
+| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 4.96-7.88 (2.92) / 2.93-3.56 (0.63) / 3.28-4.31 (1.04): **missed** | R14 |
+| setup / hold after routing, ss | 0 ns | -12.45 / -2.65 ns: **missed** | R14 |
+| antennas | clean | 2,166 nets: **missed** | R14 |
+| power on the workload (SRAMs at 5 mW each) | reported | 176.0 mW | R14 |
+| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% (10.7 mV) | R14 |
+| LVS | clean | 1,043 shorted nets, 4,276 wires on the SRAMs' inner met1: **missed** | R14 |
+| DRC, kit deck | clean | 64,534 markers over 23 rules: **missed** | R14 |
 
-Closed: the specification and review table (review rows M3 and M4 are now fixed), the protocol models, the
-full RTL and its testbench (every run passes, coverage and mutants above their bars and in CI), placed setup on
-every clock in both modes, the flow through global routing with flow-built clock trees, the floorplan and scan
-checks, and the scan shift and reset simulations. Open: the congestion over the bookkeeping rows, which leaves
-detailed routing far from clean (run R10), the clock insertion and skew of mclk and lclk, the dequeue rate with
-eight hot queues, the resume time after a reset, and the sign-off items that follow from the routing.
+Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
+coverage and mutants above their bars and in CI), placed setup on every clock in both modes (R13), the lclk and xclk
+trees before routing, the chain-end rule that keeps every scan output known after reset, and the flow through GDS
+and the sign-off run.
+Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10), mclk insertion and skew, the
+dequeue rate with eight hot queues and with requests spread over few queues (review D7, D9), the resume time after a
+reset, the bench run time (review D11), and the sign-off items that follow from the routing. `make signoff` has
+not yet run to its end in one command: R13 was stopped in detailed routing.
 
-Known weaknesses: the bench runs take about 63 s together, over the 40 s target; `signoff`'s bench build runs
-Verilator without `--assert`, so the RTL's SVA assertions are not evaluated there; placed WNS moves by up to
-1.5 ns between placements of similar netlists, as large as R11's margin; with a backlog of 64 in only a quarter of
-the queues the dequeue rate was 0.983 (doc/verification.rst).
+Known weaknesses: `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions are
+checked in a separate build; placed WNS moves by up to 1.5 ns between placements of similar netlists; the mutant
+score is at its bar, and the four survivors' reasons are in doc/verification.rst.
 
 ## Running it
 
@@ -77,7 +84,7 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 | `make model` | the two Murphi models of the protocol and the mclk pipeline |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make global-route`, `make route`, `make gds`, `make views` | the clock and reset trees, global and detailed routing, the GDS streamed with KLayout, and the hand-off views (LEF, Liberty and SDC for each mode and corner, SPEF, netlist) |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; it has not yet been run in one command; run R10 ran its stages one by one (placement 9 min, clock trees 10 min, global route 50 min, two router iterations 2 h 30 min, GDS and views 10 min, sign-off 34 min beside the decks' 46 min) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R13 started it on a clean clone and was stopped after the router's first iteration (placement 6 min, clock trees 9 min, global route 26 min, first router iteration 63 min at 8 threads); `ROUTE_END_ITERATION=N` caps the router |
 
 `build/` is a link to a folder under `/var/cache` on a developer's machine and a plain folder elsewhere; nothing in
 it is committed.
