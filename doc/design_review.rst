@@ -142,7 +142,8 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        the shares (run R12): the queue selects' 16 member lines, which every group of rows decodes, the write values
        and enables sent to every row, and the cell bus. The selects now carry a member number per group, gated by
        the group bit, the write values and enables are registered once per group beside its rows, and the fold search
-       registers each group's lowest borrowing queue: overflow 82,798 to 17,346 tracks in the same short global route.
+       registers each group's lowest borrowing queue: overflow 82,798 to 15,349 tracks in the same short global route,
+       and 10,880 in the flow's global route (run R13). What is left is mostly the cell bus (row D10).
      - runs R04 to R11; SVA on every port read and its forwarding
    * - D9
      - Sixty-four queues, four in every group, each hold a backlog of 64, and the requests visit each of them once a
