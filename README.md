@@ -18,7 +18,7 @@ meet their skew limits on lclk and xclk and the xclk insertion target; mclk is 0
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from `make ci` on a fresh clone of commit aaa3021, which has this RTL.
+Bench, coverage and mutant figures are from `make ci` on fresh clones of commits aaa3021 and 7e88810, which have this RTL.
 Layout figures name their run in `runs/`: R13 is `make signoff` on this RTL with the earlier clock trees, stopped
 after the router's first iteration; R15 is this RTL with the flow's present clock trees, through global route; R14
 is the present trees on a variant with one clock gate a row, which was taken back (review D11), and it is the run
@@ -33,7 +33,7 @@ that reached GDS and sign-off, so `runs/signoff.csv` holds its figures.
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
 | resume after a restart or reset | at most 16 mclk | 24 (21 to 26 over seeds): **missed** | test=stop_restart |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 80 s beside other runs on the host; 41.7 s timed alone before the DISCARDED_RETURNS phase was added: **missed** | `make ci` |
+| bench run time, all runs | under 40 s | 63 s in signoff's count on an otherwise idle host (CI rehearsal of commit 7e88810): **missed** | `make ci` |
 | coverage, lines / branches | 90% / 90% | 98.7% / 98.0% | `make ci` |
 | mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | `make ci` |
 | mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.497 ns, TNS -23 ns | R13 |
