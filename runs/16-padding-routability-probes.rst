@@ -6,7 +6,9 @@ leaves 413,068 markers, half of them met1 shorts. Each probe placed R15's floorp
 aaa3021's flow) with ``flow/place.tcl`` at 3 threads with one setting changed, then ran the short global route of
 R09 and R12 on the placed database (3 overflow iterations, the flow's layer adjustments, 2 threads), with the one
 unbuffered net of over 1,000 pins left out, since the tree is not built yet. The base row is the same short route of
-R15's own placement. mclk slack is the placement report's, at ss.
+R15's own placement, which the flow placed at 8 threads; placed again at 3 threads it gave the same slack to the
+picosecond (-0.497 ns, TNS -23.344 ns). mclk slack is the placement report's, at ss. The last probe changed the
+floorplan's pin placement and ran the floorplan stage again.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +43,12 @@ R15's own placement. mclk slack is the placement report's, at ss.
      - -1.973 / -309
      - 58,542 (18,061 / 31,623 / 2,855 / 6,003)
      - 15.85
+   * - cell bus pins and stage registers spread over the whole corridor (618 to 1,536 um, 2 or 3 met3 tracks a
+       bit) in place of 602 to 1,322 um at 2 tracks a bit
+     - 907,507 um2
+     - -0.672 / -29
+     - 14,074 (8,147 / 2,043 / 3,292 / 592)
+     - 11.32
 
 .. code-block:: text
 
@@ -63,8 +71,13 @@ The router's markers of R14 (the one-gate variant, 32,406 markers in its own rep
 same story at a finer grain: 9,657 of them, 6,411 of those met1 shorts, lie in the 600 um square at x = 200 to
 800 um and y = 800 to 1400 um, on the rows' logic, their low backlog bits and cb_in_data.
 
-Decision: the flow keeps density 0.45 without padding or routability mode. The best probe cuts the short route's
-overflow by 32% but loses 1.4 ns of placed mclk slack against the -0.60 ns bound, and none clears the corridor.
+Spreading the bus over the corridor's full height lowers its share of the met3 tracks from one in two to about
+two in five, and the hot tile falls from 3,678 to 2,614 tracks. The whole overflow falls by 8%, 11,447 of it still
+horizontal, for 1% more wire and a placement whose mclk slack lands 0.18 ns lower.
+
+Decision: the flow keeps density 0.45 without padding or routability mode, and the bus pins as they are. The best
+probe cuts the short route's overflow by 32% but loses 1.4 ns of placed mclk slack against the -0.60 ns bound, the
+bus spread gains 8%, and none clears the corridor.
 With the RTL restructuring of R08 to R12, the bus bands of R12 and these placement probes, three different ways
 of clearing the corridor have been tried, so routing stays on the pending list with its best figure and cause.
 Not checked: a detailed route of any probe, and padding limited to the corridor, which the global placer does not

@@ -168,8 +168,8 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 85,763 placed, 2,805 hold buffers
      - `R15 the frozen RTL with the new clock trees <15-frozen-rtl-clock-trees.rst>`_
    * - R16
-     - four placement probes (cell padding, routability mode) with a short global route
-     - -1.17 to -1.97 placed, against -0.50 for the flow's setting
+     - five placement probes (cell padding, routability mode, cell bus spread) with a short global route
+     - -0.67 to -1.97 placed, against -0.50 for the flow's setting
      - -0.36 to +0.75 placed
      - not read
      - not measured
