@@ -404,6 +404,57 @@ space has no slack at full occupancy. Pointers are lost only by resets: up to 8 
 reset, and the grants the packet processor held. FREE_COUNT shows the shortfall, and the packet processor returns
 held grants with release fields before an orderly shutdown.
 
+Floorplan and power
+-------------------
+
+The die is sized at the first synthesis. The synthesized cells (772,262 um2) and the seven macros (1,804,117 um2)
+fill 46% of a near-square core of 2,366.7 x 2,369.1 um, which sits 5 um inside a die of 2,376.8 x 2,380.0 um.
+Placement and its repair raise the utilization to 50.7% (run R13). Signals are routed on met1 to met4, and
+met5 is left to the chip grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (from north to south)
+     - Height
+     - Contents
+   * - north strip
+     - 145 um
+     - the lclk sides of the FIFOs, the pp\_, scan and test pins
+   * - north macro row
+     - 683.1 um (y = 1,546.4 to 2,229.5 um)
+     - the four head-cache macros, turned so that their long side is vertical, in pairs whose read ports face a
+       shared channel
+   * - corridor
+     - 938.4 um (y = 608.0 to 1,546.4 um)
+     - the pending cache, the bookkeeping rows, the engines, the prefetcher, the free-pointer manager, the
+       configuration decoder, and the cell bus with its two stages
+   * - south macro row
+     - 418.2 um (y = 189.8 to 608.0 um)
+     - the tail-state and head-state macros from the west, and the free-pointer cache in the east, unturned, with
+       the QDR datapath gap between them (x = 1,092.0 to 1,620.6 um)
+   * - south strip
+     - 184 um
+     - the QDR command and data registers, SEC-DED and the qdr\_ pins
+
+The macros stand 67.6 to 68.3 um from the core's west and east edges, one strap pitch plus a halo and a strap width,
+so that a met4 strap always runs between a macro and the core edge. The three channels of the north row are 188.2 um
+wide, above the 80 um that both ports' pins and the read capture registers need, and the two state macros stand
+60 um apart. Each macro has a 10 um halo, and soft blockages 30 um deep keep the global placer out of the
+channel mouths. Macro tops stand 0.8 um above a multiple of 6.9 um, since
+tops at other offsets (2.5 and 3.6 um) leave global-route overflow at the macros' pins.
+
+The corridor holds about 1,380 met3 tracks at the 0.68 um pitch. The cell bus's 529 signals run straight from the west
+pins to the east pins, one met3 track each, with the pins 1.36 um apart between y = 602 and 1,322 um, so they take one
+track in two over three quarters of the corridor. The two stages stand in columns 60 um wide at one third and two
+thirds of the core's width, each register on the row nearest its bit's pins. The rest of the corridor's horizontal
+tracks serve the core logic, and they are its limiting resource (review D10).
+
+The block's grid is met1 rails (0.48 um) along the rows and met4 straps 1.6 um wide at a 55.2 um pitch, which are
+also its supply pins. Each macro's met4 ring is joined to the straps beside it. Static IR drop is judged with the
+supply fed where the chip's met5 straps cross the block's met4 straps, at the pitch given in the integration notes,
+with 5 mW for each active macro, and must stay within 2.5% of each rail.
+
 Test
 ----
 
