@@ -159,10 +159,13 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        bus, 4,525 with its nets left out (run R12), and the router's first iteration leaves 413,068 markers, half of
        them met1 shorts, where the bus crosses the rows (run R13).
      - serious
-     - None yet. The bus in two bands of adjacent met3 tracks along the corridor's edges, with and without the bands
-       kept free of other cells, gave 21,537 and 22,508 tracks (run R12), so the plan's spread bus stays. Global-route
-       layer adjustments that leave met1 to the cells' pins are the next step.
-     - runs R12, R13
+     - None found. The bus in two bands of adjacent met3 tracks along the corridor's edges, with and without the
+       bands kept free of other cells, gave 21,537 and 22,508 tracks (run R12), so the plan's spread bus stays.
+       Spread over the corridor's full height it gave 14,074 against 15,349, and cell padding or routability-driven
+       placement at best 10,428, for 1.4 ns of placed mclk slack (run R16). Most of what is left is horizontal, in
+       the corridor that the bus shares with the rows, so the corridor's met3 tracks are the limit. Layer
+       adjustments cannot add tracks there. Routing stays on the pending list.
+     - runs R12, R13, R16
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,456 gated clocks. Verilator evaluates every one
        at each time step, so the bench runs took 42 to 58 s against 40, and the tree builder balanced 1,280 gated
