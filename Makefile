@@ -127,4 +127,4 @@ signoff:
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/logs/times.txt; exit $$status
 
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff-full
