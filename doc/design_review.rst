@@ -152,8 +152,14 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        128 or 256 such queues the rate is 1.000. With six backlogged queues requested in a random order each pass,
        the rate was 0.85 to 0.86 over 600 lclk cycles.
      - serious
-     - None yet. The cause was not traced; the group rotation of the refill choice is the first suspect.
-     - bench variants of the backlog-64 mix and of a six-queue mix, measured and not kept as runs
+     - The error table's room count held a returned read's place for one cycle after its decoded return, so the
+       continuation of a read returning right behind it was refused in about one return in eighteen, and that queue
+       restarted through the refill path 9 to 37 mclk cycles later. The read slot was used in 0.81 of the cycles. An
+       error-free decoded return now gives its place back in its own cycle, with the late error flags choosing
+       between compares formed from flops. Six queues then run at 1.000 in one, three or six groups on seeds 1 to 7,
+       64 queues at 1.000, and hot8 rises from 0.819 to 0.894. The group rotation made no difference.
+     - test=workload, figure dequeue_rate_six; bench variants with 6, 7, 8, 12, 16 and 64 queues, measured and not
+       kept as runs
    * - D10
      - With the per-group row writes, the cell bus is most of the global-route overflow left: 17,346 tracks with the
        bus, 4,525 with its nets left out (run R12), and the router's first iteration leaves 413,068 markers, half of
@@ -176,6 +182,22 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        against 10,880 (run R13) and placed mclk -1.56 ns against -0.50 (run R14), so the rows keep five gates and
        the bench its run time over the target.
      - bench run time in doc/verification.rst; runs R13, R14
+   * - D12
+     - Twelve to sixteen backlogged queues requested in random order each pass dequeue at 0.95 to 0.98 with the D9
+       fix, against the full rate that the interface promises. The four-entry table of parked continuations
+       overflows (731 chain ends in 4,266 mclk cycles with 16 queues), and each such queue restarts through the
+       refill path about 40 mclk cycles later. Group placement makes no difference.
+     - serious
+     - None yet. A larger parking table or a cheaper restart are the candidates; neither was tried.
+     - bench variants with 12 and 16 queues, measured and not kept as runs
+   * - D13
+     - With dequeues only and backlogs of 220, the free ring passes 448 pointers and spill mode drains the free
+       input buffer at three pointers in four mclk cycles. free_stall then rises in 47 cycles of 4,000 and ends 34
+       read chains, and the dequeue rate is 0.87 to 0.88.
+     - minor
+     - None yet. It needs a long run of dequeues with few appends, which the workload's mixes, appending at the
+       full rate, do not reach.
+     - a bench variant with dequeues only, measured and not kept as a run
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious
