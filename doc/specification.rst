@@ -278,7 +278,9 @@ continuation whose return fills the head cache is parked (four entries) and rele
 round trip from one read to the next of the same queue is 6 mclk cycles.
 
 An element read with an error carries its status (1 or 2) in a table of 8 entries, keyed by queue and slot, until it
-is popped. A fetch is issued only while the table has room for every read outstanding. An uncorrectable entry is
+is popped. A fetch is issued only while the table has room for every read outstanding. A read stops being
+outstanding in the cycle of its decoded return if that return has no error, so the continuation of a read returning
+in that cycle can take its place. An uncorrectable entry is
 delivered as read, and its raw next pointer is followed.
 
 Head cache

@@ -187,6 +187,11 @@ module qlm_prefetch
   logic [READS-1:0]  read_drop;
   logic [3:0]        committed;
   logic              committed_sent;
+  logic              room_kept;
+  logic              room_freed;
+  logic              reserved_kept;
+  logic              reserved_freed;
+  logic              place_freed;
 
   // continuations and replays waiting for the read port
   logic [3:0]        pending_valid;
@@ -695,8 +700,17 @@ module qlm_prefetch
   // so that the read port sees a compare and no adder. An accepted P2 or parked read is
   // flagged first and added a cycle later, so that the acceptance drives one flop, and the
   // compares take the flag as one more place.
-  assign room = committed_sent ? committed < 4'(ERRORS - 1) : committed < 4'(ERRORS);
-  assign room_reserved = committed_sent ? committed < 4'(ERRORS - 2) : committed < 4'(ERRORS - 1);
+  // A decoded return without an error gives its place back in its own cycle, although the
+  // counter drops it a cycle later. Counting it held stopped the continuation of a read
+  // returning right behind it, and six queues in flight then lost a sixth of their reads.
+  // The compares come from flops, and the late error flags only choose between them.
+  assign room_kept = committed_sent ? committed < 4'(ERRORS - 1) : committed < 4'(ERRORS);
+  assign room_freed = committed_sent ? committed < 4'(ERRORS) : committed < 4'(ERRORS + 1);
+  assign reserved_kept = committed_sent ? committed < 4'(ERRORS - 2) : committed < 4'(ERRORS - 1);
+  assign reserved_freed = committed_sent ? committed < 4'(ERRORS - 1) : committed < 4'(ERRORS);
+  assign place_freed = active && !decoded_corrected && !decoded_uncorrectable;
+  assign room = place_freed ? room_freed : room_kept;
+  assign room_reserved = place_freed ? reserved_freed : reserved_kept;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
