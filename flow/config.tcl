@@ -105,7 +105,9 @@ set synchronizer_first_stage {*.first_stage*}
 # route left 136,323 tracks of overflow there; at 0.45 it left 97,056, for 8% more wire.
 set place_density 0.45
 set place_options {}
-set setup_repair_passes 5
+# Five passes left the placement of commit ed33212 at -0.82 ns on the dequeue window's starving select while each
+# pass still gained; ten passes ended at -0.17 ns in about the same run time.
+set setup_repair_passes 10
 set flow_sdc constraints/flow_free_scan.sdc
 set cell_bus_pins cb_*
 set cell_bus_stages {
