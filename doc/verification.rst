@@ -54,10 +54,12 @@ document. Every run ends with the pointer conservation check of the interface do
    * - Run
      - Checks
    * - test=workload
-     - full load over five queue mixes, the rate figures, the activity for power, and three requests in a row to
+     - full load over six queue mixes, the rate figures, the activity for power, and three requests in a row to
        every queue, whose pops meet the refill started by the first. The backlogged mix fills every queue to 68
-       elements and requests each once a pass. Once the round robin has refilled the head caches, four requests in
-       a row to every queue must each return within 14 lclk cycles
+       elements and requests each once a pass. The six-queue mix then tops six of those queues, drawn from at
+       least two groups of 16, up to 68 and requests each once a pass, with the appends going to the same six.
+       Once the round robin has refilled the head caches, four requests in a row to every queue must each return
+       within 14 lclk cycles
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
@@ -85,10 +87,16 @@ document. Every run ends with the pointer conservation check of the interface do
      - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
        rising edge of tclk
 
-The rate windows are 1,000 lclk cycles for hot8, which sets the dequeue figure, and for the backlogged mix,
-600 for one backlogged queue, and 500 for the uniform and balanced mixes, which run at the full rate. The one
-backlogged queue is measured while the backlog fill appends to every other queue, so the fill is that mix's enqueue
-traffic.
+The rate windows are 1,000 lclk cycles for hot8 and for the backlogged mix, 600 for one backlogged queue and for
+the six-queue mix, and 500 for the uniform and balanced mixes, which run at the full rate. Each window follows 200
+cycles of its own traffic. The one backlogged queue is measured while the backlog fill appends to every other queue,
+so the fill is that mix's enqueue traffic.
+
+Six backlogged queues are the smallest spread for which the interface promises the full rate, so the six-queue mix
+counts toward the dequeue figure and prints its own (dequeue_rate_six). Its queues hold at least 68 elements
+through the window, far more than a head cache, so every pop is refilled from QDR. On the present RTL it runs at
+0.7567, 0.7767 and 0.7867 with seeds 1 to 3, which sets the dequeue figure, and pp_dreq_ready falls in 123 to 144
+of the 600 cycles.
 
 With a backlog of 64 in a quarter of the queues (four in every group) and the requests spread over them once a
 pass, the dequeue rate is 0.983 over 1,000 cycles and pp_dreq_ready falls in 9 of them. With the requests spread

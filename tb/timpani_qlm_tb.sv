@@ -958,6 +958,14 @@ module timpani_qlm_tb;
     deq_mode = DEQ_AVAILABLE;
   endtask
 
+  task automatic wait_fill(input int limit);
+    int waited = 0;
+    while (pick_enqueue_queue() >= 0) begin
+      if (waited++ > limit) bench_fail("backlog fill did not complete");
+      @(posedge lclk);
+    end
+  endtask
+
   task automatic append_burst(input int queue, input int count, input int limit = 20000);
     for (int i = 0; i < count; i++) push_append(queue);
     wait_script(limit);
@@ -1063,18 +1071,50 @@ module timpani_qlm_tb;
     // has them: each queue once a pass.
     deq_mode = DEQ_OFF;
     enq_queues = backlog;
-    begin
-      int waited = 0;
-      while (pick_enqueue_queue() >= 0) begin
-        if (waited++ > 30000) bench_fail("backlog fill did not complete");
-        @(posedge lclk);
-      end
-    end
+    wait_fill(30000);
     traffic_queues(backlog);
     deq_pass.delete();
     deq_mode = DEQ_PASSES;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
+
+    // Six of those queues, from at least two groups of 16, are topped up to 68 and requested once a
+    // pass, while the appends go to the same six at the full rate. This is the smallest spread for
+    // which the interface promises the full rate.
+    begin
+      int six [$];
+      int shortest = 4095;
+      bit spread = 1'b0;
+      while (!spread) begin
+        six.delete();
+        while (six.size() < 6) begin
+          int q = $urandom() % ALL_QUEUES;
+          if (!(q inside {six})) six.push_back(q);
+        end
+        foreach (six[i]) if (six[i] / 16 != six[0] / 16) spread = 1'b1;
+      end
+      deq_mode = DEQ_OFF;
+      enq_queues = six;
+      fill_next = 0;
+      enq_mode = ENQ_FILL;
+      wait_fill(1000);
+      traffic_queues(six);
+      deq_pass.delete();
+      deq_mode = DEQ_PASSES;
+      wait_lclk(warm);
+      fork
+        measure_window("six", 600, 1'b1);
+        repeat (600) begin
+          @(posedge lclk);
+          foreach (six[i]) if (scoreboard.length(six[i]) < shortest) shortest = scoreboard.length(six[i]);
+        end
+      join
+      begin
+        string names = "";
+        foreach (six[i]) names = {names, $sformatf(" %0d", six[i])};
+        bench_note($sformatf("mix six: queues%s, shortest backlog %0d", names, shortest));
+      end
+    end
 
     quiesce();
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
