@@ -57,7 +57,7 @@ document. Every run ends with the pointer conservation check of the interface do
      - full load over six queue mixes, the rate figures, the activity for power, and three requests in a row to
        every queue, whose pops meet the refill started by the first. The backlogged mix fills every queue to 68
        elements and requests each once a pass. The six-queue mix then tops six of those queues, drawn from at
-       least two groups of 16, up to 68 and requests each once a pass, with the appends going to the same six.
+       least two groups of 16, up to 96 and requests each once a pass, with the appends going to the same six.
        Once the round robin has refilled the head caches, four requests in a row to every queue must each return
        within 14 lclk cycles
    * - test=latency
@@ -93,18 +93,53 @@ cycles of its own traffic. The one backlogged queue is measured while the backlo
 so the fill is that mix's enqueue traffic.
 
 Six backlogged queues are the smallest spread for which the interface promises the full rate, so the six-queue mix
-counts toward the dequeue figure and prints its own (dequeue_rate_six). Its queues hold at least 68 elements
-through the window, far more than a head cache, so every pop is refilled from QDR. On the present RTL it runs at
-0.7567, 0.7767 and 0.7867 with seeds 1 to 3, which sets the dequeue figure, and pp_dreq_ready falls in 123 to 144
-of the 600 cycles.
+counts toward the dequeue figure and prints its own (dequeue_rate_six). The appends pick their queue at random, so a
+backlog wanders during the mix. The top-up to 96 keeps every one of the six above 64, far more than a head cache
+holds, and every pop is refilled from QDR. The mix falls short of the full rate before and after the change to the
+error-table room described below:
 
-With a backlog of 64 in a quarter of the queues (four in every group) and the requests spread over them once a
-pass, the dequeue rate is 0.983 over 1,000 cycles and pp_dreq_ready falls in 9 of them. With the requests spread
-over the 16 queues of one group, each with a backlog of about 60, it is 0.8925 for group 14, 0.9000 for group 3 and
-0.9200 for group 10 without queue 171, measured in windows of 400 cycles that follow the workload's backlog64
-window (seed 1), and pp_dreq_ready falls in 32 to 41 of them. These mixes fall short of the full rate that the
-interface promises for requests spread over six or more backlogged queues, and the bench holds no rate check for
-them. The workload's mix over all 256 queues runs at the full rate.
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before (rate)
+     - After (rate)
+     - After (cycles with pp_dreq_ready low)
+     - After (shortest backlog)
+   * - 1
+     - 0.8567
+     - 0.9533
+     - 31
+     - 80
+   * - 2
+     - 0.8550
+     - 0.9317
+     - 42
+     - 87
+   * - 3
+     - 0.8533
+     - 0.9650
+     - 17
+     - 72
+
+Before, the prefetcher counted the error-table place of a decoded return without an error as held until the next
+cycle and refused the continuation of a read returning right behind it. Now that the place is given back in its own
+cycle, the loss left comes from the parked reads. When the mix starts, all four parked entries hold reads of queues
+of the earlier mixes whose head caches are full. Those queues are no longer requested, so the reads are never
+released. A return of the six that can neither continue nor park ends its chain, and the queue is fetched again
+through the refill path. A probe of the prefetcher over two windows of the mix with a top-up to 68, one after the
+balanced mix and one after backlog64 (seed 1), counted 45 of 1,140 returns ending that way and none parked, and the
+queue was fetched again a mean of 13.9 mclk cycles later. The four parked entries were taken at the start of both
+windows with seeds 1 and 2. The mix stays in the workload as a listed miss. Its figure is above hot8's with these
+seeds, so hot8 still sets the dequeue figure.
+
+Before the same change, with a backlog of 64 in a quarter of the queues (four in every group) and the requests
+spread over them once a pass, the dequeue rate was 0.983 over 1,000 cycles and pp_dreq_ready fell in 9 of them.
+With the requests spread over the 16 queues of one group, each with a backlog of about 60, it was 0.8925 for group
+14, 0.9000 for group 3 and 0.9200 for group 10 without queue 171, measured in windows of 400 cycles that follow the
+workload's backlog64 window (seed 1), and pp_dreq_ready fell in 32 to 41 of them. These mixes have not been
+measured since, and the bench holds no rate check for them. The workload's mix over all 256 queues runs at the full
+rate.
 
 Run time
 ~~~~~~~~
@@ -185,6 +220,10 @@ two stops take 2,000 cycles each. The hot8, restart and exhaust figures also dep
 2 and 3, hot8 is 0.817 and 0.881, the restart time 24 and 26 mclk cycles, and the exhaust rate 0.928 and 0.914. The
 part of those runs ahead of the figure cannot move in time without moving the figure, so only their later parts
 were shortened.
+
+The six-queue mix came later. With it and the error-table change, the workload run has 26,175 lclk cycles instead
+of 25,017 (seed 1). Run side by side with the earlier program, four times, it took 0.5 to 1.1 s longer, and 19.5 s
+against 18.4 s at the shortest.
 
 One clock gate a row was tried (run R14) and taken back. Both RTL versions, with the testbench above, were timed with
 the commands of ``run.test=NAME.log.cmd`` one run after another, on a host with a load of about 11 from other jobs,

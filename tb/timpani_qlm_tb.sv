@@ -1010,6 +1010,44 @@ module timpani_qlm_tb;
     if (in_lowest && dequeue_rate < dequeue_rate_low) dequeue_rate_low = dequeue_rate;
   endtask
 
+  // Six queues from at least two groups of 16 are requested once a pass, while the appends go to the
+  // same six at the full rate. This is the smallest spread for which the interface promises the full
+  // rate. The appends pick their queue at random, so a backlog wanders by about 10 over the mix, and
+  // the top-up to 96 keeps every one above 64.
+  task automatic six_queue_mix(input string mix, input int warm);
+    int six [$];
+    int shortest = 4095;
+    string names = "";
+    bit spread = 1'b0;
+    while (!spread) begin
+      six.delete();
+      while (six.size() < 6) begin
+        int q = $urandom() % ALL_QUEUES;
+        if (!(q inside {six})) six.push_back(q);
+      end
+      foreach (six[i]) if (six[i] / 16 != six[0] / 16) spread = 1'b1;
+    end
+    deq_mode = DEQ_OFF;
+    enq_queues = six;
+    fill_target = 96;
+    fill_next = 0;
+    enq_mode = ENQ_FILL;
+    wait_fill(1000);
+    traffic_queues(six);
+    deq_pass.delete();
+    deq_mode = DEQ_PASSES;
+    wait_lclk(warm);
+    fork
+      measure_window(mix, 600, 1'b1);
+      repeat (600) begin
+        @(posedge lclk);
+        foreach (six[i]) if (scoreboard.length(six[i]) < shortest) shortest = scoreboard.length(six[i]);
+      end
+    join
+    foreach (six[i]) names = {names, $sformatf(" %0d", six[i])};
+    bench_note($sformatf("mix %s: queues%s, shortest backlog %0d", mix, names, shortest));
+  endtask
+
   task automatic test_workload();
     int hot [$];
     int backlog [$];
@@ -1078,43 +1116,7 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
 
-    // Six of those queues, from at least two groups of 16, are topped up to 68 and requested once a
-    // pass, while the appends go to the same six at the full rate. This is the smallest spread for
-    // which the interface promises the full rate.
-    begin
-      int six [$];
-      int shortest = 4095;
-      bit spread = 1'b0;
-      while (!spread) begin
-        six.delete();
-        while (six.size() < 6) begin
-          int q = $urandom() % ALL_QUEUES;
-          if (!(q inside {six})) six.push_back(q);
-        end
-        foreach (six[i]) if (six[i] / 16 != six[0] / 16) spread = 1'b1;
-      end
-      deq_mode = DEQ_OFF;
-      enq_queues = six;
-      fill_next = 0;
-      enq_mode = ENQ_FILL;
-      wait_fill(1000);
-      traffic_queues(six);
-      deq_pass.delete();
-      deq_mode = DEQ_PASSES;
-      wait_lclk(warm);
-      fork
-        measure_window("six", 600, 1'b1);
-        repeat (600) begin
-          @(posedge lclk);
-          foreach (six[i]) if (scoreboard.length(six[i]) < shortest) shortest = scoreboard.length(six[i]);
-        end
-      join
-      begin
-        string names = "";
-        foreach (six[i]) names = {names, $sformatf(" %0d", six[i])};
-        bench_note($sformatf("mix six: queues%s, shortest backlog %0d", names, shortest));
-      end
-    end
+    six_queue_mix("six", warm);
 
     quiesce();
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
