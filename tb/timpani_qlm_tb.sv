@@ -958,6 +958,14 @@ module timpani_qlm_tb;
     deq_mode = DEQ_AVAILABLE;
   endtask
 
+  task automatic wait_fill(input int limit);
+    int waited = 0;
+    while (pick_enqueue_queue() >= 0) begin
+      if (waited++ > limit) bench_fail("backlog fill did not complete");
+      @(posedge lclk);
+    end
+  endtask
+
   task automatic append_burst(input int queue, input int count, input int limit = 20000);
     for (int i = 0; i < count; i++) push_append(queue);
     wait_script(limit);
@@ -1000,6 +1008,44 @@ module timpani_qlm_tb;
                          enqueue_rate, dequeue_rate, window));
     if (enqueue_rate < enqueue_rate_low) enqueue_rate_low = enqueue_rate;
     if (in_lowest && dequeue_rate < dequeue_rate_low) dequeue_rate_low = dequeue_rate;
+  endtask
+
+  // Six queues from at least two groups of 16 are requested once a pass, while the appends go to the
+  // same six at the full rate. This is the smallest spread for which the interface promises the full
+  // rate. The appends pick their queue at random, so a backlog wanders by about 10 over the mix, and
+  // the top-up to 96 keeps every one above 64.
+  task automatic six_queue_mix(input string mix, input int warm);
+    int six [$];
+    int shortest = 4095;
+    string names = "";
+    bit spread = 1'b0;
+    while (!spread) begin
+      six.delete();
+      while (six.size() < 6) begin
+        int q = $urandom() % ALL_QUEUES;
+        if (!(q inside {six})) six.push_back(q);
+      end
+      foreach (six[i]) if (six[i] / 16 != six[0] / 16) spread = 1'b1;
+    end
+    deq_mode = DEQ_OFF;
+    enq_queues = six;
+    fill_target = 96;
+    fill_next = 0;
+    enq_mode = ENQ_FILL;
+    wait_fill(1000);
+    traffic_queues(six);
+    deq_pass.delete();
+    deq_mode = DEQ_PASSES;
+    wait_lclk(warm);
+    fork
+      measure_window(mix, 600, 1'b1);
+      repeat (600) begin
+        @(posedge lclk);
+        foreach (six[i]) if (scoreboard.length(six[i]) < shortest) shortest = scoreboard.length(six[i]);
+      end
+    join
+    foreach (six[i]) names = {names, $sformatf(" %0d", six[i])};
+    bench_note($sformatf("mix %s: queues%s, shortest backlog %0d", mix, names, shortest));
   endtask
 
   task automatic test_workload();
@@ -1063,18 +1109,14 @@ module timpani_qlm_tb;
     // has them: each queue once a pass.
     deq_mode = DEQ_OFF;
     enq_queues = backlog;
-    begin
-      int waited = 0;
-      while (pick_enqueue_queue() >= 0) begin
-        if (waited++ > 30000) bench_fail("backlog fill did not complete");
-        @(posedge lclk);
-      end
-    end
+    wait_fill(30000);
     traffic_queues(backlog);
     deq_pass.delete();
     deq_mode = DEQ_PASSES;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
+
+    six_queue_mix("six", warm);
 
     quiesce();
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
