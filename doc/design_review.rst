@@ -156,8 +156,10 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        continuation of a read returning right behind it was refused in about one return in eighteen, and that queue
        restarted through the refill path 9 to 37 mclk cycles later. The read slot was used in 0.81 of the cycles. An
        error-free decoded return now gives its place back in its own cycle, with the late error flags choosing
-       between compares formed from flops. Six queues then run at 1.000 in one, three or six groups on seeds 1 to 7,
-       64 queues at 1.000, and hot8 rises from 0.819 to 0.894. The group rotation made no difference.
+       between compares formed from flops. From a fresh start six queues then run at 1.000 in one, three or six
+       groups on seeds 1 to 7, and 64 queues at 1.000; hot8 rises from 0.819 to 0.894. The group rotation made no
+       difference. In the workload, after the earlier mixes, the six-queue mix reads 0.93 to 0.97 (0.85 before),
+       for the reason in row D12.
      - test=workload, figure dequeue_rate_six; bench variants with 6, 7, 8, 12, 16 and 64 queues, measured and not
        kept as runs
    * - D10
@@ -186,10 +188,14 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - Twelve to sixteen backlogged queues requested in random order each pass dequeue at 0.95 to 0.98 with the D9
        fix, against the full rate that the interface promises. The four-entry table of parked continuations
        overflows (731 chain ends in 4,266 mclk cycles with 16 queues), and each such queue restarts through the
-       refill path about 40 mclk cycles later. Group placement makes no difference.
+       refill path about 40 mclk cycles later. Group placement makes no difference. The same table also stays full
+       of reads for queues whose head caches are full and that are no longer requested: when the workload's
+       six-queue mix starts, all four entries hold such reads, 45 of 1,140 returns can neither continue nor park,
+       and the mix reads 0.93 to 0.97.
      - serious
-     - None yet. A larger parking table or a cheaper restart are the candidates; neither was tried.
-     - bench variants with 12 and 16 queues, measured and not kept as runs
+     - None yet. A larger parking table, releasing a parked read that waits too long, or a cheaper restart are the
+       candidates; none was tried.
+     - test=workload, figure dequeue_rate_six; bench variants with 12 and 16 queues, measured and not kept as runs
    * - D13
      - With dequeues only and backlogs of 220, the free ring passes 448 pointers and spill mode drains the free
        input buffer at three pointers in four mclk cycles. free_stall then rises in 47 cycles of 4,000 and ends 34
