@@ -8,8 +8,9 @@ with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 ![routed layout of run R14 after the router's first iteration](runs/14-routed-layout.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run, and
-**RTL freeze is declared at commit 06df90c**: its RTL is the one on this branch, and later RTL changes need a
-reason from a report, a review or a failing test. Writing every bookkeeping row's values, enables and selects once
+**RTL freeze is declared at commit 06df90c**, and later RTL changes need a reason from a report, a review or a
+failing test. One has followed: commit ed33212 lets an error-free decoded return give its error-table place back in
+its own cycle, which the six-queue shortfall of review D9 was traced to. Writing every bookkeeping row's values, enables and selects once
 per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
 route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
 crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14). Before routing, the clock trees
@@ -18,29 +19,31 @@ meet their skew limits on lclk and xclk and the xclk insertion target; mclk is 0
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from `make ci` on fresh clones of commits aaa3021 and 7e88810, which have this RTL.
-Layout figures name their run in `runs/`: R13 is `make signoff` on this RTL with the earlier clock trees, stopped
-after the router's first iteration; R15 is this RTL with the flow's present clock trees, through global route; R14
-is the present trees on a variant with one clock gate a row, which was taken back (review D11), and it is the run
-that reached GDS and sign-off, so `runs/signoff.csv` holds its figures.
+Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit c9a02b3 with an
+empty HOME, which has this RTL. Layout figures name their run in `runs/`: R13 is `make signoff` on the frozen RTL
+with the earlier clock trees, stopped after the router's first iteration; R15 is the frozen RTL with the flow's
+present clock trees, through global route; R14 is the present trees on a variant with one clock gate a row, which
+was taken back (review D11), and it is the run that reached GDS and sign-off, so `runs/signoff.csv` holds its
+figures.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | enqueue rate, lowest over the mixes | at least 0.999 | 1.000 | test=workload |
-| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.819 (eight hot queues): **missed** | test=workload |
+| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.894 (eight hot queues; 0.819 before commit ed33212): **missed** | test=workload, CI |
+| dequeue rate, six backlogged queues in random order | at least 0.999 | 0.953 (0.93 to 0.97 over seeds 1 to 3; 0.86 before commit ed33212): **missed** (review D12) | test=workload, CI |
 | dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 1.000 / 1.000 / 1.000 | test=workload |
 | dequeue rate, one backlogged queue | listed miss (review R1) | 0.178 | test=workload |
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
 | resume after a restart or reset | at most 16 mclk | 24 (21 to 26 over seeds): **missed** | test=stop_restart |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 63 s in signoff's count on an otherwise idle host (CI rehearsal of commit 7e88810): **missed** | `make ci` |
-| coverage, lines / branches | 90% / 90% | 98.7% / 98.0% | `make ci` |
-| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | `make ci` |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.497 ns, TNS -23 ns | R13 |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.485 / +2.386 ns | R13 |
-| shift setup at placement | clean | +15.33 ns | R13 |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,763 | R13 |
-| utilization after placement | 46% at the start | 50.7% | R13 |
+| bench run time, all runs | under 40 s | 68 s in signoff's count on a host loaded by other runs (63 s on an idle host for commit 7e88810): **missed** | CI |
+| coverage, lines / branches | 90% / 90% | 98.7% / 98.1% | CI |
+| mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | CI |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.346 ns, TNS -15.9 ns (R13, before commit ed33212: -0.497 ns) | CI |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.242 / +2.382 ns | CI |
+| shift setup at placement | clean | +15.33 ns | CI |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,560 | CI |
+| utilization after placement | 46% at the start | 50.7% | CI |
 | mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 4.63 / 5.28 ns, 0.65: **missed** | R15 |
 | lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 3.00 / 3.46 ns, 0.46 | R15 |
 | xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.88 / 3.18 / 3.11 ns, 0.30 | R15 |
