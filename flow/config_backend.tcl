@@ -17,21 +17,26 @@ set clock_stages {
   {6 500 sky130_fd_sc_hd__clkinv_16}
 }
 set clock_top_leaf 4
+set clock_top_leaf_max 8
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_gate_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_leaf sky130_fd_sc_hd__clkbuf_8
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_strong 4
+set clock_gate_leaves 6
+set clock_gate_leaf_span 500
 # delay cells for units that arrive early, in ascending order of their delay at ss ahead of an inverter (ns)
 set clock_pad_cells {
   sky130_fd_sc_hd__clkbuf_16 0.3 sky130_fd_sc_hd__clkbuf_2 0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.85
   sky130_fd_sc_hd__clkdlybuf4s25_1 1.05 sky130_fd_sc_hd__clkdlybuf4s50_1 1.35
 }
-set clock_pad_rounds 6
-set clock_trunk_step 1600.0
+set clock_pad_rounds 8
+set clock_trunk_step 2000.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+# its delay at ss at the root (ns), so that a smaller gap gets clock buffers and does not overshoot
+set clock_delay_cell_delay 1.0
 set clock_insertion_target {xclk 3.0}
 set clock_insertion_tolerance 0.25
 set clock_insertion_max 3.5

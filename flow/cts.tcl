@@ -111,9 +111,11 @@ proc output_pin {inst} {
 # Units are {x y height pin}: a register is at height 0, and a buffer or a gate one above what it drives.
 # A gate whose registers fit one leaf drives them itself. A larger one drives a buffer beside it, which drives
 # the gate's own leaf buffers. Such a gate with its buffers is slower than two levels of inverters, so it is
-# marked to hang two levels higher in the top tree.
+# marked to hang two levels higher in the top tree. Where a gate's registers are scattered, its leaves take in
+# a wider span, because one buffer driving twenty leaves over a millimetre took 0.77 ns with 0.76 ns of slew.
 proc gate_unit {name iterm} {
   global dbu clock_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
+  global clock_gate_leaves clock_gate_leaf_span
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set loads [loads_of $gated]
@@ -124,6 +126,10 @@ proc gate_unit {name iterm} {
     lappend units [list {*}[pin_location $load] 0 $load]
   }
   set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
+  while {[llength $groups] > $clock_gate_leaves && $span < $clock_gate_leaf_span} {
+    set span [expr {min($span * 1.5, $clock_gate_leaf_span)}]
+    set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
+  }
   if {[llength $groups] == 1} {
     if {[llength $units] > $clock_gate_strong} {
       $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
@@ -147,7 +153,7 @@ proc gate_unit {name iterm} {
   $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
   $inst setLocation $x $y
   clock_net $name [$inst findITerm GCLK] [list [list $x $y 2 [$buffer findITerm A]]]
-  return [list {*}[pin_location $iterm] 3 $iterm lift]
+  return [list {*}[pin_location $iterm] 3 $iterm 2]
 }
 
 # Clusters the units of one height under new buffers one height above, leaving the others.
@@ -213,6 +219,10 @@ proc quarters {units fanout} {
   while {[llength $groups] < $fanout} {
     set split {}
     foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend split $group {}
+        continue
+      }
       set xs [lmap unit $group {lindex $unit 0}]
       set ys [lmap unit $group {lindex $unit 1}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -226,26 +236,26 @@ proc quarters {units fanout} {
 }
 
 # Top-down tree of inverters over units of one height, halved by median cuts, every branch depth levels deep.
-# Each inverter lies midway between its two children, so that both wires are equally long. Units marked to be
-# lifted hang two levels above the others.
+# Each inverter lies midway between its two children, so that both wires are equally long. A unit lifted by k
+# hangs on the node k levels above the bottom of the tree.
 proc split_tree {name units depth} {
   global clock_inverter tree_units
   set children {}
-  if {$depth == 0} {
-    set children $units
-    lappend tree_units {*}[lmap unit $units {lindex $unit 3}]
-  } else {
-    set rest {}
-    foreach unit $units {
-      if {$depth == 2 && [lindex $unit 4] eq "lift"} {
-        lappend children $unit
-        lappend tree_units [lindex $unit 3]
-      } else {
-        lappend rest $unit
-      }
+  set rest {}
+  foreach unit $units {
+    if {[llength $unit] > 4 && [lindex $unit 4] == $depth} {
+      lappend children $unit
+      lappend tree_units [lindex $unit 3]
+    } else {
+      lappend rest $unit
     }
+  }
+  if {$depth == 0} {
+    lappend children {*}$rest
+    lappend tree_units {*}[lmap unit $rest {lindex $unit 3}]
+  } elseif {[llength $rest]} {
     set index 0
-    foreach group [expr {[llength $rest] ? [quarters $rest 2] : {}}] {
+    foreach group [quarters $rest 2] {
       if {[llength $group]} {
         lappend children [split_tree ${name}_$index $group [expr {$depth - 1}]]
       }
@@ -272,13 +282,42 @@ proc register_count {net} {
   return $count
 }
 
+# The root inverter drives its children from the driver's side of the tree, with trunk inverters ahead of it
+# only where the distance needs them, and the depth is chosen so that the registers see an even number of
+# inverters.
 proc build_tree {name driver loads} {
-  global clock_top_leaf
+  global dbu clock_top_leaf clock_top_leaf_max clock_trunk_step clock_inverter
   set units [build_levels $name $loads]
-  set depth [expr {max(0, int(ceil(log([llength $units] / double($clock_top_leaf)) / log(2))))}]
+  set count [llength $units]
+  lassign [pin_location $driver] x1 y1
+  lassign [middle $units] x2 y2
+  set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set stages [expr {int($distance / ($clock_trunk_step * $dbu))}]
+  set depth [expr {max(0, int(ceil(log($count / double($clock_top_leaf)) / log(2))))}]
+  if {($depth + 1 + $stages) % 2} {
+    if {$depth > 0 && $count <= $clock_top_leaf_max << ($depth - 1)} {
+      incr depth -1
+    } else {
+      incr depth
+    }
+  }
   set top [split_tree ${name}_top $units $depth]
-  clock_net ${name}_root [trunk $name $driver [lrange $top 0 1] [expr {($depth + 1) % 2}]] [list $top]
-  return [list [llength $units] [expr {$depth + 1}]]
+  set root [[lindex $top 3] getInst]
+  set pin $driver
+  for {set index 0} {$index <= $stages} {incr index} {
+    set fraction [expr {double($index) / ($stages + 1)}]
+    set x [expr {round($x1 + ($x2 - $x1) * $fraction)}]
+    set y [expr {round($y1 + ($y2 - $y1) * $fraction)}]
+    if {$index == $stages} {
+      $root setLocation $x $y
+      clock_net ${name}_root $pin [list [list $x $y 0 [lindex $top 3]]]
+    } else {
+      set buffer [clock_buffer ${name}_trunk_$index $clock_inverter $x $y]
+      clock_net ${name}_trunk_${index}_net $pin [list [list $x $y 0 [$buffer findITerm A]]]
+      set pin [$buffer findITerm Y]
+    }
+  }
+  return [list $count [expr {$depth + 1 + $stages}]]
 }
 
 # Every register and gate below a net must see an even number of inverters.
@@ -430,7 +469,7 @@ dict for {clock target} $clock_insertion_target {
   set added 0
   while {[set arrival [mean_clock_arrival $clock slow]] < $target - $clock_insertion_tolerance / 2} {
     set root [[$mux findITerm X] getNet]
-    set cell [expr {$target - $arrival > 0.6 ? $clock_delay_cell : $clock_root_buffer}]
+    set cell [expr {$target - $arrival > $clock_delay_cell_delay ? $clock_delay_cell : $clock_root_buffer}]
     insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay_$added \
       -net_name ${clock}_delayed_$added
     incr added
