@@ -14,10 +14,13 @@ set clock_root_inset 12.0
 set clock_stages {
   {16 150 sky130_fd_sc_hd__clkbuf_8}
   {8 300 sky130_fd_sc_hd__clkinv_16}
-  {6 500 sky130_fd_sc_hd__clkinv_16}
+  {8 700 sky130_fd_sc_hd__clkinv_16}
 }
 set clock_top_leaf 4
 set clock_top_leaf_max 8
+# more gates lifted onto one node than this get inverters of their own beside its children
+set clock_lift_fanout 20
+set clock_relocate_passes 4
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_gate_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_leaf sky130_fd_sc_hd__clkbuf_8

@@ -95,8 +95,9 @@ proc clock_net {name driver units} {
 }
 
 proc clock_buffer {name master x y} {
-  global block clock_buffer_count
+  global block clock_buffer_count clock_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lappend clock_buffers $buffer
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
@@ -237,18 +238,37 @@ proc quarters {units fanout} {
 
 # Top-down tree of inverters over units of one height, halved by median cuts, every branch depth levels deep.
 # Each inverter lies midway between its two children, so that both wires are equally long. A unit lifted by k
-# hangs on the node k levels above the bottom of the tree.
+# hangs on the node k levels above the bottom of the tree. Where more lifted units than clock_lift_fanout fall
+# to the nodes one level down, they get inverters of their own beside those nodes: the sixteen return FIFO row
+# gates gave one node 22 loads and 0.54 ns.
 proc split_tree {name units depth} {
-  global clock_inverter tree_units
+  global clock_inverter tree_units clock_lift_fanout
   set children {}
+  set lifted {}
   set rest {}
   foreach unit $units {
     if {[llength $unit] > 4 && [lindex $unit 4] == $depth} {
       lappend children $unit
       lappend tree_units [lindex $unit 3]
+    } elseif {[llength $unit] > 4 && [lindex $unit 4] == $depth - 1} {
+      lappend lifted $unit
     } else {
       lappend rest $unit
     }
+  }
+  if {[llength $lifted] > $clock_lift_fanout} {
+    lappend tree_units {*}[lmap unit $lifted {lindex $unit 3}]
+    set index 0
+    foreach group [quarters $lifted [expr {1 << int(ceil(log(double([llength $lifted]) / $clock_lift_fanout) / log(2)))}]] {
+      if {![llength $group]} continue
+      lassign [middle $group] x y
+      set inverter [clock_buffer ${name}_lift_$index $clock_inverter $x $y]
+      clock_net ${name}_lift_${index}_net [$inverter findITerm Y] $group
+      lappend children [list $x $y 0 [$inverter findITerm A]]
+      incr index
+    }
+  } else {
+    lappend rest {*}$lifted
   }
   if {$depth == 0} {
     lappend children {*}$rest
@@ -282,11 +302,34 @@ proc register_count {net} {
   return $count
 }
 
+proc median {values} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  return [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2}]
+}
+
+# A buffer placed at the middle of its loads leaves its input wire to zigzag back to its driver. Each buffer
+# driven by another clock buffer is moved, from the root down, to the median of its driver and its loads,
+# which shortens the wires without changing the tree.
+proc relocate {buffers} {
+  foreach buffer $buffers {
+    set driver [output_of [[$buffer findITerm A] getNet]]
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set points [list [pin_location $driver]]
+    foreach load [loads_of [[output_pin $buffer] getNet]] {
+      lappend points [pin_location $load]
+    }
+    $buffer setLocation [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]
+  }
+}
+
 # The root inverter drives its children from the driver's side of the tree, with trunk inverters ahead of it
 # only where the distance needs them, and the depth is chosen so that the registers see an even number of
 # inverters.
 proc build_tree {name driver loads} {
   global dbu clock_top_leaf clock_top_leaf_max clock_trunk_step clock_inverter
+  global clock_buffers clock_relocate_passes
+  set first [llength $clock_buffers]
   set units [build_levels $name $loads]
   set count [llength $units]
   lassign [pin_location $driver] x1 y1
@@ -316,6 +359,9 @@ proc build_tree {name driver loads} {
       clock_net ${name}_trunk_${index}_net $pin [list [list $x $y 0 [$buffer findITerm A]]]
       set pin [$buffer findITerm Y]
     }
+  }
+  for {set pass 0} {$pass < $clock_relocate_passes} {incr pass} {
+    relocate [lreverse [lrange $clock_buffers $first end]]
   }
   return [list $count [expr {$depth + 1 + $stages}]]
 }
@@ -383,6 +429,7 @@ proc pad {name iterm master} {
 
 # A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
 # of their own, whose units are padded below with the others.
+set clock_buffers {}
 dict for {clock cells} $clock_roots {
   set clock_buffer_count 0
   set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
