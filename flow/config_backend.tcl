@@ -10,6 +10,7 @@ set clock_roots {
   xclk {u_xclk_mux.u_mux sky130_fd_sc_hd__mux2_4}
 }
 set clock_root_inset 12.0
+set clock_side_buffer sky130_fd_sc_hd__clkbuf_4
 # fanout, span (um) and buffer by height: registers into leaves, leaves into branches, and so on
 set clock_stages {
   {16 150 sky130_fd_sc_hd__clkbuf_8}

@@ -449,8 +449,15 @@ dict for {clock cells} $clock_roots {
   }
   set tree_units {}
   lassign [build_tree ${clock}_tree [output_of $main] [loads_of $main]] units levels
+  # The side tree's root inverter loaded the clock mux with 38 fF ahead of the root gate. A small buffer
+  # beside the mux drives it instead, and the padding below makes up the delay.
   if {[llength $side]} {
-    build_tree ${clock}_side [output_of $root] $side
+    foreach iterm $side {
+      $iterm disconnect
+    }
+    set buffer [clock_buffer ${clock}_side_buffer $clock_side_buffer {*}[pin_location [output_of $root]]]
+    [$buffer findITerm A] connect $root
+    build_tree ${clock}_side [output_pin $buffer] $side
   }
   dict set bottom_units $clock $tree_units
   puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate, %d units below %d levels" \
