@@ -20,11 +20,12 @@ set clock_stages {
 set clock_top_leaf 4
 set clock_top_leaf_max 8
 # more gates lifted onto one node than this get inverters of their own beside its children
-set clock_lift_fanout 20
+set clock_lift_fanout 24
 set clock_relocate_passes 4
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_gate_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_gate_leaf sky130_fd_sc_hd__clkbuf_8
+# clkbuf_8 leaves over the wider spans below left 565 clock pins above 150 ps at tt
+set clock_gate_leaf sky130_fd_sc_hd__clkbuf_16
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_strong 4
 set clock_gate_leaves 6
