@@ -95,8 +95,9 @@ proc clock_net {name driver units} {
 }
 
 proc clock_buffer {name master x y} {
-  global block clock_buffer_count
+  global block clock_buffer_count clock_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lappend clock_buffers $buffer
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
@@ -111,9 +112,11 @@ proc output_pin {inst} {
 # Units are {x y height pin}: a register is at height 0, and a buffer or a gate one above what it drives.
 # A gate whose registers fit one leaf drives them itself. A larger one drives a buffer beside it, which drives
 # the gate's own leaf buffers. Such a gate with its buffers is slower than two levels of inverters, so it is
-# marked to hang two levels higher in the top tree.
+# marked to hang two levels higher in the top tree. Where a gate's registers are scattered, its leaves take in
+# a wider span, because one buffer driving twenty leaves over a millimetre took 0.77 ns with 0.76 ns of slew.
 proc gate_unit {name iterm} {
   global dbu clock_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
+  global clock_gate_leaves clock_gate_leaf_span
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set loads [loads_of $gated]
@@ -124,6 +127,10 @@ proc gate_unit {name iterm} {
     lappend units [list {*}[pin_location $load] 0 $load]
   }
   set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
+  while {[llength $groups] > $clock_gate_leaves && $span < $clock_gate_leaf_span} {
+    set span [expr {min($span * 1.5, $clock_gate_leaf_span)}]
+    set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
+  }
   if {[llength $groups] == 1} {
     if {[llength $units] > $clock_gate_strong} {
       $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
@@ -147,7 +154,7 @@ proc gate_unit {name iterm} {
   $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
   $inst setLocation $x $y
   clock_net $name [$inst findITerm GCLK] [list [list $x $y 2 [$buffer findITerm A]]]
-  return [list {*}[pin_location $iterm] 3 $iterm lift]
+  return [list {*}[pin_location $iterm] 3 $iterm 2]
 }
 
 # Clusters the units of one height under new buffers one height above, leaving the others.
@@ -213,6 +220,10 @@ proc quarters {units fanout} {
   while {[llength $groups] < $fanout} {
     set split {}
     foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend split $group {}
+        continue
+      }
       set xs [lmap unit $group {lindex $unit 0}]
       set ys [lmap unit $group {lindex $unit 1}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -226,26 +237,45 @@ proc quarters {units fanout} {
 }
 
 # Top-down tree of inverters over units of one height, halved by median cuts, every branch depth levels deep.
-# Each inverter lies midway between its two children, so that both wires are equally long. Units marked to be
-# lifted hang two levels above the others.
+# Each inverter lies midway between its two children, so that both wires are equally long. A unit lifted by k
+# hangs on the node k levels above the bottom of the tree. Where more lifted units than clock_lift_fanout fall
+# to the nodes one level down, they get inverters of their own beside those nodes: the sixteen return FIFO row
+# gates gave one node 22 loads and 0.54 ns.
 proc split_tree {name units depth} {
-  global clock_inverter tree_units
+  global clock_inverter tree_units clock_lift_fanout
   set children {}
-  if {$depth == 0} {
-    set children $units
-    lappend tree_units {*}[lmap unit $units {lindex $unit 3}]
-  } else {
-    set rest {}
-    foreach unit $units {
-      if {$depth == 2 && [lindex $unit 4] eq "lift"} {
-        lappend children $unit
-        lappend tree_units [lindex $unit 3]
-      } else {
-        lappend rest $unit
-      }
+  set lifted {}
+  set rest {}
+  foreach unit $units {
+    if {[llength $unit] > 4 && [lindex $unit 4] == $depth} {
+      lappend children $unit
+      lappend tree_units [lindex $unit 3]
+    } elseif {[llength $unit] > 4 && [lindex $unit 4] == $depth - 1} {
+      lappend lifted $unit
+    } else {
+      lappend rest $unit
     }
+  }
+  if {[llength $lifted] > $clock_lift_fanout} {
+    lappend tree_units {*}[lmap unit $lifted {lindex $unit 3}]
     set index 0
-    foreach group [expr {[llength $rest] ? [quarters $rest 2] : {}}] {
+    foreach group [quarters $lifted [expr {1 << int(ceil(log(double([llength $lifted]) / $clock_lift_fanout) / log(2)))}]] {
+      if {![llength $group]} continue
+      lassign [middle $group] x y
+      set inverter [clock_buffer ${name}_lift_$index $clock_inverter $x $y]
+      clock_net ${name}_lift_${index}_net [$inverter findITerm Y] $group
+      lappend children [list $x $y 0 [$inverter findITerm A]]
+      incr index
+    }
+  } else {
+    lappend rest {*}$lifted
+  }
+  if {$depth == 0} {
+    lappend children {*}$rest
+    lappend tree_units {*}[lmap unit $rest {lindex $unit 3}]
+  } elseif {[llength $rest]} {
+    set index 0
+    foreach group [quarters $rest 2] {
       if {[llength $group]} {
         lappend children [split_tree ${name}_$index $group [expr {$depth - 1}]]
       }
@@ -272,13 +302,68 @@ proc register_count {net} {
   return $count
 }
 
+proc median {values} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  return [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2}]
+}
+
+# A buffer placed at the middle of its loads leaves its input wire to zigzag back to its driver. Each buffer
+# driven by another clock buffer is moved, from the root down, to the median of its driver and its loads,
+# which shortens the wires without changing the tree.
+proc relocate {buffers} {
+  foreach buffer $buffers {
+    set driver [output_of [[$buffer findITerm A] getNet]]
+    if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set points [list [pin_location $driver]]
+    foreach load [loads_of [[output_pin $buffer] getNet]] {
+      lappend points [pin_location $load]
+    }
+    $buffer setLocation [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]
+  }
+}
+
+# The root inverter drives its children from the driver's side of the tree, with trunk inverters ahead of it
+# only where the distance needs them, and the depth is chosen so that the registers see an even number of
+# inverters.
 proc build_tree {name driver loads} {
-  global clock_top_leaf
+  global dbu clock_top_leaf clock_top_leaf_max clock_trunk_step clock_inverter
+  global clock_buffers clock_relocate_passes
+  set first [llength $clock_buffers]
   set units [build_levels $name $loads]
-  set depth [expr {max(0, int(ceil(log([llength $units] / double($clock_top_leaf)) / log(2))))}]
+  set count [llength $units]
+  lassign [pin_location $driver] x1 y1
+  lassign [middle $units] x2 y2
+  set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set stages [expr {int($distance / ($clock_trunk_step * $dbu))}]
+  set depth [expr {max(0, int(ceil(log($count / double($clock_top_leaf)) / log(2))))}]
+  if {($depth + 1 + $stages) % 2} {
+    if {$depth > 0 && $count <= $clock_top_leaf_max << ($depth - 1)} {
+      incr depth -1
+    } else {
+      incr depth
+    }
+  }
   set top [split_tree ${name}_top $units $depth]
-  clock_net ${name}_root [trunk $name $driver [lrange $top 0 1] [expr {($depth + 1) % 2}]] [list $top]
-  return [list [llength $units] [expr {$depth + 1}]]
+  set root [[lindex $top 3] getInst]
+  set pin $driver
+  for {set index 0} {$index <= $stages} {incr index} {
+    set fraction [expr {double($index) / ($stages + 1)}]
+    set x [expr {round($x1 + ($x2 - $x1) * $fraction)}]
+    set y [expr {round($y1 + ($y2 - $y1) * $fraction)}]
+    if {$index == $stages} {
+      $root setLocation $x $y
+      clock_net ${name}_root $pin [list [list $x $y 0 [lindex $top 3]]]
+    } else {
+      set buffer [clock_buffer ${name}_trunk_$index $clock_inverter $x $y]
+      clock_net ${name}_trunk_${index}_net $pin [list [list $x $y 0 [$buffer findITerm A]]]
+      set pin [$buffer findITerm Y]
+    }
+  }
+  for {set pass 0} {$pass < $clock_relocate_passes} {incr pass} {
+    relocate [lreverse [lrange $clock_buffers $first end]]
+  }
+  return [list $count [expr {$depth + 1 + $stages}]]
 }
 
 # Every register and gate below a net must see an even number of inverters.
@@ -344,6 +429,7 @@ proc pad {name iterm master} {
 
 # A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
 # of their own, whose units are padded below with the others.
+set clock_buffers {}
 dict for {clock cells} $clock_roots {
   set clock_buffer_count 0
   set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
@@ -363,8 +449,15 @@ dict for {clock cells} $clock_roots {
   }
   set tree_units {}
   lassign [build_tree ${clock}_tree [output_of $main] [loads_of $main]] units levels
+  # The side tree's root inverter loaded the clock mux with 38 fF ahead of the root gate. A small buffer
+  # beside the mux drives it instead, and the padding below makes up the delay.
   if {[llength $side]} {
-    build_tree ${clock}_side [output_of $root] $side
+    foreach iterm $side {
+      $iterm disconnect
+    }
+    set buffer [clock_buffer ${clock}_side_buffer $clock_side_buffer {*}[pin_location [output_of $root]]]
+    [$buffer findITerm A] connect $root
+    build_tree ${clock}_side [output_pin $buffer] $side
   }
   dict set bottom_units $clock $tree_units
   puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate, %d units below %d levels" \
@@ -430,7 +523,7 @@ dict for {clock target} $clock_insertion_target {
   set added 0
   while {[set arrival [mean_clock_arrival $clock slow]] < $target - $clock_insertion_tolerance / 2} {
     set root [[$mux findITerm X] getNet]
-    set cell [expr {$target - $arrival > 0.6 ? $clock_delay_cell : $clock_root_buffer}]
+    set cell [expr {$target - $arrival > $clock_delay_cell_delay ? $clock_delay_cell : $clock_root_buffer}]
     insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay_$added \
       -net_name ${clock}_delayed_$added
     incr added
