@@ -2,7 +2,11 @@ source [expr {[info exists ::env(CLOCK_SETTINGS)] ? $::env(CLOCK_SETTINGS) : "fl
 set corner $::env(CORNER)
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : $final_odb}]
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build_dir/final/timpani_qlm.$corner.spef"}]
+# a run on a bad settings file writes beside the good report, not over it
 set report $build_dir/reports/clock_$corner.rpt
+if {[info exists ::env(CLOCK_SETTINGS)]} {
+  set report $build_dir/reports/clock_${corner}_[file rootname [file tail $::env(CLOCK_SETTINGS)]].rpt
+}
 file mkdir [file dirname $report]
 set failures {}
 
