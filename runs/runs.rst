@@ -177,3 +177,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - not read
      - `R16 placement probes against the overflow left <16-padding-routability-probes.rst>`_
+   * - R17
+     - make signoff on the frozen RTL from a clean clone to its end, the router capped at one iteration
+     - -0.50 / -23 placed; -1.80 / -434 after the tree; -19.19 / -9,764 routed (ss)
+     - +0.49 placed
+     - +2.39 placed
+     - +0.050 after the tree; -2.48 routed (ss), -3.45 in shift
+     - 10,019 (met1 4,310, met2 1,492, met3 3,186, met4 1,031)
+     - 414,641 router markers; 46,929 rule markers and 159,079 shorts in sign-off; 55,379 in the DRC deck
+     - 85,763 placed, 2,805 hold buffers; 92,592 routed, utilization 53.4%
+     - `R17 make signoff on the frozen RTL <17-make-signoff.rst>`_

@@ -10,16 +10,16 @@ timpani_qlm,bench_dequeue_rate_uniform,1
 timpani_qlm,bench_enqueue_rate,1
 timpani_qlm,bench_exhaust_enqueue_rate,0.926
 timpani_qlm,bench_restart_resume_mclk,24
-timpani_qlm,cell_area_um2,1.18844e+06
-timpani_qlm,core_area_um2,5.6645e+06
-timpani_qlm,die_area_um2,5.71459e+06
+timpani_qlm,cell_area_um2,1.13002e+06
+timpani_qlm,core_area_um2,5.607e+06
+timpani_qlm,die_area_um2,5.65683e+06
 timpani_qlm,excepted_endpoints,1488
 timpani_qlm,exceptions,18
-timpani_qlm,hold_slack_ns,-3.52666
+timpani_qlm,hold_slack_ns,-3.44963
 timpani_qlm,max_delays_ns,34.8
 timpani_qlm,period_ns,12
-timpani_qlm,power_mw,175.986
-timpani_qlm,setup_slack_ns,-12.45
-timpani_qlm,synth_cells,88292
-timpani_qlm,timed_endpoints,82364
-timpani_qlm,wire_length_um,1.10695e+07
+timpani_qlm,power_mw,174.454
+timpani_qlm,setup_slack_ns,-19.1893
+timpani_qlm,synth_cells,78393
+timpani_qlm,timed_endpoints,84416
+timpani_qlm,wire_length_um,1.03983e+07

@@ -5,7 +5,7 @@ queues in an external QDR-II SRAM, caches four list heads per queue on chip, gra
 processor, and passes a 528-bit cell bus through its outline. It is one flat block, `timpani_qlm`, in sky130hd,
 with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
-![routed layout of run R14 after the router's first iteration](runs/14-routed-layout.png)
+![routed layout of run R17 after the router's first iteration](runs/17-routed-layout.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run, and
 **RTL freeze is declared at commit 06df90c**, and later RTL changes need a reason from a report, a review or a
@@ -13,18 +13,18 @@ failing test. One has followed: commit ed33212 lets an error-free decoded return
 its own cycle, which the six-queue shortfall of review D9 was traced to. Writing every bookkeeping row's values, enables and selects once
 per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
 route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
-crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14). Before routing, the clock trees
+crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17). Placement settings and a
+wider spread of the bus clear at most a third of the overflow (R16). `make signoff` ran from a clean clone of the
+frozen RTL to its end in 3 h 5 min with the router capped at one iteration (R17). Before routing, the clock trees
 meet their skew limits on lclk and xclk and the xclk insertion target; mclk is 0.05 ns over its skew limit and
 1.1 ns over its insertion limit (R15).
 
 ## Targets and results
 
 Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit c9a02b3 with an
-empty HOME, which has this RTL. Layout figures name their run in `runs/`: R13 is `make signoff` on the frozen RTL
-with the earlier clock trees, stopped after the router's first iteration; R15 is the frozen RTL with the flow's
-present clock trees, through global route; R14 is the present trees on a variant with one clock gate a row, which
-was taken back (review D11), and it is the run that reached GDS and sign-off, so `runs/signoff.csv` holds its
-figures.
+empty HOME, which has this RTL. Layout figures name their run in `runs/`: R17 is `make signoff` on the frozen RTL,
+before the error-table fix, to GDS and the whole sign-off run, and `runs/signoff.csv` holds its figures; R15 is the
+same RTL and trees through global route, and R13 the same RTL with earlier trees.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -47,27 +47,26 @@ figures.
 | mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 4.63 / 5.28 ns, 0.65: **missed** | R15 |
 | lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 3.00 / 3.46 ns, 0.46 | R15 |
 | xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.88 / 3.18 / 3.11 ns, 0.30 | R15 |
-| global route overflow | none | 10,880 tracks (R13), 10,019 (R15), 15,598 (R14): **missed** | R13 to R15 |
-| router markers after the first iteration | none | 413,068 (R13), 497,434 (R14): **missed** | R13, R14 |
-| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R14 |
-| gatesim, the stop and restart test on the routed netlist | every run passes | pass | R14 |
-| equivalence and RTL match of the routed netlist | signoff | pass | R14 |
-| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 4.96-7.88 (2.92) / 2.93-3.56 (0.63) / 3.28-4.31 (1.04): **missed** | R14 |
-| setup / hold after routing, ss | 0 ns | -12.45 / -2.65 ns: **missed** | R14 |
-| antennas | clean | 2,166 nets: **missed** | R14 |
-| power on the workload (SRAMs at 5 mW each) | reported | 176.0 mW | R14 |
-| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% (10.7 mV) | R14 |
-| LVS | clean | 1,043 shorted nets, 4,276 wires on the SRAMs' inner met1: **missed** | R14 |
-| DRC, kit deck | clean | 64,534 markers over 23 rules: **missed** | R14 |
+| global route overflow | none | 10,019 tracks: **missed** | R15, R17 |
+| router markers after the first iteration | none | 414,641: **missed** | R17 |
+| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R17 |
+| gatesim, the stop and restart test on the routed netlist | every run passes | pass | R17 |
+| equivalence and RTL match of the routed netlist | signoff | pass | R17 |
+| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 4.72-7.82 (3.11) / 3.14-3.75 (0.61) / 3.19-3.61, mean 3.49 (0.42): **missed** | R17 |
+| setup / hold after routing, ss | 0 ns | -19.19 / -2.48 ns (-3.45 ns output hold in shift): **missed** | R17 |
+| antennas | clean | 2,182 nets: **missed** | R17 |
+| power on the workload (SRAMs at 5 mW each) | reported | 174.5 mW | R17 |
+| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.2 mV) on VSS, with the feed points generated again for this die | R17 |
+| LVS | clean | 1,068 shorted nets, 2,712 wires on the SRAMs' inner met1: **missed** | R17 |
+| DRC, kit deck | clean | 55,379 markers over 24 rules: **missed** | R17 |
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
-coverage and mutants above their bars and in CI), placed setup on every clock in both modes (R13), the lclk and xclk
-trees before routing, the chain-end rule that keeps every scan output known after reset, and the flow through GDS
-and the sign-off run.
-Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10), mclk insertion and skew, the
-dequeue rate with eight hot queues and with requests spread over few queues (review D7, D9), the resume time after a
-reset, the bench run time (review D11), and the sign-off items that follow from the routing. `make signoff` has
-not yet run to its end in one command: R13 was stopped in detailed routing.
+coverage and mutants above their bars and in CI), placed setup on every clock in both modes (CI), the lclk and xclk
+trees before routing, the chain-end rule that keeps every scan output known after reset, and `make signoff` from a
+clean clone through GDS, the whole sign-off run and the project's own scripts (R17).
+Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10, R16), mclk insertion and
+skew, the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
+the resume time after a reset, the bench run time (review D11), and the sign-off items that follow from the routing.
 
 Known weaknesses: `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions are
 checked in a separate build; placed WNS moves by up to 1.5 ns between placements of similar netlists; the mutant
@@ -87,7 +86,7 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 | `make model` | the two Murphi models of the protocol and the mclk pipeline |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make global-route`, `make route`, `make gds`, `make views` | the clock and reset trees, global and detailed routing, the GDS streamed with KLayout, and the hand-off views (LEF, Liberty and SDC for each mode and corner, SPEF, netlist) |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R13 started it on a clean clone and was stopped after the router's first iteration (placement 6 min, clock trees 9 min, global route 26 min, first router iteration 63 min at 8 threads); `ROUTE_END_ITERATION=N` caps the router |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R17 ran it from a clean clone to its end in 3 h 5 min with `ROUTE_END_ITERATION=0`, which caps the router at one iteration (placement 8 min, trees 11 min, global route 28 min, detailed route 67 min, GDS and views 8 min, sign-off 49 min, own scripts 12 min, at 8 threads) |
 
 `build/` is a link to a folder under `/var/cache` on a developer's machine and a plain folder elsewhere; nothing in
 it is committed.
