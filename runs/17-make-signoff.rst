@@ -106,6 +106,48 @@ Sign-off run
      - open
      - the eight-hot-queue dequeue rate (0.819 on this RTL) and the resume time (24 mclk cycles)
 
+Setup and hold on the routed database with extracted parasitics, as the sign-off run reports them (worst slack,
+failing endpoints, and the sum of their misses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Setup endpoints failing, TNS (ns)
+     - Hold WNS (ns)
+     - Hold endpoints failing, TNS (ns)
+   * - func, ss_100C_1v60
+     - -19.19
+     - 3,629, -9,764
+     - -2.48
+     - 477, -226
+   * - func, tt_025C_1v80
+     - -7.74
+     - 72, -94
+     - -1.83
+     - 1,675, -535
+   * - func, ff_n40C_1v95
+     - -0.65
+     - 1, -0.65
+     - -1.10
+     - 1,281, -256
+   * - shift, ss_100C_1v60
+     - +7.97
+     - 0
+     - -2.48
+     - 867, -496
+   * - shift, tt_025C_1v80
+     - +14.55
+     - 0
+     - -1.83
+     - 2,122, -971
+   * - shift, ff_n40C_1v95
+     - +15.88
+     - 0
+     - -1.23
+     - 1,771, -573
+
 The project's own scripts on the routed database: the scan shift passes on all 14 chains (16,926 flops) and fails on
 chain 4 of the broken copy, as it must; the four-state reset simulation finds all 23 control outputs known in every
 cycle and fails on pp_core_ready in the copy with a reset tied off; the clock script fails on the routed trees, with
