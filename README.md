@@ -70,7 +70,10 @@ the resume time after a reset, the bench run time (review D11), and the sign-off
 
 Known weaknesses: `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions are
 checked in a separate build; placed WNS moves by up to 1.5 ns between placements of similar netlists; the mutant
-score is at its bar, and the four survivors' reasons are in doc/verification.rst.
+score is at its bar, and the four survivors' reasons are in doc/verification.rst; the IR feed points in
+`signoff/timpani_qlm.toml` are a list generated from one run's database (`scripts/power_sources.tcl`) and must be
+generated again whenever synthesis changes the die, or the ir check fails as it did in R17; the scan-out crossing
+entry names chain ends that depend on the placement.
 
 ## Running it
 
