@@ -36,6 +36,7 @@ set clock_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 1.05 sky130_fd_sc_hd__clkdlybuf4s50_1 1.35
 }
 set clock_pad_rounds 8
+set clock_pad_tolerance 0.05
 set clock_trunk_step 2000.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

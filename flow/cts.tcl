@@ -425,6 +425,17 @@ proc pad {name iterm master} {
   $iterm disconnect
   [$cell findITerm A] connect $net
   clock_net ${name}_net [output_pin $cell] [list [list 0 0 0 $iterm]]
+  return $cell
+}
+
+# a delay cell taken out again
+proc unpad {iterm cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[output_pin $cell] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
 }
 
 # A root gate that holds most of its domain gets the domain's tree, and the registers beside it get a tree
@@ -467,15 +478,25 @@ dict for {clock cells} $clock_roots {
   }
 }
 set_propagated_clock [all_clocks]
+
+# The tree was balanced on the cells' unlegalized places, and legalizing it afterwards moved clock cells by up
+# to 216 um and raised the latest mclk register from 4.03 to 4.22 ns at ss. The tree and every round of delay
+# cells are legalized before they are timed.
+detailed_placement
 estimate_parasitics -placement
 
 # Median cuts give sparse regions longer wires, so the branches of a top tree differ by up to a nanosecond at ss.
 # Each unit below a top tree whose registers arrive early on average gets a delay cell ahead of it, in rounds
-# towards the latest unit of the first round.
+# towards the latest unit of the first round. A cell's delay depends on what it drives, so a unit that ends up
+# later than the target by more than the tolerance gets its last cell one size smaller, or none, and is padded
+# no further.
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells */$clock_delay_cell]
+set pad_masters [dict keys $clock_pad_cells]
+set pads {}
+set settled {}
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
-  set padded_total 0
+  set changed 0
   set latencies [::clock_arrival::latencies]
   dict for {clock units} $bottom_units {
     set arrival {}
@@ -497,22 +518,39 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     }
     set target [dict get $pad_target $clock]
     set padded 0
+    set trimmed 0
     foreach item $means {
       lassign $item mean iterm
+      if {$mean > $target + $clock_pad_tolerance && [dict exists $pads $iterm]} {
+        set cell [lindex [dict get $pads $iterm] end]
+        set index [lsearch -exact $pad_masters [[$cell getMaster] getName]]
+        if {$index > 0} {
+          $cell swapMaster [[ord::get_db] findMaster [lindex $pad_masters [expr {$index - 1}]]]
+        } else {
+          unpad $iterm $cell
+          dict set pads $iterm [lrange [dict get $pads $iterm] 0 end-1]
+          if {![llength [dict get $pads $iterm]]} { dict unset pads $iterm }
+        }
+        dict set settled $iterm 1
+        incr trimmed
+        continue
+      }
+      if {[dict exists $settled $iterm]} continue
       set cell ""
       foreach {master delay} $clock_pad_cells {
         if {$delay <= $target - $mean} { set cell $master }
       }
       if {$cell ne ""} {
-        pad ${clock}_pad_${round}_$padded $iterm $cell
+        dict lappend pads $iterm [pad ${clock}_pad_${round}_$padded $iterm $cell]
         incr padded
       }
     }
-    puts [format "%s: round %d, unit means %.3f to %.3f ns at slow, %d of %d units padded" $clock $round \
-      [lindex $means 0 0] [lindex $means end 0] $padded [llength $means]]
-    incr padded_total $padded
+    puts [format "%s: round %d, unit means %.3f to %.3f ns at slow, %d of %d units padded, %d trimmed" $clock \
+      $round [lindex $means 0 0] [lindex $means end 0] $padded [llength $means] $trimmed]
+    incr changed [expr {$padded + $trimmed}]
   }
-  if {!$padded_total} break
+  if {!$changed} break
+  detailed_placement
   estimate_parasitics -placement
 }
 
@@ -545,8 +583,10 @@ estimate_parasitics -placement
 foreach clock [dict keys $clock_skew_max] {
   lassign [::clock_arrival::measure $clock] name pins means
   set times [lmap {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]
-  puts [format "%s: %d registers, latency at slow %.3f to %.3f ns, mean %.3f ns" $clock [llength $times] \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[dict get $means slow] * 1e9}]]
+  set fast [lmap {pin corners} $pins {expr {[dict get $corners fast] * 1e9}}]
+  puts [format "%s: %d registers, latency at slow %.3f to %.3f ns, mean %.3f ns, at fast %.3f to %.3f ns" $clock \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[dict get $means slow] * 1e9}] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 }
 
 # repair at both corners
