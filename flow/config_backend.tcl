@@ -37,6 +37,8 @@ set clock_pad_cells {
 }
 set clock_pad_rounds 8
 set clock_pad_tolerance 0.05
+# margin below the skew bound at which early leaves get delay cells (ns)
+set clock_leaf_margin 0.1
 set clock_trunk_step 2000.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

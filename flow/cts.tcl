@@ -554,6 +554,47 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# Unit padding leaves lightly loaded leaves and small gates early within their units. A leaf whose earliest
+# register arrives before its clock's latest register by more than the skew bound less the margin gets a delay
+# cell ahead of it, the largest that keeps its own latest register no later than that register.
+foreach {clock bound} $clock_skew_max {
+  for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set driver [output_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver ne ""} {
+        dict lappend leaves [$driver getInst] [expr {[dict get $corners slow] * 1e9}]
+      }
+    }
+    set arrivals [concat {*}[dict values $leaves]]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set padded 0
+    dict for {leaf times} $leaves {
+      if {$latest - [tcl::mathfunc::min {*}$times] <= $bound - $clock_leaf_margin} continue
+      if {[is_clock_gate $leaf]} {
+        set input [$leaf findITerm CLK]
+      } elseif {[regexp {__clk(buf|inv|dlybuf4s\d+)_} [[$leaf getMaster] getName]]} {
+        set input [$leaf findITerm A]
+      } else {
+        continue
+      }
+      set cell ""
+      foreach {master delay} $clock_pad_cells {
+        if {[tcl::mathfunc::max {*}$times] + $delay <= $latest} { set cell $master }
+      }
+      if {$cell ne ""} {
+        pad ${clock}_leaf_pad_${round}_$padded $input $cell
+        incr padded
+      }
+    }
+    puts [format "%s: leaf round %d, registers %.3f to %.3f ns at slow, %d of %d leaves padded" $clock $round \
+      [tcl::mathfunc::min {*}$arrivals] $latest $padded [dict size $leaves]]
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # The tree builder has no insertion target, so a clock that must arrive later gets delay cells at its root,
 # behind its clock mux, where both the functional and the test clock pass them.
 dict for {clock target} $clock_insertion_target {
