@@ -93,7 +93,8 @@ Sign-off run
      - open
      - setup -19.19 ns at ss (3,629 endpoints), -7.74 ns at tt, -0.65 ns at ff; hold -2.48 ns at ss, -1.10 ns
        at ff, on scan data pins; output hold -3.45 ns on pp_dret_data in shift and -1.35 ns on qdr_cal_ack;
-       recovery -2.13 ns from xrst_n to the xclk synchronizer; removal -0.15 ns at tt
+       recovery -2.13 ns from xrst_n to the xclk synchronizer; removal -0.15 ns at tt and -0.12 ns at ff on
+       the mclk reset tree
    * - clocks
      - open
      - port-register skew at ss 2.95 ns on mclk and 4.40 ns on tclk in shift, against 0.5 and 1.2; clock-pin slew

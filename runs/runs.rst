@@ -187,3 +187,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 414,641 router markers; 46,929 rule markers and 159,079 shorts in sign-off; 55,379 in the DRC deck
      - 85,763 placed, 2,805 hold buffers; 92,592 routed, utilization 53.4%
      - `R17 make signoff on the frozen RTL <17-make-signoff.rst>`_
+   * - R18
+     - the clock tree rework on the present RTL's CI placement (commit c9a02b3), through global route
+     - -0.35 / -16 placed; -1.13 / -170 after the tree; -6.42 / -4,539 at global route
+     - +0.24 placed
+     - +2.38 placed
+     - +0.050 after the tree; -0.27 at global route
+     - 7,892 (8,113 with the old tree)
+     - not routed
+     - 85,560 placed, 1,204 hold buffers
+     - `R18 clock tree rework on the present RTL <18-clock-tree-rework.rst>`_

@@ -15,16 +15,17 @@ per group of 16 rows took the short global route's overflow from 82,798 to 15,34
 route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
 crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17). Placement settings and a
 wider spread of the bus clear at most a third of the overflow (R16). `make signoff` ran from a clean clone of the
-frozen RTL to its end in 3 h 5 min with the router capped at one iteration (R17). Before routing, the clock trees
-meet their skew limits on lclk and xclk and the xclk insertion target; mclk is 0.05 ns over its skew limit and
-1.1 ns over its insertion limit (R15).
+frozen RTL to its end in 3 h 5 min with the router capped at one iteration (R17). Before routing, the reworked clock
+trees meet every skew limit at ss and ff and the xclk insertion target; mclk's latest register is 0.64 ns over its
+3.5 ns insertion limit (R18).
 
 ## Targets and results
 
 Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit c9a02b3 with an
 empty HOME, which has this RTL. Layout figures name their run in `runs/`: R17 is `make signoff` on the frozen RTL,
-before the error-table fix, to GDS and the whole sign-off run, and `runs/signoff.csv` holds its figures; R15 is the
-same RTL and trees through global route, and R13 the same RTL with earlier trees.
+before the error-table fix and with the previous clock trees, to GDS and the whole sign-off run, and
+`runs/signoff.csv` holds its figures; R18 is this RTL's CI placement with the present clock trees, through global
+route.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -44,10 +45,10 @@ same RTL and trees through global route, and R13 the same RTL with earlier trees
 | shift setup at placement | clean | +15.33 ns | CI |
 | placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,560 | CI |
 | utilization after placement | 46% at the start | 50.7% | CI |
-| mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 4.63 / 5.28 ns, 0.65: **missed** | R15 |
-| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 3.00 / 3.46 ns, 0.46 | R15 |
-| xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.88 / 3.18 / 3.11 ns, 0.30 | R15 |
-| global route overflow | none | 10,019 tracks: **missed** | R15, R17 |
+| mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 3.64 / 4.14 ns, skew 0.50 (0.23 at ff): insertion **missed** | R18 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.30 / 2.63 ns, 0.33 | R18 |
+| xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.91 / 3.15 / 3.08 ns, 0.24 | R18 |
+| global route overflow | none | 7,892 tracks on this RTL (10,019 on the frozen RTL, R17): **missed** | R18 |
 | router markers after the first iteration | none | 414,641: **missed** | R17 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R17 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R17 |
@@ -62,10 +63,11 @@ same RTL and trees through global route, and R13 the same RTL with earlier trees
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
 coverage and mutants above their bars and in CI), placed setup on every clock in both modes (CI), the lclk and xclk
-trees before routing, the chain-end rule that keeps every scan output known after reset, and `make signoff` from a
-clean clone through GDS, the whole sign-off run and the project's own scripts (R17).
-Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10, R16), mclk insertion and
-skew, the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
+trees and every clock's skew before routing (R18), the chain-end rule that keeps every scan output known after
+reset, and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
+(R17).
+Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10, R16), mclk insertion
+(R18), the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
 the resume time after a reset, the bench run time (review D11), and the sign-off items that follow from the routing.
 
 Known weaknesses: `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions are
