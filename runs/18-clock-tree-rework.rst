@@ -63,6 +63,11 @@ Both trees leave about 7,900 to 8,100 tracks of global-route overflow on this pl
 frozen RTL's (R17), so the lower overflow comes with the placement of the present RTL and not with the tree. With
 global-route parasitics the new tree's setup total is -4,539 ns against -7,196 ns with the old one.
 
+The new tree's global-route overflow, summed over layers, drawn full red at 5 tracks a tile (``scripts/heatmap_png.py``
+on the congestion report):
+
+.. image:: 18-global-route-congestion.png
+
 Every clock now meets its skew bound at ss and ff before routing, and xclk its 3.0 ns target. mclk's latest
 register is still 0.64 ns over the 3.5 ns insertion bound: the test mux and the root gate take 0.79 ns, and each
 of the eleven stages to a register 0.2 to 0.5 ns, mostly in wire. The backlog gates that drive eight registers of a
