@@ -7,11 +7,11 @@ with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
 ![routed layout of run R17 after the router's first iteration](runs/17-routed-layout.png)
 
-The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run, and
+The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run.
 **RTL freeze is declared at commit 06df90c**, and later RTL changes need a reason from a report, a review or a
 failing test. One has followed: commit ed33212 lets an error-free decoded return give its error-table place back in
-its own cycle, which the six-queue shortfall of review D9 was traced to. Writing every bookkeeping row's values, enables and selects once
-per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
+its own cycle, which the six-queue shortfall of review D9 was traced to. Writing every bookkeeping row's values,
+enables and selects once per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
 route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
 crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17). Placement settings and a
 wider spread of the bus clear at most a third of the overflow (R16). `make signoff` ran from a clean clone of the
@@ -40,7 +40,7 @@ route.
 | bench run time, all runs | under 40 s | 68 s in signoff's count on a host loaded by other runs (63 s on an idle host for commit 7e88810): **missed** | CI |
 | coverage, lines / branches | 90% / 90% | 98.7% / 98.1% | CI |
 | mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.346 ns, TNS -15.9 ns (R13, before commit ed33212: -0.497 ns) | CI |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.346 ns, TNS -15.9 ns (-0.497 ns before commit ed33212, R13) | CI |
 | lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.242 / +2.382 ns | CI |
 | shift setup at placement | clean | +15.33 ns | CI |
 | placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,560 | CI |
