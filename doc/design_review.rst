@@ -172,8 +172,9 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        Spread over the corridor's full height it gave 14,074 against 15,349, and cell padding or routability-driven
        placement at best 10,428, for 1.4 ns of placed mclk slack (run R16). Most of what is left is horizontal, in
        the corridor that the bus shares with the rows, so the corridor's met3 tracks are the limit. Layer
-       adjustments cannot add tracks there. Routing stays on the pending list.
-     - runs R12, R13, R16
+       adjustments cannot add tracks there. A second router iteration on R17's global route raised the markers
+       from 414,641 to 424,248, so router time does not help either. Routing stays on the pending list.
+     - runs R12, R13, R16, R17
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,456 gated clocks. Verilator evaluates every one
        at each time step, so the bench runs took 42 to 58 s against 40, and the tree builder balanced 1,280 gated

@@ -40,7 +40,11 @@ figures went into ``runs/signoff.csv``.
      - see below
 
 ``make signoff`` took 11,084 s (3 h 5 min) and exited 1 on the failures below. Without the cap the router would have
-gone on for up to 19 more iterations.
+gone on for up to 19 more iterations. To see whether they would help, the same global route was routed again beside
+the run, at 4 threads and low priority, for two iterations: the first ended with the same 414,641 markers, and the
+second took 1 h 54 min and ended with 424,248 (met1 shorts 249,110, up from 216,253; met3 shorts 18,130, down from
+35,120). The router does not converge on this global route, so further iterations buy nothing until the overflow
+is gone.
 
 .. code-block:: text
 
