@@ -13,7 +13,8 @@ failing test. One has followed: commit ed33212 lets an error-free decoded return
 its own cycle, which the six-queue shortfall of review D9 was traced to. Writing every bookkeeping row's values,
 enables and selects once per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
 route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
-crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17). Placement settings and a
+crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17), and a second router
+iteration raises the markers rather than clearing them (R17). Placement settings and a
 wider spread of the bus clear at most a third of the overflow (R16). `make signoff` ran from a clean clone of the
 frozen RTL to its end in 3 h 5 min with the router capped at one iteration (R17). Before routing, the reworked clock
 trees meet every skew limit at ss and ff and the xclk insertion target; mclk's latest register is 0.64 ns over its
