@@ -53,7 +53,11 @@ Each domain root has a clock mux (``qlm_clock_mux``). The mclk root continues wi
 root clock gate (``qlm_clock_gate``, sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``). The stop
 controller, the mclk reset synchronizer and the ``qdr_cal_ack`` register are on the ungated branch. Every other mclk
 register, the SRAMs included, is behind the gate. Register banks that load together under one enable are clocked
-through local gates of the same cell: the per-queue bookkeeping rows, the cell bus stages and the FIFO storage rows.
+through local gates of the same cell: the cell bus stages and the FIFO storage rows through ``qlm_clock_gate``, and
+the per-queue bookkeeping rows through gates that synthesis inserts. Each bookkeeping row has five field groups, each
+written in the RTL under its own enable, and synthesis turns every enable into one gate with its test enable on
+``scan_en``, 1,280 gates in all. The RTL of the rows therefore holds no gated clock, and its simulation evaluates
+151 gated clocks instead of 1,431.
 
 Resets
 ~~~~~~

@@ -144,14 +144,18 @@ rate.
 Run time
 ~~~~~~~~
 
-A run's time is set by the evaluation of the design, not by the testbench. Verilator checks every gated clock in
-its active region at every time step. With five clock gates in each of the 256 bookkeeping rows the design had 1,456
-gated clocks, and the testbench, the reference model and the agents took about 3% of a run (perf on the workload
-run). The latency run has 14,835 time steps with 1.85 active-region passes each. The steps are the clock edges
-(mclk every 6 ns, lclk every 6.4 ns, xclk every 5 ns) and the SRAM models' output changes 1 ns after a rising edge.
-With one clock gate a row, 432 gated clocks, the runs took about a quarter of the time (second table), but the
-placed design grew by 10,000 cells and its global-route overflow by 43% (run R14), so the rows keep five gates and
-the runs stay over the 40 s target.
+A run's time is set by the evaluation of the design, not by the testbench (about 3% of a run, perf on the workload
+run). Verilator checks every gated clock in its active region at every time step, so the gated clocks of the RTL
+set the cost of a step. The steps are the clock edges (mclk every 6 ns, lclk every 6.4 ns, xclk every 5 ns) and the
+SRAM models' output changes after the edges.
+
+The bookkeeping rows held five ``qlm_clock_gate`` instances each, 1,280 of the RTL's 1,431 gated clocks, and all runs
+took 75.6 s together against the 40 s target. One gate a row with the fields held by enables ran in about a quarter
+of the time, but added 10,315 cells of hold muxes and 43% of global-route overflow (run R14), and was taken back.
+The rows are now written with one enable for each field group, and synthesis turns each enable into a clock gate of
+the same cell with its test enable on ``scan_en`` (``flow/synth.tcl``), so the netlist keeps its five gates a row
+and the RTL has 151 gated clocks. The synthesized netlist has 79,078 cells against 78,217, with the same 16,926
+flops and 1,431 clock gates.
 
 The testbench keeps the number of time steps down in three ways:
 
@@ -165,117 +169,57 @@ The testbench keeps the number of time steps down in three ways:
   round robin issues reads only while a head cache has room and its queue has a backlog, and it is done after 229
   cycles.
 
-The times below were measured with ``build/sb/bench/obj/bench +verilator+seed+1 +test=NAME +period_ns=12`` from
-the project's root (the command in ``run.test=NAME.log.cmd``), one run at a time. The programs before and after
-these changes were run in turn, five times each, and the shortest time is given. The host was shared, so single
-times vary by 10 to 20%. ``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3``, which runs three at
-a time, gave 62 s for all runs before and between 42 and 48 s in three runs after.
+The times below were measured with ``obj/bench +verilator+seed+1 +test=NAME +period_ns=12`` from the project's
+root (the command in ``run.test=NAME.log.cmd``), the programs of both RTL versions in turn, one run at a time, on a
+host with a load of about 6 from a placement run. Both programs give the same figures and the same log apart from
+the run times.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Before (s)
-     - After (s)
+     - Gates in the RTL (s)
+     - Gates from synthesis (s)
    * - workload
-     - 19.7
-     - 18.2
+     - 30.7
+     - 7.9
    * - latency
-     - 1.3
-     - 1.3
+     - 1.8
+     - 0.5
    * - stop_restart
-     - 3.8
-     - 3.5
+     - 3.6
+     - 1.5
    * - reset_mid
-     - 2.3
-     - 2.3
+     - 3.6
+     - 1.3
    * - config
-     - 1.1
-     - 0.9
+     - 1.2
+     - 0.5
    * - secded
-     - 2.5
-     - 2.1
+     - 2.4
+     - 1.0
    * - full_queue
-     - 4.0
-     - 3.0
+     - 4.9
+     - 1.5
    * - exhaust
-     - 3.1
-     - 3.0
-   * - directed_queue
      - 4.6
-     - 3.5
+     - 1.5
+   * - directed_queue
+     - 4.9
+     - 1.5
    * - directed_reset
-     - 4.5
-     - 3.7
+     - 17.7
+     - 8.1
    * - capture
-     - 0.9
+     - 0.3
      - 0.2
    * - all runs
-     - 47.7
-     - 41.7
+     - 75.6
+     - 25.4
 
-The runs stayed over the 40 s target with five clock gates a row because of what they must hold. The backlog fill
-of the workload is 17,408 appends at one an lclk cycle (223 µs), the full queue takes 4,095 appends (52 µs), and the
-two stops take 2,000 cycles each. The hot8, restart and exhaust figures also depend on the random draw. With seeds
-2 and 3, hot8 is 0.817 and 0.881, the restart time 24 and 26 mclk cycles, and the exhaust rate 0.928 and 0.914. The
-part of those runs ahead of the figure cannot move in time without moving the figure, so only their later parts
-were shortened.
-
-The six-queue mix came later. With it and the error-table change, the workload run has 26,175 lclk cycles instead
-of 25,017 (seed 1). Run side by side with the earlier program, four times, it took 0.5 to 1.1 s longer, and 19.5 s
-against 18.4 s at the shortest.
-
-One clock gate a row was tried (run R14) and taken back. Both RTL versions, with the testbench above, were timed with
-the commands of ``run.test=NAME.log.cmd`` one run after another, on a host with a load of about 11 from other jobs,
-so both columns are slower than the shortest times above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Five gates a row (s)
-     - One gate a row (s)
-   * - workload
-     - 21.4
-     - 6.7
-   * - latency
-     - 1.7
-     - 0.3
-   * - stop_restart
-     - 4.5
-     - 1.2
-   * - reset_mid
-     - 3.2
-     - 0.7
-   * - config
-     - 1.1
-     - 0.4
-   * - secded
-     - 2.1
-     - 0.9
-   * - full_queue
-     - 3.8
-     - 1.1
-   * - exhaust
-     - 4.2
-     - 0.9
-   * - directed_queue
-     - 4.3
-     - 1.4
-   * - directed_reset
-     - 5.3
-     - 1.5
-   * - capture
-     - 0.3
-     - 0.1
-   * - all runs
-     - 51.9
-     - 15.2
-
-The DISCARDED_RETURNS phase was then added to directed_reset. It simulates 274 µs. With one gate a row the run took
-5.5 s and all runs 16.6 s, three at a time on a host with a load of about 15. With five gates a row, the RTL kept,
-``signoff run signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 3`` noted 71 s for all runs on a
-host with a load of about 17.
+directed_reset is the longest run after the workload because of its DISCARDED_RETURNS phase, which simulates
+274 µs of 316 lclk reset pulses to carry the counter past 4,096. The workload's backlog fill is 17,408 appends at
+one an lclk cycle (223 µs), the full queue takes 4,095 appends (52 µs), and the two stops take 2,000 cycles each.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~

@@ -27,6 +27,7 @@ set abc_driver sky130_fd_sc_hd__buf_1
 set abc_load_ff 5
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 set pass_buffer {sky130_fd_sc_hd__buf_4 A X}
+set row_gate_cell sky130_fd_sc_hd__sdlclkp_2
 
 # floorplan
 set site unithd

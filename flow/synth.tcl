@@ -12,6 +12,31 @@ foreach master $sram_masters {
 read_slang --top $design_top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
 
+# bookkeeping row clock gates
+# The rows' field registers are written with enables, and each enable becomes one clock gate here, with its test
+# enable on scan_en as in qlm_clock_gate. clockgate works on whole modules, so every other register's enable is
+# turned back into a mux for the pass and found again by synthesis.
+yosys proc
+opt
+select -set row_registers w:u_core.u_book.g_row* %ci1:+\$adffe\[Q\] t:\$adffe %i
+simplemap @row_registers
+select -set row_registers w:u_core.u_book.g_row* %ci1:+\$_DFFE_PN0P_\[Q\] t:\$_DFFE_PN0P_ %i
+dffunmap -ce-only @row_registers %n
+clockgate -pos $row_gate_cell GATE:CLK:GCLK -tie_lo SCE
+yosys rename -enumerate -pattern u_core.u_book.row_gate_% t:$row_gate_cell n:\$auto\$clockgate* %i
+tee -q -o $out/row_gates.txt select -list t:$row_gate_cell n:u_core.u_book.row_gate_* %i
+set row_gate_count 0
+set gate_list [open $out/row_gates.txt r]
+foreach line [split [read $gate_list] \n] {
+  if {$line eq ""} continue
+  connect -port [lindex [split $line /] end] SCE scan_en
+  incr row_gate_count
+}
+close $gate_list
+if {$row_gate_count != 256 * 5} {
+  error "expected five clock gates in each of the 256 rows, found $row_gate_count"
+}
+
 # generic synthesis, then flops and logic mapped at the slow corner
 synth -top $design_top -flatten -noabc
 opt -purge

@@ -193,7 +193,6 @@ module qlm_core
   qlm_queue_book u_book (
     .clock                (clock),
     .reset_n              (reset_n),
-    .test_enable          (test_enable),
     .lookup_enable        (lookup_enable),
     .lookup_queue         (lookup_queue),
     .enqueue_row          (enqueue_row),

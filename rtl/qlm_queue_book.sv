@@ -3,7 +3,6 @@ module qlm_queue_book
 (
   input  logic              clock,
   input  logic              reset_n,
-  input  logic              test_enable,
 
   input  logic [255:0]      lookup_enable,
   input  logic [7:0]        lookup_queue,
@@ -477,14 +476,14 @@ module qlm_queue_book
     end
   end
 
-  // rows, one local clock gate per field group
+  // rows, one enable per field group, which synthesis turns into a clock gate
   for (genvar queue = 0; queue < 256; queue++) begin : g_row
     logic       enqueue_hit;
-    logic       flags_clock;
-    logic       backlog_clock;
-    logic       count_clock;
-    logic       fetch_clock;
-    logic       head_clock;
+    logic       flags_enable;
+    logic       backlog_enable;
+    logic       count_enable;
+    logic       fetch_enable;
+    logic       head_enable;
     logic       valid;
     logic       high_nonzero;
     logic [6:0] low;
@@ -506,83 +505,56 @@ module qlm_queue_book
     assign return_hit = writes.returned && select_row(write_return_select, queue);
     assign pop_hit = writes.pop && select_row(write_pop_select, queue);
 
-    qlm_clock_gate u_flags_gate (
-      .clock       (clock),
-      .enable      (enqueue_hit && writes.flags),
-      .test_enable (test_enable),
-      .gated_clock (flags_clock)
-    );
+    assign flags_enable = enqueue_hit && writes.flags;
+    assign backlog_enable = (enqueue_hit && writes.backlog) || take_hit;
+    assign count_enable = (enqueue_hit && writes.count) || return_hit || pop_hit;
+    assign fetch_enable = take_hit || return_hit;
+    assign head_enable = pop_hit;
 
-    qlm_clock_gate u_backlog_gate (
-      .clock       (clock),
-      .enable      ((enqueue_hit && writes.backlog) || take_hit),
-      .test_enable (test_enable),
-      .gated_clock (backlog_clock)
-    );
-
-    qlm_clock_gate u_count_gate (
-      .clock       (clock),
-      .enable      ((enqueue_hit && writes.count) || return_hit || pop_hit),
-      .test_enable (test_enable),
-      .gated_clock (count_clock)
-    );
-
-    qlm_clock_gate u_fetch_gate (
-      .clock       (clock),
-      .enable      (take_hit || return_hit),
-      .test_enable (test_enable),
-      .gated_clock (fetch_clock)
-    );
-
-    qlm_clock_gate u_head_gate (
-      .clock       (clock),
-      .enable      (pop_hit),
-      .test_enable (test_enable),
-      .gated_clock (head_clock)
-    );
-
-    always_ff @(posedge flags_clock or negedge reset_n) begin
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         valid <= 1'b0;
         high_nonzero <= 1'b0;
-      end else begin
+      end else if (flags_enable) begin
         {valid, high_nonzero} <= values.flags_value;
       end
     end
 
-    always_ff @(posedge backlog_clock or negedge reset_n) begin
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         low <= '0;
         borrow <= 1'b0;
-      end else begin
+      end else if (backlog_enable) begin
         {low, borrow} <= take_hit ? values.take_value : values.backlog_value;
       end
     end
 
-    always_ff @(posedge count_clock or negedge reset_n) begin
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         count <= '0;
-      end else if (pop_hit) begin
-        count <= values.pop_count;
-      end else if (enqueue_hit && writes.count) begin
-        count <= values.count_value;
-      end else begin
-        count <= values.return_count;
+      end else if (count_enable) begin
+        if (pop_hit) begin
+          count <= values.pop_count;
+        end else if (enqueue_hit && writes.count) begin
+          count <= values.count_value;
+        end else begin
+          count <= values.return_count;
+        end
       end
     end
 
-    always_ff @(posedge fetch_clock or negedge reset_n) begin
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         fetching <= 1'b0;
-      end else begin
+      end else if (fetch_enable) begin
         fetching <= take_hit || values.return_fetching;
       end
     end
 
-    always_ff @(posedge head_clock or negedge reset_n) begin
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         head <= '0;
-      end else begin
+      end else if (head_enable) begin
         head <= values.pop_head;
       end
     end
