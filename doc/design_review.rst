@@ -176,15 +176,16 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        from 414,641 to 424,248, so router time does not help either. Routing stays on the pending list.
      - runs R12, R13, R16, R17
    * - D11
-     - Five clock gates in each of the 256 bookkeeping rows made 1,456 gated clocks. Verilator evaluates every one
-       at each time step, so the bench runs took 42 to 58 s against 40, and the tree builder balanced 1,280 gated
-       branches of two to eight registers.
+     - Five clock gates in each of the 256 bookkeeping rows made 1,431 gated clocks in the RTL. Verilator evaluates
+       every one at each time step, so the bench runs took 42 to 76 s against 40, and the tree builder balanced
+       1,280 gated branches of two to eight registers.
      - minor
-     - None kept. One clock gate a row, the fields held by enables, gave 432 gated clocks and runs of 15.2 s against
-       51.9 s timed the same way, but 10,315 cells more (mostly hold muxes), 15,598 tracks of global-route overflow
-       against 10,880 (run R13) and placed mclk -1.56 ns against -0.50 (run R14), so the rows keep five gates and
-       the bench its run time over the target.
-     - bench run time in doc/verification.rst; runs R13, R14
+     - Fixed. The rows are written with one enable for each field group, and synthesis turns each enable into a
+       gate of the same cell with its test enable on scan_en, so the netlist keeps five gates a row and the RTL has
+       151 gated clocks. All runs took 25.4 s against 75.6 s on one host. One gate a row with the fields held by
+       enables had been tried first and taken back, as it added 10,315 cells of hold muxes, 15,598 tracks of
+       global-route overflow against 10,880 (run R13) and placed mclk -1.56 ns against -0.50 (run R14).
+     - bench run time in doc/verification.rst; runs R13, R14, R19
    * - D12
      - Twelve to sixteen backlogged queues requested in random order each pass dequeue at 0.95 to 0.98 with the D9
        fix, against the full rate that the interface promises. The four-entry table of parked continuations
