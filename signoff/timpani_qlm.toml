@@ -98,10 +98,10 @@ reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's r
 
 # The lclk and xclk chains end on their own flops, while the SDC bounds every scan_out on mclk in func mode.
 # Each chain ends on a flop that stays known after reset (flow/scan_stitch.tcl), chosen near the chain's end, so
-# the names below follow the placement; these are the ends on the placement of this RTL (runs R13, R15).
+# the names below follow the placement; these are the ends on the placement of this RTL (run R19).
 [[crossing]]
 scheme = "other"
-from = ["u_enqueue_fifo.u_write_response.state[0]", "u_request_fifo.u_write_response.wait_count[0]", "cb_out_valid"]
+from = ["u_return_fifo.u_read_response.wait_count[0]", "u_request_fifo.u_write_response.wait_count[1]", "u_xclk_reset.second_stage"]
 to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
