@@ -58,8 +58,11 @@ document. Every run ends with the pointer conservation check of the interface do
        every queue, whose pops meet the refill started by the first. The backlogged mix fills every queue to 68
        elements and requests each once a pass. The six-queue mix then tops six of those queues, drawn from at
        least two groups of 16, up to 96 and requests each once a pass, with the appends going to the same six.
-       Once the round robin has refilled the head caches, four requests in a row to every queue must each return
-       within 14 lclk cycles
+       After the rate figures every queue is filled to a backlog of 128, which carries, and requested down to a
+       length of 63, which borrows and leaves the fold to a fold slot. The queues are filled one at a time, one
+       of each group in turn, while the filled ones are requested, and the pops that leave fewer than 64
+       elements check the length field exactly. Once the round robin has refilled the head caches, four
+       requests in a row to every queue must each return within 14 lclk cycles
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
@@ -166,8 +169,8 @@ The testbench keeps the number of time steps down in three ways:
   no logic with the other domains. It runs at 10 ns in the workload, latency, stop_restart, reset_mid and exhaust
   runs, and the workload gives the power activity.
 - The refill probe of the workload starts once no QDR read has been issued for 32 mclk cycles, at most 400. The
-  round robin issues reads only while a head cache has room and its queue has a backlog, and it is done after 229
-  cycles.
+  round robin issues reads only while a head cache has room and its queue has a backlog, and it is done after 309
+  cycles behind the carry and borrow phase, against 161 before that phase was added.
 
 The times below were measured with ``obj/bench +verilator+seed+1 +test=NAME +period_ns=12`` from the project's
 root (the command in ``run.test=NAME.log.cmd``), the programs of both RTL versions in turn, one run at a time, on a
@@ -221,12 +224,18 @@ directed_reset is the longest run after the workload because of its DISCARDED_RE
 274 µs of 316 lclk reset pulses to carry the counter past 4,096. The workload's backlog fill is 17,408 appends at
 one an lclk cycle (223 µs), the full queue takes 4,095 appends (52 µs), and the two stops take 2,000 cycles each.
 
+The workload's carry and borrow phase makes 16,188 appends and 17,664 requests in 18,552 lclk cycles (237 µs).
+Each queue needs 69 pops to go from 132 elements to 63, so the request port sets its length. In the bench check of
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench`` the workload run took 14.1 s with the phase and
+7.3 s without it, and the times of the eleven runs added up to 32.5 s against 23.6 s.
+
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The mutants drawn by ``signoff`` that no run catches are listed with the reason. The first four are of the main
 draw, in which 26 of 30 are caught, and the last two of the control draw, in which 18 of 20 are caught. The
-DISCARDED_RETURNS phase of directed_reset catches the counter's bit-12 adder stuck at 0.
+DISCARDED_RETURNS phase of directed_reset catches the counter's bit-12 adder stuck at 0, and the carry and borrow
+phase of the workload catches the borrow flag of row 99 left unwritten by its own borrow.
 
 .. list-table::
    :header-rows: 1

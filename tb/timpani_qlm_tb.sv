@@ -396,7 +396,7 @@ module timpani_qlm_tb;
           if (scoreboard.available(q) > deq_floor) return q;
         end
       end
-      // every queue once in each pass, in a new order each pass
+      // every queue above the floor once in each pass, in a new order each pass
       DEQ_PASSES: begin
         if (deq_queues.size() == 0) return -1;
         for (int i = 0; i <= deq_queues.size(); i++) begin
@@ -406,7 +406,7 @@ module timpani_qlm_tb;
             deq_pass.shuffle();
           end
           q = deq_pass.pop_front();
-          if (scoreboard.available(q) > 0) return q;
+          if (scoreboard.available(q) > deq_floor) return q;
         end
       end
       DEQ_FIXED: return deq_fixed_queue;
@@ -1048,6 +1048,67 @@ module timpani_qlm_tb;
     bench_note($sformatf("mix %s: queues%s, shortest backlog %0d", mix, names, shortest));
   endtask
 
+  // Each queue is filled to a backlog of 128, which carries, and requested down to 63, which borrows.
+  // No append reaches it again, so a fold slot folds the borrow, and the pops that leave fewer than 64
+  // elements have their length field checked exactly. The queues are filled one at a time, one of each
+  // group in turn, while the filled ones are requested.
+  task automatic carry_and_borrow();
+    int order [$];
+    int peak [ALL_QUEUES];
+    int next = 0;
+    int waited = 0;
+    int passed = 0;
+    string missed = "";
+    longint start = lcycle;
+    longint no_candidate = stall_no_candidate;
+    longint request_ready = stall_request_ready;
+    longint no_grant = stall_no_grant;
+
+    for (int k = 0; k < ALL_QUEUES; k++) order.push_back((k % 16) * 16 + k / 16);
+    grant_policy = GRANT_ALWAYS;
+    fill_target = 4 + 128;
+    fill_next = 0;
+    deq_floor = 63;
+    enq_queues = '{order[next++]};
+    deq_queues.delete();
+    deq_pass.delete();
+    enq_mode = ENQ_FILL;
+    deq_mode = DEQ_PASSES;
+
+    // fill one queue, request the filled ones
+    while (enq_queues.size() > 0 || deq_queues.size() > 0) begin
+      if (waited++ > 40000) bench_fail($sformatf("carry and borrow did not complete, %0d queues filled", next));
+      if (enq_queues.size() > 0 && scoreboard.length(enq_queues[0]) >= fill_target) begin
+        peak[enq_queues[0]] = scoreboard.length(enq_queues[0]);
+        deq_queues.push_back(enq_queues[0]);
+        enq_queues.delete();
+        if (next < ALL_QUEUES) enq_queues.push_back(order[next++]);
+      end
+      for (int i = deq_queues.size() - 1; i >= 0; i--) begin
+        if (scoreboard.available(deq_queues[i]) <= deq_floor) deq_queues.delete(i);
+      end
+      @(posedge lclk);
+    end
+    bench_note($sformatf("carry and borrow: cycles without a command %0d, without a request %0d, pp_dreq_ready low %0d",
+                         stall_no_grant - no_grant, stall_no_candidate - no_candidate, stall_request_ready - request_ready));
+    quiesce();
+    deq_floor = 0;
+
+    // A length of 132 holds a backlog of at least 128, as a head cache and its fetch hold at most four.
+    // A length of 63 holds a backlog below 64.
+    for (int q = 0; q < ALL_QUEUES; q++) begin
+      if (peak[q] >= 4 + 128 && scoreboard.length(q) <= 63) passed++;
+      else missed = {missed, $sformatf(" %0d (%0d to %0d)", q, peak[q], scoreboard.length(q))};
+    end
+    bench_note($sformatf("%0d of %0d queues carried past a backlog of 128 and borrowed below 64 in %0d lclk cycles",
+                         passed, ALL_QUEUES, lcycle - start));
+    if (passed != ALL_QUEUES) bench_fail($sformatf("queues without a carry and a borrow:%s", missed));
+
+    // the last borrows take a fold slot each, one in 16 mclk cycles
+    wait_mclk(16 * 16 + 32);
+    conservation("after every queue carried and borrowed");
+  endtask
+
   task automatic test_workload();
     int hot [$];
     int backlog [$];
@@ -1122,6 +1183,8 @@ module timpani_qlm_tb;
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
     $display("FIGURE dequeue_rate %0.4f", dequeue_rate_low);
     conservation("after the workload");
+
+    carry_and_borrow();
 
     // A full drain would take as long as the fill. Every queue instead gets a burst of requests,
     // whose pops meet the refill that the first one started, and a sample is then emptied in turn.
