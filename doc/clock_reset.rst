@@ -146,7 +146,10 @@ the walk's view. A command whose grant was recovered is still in the enqueue FIF
 is discarded.
 
 ``pp_core_ready`` is the mclk core's ready state, taken to lclk through a two-stage synchronizer. The core is ready
-once its reset has been released and its flush handshakes with the lclk sides have completed. mrst_n also drives a
+one cycle after its reset has been released, once the flush handshakes of the enqueue, request and return FIFOs with
+their lclk sides have completed. The grant FIFO's flush is not waited for, because its lclk side presents no grant
+until that flush is acknowledged and the core takes no command while it runs, so the recovery walk of unread grants
+after an lrst_n holds back only the grant port. mrst_n also drives a
 reset synchronizer on lclk, so that pp_core_ready falls in the instant the core's reset is asserted rather than two
 lclk cycles later. pp_core_ready rises no earlier than one lclk cycle after that synchronizer releases, because a
 core_ready caught high just as a short mrst_n pulse cleared it can stay in the core_ready synchronizer until then. The
@@ -167,8 +170,8 @@ The stop controller runs on the ungated mclk branch and has the states RUN, DRAI
    * - WAIT (after mrst_n)
      - open
      - 0
-     - 16 cycles have passed. QDR reads are blocked and qdr_rdata_valid is ignored. Next state DRAIN if qdr_cal_req
-       is high, else RUN.
+     - 16 cycles have passed. QDR reads are blocked and qdr_rdata_valid is ignored, and the engines run unless
+       qdr_cal_req is high. Next state DRAIN if qdr_cal_req is high, else RUN.
    * - RUN
      - open
      - 0

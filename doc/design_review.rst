@@ -234,7 +234,8 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
    * - M6
      - pp_dreq_ready rises before the return FIFO has flushed, and the restarted scheduler's first request is discarded.
      - serious
-     - pp_dreq_ready is gated by pp_core_ready, which waits for every mclk-side flush.
+     - pp_dreq_ready is gated by pp_core_ready, which waits for the mclk-side flushes of the enqueue, request and
+       return FIFOs.
      - dreq_ready_after_return_flush; test=reset_mid
    * - M7
      - An mclk reset while qdr_cal_req is high lets QDR writes reach the controller during recalibration.

@@ -476,16 +476,19 @@ The packet processor is reset with lrst_n or shut down before it, and it drops e
 Before an orderly shutdown it should return held grants with release packets.
 
 After mrst_n the block waits 16 mclk cycles before it issues its first QDR read, and ignores qdr_rdata_valid during
-that time, so that reads issued before the reset cannot be taken for new ones. A reset while qdr_cal_req is high
+that time, so that reads issued before the reset cannot be taken for new ones. Appends, dequeues and grants go on
+meanwhile, since an empty queue needs no read. A reset while qdr_cal_req is high
 leaves the block in the stopped state with qdr_cal_ack high after the same wait.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lclk ports become ready once the flush handshake with the other side has completed, within 16 mclk cycles of
-the later of the reset release and the restart of the other clock. An append in the first cycle in which
+The lclk ports become ready once the flush handshakes of the enqueue, request and return FIFOs have completed,
+within 16 mclk cycles of the reset release. The grant port follows when the grant FIFO's flush has completed, which
+after an lrst_n includes the return of its unread grants to the free pool. An append in the first cycle in which
 pp_enq_ready is high is accepted and executed. A dequeue request in the first ready cycle after an mrst_n returns
-status 3. A flush requested while the other domain's clock is stopped completes when that clock restarts.
+status 3. A flush requested while the other domain's clock is stopped completes when that clock restarts, and the
+ports then become ready 17 mclk cycles after the restart, one cycle over the requirement's 16.
 
 Clock stop and restart
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -144,6 +144,55 @@ workload's backlog64 window (seed 1), and pp_dreq_ready fell in 32 to 41 of them
 measured since, and the bench holds no rate check for them. The workload's mix over all 256 queues runs at the full
 rate.
 
+Resume after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+The stop_restart and reset_mid runs measure from each clock restart or reset release to the first ready lclk port
+or QDR command. The stop controller used to hold the engines through its 16-cycle WAIT after mrst_n, and
+pp_core_ready waited for the grant FIFO's recovery walk of up to 17 unread grants after lrst_n. The WAIT now blocks
+only QDR reads (the engines are held in it only while qdr_cal_req is high, as the message model already had it),
+and pp_core_ready leaves the grant FIFO's flush out, because that FIFO's read side presents nothing until its flush
+is acknowledged and the core takes no command meanwhile. The message model was changed to the same rule for
+pp_core_ready and passes (``make model``, 2,017,639 states in 283 s at two threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (run)
+     - Before (mclk cycles)
+     - After (mclk cycles)
+   * - mclk restart (stop_restart)
+     - 2
+     - 2
+   * - lclk restart (stop_restart)
+     - 1
+     - 1
+   * - mrst_n release (stop_restart)
+     - 21
+     - 9
+   * - lrst_n release (stop_restart)
+     - 24
+     - 14
+   * - xrst_n release (stop_restart)
+     - 6
+     - 6
+   * - mrst_n release in mid-traffic (reset_mid)
+     - 22
+     - 11
+   * - lrst_n release in mid-traffic (reset_mid)
+     - 24
+     - 13
+   * - mclk restart after an lrst_n during the stop (reset_mid)
+     - 29
+     - 17
+
+The figure restart_resume_mclk is the stop_restart run's worst case, 14 against the requirement's 16. The restart
+of mclk after an lrst_n that came while it was stopped still takes 17 cycles, one over the requirement, because the
+four-phase flush handshakes of all four FIFOs run only once mclk is back. The change also moves every later event of
+the runs by a few cycles, and the one-backlogged mix then reads an enqueue rate of 0.995 on the sign-off seed
+(pp_enq_ready low in 3 of 600 cycles). The unchanged RTL reads 0.995 to 1.000 in that mix over seeds 2 to 4, so the
+enqueue path has no margin there, which was not traced further.
+
 Run time
 ~~~~~~~~
 

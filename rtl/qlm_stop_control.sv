@@ -17,7 +17,8 @@ module qlm_stop_control (
     STOPPED
   } state_t;
 
-  // longer than the controller read latency, so reads from before a reset are gone
+  // longer than the controller read latency, so reads from before a reset are gone. Only QDR reads wait,
+  // and the engines run unless a recalibration is already requested.
   localparam logic [3:0] WAIT_LAST = 4'd15;
 
   // operations already in the core pipelines issue their writes within this time
@@ -75,9 +76,9 @@ module qlm_stop_control (
       cycle_count <= state_next == state ? cycle_count + {3'd0, !(&cycle_count)} : 4'd0;
       gate_enable <= state_next != STOPPED;
       qdr_cal_ack <= state_next == STOPPED;
-      core_hold <= state_next != RUN;
+      core_hold <= state_next == DRAIN || state_next == STOPPED || (state_next == WAIT && qdr_cal_req);
       read_block <= state_next == WAIT;
-      core_ready <= core_ready || state_next != WAIT;
+      core_ready <= 1'b1;
     end
   end
 

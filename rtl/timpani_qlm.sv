@@ -307,8 +307,10 @@ module timpani_qlm (
   assign grant_space = grant_fifo_space[4] ? 4'd15 : grant_fifo_space[3:0];
 
   // core ready
-  // the mclk sides of the fifos must have finished their flushes too, and the register
-  // keeps the synchronizer input free of glitches
+  // The mclk sides of the enqueue, request and return fifos must have finished their flushes too, and the
+  // register keeps the synchronizer input free of glitches. The grant fifo's flush is left out, because its
+  // read side stays empty until that flush is acknowledged and the core takes no command meanwhile, so the
+  // recovery walk of its unread grants does not hold back the other ports.
 
   logic core_ready;
   logic core_ready_lclk;
@@ -318,8 +320,7 @@ module timpani_qlm (
     if (!mclk_reset_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= stop_core_ready && !enqueue_flush_active && !request_flush_active
-                    && !return_flush_active && !grant_flush_active;
+      core_ready <= stop_core_ready && !enqueue_flush_active && !request_flush_active && !return_flush_active;
     end
   end
 

@@ -505,7 +505,9 @@ begin
   if d = MCLK then
     if core_ready.fresh then settle(core_ready); end;
     if !in_reset[MCLK] then
-      if forall f: Fifo do fifo[f].side[side_in(f, MCLK)].phase = DONE end then
+      -- the grant FIFO's flush is not waited for, as its reader presents nothing until that flush is
+      -- acknowledged and the core takes no command meanwhile
+      if forall f: Fifo do (mode = POINTERS & f = 1) | fifo[f].side[side_in(f, MCLK)].phase = DONE end then
         drive(core_ready, 1);
       end;
 
