@@ -206,6 +206,16 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
      - None yet. It needs a long run of dequeues with few appends, which the workload's mixes, appending at the
        full rate, do not reach.
      - a bench variant with dequeues only, measured and not kept as a run
+   * - D14
+     - Traffic resumed 21 mclk cycles after an mrst_n release and 24 after an lrst_n release, against 16. The stop
+       controller held the engines for its whole WAIT, although only QDR reads must wait, and pp_core_ready waited
+       for the grant FIFO's walk of its unread grants.
+     - moderate
+     - Fixed. The WAIT holds the engines only while qdr_cal_req is high, and pp_core_ready waits for the enqueue,
+       request and return FIFOs' flushes only, since the grant FIFO's read side presents nothing until its flush is
+       acknowledged. Resume is 9 and 14 cycles. An mclk restart after an lrst_n that came during the stop still
+       takes 17 cycles.
+     - test=stop_restart, test=reset_mid; messages model
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious
