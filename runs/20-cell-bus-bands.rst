@@ -62,7 +62,8 @@ tile):
 .. image:: 20-global-route-congestion.png
 
 The placed mclk slack moved by 1.2 ns to -1.76 ns, outside the -0.60 ns bound that CI holds at placement, on paths
-that do not touch the bus (the worst runs from the prefetcher's group pick). Placed slack moves by that much between
+that do not touch the bus (the worst runs from the pop write enable to the group copies of the row values; R19's
+worst runs from the prefetcher's return drop flag to the QDR tag FIFO). Placed slack moves by that much between
 placements of similar netlists, so the change was not taken to main on this one run. Not done: detailed routing,
 which does not converge with thousands of tracks of overflow (R17), a wider north strip for the high band, and a
 second placement of the bands to separate the slack from the placement's noise.
