@@ -191,7 +191,13 @@ of mclk after an lrst_n that came while it was stopped still takes 17 cycles, on
 four-phase flush handshakes of all four FIFOs run only once mclk is back. The change also moves every later event of
 the runs by a few cycles, and the one-backlogged mix then reads an enqueue rate of 0.995 on the sign-off seed
 (pp_enq_ready low in 3 of 600 cycles). The unchanged RTL reads 0.995 to 1.000 in that mix over seeds 2 to 4, so the
-enqueue path has no margin there, which was not traced further.
+enqueue path has no margin there. A monitor in a scratch build of the sign-off seed traced the lost cycles to the
+free-pointer manager's stall. While the backlog fill appends to empty queues, each append frees the queue's old
+tail, and with the backlogged queue's return frees about 0.99 pointers a cycle enter an input buffer that pops one.
+The stall at more than four buffered pointers, registered and overshooting by two or three cycles, took 21 mclk
+cycles in nine bursts against 11.7 spare cycles, and the enqueue FIFO, whose synchronizers hold about 7 of its 16
+entries, ran full three times. A stall level of 8 removed every stall on that seed, but the input buffer's worst
+case at that level has not been counted, so the RTL keeps 4.
 
 Run time
 ~~~~~~~~
