@@ -30,6 +30,37 @@ estimate_parasitics -placement
 repair_design
 # a cloned register would hang off its scan chain
 repair_timing -setup -max_passes $setup_repair_passes -skip_gate_cloning
+
+# rebuffer chains
+# repair_timing can string dozens of small buffers in series on one path and then fail on it (41 in a row
+# once, 7.5 ns of the -1.41 ns path), so every rebuffer that drives only another rebuffer is taken out and
+# the timing repaired again
+proc rebuffer_chain_links {} {
+  set links {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      lappend links [$inst getName]
+    }
+  }
+  return $links
+}
+set links [rebuffer_chain_links]
+puts "place: [llength $links] rebuffers drive only another rebuffer"
+if {[llength $links]} {
+  remove_buffers {*}$links
+  repair_design
+  repair_timing -setup -max_passes $setup_repair_passes -skip_gate_cloning
+  puts "place: [llength [rebuffer_chain_links]] rebuffers drive only another rebuffer after the second repair"
+}
 set_placement_padding -masters $padding_tie_cell -left 1 -right 1
 detailed_placement
 global_connect
