@@ -39,6 +39,11 @@ write forwarded, which the RTL assertions check against the entry that hits. The
 errors are left out. Two queues cannot reach a four-way bank collision or a hand-off starved behind other queues'
 fetches, so those two rules rest on analysis.
 
+After the change to the stop controller's WAIT and to pp_core_ready, ``make model`` ran on a host loaded by two flow
+runs. messages.m passed (2,017,639 states in 283 s at two threads). pipeline.m did not finish its liveness check
+within the 300 s limit at two or at four threads, so it counts as failed in that run. The change lies outside what
+pipeline.m models, as core_hold and resets are left out of it, and pipeline.m itself is unchanged.
+
 Each counterexample became a written case in ``tests/cases/`` and a row of the review table.
 
 Testbench

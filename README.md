@@ -12,7 +12,9 @@ The design is **not signed off**. The RTL and the testbench are complete at full
 failing test. One has followed: commit ed33212 lets an error-free decoded return give its error-table place back in
 its own cycle, which the six-queue shortfall of review D9 was traced to. A second, commit a23a648, writes the
 bookkeeping rows with one enable for each field group and lets synthesis insert their clock gates, so the netlist
-keeps its gates and the bench runs fit their 40 s target (review D11). Writing every bookkeeping row's values,
+keeps its gates and the bench runs fit their 40 s target (review D11). A third, commit 5bf303d, lets the engines run
+during the stop controller's wait after mrst_n and takes the grant FIFO's recovery walk out of pp_core_ready, which
+brings the resume after a reset from 24 to 14 mclk cycles (review D14). Writing every bookkeeping row's values,
 enables and selects once per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
 route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
 crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17), and a second router
@@ -24,30 +26,30 @@ trees meet every skew limit at ss and ff and the xclk insertion target; mclk's l
 
 ## Targets and results
 
-Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit bba72a4 with an
-empty HOME, which has this RTL and testbench. Layout figures name their run in `runs/`: R17 is `make signoff` on the frozen RTL,
+Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 4a2e90a with an
+empty HOME, which has this RTL, testbench and flow. Layout figures name their run in `runs/`: R17 is `make signoff` on the frozen RTL,
 before the error-table fix and with the previous clock trees, to GDS and the whole sign-off run, and
 `runs/signoff.csv` holds its figures; R18 is this RTL's CI placement with the present clock trees, through global
 route.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| enqueue rate, lowest over the mixes | at least 0.999 | 1.000 | test=workload |
-| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.894 (eight hot queues; 0.819 before commit ed33212): **missed** | test=workload, CI |
-| dequeue rate, six backlogged queues in random order | at least 0.999 | 0.953 (0.93 to 0.97 over seeds 1 to 3; 0.86 before commit ed33212): **missed** (review D12) | test=workload, CI |
+| enqueue rate, lowest over the mixes | at least 0.999 | 0.995 in the one-backlogged mix (1.000 before commit 5bf303d on this seed, 0.995 to 1.000 over seeds 2 to 4): **missed** | test=workload, CI |
+| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.902 (eight hot queues; 0.859 to 0.913 over seeds 2 to 4): **missed** | test=workload, CI |
+| dequeue rate, six backlogged queues in random order | at least 0.999 | 0.955 (0.963 to 0.997 over seeds 2 to 4): **missed** (review D12) | test=workload, CI |
 | dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 1.000 / 1.000 / 1.000 | test=workload |
-| dequeue rate, one backlogged queue | listed miss (review R1) | 0.178 | test=workload |
+| dequeue rate, one backlogged queue | listed miss (review R1) | 0.180 | test=workload |
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
-| resume after a restart or reset | at most 16 mclk | 24 (21 to 26 over seeds): **missed** | test=stop_restart |
+| resume after a restart or reset | at most 16 mclk | 14 (24 before commit 5bf303d); 17 for an mclk restart after an lrst_n during the stop: **missed** in that case | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 38.0 s of CPU time over the eleven runs on a host loaded by two flow runs, and signoff notes no overrun (75.6 s before commit a23a648) | CI |
+| bench run time, all runs | under 40 s | 35.7 s (signoff's rtl_simulation_s) on a host loaded by two flow runs (75.6 s before commit a23a648) | CI |
 | coverage, lines / branches | 90% / 90% | 98.7% / 98.3% | CI |
 | mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.595 ns, TNS -41.5 ns (-0.346 ns before commit a23a648) | CI |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.656 / +2.374 ns | CI |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.405 ns, TNS -30.2 ns (-1.413 ns before the rebuffer chains were taken out, R21) | CI |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.313 / +2.367 ns | CI |
 | shift setup at placement | clean | +15.33 ns | CI |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 86,335 | CI |
-| utilization after placement | 46% at the start | 50.7% | CI |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,843 | CI |
+| utilization after placement | 46% at the start | 50.6% | CI |
 | mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 3.64 / 4.14 ns, skew 0.50 (0.23 at ff): insertion **missed** | R18 |
 | lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.30 / 2.63 ns, 0.33 | R18 |
 | xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.91 / 3.15 / 3.08 ns, 0.24 | R18 |
@@ -71,11 +73,12 @@ reset, and `make signoff` from a clean clone through GDS, the whole sign-off run
 (R17).
 Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10, R16), mclk insertion
 (R18), the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
-the resume time after a reset, and the sign-off items that follow from the routing.
+the enqueue rate's margin in the one-backlogged mix, the resume after an mclk restart that follows an lrst_n during
+the stop (17 against 16 cycles), and the sign-off items that follow from the routing.
 
 Known weaknesses: `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions are
-checked in a separate build; placed WNS moves by up to 1.5 ns between placements of similar netlists, and the CI placement's mclk slack is 5 ps inside its bound; the main
-mutant score is at its bar, and the six survivors' reasons are in doc/verification.rst; the bench's CPU time is 2 s
+checked in a separate build; placed WNS moves by up to 1.5 ns between placements of similar netlists, and the CI placement's mclk slack is 0.2 ns inside its bound; the main
+mutant score is at its bar, and the six survivors' reasons are in doc/verification.rst; the bench's run time is 4.3 s
 under its target on a loaded host; the IR feed points in
 `signoff/timpani_qlm.toml` are a list generated from one run's database (`scripts/power_sources.tcl`) and must be
 generated again whenever synthesis changes the die, or the ir check fails as it did in R17; the scan-out crossing
