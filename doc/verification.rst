@@ -41,8 +41,8 @@ fetches, so those two rules rest on analysis.
 
 After the change to the stop controller's WAIT and to pp_core_ready, ``make model`` ran on a host loaded by two flow
 runs. messages.m passed (2,017,639 states in 283 s at two threads). pipeline.m did not finish its liveness check
-within the 300 s limit at two or at four threads, so it counts as failed in that run. The change lies outside what
-pipeline.m models, as core_hold and resets are left out of it, and pipeline.m itself is unchanged.
+within the 300 s limit at two or at four threads, so it failed in those runs, and passed alone at six threads with
+one flow run beside it (645,712 states in 233 s). Both models are near the five-minute limit on a shared host.
 
 Each counterexample became a written case in ``tests/cases/`` and a row of the review table.
 
