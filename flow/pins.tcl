@@ -18,9 +18,11 @@ proc ports_on_edge {edge} {
 }
 
 # Spread the edge's pins evenly between two points, on the layer's tracks and in bus order.
-proc place_edge_pins {edge from to {slots 0}} {
+proc place_edge_pins {edge from to {slots 0} {names {}}} {
   global pin_layer_horizontal pin_layer_vertical core_x2 core_y2 margin_x margin_y
-  set names [ports_on_edge $edge]
+  if {![llength $names]} {
+    set names [ports_on_edge $edge]
+  }
   if {$edge in {top bottom}} {
     set layer $pin_layer_vertical
     set size {0.28 1.0}
@@ -57,6 +59,24 @@ set corridor_bottom [expr {$south_floor + $cache_height}]
 set qdr_gap_center [expr {($qdr_gap_west + $qdr_gap_east) / 2.0}]
 place_edge_pins bottom [expr {$qdr_gap_center - $qdr_pin_span / 2.0}] [expr {$qdr_gap_center + $qdr_pin_span / 2.0}]
 place_edge_pins top [expr {$core_x1 + $core_width * 0.1}] [expr {$core_x2 - $core_width * 0.1}]
-set cell_bus_slots [llength [ports_on_edge left]]
-place_edge_pins left $corridor_bottom $north_bottom $cell_bus_slots
-place_edge_pins right $corridor_bottom $north_bottom $cell_bus_slots
+# The bus is shared out over the three horizontal channels: its low bits run through the south strip, its high
+# bits through the north strip and the rest, with valid, xclk and xrst_n, through the corridor.
+proc bus_bands {edge} {
+  global cell_bus_strip_bits
+  set names [ports_on_edge $edge]
+  set data [lsearch -all -inline -glob $names *_data*]
+  set others [lsearch -all -inline -not -glob $names *_data*]
+  set count [llength $data]
+  set south [lrange $data 0 [expr {$cell_bus_strip_bits - 1}]]
+  set north [lrange $data [expr {$count - $cell_bus_strip_bits}] end]
+  set middle [concat [lrange $data $cell_bus_strip_bits [expr {$count - $cell_bus_strip_bits - 1}]] $others]
+  return [list $south $middle $north]
+}
+set strip_margin 20.0
+set middle_slots [llength [lindex [bus_bands left] 1]]
+foreach edge {left right} {
+  lassign [bus_bands $edge] south middle north
+  place_edge_pins $edge [expr {$core_y1 + $strip_margin}] [expr {$south_floor - $strip_margin}] 0 $south
+  place_edge_pins $edge $corridor_bottom $north_bottom $middle_slots $middle
+  place_edge_pins $edge [expr {$north_top + $strip_margin}] [expr {$core_y2 - $strip_margin}] 0 $north
+}

@@ -98,10 +98,10 @@ reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's r
 
 # The lclk and xclk chains end on their own flops, while the SDC bounds every scan_out on mclk in func mode.
 # Each chain ends on a flop that stays known after reset (flow/scan_stitch.tcl), chosen near the chain's end, so
-# the names below follow the placement; these are the ends on the placement of this RTL (run R21).
+# the names below follow the placement; these are the ends on the placement of this RTL and floorplan (run R22).
 [[crossing]]
 scheme = "other"
-from = ["u_enqueue_fifo.u_write_response.state[0]", "u_request_fifo.u_write_response.request_synced", "cb_out_valid"]
+from = ["u_enqueue_fifo.u_write_response.wait_count[0]", "u_request_fifo.u_write_response.wait_count[1]", "u_cell_bus.first_valid"]
 to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
