@@ -167,14 +167,17 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        bus, 4,525 with its nets left out (run R12), and the router's first iteration leaves 413,068 markers, half of
        them met1 shorts, where the bus crosses the rows (run R13).
      - serious
-     - None found. The bus in two bands of adjacent met3 tracks along the corridor's edges, with and without the
+     - Partly fixed. The bus in two bands of adjacent met3 tracks along the corridor's edges, with and without the
        bands kept free of other cells, gave 21,537 and 22,508 tracks (run R12), so the plan's spread bus stays.
        Spread over the corridor's full height it gave 14,074 against 15,349, and cell padding or routability-driven
        placement at best 10,428, for 1.4 ns of placed mclk slack (run R16). Most of what is left is horizontal, in
        the corridor that the bus shares with the rows, so the corridor's met3 tracks are the limit. Layer
        adjustments cannot add tracks there. A second router iteration on R17's global route raised the markers
-       from 414,641 to 424,248, so router time does not help either. Routing stays on the pending list.
-     - runs R12, R13, R16, R17
+       from 414,641 to 424,248, so router time does not help either. The bus is now shared over the south strip,
+       the corridor and the north strip (96, 337 and 96 bits), which took the overflow from 11,076 tracks (run R19)
+       to 7,401 on the same placement flow (R20) and to 2,718 together with the removal of rebuffer chains (R22).
+       Routing stays on the pending list until a run with the bands is routed.
+     - runs R12, R13, R16, R17, R19, R20, R22
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,431 gated clocks in the RTL. Verilator evaluates
        every one at each time step, so the bench runs took 42 to 76 s against 40, and the tree builder balanced

@@ -446,11 +446,13 @@ wide, above the 80 um that both ports' pins and the read capture registers need,
 channel mouths. Macro tops stand 0.8 um above a multiple of 6.9 um, since
 tops at other offsets (2.5 and 3.6 um) leave global-route overflow at the macros' pins.
 
-The corridor holds about 1,380 met3 tracks at the 0.68 um pitch. The cell bus's 529 signals run straight from the west
-pins to the east pins, one met3 track each, with the pins 1.36 um apart between y = 602 and 1,322 um, so they take one
-track in two over three quarters of the corridor. The two stages stand in columns 60 um wide at one third and two
-thirds of the core's width, each register on the row nearest its bit's pins. The rest of the corridor's horizontal
-tracks serve the core logic, and they are its limiting resource (review D10).
+The cell bus's 529 signals run straight from the west pins to the east pins, one met3 track each, shared over the
+three channels that cross the die from west to east. The low 96 data bits run through the south strip (pins from
+25 to 154 um), the high 96 through the north strip (pins from 2,250 to 2,314 um, on adjacent tracks), and the other
+337 bits, valid, xclk and xrst_n through the corridor, whose 1,380 met3 tracks at the 0.68 um pitch they share with
+the core logic at one track in four (pins 2.72 um apart from y = 602 to 1,521 um). The two stages stand in columns
+60 um wide at one third and two thirds of the core's width, each register on the row nearest its bit's pins. The
+corridor's horizontal tracks are the block's limiting routing resource (review D10).
 
 The block's grid is met1 rails (0.48 um) along the rows and met4 straps 1.6 um wide at a 55.2 um pitch, which are
 also its supply pins. Each macro's met4 ring is joined to the straps beside it. Static IR drop is judged with the
