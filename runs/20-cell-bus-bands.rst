@@ -8,7 +8,7 @@ strip (pins from 25 to 154 um), the high 96 through the north strip (pins from 2
 tracks, as the strip leaves 64 um between the macro tops and its margin), and the other 337 bits, valid, xclk and
 xrst_n over the corridor's full height at a 2.72 um pitch. The stage registers follow their pins' rows in the two
 columns at one third and two thirds of the width, as before. Only `flow/pins.tcl` and one setting differ from run
-R19, and the change is not on main.
+R19.
 
 Both runs synthesized the same RTL (commit 29115ad), R20 at 4 threads and R19 at 8.
 
@@ -63,7 +63,8 @@ tile):
 
 The placed mclk slack moved by 1.2 ns to -1.76 ns, outside the -0.60 ns bound that CI holds at placement, on paths
 that do not touch the bus (the worst runs from the pop write enable to the group copies of the row values; R19's
-worst runs from the prefetcher's return drop flag to the QDR tag FIFO). Placed slack moves by that much between
-placements of similar netlists, so the change was not taken to main on this one run. Not done: detailed routing,
+worst runs from the prefetcher's return drop flag to the QDR tag FIFO). Its worst path holds 22 buf_1
+rebuffers in series (4.6 ns), the artifact that run R21 found and removes, so run R22 repeats these bands with
+that removal. Not done: detailed routing,
 which does not converge with thousands of tracks of overflow (R17), a wider north strip for the high band, and a
 second placement of the bands to separate the slack from the placement's noise.
