@@ -197,3 +197,43 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - 85,560 placed, 1,204 hold buffers
      - `R18 clock tree rework on the present RTL <18-clock-tree-rework.rst>`_
+   * - R19
+     - make signoff on the row-enable RTL (commit 29115ad) from a clean clone, the router capped at one iteration
+     - -0.60 / -42 placed; -1.67 / -281 after the tree; -13.07 / -5,630 at global route; -22.80 routed (ss)
+     - +0.66 placed
+     - +2.37 placed
+     - +0.050 after the tree; -1.31 routed (ss), -2.18 output hold in shift
+     - 11,076 (met1 4,806, met2 2,176, met3 2,962, met4 1,132)
+     - 412,371 router markers; 50,660 markers in sign-off's router check
+     - 86,335 placed, 1,402 hold buffers
+     - `R19 make signoff on the row-enable RTL <19-make-signoff.rst>`_
+   * - R20
+     - the cell bus in three bands on R19's RTL, through global route (probe, 4 threads)
+     - -1.76 / -123 placed; -2.18 / -418 after the tree; -6.34 / -6,100 at global route
+     - +0.40 placed
+     - +2.26 placed
+     - +0.050 after the tree; -0.55 at global route
+     - 7,401 (met1 4,047, met2 1,050, met3 1,774, met4 530)
+     - not routed
+     - 1,889 hold buffers
+     - `R20 cell bus in three bands <20-cell-bus-bands.rst>`_
+   * - R21
+     - CI placement of the resume RTL with the rebuffer chains taken out (commit 4a2e90a)
+     - -0.41 / -30 placed (-1.41 / -38 with the chains)
+     - +0.31 placed
+     - +2.37 placed
+     - not measured
+     - not measured
+     - not measured
+     - 85,843 placed
+     - `R21 rebuffer chains taken out at placement <21-rebuffer-chains.rst>`_
+   * - R22
+     - the cell bus in three bands with the chain removal (commit a65c644, now main's floorplan), through global route
+     - -0.41 / -10 placed; -1.26 / -185 after the tree; -13.48 / -14,278 at global route
+     - +0.31 placed
+     - +2.26 placed
+     - +0.050 after the tree; -1.19 at global route
+     - 2,718 (met1 1,119, met2 362, met3 962, met4 275)
+     - not routed
+     - 85,822 placed, 1,969 hold buffers
+     - `R22 cell bus in three bands with the chains taken out <22-cell-bus-bands-chains.rst>`_

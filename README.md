@@ -5,7 +5,7 @@ queues in an external QDR-II SRAM, caches four list heads per queue on chip, gra
 processor, and passes a 528-bit cell bus through its outline. It is one flat block, `timpani_qlm`, in sky130hd,
 with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
-![routed layout of run R17 after the router's first iteration](runs/17-routed-layout.png)
+![routed layout of run R19 after the router's first iteration](runs/19-routed-layout.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run.
 **RTL freeze is declared at commit 06df90c**, and later RTL changes need a reason from a report, a review or a
@@ -15,21 +15,21 @@ bookkeeping rows with one enable for each field group and lets synthesis insert 
 keeps its gates and the bench runs fit their 40 s target (review D11). A third, commit 5bf303d, lets the engines run
 during the stop controller's wait after mrst_n and takes the grant FIFO's recovery walk out of pp_core_ready, which
 brings the resume after a reset from 24 to 14 mclk cycles (review D14). Writing every bookkeeping row's values,
-enables and selects once per group of 16 rows took the short global route's overflow from 82,798 to 15,349 tracks (R12) and the full global
-route's from 84,692 to 10,880 (R13), but the router still leaves hundreds of thousands of markers where the cell bus
-crosses the rows, so routing, LVS, post-route timing and the decks fail (R13, R14, R17), and a second router
-iteration raises the markers rather than clearing them (R17). Placement settings and a
-wider spread of the bus clear at most a third of the overflow (R16). `make signoff` ran from a clean clone of the
-frozen RTL to its end in 3 h 5 min with the router capped at one iteration (R17). Before routing, the reworked clock
-trees meet every skew limit at ss and ff and the xclk insertion target; mclk's latest register is 0.64 ns over its
-3.5 ns insertion limit (R18).
+enables and selects once per group of 16 rows took the full global route's overflow from 84,692 to 10,880 tracks
+(R13), but the router still leaves hundreds of thousands of markers where the cell bus crosses the rows, so routing,
+LVS, post-route timing and the decks fail (R17, R19), and a second router iteration raises the markers rather than
+clearing them (R17). Sharing the bus over the south strip, the corridor and the north strip, with the rebuffer chains
+of timing repair taken out, leaves 2,718 tracks of overflow against 11,076 (R22 against R19); that floorplan is on
+main and has not been routed yet. `make signoff` ran from a clean clone of commit 29115ad to its end with the router
+capped at one iteration (R19). Before routing, the clock trees meet every skew limit at ss and ff and the xclk
+insertion target; mclk's latest register is about 0.6 ns over its 3.5 ns insertion limit (R19, R22).
 
 ## Targets and results
 
 Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 4a2e90a with an
-empty HOME, which has this RTL, testbench and flow. Layout figures name their run in `runs/`: R17 is `make signoff` on the frozen RTL,
-before the error-table fix and with the previous clock trees, to GDS and the whole sign-off run, and
-`runs/signoff.csv` holds its figures; R18 is this RTL's CI placement with the present clock trees, through global
+empty HOME, which has this RTL, testbench and flow. Layout figures name their run in `runs/`: R19 is `make signoff` on commit 29115ad (the
+row-enable RTL before the resume change, with the bus in the corridor), to GDS and the whole sign-off run, and
+`runs/signoff.csv` holds its figures; R22 is main's RTL and floorplan, with the bus in three bands, through global
 route.
 
 | Target | Bound | Measured | Source |
@@ -45,32 +45,32 @@ route.
 | bench run time, all runs | under 40 s | 35.7 s (signoff's rtl_simulation_s) on a host loaded by two flow runs (75.6 s before commit a23a648) | CI |
 | coverage, lines / branches | 90% / 90% | 98.7% / 98.3% | CI |
 | mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.405 ns, TNS -30.2 ns (-1.413 ns before the rebuffer chains were taken out, R21) | CI |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.313 / +2.367 ns | CI |
-| shift setup at placement | clean | +15.33 ns | CI |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,843 | CI |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.411 ns, TNS -10.1 ns (-1.413 ns before the rebuffer chains were taken out, R21) | CI |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.310 / +2.263 ns | CI |
+| shift setup at placement | clean | +15.34 ns | CI |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 85,822 | CI |
 | utilization after placement | 46% at the start | 50.6% | CI |
-| mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 3.64 / 4.14 ns, skew 0.50 (0.23 at ff): insertion **missed** | R18 |
-| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.30 / 2.63 ns, 0.33 | R18 |
-| xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.91 / 3.15 / 3.08 ns, 0.24 | R18 |
-| global route overflow | none | 7,892 tracks on this RTL (10,019 on the frozen RTL, R17): **missed** | R18 |
-| router markers after the first iteration | none | 414,641: **missed** | R17 |
+| mclk latency at ss, after the tree (min / max, skew) | at most 3.5 ns, skew 0.6 ns | 3.60 / 4.10 ns, skew 0.50 (0.21 at ff): insertion **missed** | R22 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.19 / 2.61 ns, 0.42 | R22 |
+| xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.99 / 3.27 / 3.10 ns, 0.28 | R22 |
+| global route overflow | none | 2,718 tracks (11,076 with the bus in the corridor, R19): **missed** | R22 |
+| router markers after the first iteration | none | 412,371 with the bus in the corridor: **missed** | R19 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R17 |
-| gatesim, the stop and restart test on the routed netlist | every run passes | pass | R17 |
-| equivalence and RTL match of the routed netlist | signoff | pass | R17 |
+| gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
+| equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
 | clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 4.72-7.82 (3.11) / 3.14-3.75 (0.61) / 3.19-3.61, mean 3.49 (0.42): **missed** | R17 |
-| setup / hold after routing, ss | 0 ns | -19.19 / -2.48 ns (-3.45 ns output hold in shift): **missed** | R17 |
-| antennas | clean | 2,182 nets: **missed** | R17 |
+| setup / hold after routing, ss | 0 ns | -22.80 / -1.31 ns (-2.18 ns output hold in shift, -0.76 ns recovery on xrst_n): **missed** | R19 |
+| antennas | clean | 2,107 nets: **missed** | R19 |
 | power on the workload (SRAMs at 5 mW each) | reported | 174.5 mW | R17 |
-| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.2 mV) on VSS, with the feed points generated again for this die | R17 |
-| LVS | clean | 1,068 shorted nets, 2,712 wires on the SRAMs' inner met1: **missed** | R17 |
+| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.1 mV) on VSS | R19 |
+| LVS | clean | 1,031 shorts, 2,691 wires on the SRAMs' inner met1: **missed** | R19 |
 | DRC, kit deck | clean | 55,379 markers over 24 rules: **missed** | R17 |
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes
 within the 40 s run-time target, coverage and mutants above their bars and in CI), placed setup on every clock in both modes (CI), the lclk and xclk
 trees and every clock's skew before routing (R18), the chain-end rule that keeps every scan output known after
 reset, and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
-(R17).
+(R17, R19).
 Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10, R16), mclk insertion
 (R18), the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
 the enqueue rate's margin in the one-backlogged mix, the resume after an mclk restart that follows an lrst_n during
