@@ -33,7 +33,7 @@ layout of main.
 
 .. image:: 19-global-route-congestion.png
 
-Sign-off (`signoff run --record`) passed lock, design, size, structure, bench, grid, equiv, coverage, mutants,
+Sign-off (`signoff run --record`, whose figures are in ``runs/signoff.csv``) passed lock, design, size, structure, bench, grid, equiv, coverage, mutants,
 gatesim, crossings, placement, macros, parasitics, power, corners, ir, rtl, exceptions, constrained and sdc. equiv
 proves the synthesis-inserted clock gates of the rows against the RTL's enables. ir passed with the feed points
 generated from this commit's placement. The open checks, all on the pending list:
@@ -48,6 +48,20 @@ generated from this commit's placement. The open checks, all on the pending list
    OPEN  clocks       port_skew/func/ss_100C_1v60/mclk: 1.4306 ns (at most 0.5); slew/tt: 203.25 ps
    OPEN  lvs          1031 shorts; 2683 and 8 wires at the two SRAM masters' inner met1
    OPEN  routing      50,660 markers in routing/violations.txt, 21,686 of them shorts
+   OPEN  drc          55,745 markers over 23 rules, m1.2 30065 and m2.2 13031 first
+   OPEN  goals        bench_dequeue_rate: 0.894; bench_restart_resume_mclk: 24 (this commit's RTL)
+   SIGNOFF OPEN timpani_qlm (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks,
+   electrical, goals
+
+The project's clock script on the routed database with extracted parasitics:
+
+.. code-block:: text
+
+   clock   sinks        min        max       skew       mean     target
+   mclk    13957      3.719      5.766      2.047      4.918     <= 3.5
+   lclk     1923      2.341      2.842      0.501      2.665     <= 3.5
+   xclk     1060      3.422      3.910      0.489      3.685        3.0
+   CLOCK CHECK FAILED: 3 misses at slow
 
 Against R17 (the frozen RTL and the old trees) the global-route overflow is about the same (11,076 against 10,019),
 the routed setup is worse (-22.80 against -19.19 ns), and hold (-1.31 against -2.48 ns) and output hold in shift

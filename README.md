@@ -58,13 +58,13 @@ route.
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R17 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
 | equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
-| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 4.72-7.82 (3.11) / 3.14-3.75 (0.61) / 3.19-3.61, mean 3.49 (0.42): **missed** | R17 |
+| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 3.72-5.77 (2.05) / 2.34-2.84 (0.50) / 3.42-3.91, mean 3.69 (0.49): **missed** | R19 |
 | setup / hold after routing, ss | 0 ns | -22.80 / -1.31 ns (-2.18 ns output hold in shift, -0.76 ns recovery on xrst_n): **missed** | R19 |
 | antennas | clean | 2,107 nets: **missed** | R19 |
-| power on the workload (SRAMs at 5 mW each) | reported | 174.5 mW | R17 |
+| power on the workload (SRAMs at 5 mW each) | reported | 173.3 mW | R19 |
 | static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.1 mV) on VSS | R19 |
 | LVS | clean | 1,031 shorts, 2,691 wires on the SRAMs' inner met1: **missed** | R19 |
-| DRC, kit deck | clean | 55,379 markers over 24 rules: **missed** | R17 |
+| DRC, kit deck | clean | 55,745 markers over 23 rules: **missed** | R19 |
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes
 within the 40 s run-time target, coverage and mutants above their bars and in CI), placed setup on every clock in both modes (CI), the lclk and xclk
