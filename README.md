@@ -26,8 +26,8 @@ insertion target; mclk's latest register is about 0.6 ns over its 3.5 ns inserti
 
 ## Targets and results
 
-Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 4a2e90a with an
-empty HOME, which has this RTL, testbench and flow. Layout figures name their run in `runs/`: R19 is `make signoff` on commit 29115ad (the
+Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit ead9a2c with an
+empty HOME, which has this RTL, testbench, flow and floorplan. Layout figures name their run in `runs/`: R19 is `make signoff` on commit 29115ad (the
 row-enable RTL before the resume change, with the bus in the corridor), to GDS and the whole sign-off run, and
 `runs/signoff.csv` holds its figures; R22 is main's RTL and floorplan, with the bus in three bands, through global
 route.
@@ -42,7 +42,7 @@ route.
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency |
 | resume after a restart or reset | at most 16 mclk | 14 (24 before commit 5bf303d); 17 for an mclk restart after an lrst_n during the stop: **missed** in that case | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 35.7 s (signoff's rtl_simulation_s) on a host loaded by two flow runs (75.6 s before commit a23a648) | CI |
+| bench run time, all runs | under 40 s | 33.3 s (signoff's rtl_simulation_s) on a host loaded by two flow runs (75.6 s before commit a23a648) | CI |
 | coverage, lines / branches | 90% / 90% | 98.7% / 98.3% | CI |
 | mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) | CI |
 | mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.411 ns, TNS -10.1 ns (-1.413 ns before the rebuffer chains were taken out, R21) | CI |
@@ -68,17 +68,18 @@ route.
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes
 within the 40 s run-time target, coverage and mutants above their bars and in CI), placed setup on every clock in both modes (CI), the lclk and xclk
-trees and every clock's skew before routing (R18), the chain-end rule that keeps every scan output known after
+trees and every clock's skew before routing (R22), the resume after a reset in the stop and restart test, the chain-end rule that keeps every scan output known after
 reset, and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
 (R17, R19).
-Open: the routing congestion where the cell bus crosses the bookkeeping rows (review D10, R16), mclk insertion
-(R18), the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
+Open: routing, whose global-route overflow the bus bands cut to 2,718 tracks but which has not been routed on that
+floorplan (review D10, R19, R22), mclk insertion (R22), the dequeue rate with eight hot queues and with requests spread over six to sixteen queues (review D7, D12),
 the enqueue rate's margin in the one-backlogged mix, the resume after an mclk restart that follows an lrst_n during
 the stop (17 against 16 cycles), and the sign-off items that follow from the routing.
 
 Known weaknesses: `signoff`'s bench build runs Verilator without `--assert`, so the RTL's SVA assertions are
-checked in a separate build; placed WNS moves by up to 1.5 ns between placements of similar netlists, and the CI placement's mclk slack is 0.2 ns inside its bound; the main
-mutant score is at its bar, and the six survivors' reasons are in doc/verification.rst; the bench's run time is 4.3 s
+checked in a separate build; placed WNS moved by up to 1.5 ns between placements of similar netlists, twice through rebuffer chains that the
+placement stage now takes out (R21, R22), and the CI placement's mclk slack is 0.19 ns inside its bound; the main
+mutant score is at its bar, and the six survivors' reasons are in doc/verification.rst; the bench's run time is 6.7 s
 under its target on a loaded host; the IR feed points in
 `signoff/timpani_qlm.toml` are a list generated from one run's database (`scripts/power_sources.tcl`) and must be
 generated again whenever synthesis changes the die, or the ir check fails as it did in R17; the scan-out crossing
