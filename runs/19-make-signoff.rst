@@ -70,5 +70,9 @@ the routed setup is worse (-22.80 against -19.19 ns), and hold (-1.31 against -2
 
 .. image:: 19-routed-layout.png
 
+The project's scan shift simulation passed through all 14 chains (16,926 flops) and the four-state reset
+simulation kept 23 control outputs known in every cycle, and both failed on their bad inputs as they must. `make
+signoff` took 17,436 s (4 h 51 min, the host shared with placement and CI runs) and exited 1 on the open checks.
+
 The runs that followed took the overflow to 2,718 tracks with the bus in three bands (R20, R22), which is on main,
 and a full run of that layout has not been made.

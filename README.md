@@ -55,7 +55,7 @@ route.
 | xclk latency at ss, after the tree (min / max / mean) | 3.0 within 0.25 ns, skew 0.5 ns | 2.99 / 3.27 / 3.10 ns, 0.28 | R22 |
 | global route overflow | none | 2,718 tracks (11,076 with the bus in the corridor, R19): **missed** | R22 |
 | router markers after the first iteration | none | 412,371 with the bus in the corridor: **missed** | R19 |
-| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R17 |
+| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
 | equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
 | clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 3.72-5.77 (2.05) / 2.34-2.84 (0.50) / 3.42-3.91, mean 3.69 (0.49): **missed** | R19 |
@@ -99,7 +99,7 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 | `make model` | the two Murphi models of the protocol and the mclk pipeline |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make global-route`, `make route`, `make gds`, `make views` | the clock and reset trees, global and detailed routing, the GDS streamed with KLayout, and the hand-off views (LEF, Liberty and SDC for each mode and corner, SPEF, netlist) |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R17 ran it from a clean clone to its end in 3 h 5 min with `ROUTE_END_ITERATION=0`, which caps the router at one iteration (placement 8 min, trees 11 min, global route 28 min, detailed route 67 min, GDS and views 8 min, sign-off 49 min, own scripts 12 min, at 8 threads) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R19 ran it from a clean clone to its end in 4 h 51 min with `ROUTE_END_ITERATION=0`, which caps the router at one iteration (placement 13 min, trees 23 min, global route 43 min, detailed route 102 min, GDS and views 8 min, sign-off 81 min, own scripts 15 min, at 8 threads on a host shared with other runs) |
 
 `build/` is a link to a folder under `/var/cache` on a developer's machine and a plain folder elsewhere; nothing in
 it is committed.
