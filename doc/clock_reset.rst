@@ -291,7 +291,8 @@ A flush on the mclk side of a FIFO also has a side effect there:
 - the dequeue return FIFO counts the returns it discards in DISCARDED_RETURNS, and tells the dequeue engine to mark
   every request that it holds, so that their returns are dropped and counted as well;
 - the free-pointer grant FIFO passes every grant that the lclk side had not yet read, as far as the mclk side knows,
-  back to the free-pointer manager, one a cycle, and counts them in RECOVERED_GRANTS before it acknowledges.
+  back to the free-pointer manager, one in each cycle without free_stall, and counts them in RECOVERED_GRANTS
+  before it acknowledges.
 
 The walk takes its view of the lclk read pointers from the cycle before the request was seen, because the cleared
 pointers can reach the synchronizer outputs in the same cycle as the request. Grants that the lclk side had read but

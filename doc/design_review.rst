@@ -123,9 +123,13 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        later ones, so a run of requests to one queue empties its cache and holds the window. An ideal cycle model of
        these limits gives 0.92 to 0.98 dequeues per lclk cycle, against 1.0 without the ordering bound.
      - serious
-     - None found inside the memory organisation that the requirements fix and the window of eight. The mix stays a
-       listed miss, with its figure, like R1.
-     - test=workload, figure dequeue_rate_hot8
+     - Partly fixed. With the parking of row D12, eight backlogged queues requested once a pass in a new order each
+       pass run at 1.000 on seeds 1 to 4 (test=workload, dequeue_rate_eight, 0.848 to 0.892 before). With the queue
+       picked at random for every request (hot8) a request finds its head cache empty in about one D0 decision in
+       nine, and such a decision pops nothing, against the one in 16 that mclk leaves spare. The cycle model of
+       ``model/dequeue_rate.py`` gives 0.914 for hot8 with a window of 8, 0.934 with 16 and 0.932 with 32, so the
+       window stays at 8. hot8 stays a listed miss at 0.861 to 0.898 on seeds 1 to 4 (0.859 to 0.913 before).
+     - test=workload, figures dequeue_rate_hot8 and dequeue_rate_eight; model/dequeue_rate.py --sizing
    * - D8
      - The per-queue bookkeeping in flops is read by four 256-row ports (lookup, take, pop, return) and feeds the
        256-way fetch selection. Placed, one such read costs 8 to 9 ns at ss_100C_1v60, so a decision in the same
@@ -206,17 +210,27 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        six-queue mix starts, all four entries hold such reads, 45 of 1,140 returns can neither continue nor park,
        and the mix reads 0.93 to 0.97.
      - serious
-     - None yet. A larger parking table, releasing a parked read that waits too long, or a cheaper restart are the
-       candidates; none was tried.
-     - test=workload, figure dequeue_rate_six; bench variants with 12 and 16 queues, measured and not kept as runs
+     - Fixed. The cycle model of ``model/dequeue_rate.py``, within 0.03 of the bench figures, rated the candidates:
+       a table of 16 leaves the six-queue mix after backlog64 at 0.984, and giving up a waiting entry needs its take
+       undone. The parked state is now a flag per queue, with the pointer in the head state, so no queue's parking
+       holds up another's. A continuation held by free_stall waits instead of ending its list, and P0 parks the full
+       head caches that a backlog fill leaves, which would otherwise need a refill each in the first pass of
+       backlog64 while parking returns hold P0 (0.88 to 0.91 in that mix without it). Releases queue in 8 entries
+       and never hold a pop: a first version that held pops while releases waited deadlocked test=secded, whose
+       error table was full of elements that only those pops would free. Six, eight and sixteen backlogged queues
+       run at 1.000 on seeds 1 to 4, backlog64 stays at 1.000.
+     - test=workload, figures dequeue_rate_six, dequeue_rate_eight and dequeue_rate_sixteen; test=secded;
+       prefetcher assertions on the parked flags and the release queue
    * - D13
      - With dequeues only and backlogs of 220, the free ring passes 448 pointers and spill mode drains the free
        input buffer at three pointers in four mclk cycles. free_stall then rises in 47 cycles of 4,000 and ends 34
-       read chains, and the dequeue rate is 0.87 to 0.88.
+       read chains, and the dequeue rate is 0.87 to 0.88. With no grant taken at all, as in the workload's
+       dequeue-only window, it was 0.80 (0.8017 on seeds 1 and 2), and the stall level of 8 alone left it there.
      - minor
-     - None yet. It needs a long run of dequeues with few appends, which the workload's mixes, appending at the
-       full rate, do not reach.
-     - a bench variant with dequeues only, measured and not kept as a run
+     - Fixed. A gathered node moves into a spill register and is written from there while the next is gathered,
+       so spill mode drains the buffer at one pointer a cycle as long as each node is written within three cycles.
+       The dequeue-only window reads 1.000 on seeds 1 to 4.
+     - test=workload, figure dequeue_rate_dequeue_only
    * - D14
      - Traffic resumed 21 mclk cycles after an mrst_n release and 24 after an lrst_n release, against 16. The stop
        controller held the engines for its whole WAIT, although only QDR reads must wait, and pp_core_ready waited
@@ -231,6 +245,38 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        after an mrst_n release, 10 to 11 after an lrst_n release, 14 to 15 after the mclk restart and 13 to 14 after
        an lclk restart that follows an mrst_n (seeds 1 to 40). Every measured case fails its run above 16.
      - test=stop_restart, test=reset_mid; messages model
+   * - D15
+     - The free-pointer manager's input buffer of 20 with the stall at more than four relied on its pops. With
+       the ring above 448, core_hold holding the spill writes and the grant FIFO full, nothing is popped, while
+       fetch returns (up to 20 reads held by the prefetcher) and the grant FIFO's recovery walk after an lrst_n (up
+       to 21 grants) are not stopped by the stall. Counted without pops, it could be asked for 35 pointers
+       besides the walk's. No run had shown it.
+     - moderate
+     - Fixed. Recovered grants wait for the stall, and the buffer holds 40 entries against a worst case of 32 at
+       the stall level of 8, counted without pops in the specification. The count was 39 before the parking per queue
+       (row D12), when waiting continuations were read during the stall and four parked continuations were
+       counted. The count's steps are assertions.
+     - SVA input_buffer_bound, stalled_return_count, engine_free_after_stall, recovered_after_stall; test=exhaust
+       (release burst, fails on a doubled grant with the stall taken out); test=directed_reset (lrst_n during the
+       stall)
+   * - D16
+     - After the free-pointer manager's stall and the parking per queue were merged, test=secded stopped with 17
+       requests outstanding, the oldest for queue 114, in its uniform traffic with errors. Queue 114 had been
+       parked with a full head cache, its pops had queued its release and emptied the cache, and the release stood
+       at the head of the full release queue. A release entered P2 while P1 and P2 held three reads, so P2 held
+       four reads of other queues, which go out only with two error-table places free. The table held seven
+       elements of queues that no request in the window wanted, and only the pops of queue 114's request could
+       make way for them. With the first part of the fix, seeds 7, 8, 9, 15 and 35 of the same run stopped with
+       the oldest request's release behind another release that P2 had no place for.
+     - serious
+     - Fixed. A release keeps P2's last place for the oldest dry request's read, as a take does, unless it is the
+       release of that request's queue. When that release waits behind a release that P2 cannot take, the release
+       at the head goes back to its parked flag and P0 releases it later. In the assertion build test=secded
+       passed on seeds 1 to 40 and every other run on seeds 1 to 4, before test=secded gained its dry-request
+       phase, and with that phase on seeds 1 to 4.
+     - test=secded; SVA oldest_place_kept (fires at 16.1 us of test=secded without the fix) and
+       oldest_release_bounded (fires on seeds 7, 8, 9, 15 and 35 of test=secded with the head release never
+       parked again)
    * - M1
      - After a second mrst_n during a flush, the reset side completes on the acknowledge left over from the first.
      - serious

@@ -334,8 +334,10 @@ Throughput and latency
 One append and one dequeue can be accepted in every lclk cycle. A dequeue request whose queue's head entry is held in
 the head cache returns within 14 lclk cycles of its acceptance when nothing else is waiting. A queue whose head must
 come from QDR delivers one element per QDR round trip (6 mclk cycles), so a scheduler that requests one backlogged
-queue on every cycle sees about 0.18 returns per lclk cycle. Requests spread over at least six backlogged queues run
-at the full rate.
+queue on every cycle sees about 0.18 returns per lclk cycle. Requests spread over at least six backlogged queues, each
+requested once in every round of requests, run at the full rate. Requests that pick one of a few backlogged queues at
+random for every request can ask one queue for more than its round trips deliver, and over eight such queues they run
+at about 0.9 returns per lclk cycle.
 
 Free-pointer grants
 -------------------

@@ -237,8 +237,9 @@ configuration decoder, and no ``core_hold``.
 Head-cache prefetcher
 ~~~~~~~~~~~~~~~~~~~~~
 
-A queue can be fetched when it is valid, has a backlog that it can take from, no fetch in flight, fewer than four
-cached elements, no fetch-pointer hand-off waiting, and the error table (below) has room. The prefetcher refills
+A queue can be fetched when it is valid, has a backlog that it can take from, no fetch in flight, no fetch-pointer
+hand-off waiting, and the error table (below) has room. A queue with four cached elements is taken only to park its
+list (below) and counts as holding three. The prefetcher refills
 first the queue that will run dry earliest, judged from the dequeue window: it first takes the oldest waiting request
 whose queue has no cached element and can be fetched, then the fetchable queue with the fewest cached elements,
 round robin among equals. The round robin runs over groups of 16 queues and keeps its own position in each group, so
@@ -254,16 +255,17 @@ request wants would otherwise stop the window.
   PR or P0 is not picked again.
 - PR reads the row of the queue and registers it together with the writes landing at the end of the cycle.
 - P0 checks the queue against its row as forwarded to the cycle, sets fetching and takes one element from the
-  backlog. While a continuation takes the bookkeeping write, S1, S2, PR and P0 wait, and the P0 row is
-  registered again as it stands at the end of the cycle, so that the next cycle adds only its own landing writes.
+  backlog. While a continuation takes the bookkeeping write, or a released continuation takes the head-state read
+  (below), S1, S2, PR and P0 wait, and the P0 row is registered again as it stands at the end of the cycle, so that
+  the next cycle adds only its own landing writes.
 - P1 reads the head state, which is captured at the end of the cycle.
 - P2 presents the QDR read of the fetch pointer, with the queue as its tag. It is held while its address is in the
   QDR write window or a continuation takes the read slot, and P0 and P1 then wait.
 
-The read port takes a new continuation first, then the waiting continuations and replays in rotation, the urgent P2
-read, released parked continuations and other P2 reads. Every one of these addresses (the raw next pointer, four
-waiting, four parked, four P2 entries and the head-state word) is compared with the QDR write window in parallel,
-and the port choice only selects the result. For a waiting, parked or loaded P2 address, the match against the seven
+The read port takes a new continuation first, then the waiting continuations and replays in rotation, then the P2
+reads, the urgent one first. Every one of these addresses (the raw next pointer, four waiting, four P2 entries and
+the head-state word) is compared with the QDR write window in parallel, and the port choice only selects the
+result. For a waiting or loaded P2 address, the match against the seven
 writes that stay in the window is registered in the cycle before, from the address as it is written, and only the
 newest write is compared in the cycle of the read. A read whose chosen address is in the window is not presented in
 that cycle, and the port is not given to the next source.
@@ -271,11 +273,32 @@ that cycle, and the port is not given to the next source.
 A list is followed one read at a time. When a fetch returns, the raw next pointer is available one cycle before the
 SEC-DED result. If the queue still has a backlog to take from and will have room for one more element, the prefetcher
 issues the next read from the raw pointer in that cycle (a continuation, ahead of any P2 read), and keeps fetching
-set. Otherwise it writes the next pointer into the head state and clears fetching. The corrected entry is written to
-the head-cache slot head + count. If the correction changed the next pointer and a continuation was issued, the
-continuation's return is dropped when it arrives and the read is issued again from the corrected pointer. A
-continuation whose return fills the head cache is parked (four entries) and released by the queue's next pop. A QDR
-round trip from one read to the next of the same queue is 6 mclk cycles.
+set. During free_stall the continuation is not presented and waits among the waiting continuations, so that a stall
+does not end the list. Otherwise it writes the next pointer into the head state and clears fetching. The corrected
+entry is written to the head-cache slot head + count. If the correction changed the next pointer and a continuation
+was issued, the continuation's return is dropped when it arrives and the read is issued again from the corrected
+pointer. A QDR round trip from one read to the next of the same queue is 6 mclk cycles.
+
+A continuation whose return fills the head cache is parked. The return takes the element from the backlog as a
+continuation does, fetching stays set, and the corrected next pointer is written into the head state. The
+prefetcher keeps one parked flag a queue, so every queue can be parked at once and a queue that is no longer
+requested holds nothing that others need. The next pop of a parked queue releases the continuation, and a return
+that finds room when it is decoded, because a pop came after the raw decision, releases it at once.
+
+A queue whose head cache is full and whose list has ended, as after a backlog fill without requests, is fetchable
+with the lowest class. P0 takes its element and parks it without a read, so that its first pop releases a read
+instead of starting a refill. A parking return holds P0 for its take, and without this a first pass over many such
+queues would wait for refills at the rate P0 finds free cycles.
+
+Released continuations wait in a queue of 8 entries and clear their parked flags. The oldest one reads the head state
+in place of P0 when P0 is empty or waits for a continuation, or once it has waited four cycles, and then goes through
+P1 and P2 like a refill whose element is already taken, with the slot that its pop freed. Like a take, it needs P2 to
+hold at most two reads with P1's, or three if it belongs to the oldest dry request's queue. A release that finds the
+queue full keeps its flag, and a parked queue with room is selected like a fetchable one. P0 then releases it without
+a take, with the slot formed at P1 as for a refill. Pops are never held for releases, because the reads that would
+free the release queue can wait for error-table places that only pops give back. For the same reason the oldest dry
+request's release must not wait behind a release that P2 has no place for: the release at the head then goes back
+to its parked flag, one a cycle, until the oldest request's release is at the head.
 
 An element read with an error carries its status (1 or 2) in a table of 8 entries, keyed by queue and slot, until it
 is popped. A fetch is issued only while the table has room for every read outstanding. A read stops being
@@ -320,21 +343,160 @@ when low is 64 or more, and low + count - 1 + fetching otherwise. The element of
 as waiting in QDR. A request marked by an
 lclk flush completes but pushes no return, and is counted in DISCARDED_RETURNS.
 
+The window of 8 and the parking of continuations were sized with the cycle model in ``model/dequeue_rate.py``. It
+holds the window, the head caches, the QDR round trip of 6 mclk cycles, the error-table places, parking and release,
+the refill path with its holds, and free_stall at the rate the bench shows. Against the bench figures of the RTL
+before the change (``python3 model/dequeue_rate.py --calibrate``, 12 seeds) its means lie within 0.012 of the
+measured means for hot8 and for 6, 8 and 16 backlogged queues, 0.022 above for the six-queue mix after backlog64 and
+0.034 below for 12 queues. The RTL built to the chosen rules reads 1.000 for 6, 8 and 16 queues and for backlog64,
+as the model gives, and 0.861 to 0.898 for hot8 on seeds 1 to 4, 0.03 below the model. The table gives dequeues per lclk cycle over 4,000 cycles, as the mean and the lowest of 12 seeds
+(``python3 model/dequeue_rate.py --sizing --seeds 12``). The backlogged queues are requested once a pass in a new
+order each pass, and hot8 picks its queue at random for every request. Rates above 1 count requests that waited
+before the window began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Parking
+     - 6 queues after backlog64
+     - 8 queues
+     - 16 queues
+     - 256 queues (backlog64)
+     - hot8
+   * - 8
+     - table of 4 (before)
+     - 0.984, 0.971
+     - 0.999, 0.995
+     - 0.973, 0.962
+     - 1.000, 1.000
+     - 0.909, 0.887
+   * - 8
+     - table of 16
+     - 0.984, 0.971
+     - 0.999, 0.990
+     - 0.998, 0.992
+     - 1.000, 1.000
+     - 0.911, 0.882
+   * - 8
+     - table of 16, an entry given up after 200 cycles
+     - 0.996, 0.985
+     - 0.999, 0.990
+     - 0.998, 0.992
+     - 1.000, 1.000
+     - 0.911, 0.882
+   * - 8
+     - per queue
+     - 0.995, 0.989
+     - 0.999, 0.997
+     - 0.990, 0.972
+     - 0.957, 0.954
+     - 0.903, 0.891
+   * - 8
+     - per queue, continuations wait through free_stall
+     - 1.000, 0.999
+     - 1.000, 1.000
+     - 1.001, 0.999
+     - 0.957, 0.954
+     - 0.915, 0.903
+   * - 8
+     - per queue, continuations wait, full head caches parked by P0 (chosen)
+     - 1.000, 0.999
+     - 1.000, 1.000
+     - 1.000, 0.999
+     - 1.000, 1.000
+     - 0.914, 0.901
+   * - 16
+     - as chosen
+     - 1.000, 1.000
+     - 1.000, 1.000
+     - 1.000, 0.999
+     - 1.000, 1.000
+     - 0.934, 0.921
+   * - 32
+     - as chosen
+     - 1.000, 1.000
+     - 1.000, 1.000
+     - 1.000, 0.999
+     - 1.000, 1.000
+     - 0.932, 0.919
+
+A table of parked reads fills with reads of queues that are no longer requested, which a six-queue mix after
+backlog64 meets, and giving an entry up needs its take undone. With the parked state kept per queue, lists end only
+in free_stall and in the first pass after a backlog fill, and the last two rules remove those. The window stays at 8,
+because no larger window brings hot8 near the full rate: with requests picked at random over eight queues, a request
+finds its head cache empty, or follows one that did, in 0.12 of the D0 decisions, and each such decision pops
+nothing, against the 1 in 16 spare decisions that mclk leaves over lclk (``python3 model/dequeue_rate.py --queues 8
+--order iid --appends --window 32 --per-queue --stall-park --park-full --seeds 12``: 0.120 of mclk cycles, rate
+0.928). A window of 16 would raise hot8 by about 0.02 and change the return order that the interface gives.
+
 Free-pointer manager
 ~~~~~~~~~~~~~~~~~~~~
 
-Freed pointers arrive from four sources, up to four in a cycle: the dequeue engine, fetch returns, the enqueue
-engine's bypass or rejected pointer, and release fields, and recovered grants as a fifth. They enter an input
-buffer of 20 entries in five banks of four, filled in turn so that no bank takes two in a cycle, and the manager tells
-the engines to stop taking new work while the buffer is nearly full. The stall is registered when the buffer after
-this cycle's pop, together with the frees arriving in the cycle, would hold more than four pointers. The frees are
+Freed pointers arrive from five sources, at most one from each in a cycle: the dequeue engine, fetch returns, the
+enqueue engine's bypassed or rejected pointer, release fields, and the grants recovered from the grant FIFO after an
+lclk reset. They pass an input register and enter an input buffer of 40 entries in five banks of eight, filled in
+turn so that no bank takes two in a cycle. The manager stalls the engines (free_stall) while the buffer and the input
+register hold more than eight pointers. The stall is registered from the buffer after this cycle's pop together with
+the frees arriving in the cycle, so it is set in exactly the cycles that start with more than eight. The frees are
 counted as a thermometer and the grant room is applied last, because both arrive late, and the ring count is formed
-for either grant-room value in the same way. Grants are taken from the input
-buffer first, then from the free-pointer cache ring, then from NEXT_UNUSED. When the ring holds more than 448
-pointers, three pointers from the input buffer are spilled as a node of one of four free stacks in QDR (one write).
-When the ring holds fewer than 64, NEXT_UNUSED is spent and a stack is not empty, a node is read (the stacks in
-rotation, so four reads can be outstanding) and its three pointers go into the ring. FREE_COUNT counts grants and
-frees.
+for either grant-room value in the same way. Recovered grants wait while the stall is set: the grant FIFO's recovery
+walk and the return of the grants that the FIFO refused during its flush both hold.
+
+Grants are taken from the input buffer first, then from the free-pointer cache ring, then from NEXT_UNUSED. When the
+ring holds more than 448 pointers, the buffer's pointers are gathered in threes, and each full node moves into a
+spill register, from which it is written to one of four free stacks in QDR (one write) while the next node is
+gathered. When the ring holds fewer than 64, NEXT_UNUSED is spent and a stack is not empty, a node is read (the
+stacks in rotation, so four reads can be outstanding) and its three pointers go into the ring. FREE_COUNT counts
+grants and frees.
+
+The buffer pops at most one pointer a cycle, into a grant, the ring or a spill node:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pop rate
+   * - ring at 448 or fewer
+     - one a cycle, except in a cycle in which a ring read, issued two cycles before while the buffer was empty,
+       takes the grant port
+   * - ring above 448
+     - one a cycle while each node is written within three cycles of the one before
+   * - ring above 448, write port held by enqueue writes or by core_hold
+     - grants only, once the gathered node and the spill register are full
+
+The buffer's size is set by the frees that can still arrive once the stall is set, counted with no pop at all,
+which covers a recalibration drain in spill mode with the grant FIFO full. In the last cycle v without the stall the
+buffer and the input register hold at most eight pointers. The engines check the stall two cycles before they free
+a pointer. While the stall is set no pop is made, and no read starts from P0, from the release queue or from the
+waiting continuations, so parked queues, queued releases and waiting continuations free nothing. The fetch returns
+after v are therefore those of the raw return in v and of the reads in flight or in P1 and P2 at the end of v, and
+each frees at most one pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Stall checked
+     - Frees from cycle v on
+   * - dequeue engine
+     - at D0, two cycles before the free at D2
+     - 3 (v to v + 2)
+   * - bypassed or rejected pointer and release field
+     - at E0, two cycles before the frees at E2
+     - 6 (v to v + 2)
+   * - recovered grants
+     - in the cycle of the free
+     - 1 (v)
+   * - fetch returns
+     - reads start only from P2 and the reads in flight
+     - 1 in v and 13 after it: the raw return in v (1), reads in flight (8), P1 and P2 (4)
+
+The buffer and the input register therefore hold at most 8 + 3 + 6 + 1 + 14 = 32 pointers, eight fewer than the
+buffer's 40 entries. The bound depends on the prefetcher's read places that the stall does not hold, and grows by
+one for each such place added. Assertions check each step of the count in the testbench's assertion build: no
+engine frees a pointer two cycles after a stalled cycle and no recovered grant arrives in one, a stalled run sees
+at most 13 fetch-return frees, and the pointers held never exceed 19 plus those frees.
 
 QDR interface
 ~~~~~~~~~~~~~

@@ -60,6 +60,25 @@ waits for the whole handshake as the model does. In two runs of ``make model NUM
 ``FULL_HANDSHAKE: false`` the counterexample target still finds an error (a reset side opens with a pointer from
 before the flush).
 
+With the free-pointer manager's stall level, input buffer and spill register changed, and the grant FIFO's recovery
+walk made to wait for its stall, ``make model NUM_CORES=4`` passed on a host with a load of about 25: messages.m
+with 2,017,639 states in 184 s and pipeline.m with 645,712 states in 280 s, each at two threads. Neither model holds
+the free-pointer manager, and messages.m takes the recovery walk without the wait, which only delays it.
+
+After the parked state was kept per queue (review row D12), ``make model NUM_CORES=4`` passed again on a host with a
+load of about 8 (messages.m 2,017,639 states in 178 s, pipeline.m 645,712 states in 265 s, two threads each).
+Neither model holds parked continuations, the release queue or the parking of a full head cache by P0, so those
+rest on the prefetcher's assertions and the bench. An assertion build of the bench (Verilator with ``--assert``,
+the eleven runs on seed 1) fired nothing, and each new assertion (release_overflow, parked_twice,
+taken_while_parked, pop_event_select_stale) was seen failing on a copy of the RTL with its rule broken.
+
+For the merged RTL, make assertions passed (all eleven runs on seed 1, 36 s on a warm build and 104 s from a
+fresh one) and make assertions-bad failed stop_restart on ack_only_when_stopped as it must. Two runs of ``make model
+NUM_CORES=4`` after the merge passed messages.m (2,080,201 states in 215 s and 209 s, two threads) and ran out of the
+300 s limit in pipeline.m's liveness check (two threads, host load about 3 to 5), so make model fails on the merged
+RTL as it stands. The models themselves are unchanged since they last passed. Neither model holds the prefetcher's
+release queue, so the fix of review row D16 rests on its assertions and test=secded.
+
 Each counterexample became a written case in ``tests/cases/`` and a row of the review table.
 
 To bring pipeline.m back inside the limit, its run from empty queues was cut from 5 pointers and a length limit of 4
@@ -114,15 +133,19 @@ document. Every run ends with the pointer conservation check of the interface do
    * - Run
      - Checks
    * - test=workload
-     - full load over six queue mixes, the rate figures, the activity for power, and three requests in a row to
-       every queue, whose pops meet the refill started by the first. The backlogged mix fills every queue to 68
-       elements and requests each once a pass. The six-queue mix then tops six of those queues, drawn from at
-       least two groups of 16, up to 96 and requests each once a pass, with the appends going to the same six.
-       After the rate figures every queue is filled to a backlog of 128, which carries, and requested down to a
+     - full load over eight queue mixes, the rate figures, the activity for power, and three requests in a row to
+       every queue, whose pops meet the refill started by the first, beside release-only commands that set
+       free_stall. The backlogged mix fills every queue to 68
+       elements and requests each once a pass. Three mixes then top six, eight and sixteen of those queues, drawn
+       from at least two groups of 16, up to 96 and request each once a pass in a new order each pass, with the
+       appends going to the same queues. After the rate figures every queue is filled to a backlog of 128, which
+       carries, and requested down to a
        length of 63, which borrows and leaves the fold to a fold slot. The queues are filled one at a time, one
        of each group in turn, while the filled ones are requested, and the pops that leave fewer than 64
        elements check the length field exactly. Once the round robin has refilled the head caches, four
-       requests in a row to every queue must each return within 14 lclk cycles
+       requests in a row to every queue must each return within 14 lclk cycles. With no grant taken, every queue
+       is then requested once a pass until the free ring spills, and the dequeue rate is measured over 600 cycles
+       (dequeue_rate_dequeue_only)
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
@@ -134,11 +157,17 @@ document. Every run ends with the pointer conservation check of the interface do
    * - test=config
      - registers, invalid commands, release packets, counters
    * - test=secded
-     - single and double errors, statuses 1 and 2, counters
+     - single and double errors, statuses 1 and 2, counters. Then seven corrected elements that no request wants
+       hold the error table, the 128 odd-numbered queues have their head caches emptied with a backlog left in
+       QDR, and each is requested once, one at a time in a random order. Each of these dry requests must return
+       within 64 lclk cycles (32 to 34 on seeds 1 to 4), which needs the dry-request pick, since the round robin
+       may take up to 128 picks to reach a queue
    * - test=full_queue
      - a queue at 4,095 elements and the rejected append
    * - test=exhaust
-     - unused pointers spent, grants from the free stacks with dequeues paused
+     - unused pointers spent, grants from the free stacks with dequeues paused. Once the ring spills in the drain,
+       96 held grants come back in a burst of release-only commands beside the dequeues, which sets free_stall,
+       and every pointer is granted again afterwards
    * - test=directed_queue
      - review rows R1 to R4, R9, D1 and D6, pops of elements still in a head-cache bank's write queue, and
        bypasses into one bank in most cycles among fetch returns, which fill that bank's write queue
@@ -146,56 +175,60 @@ document. Every run ends with the pointer conservation check of the interface do
      - review rows R5 to R7, R10, D2 to D5 and M3, and DISCARDED_RETURNS past 4,096: 316 lrst_n pulses of one lclk
        cycle, each with 14 status-3 returns waiting, after which the counter must equal the returns discarded. The
        return offered on pp_dret_data when lrst_n falls is cleared with the lclk side and is not counted, because the
-       count is made by the return FIFO's mclk side
+       count is made by the return FIFO's mclk side. An lrst_n in a burst of release-only commands beside dequeues
+       from eight queues, so that the grant FIFO's recovery walk waits for free_stall
    * - test=capture
      - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
        rising edge of tclk
 
 The rate windows are 1,000 lclk cycles for hot8 and for the backlogged mix, 600 for one backlogged queue and for
-the six-queue mix, and 500 for the uniform and balanced mixes, which run at the full rate. Each window follows 200
-cycles of its own traffic. The one backlogged queue is measured while the backlog fill appends to every other queue,
+the six-, eight- and sixteen-queue mixes, and 500 for the uniform and balanced mixes, which run at the full rate.
+Each window follows 200 cycles of its own traffic. The one backlogged queue is measured while the backlog fill appends to every other queue,
 so the fill is that mix's enqueue traffic.
 
-Six backlogged queues are the smallest spread for which the interface promises the full rate, so the six-queue mix
-counts toward the dequeue figure and prints its own (dequeue_rate_six). The appends pick their queue at random, so a
-backlog wanders during the mix. The top-up to 96 keeps every one of the six above 64, far more than a head cache
-holds, and every pop is refilled from QDR. The mix falls short of the full rate before and after the change to the
-error-table room described below:
+Six backlogged queues are the smallest spread for which the interface promises the full rate. The six-, eight- and
+sixteen-queue mixes count toward the dequeue figure and print their own (dequeue_rate_six, dequeue_rate_eight and
+dequeue_rate_sixteen). The appends pick their queue at random, so a backlog wanders during a mix. The top-up to 96
+keeps every queue above 64, far more than a head cache holds, and every pop is refilled from QDR. Each mix follows
+the ones before it, so it starts with the parking of the earlier mixes' queues left in place. The table gives the
+figures of the RTL before and after the parked state was kept per queue (review row D12), from
+``obj/bench +verilator+seed+N +test=workload +period_ns=12`` built from each RTL with the bench of this change:
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - Before (rate)
-     - After (rate)
-     - After (cycles with pp_dreq_ready low)
-     - After (shortest backlog)
-   * - 1
-     - 0.8567
-     - 0.9533
-     - 31
-     - 80
-   * - 2
-     - 0.8550
-     - 0.9317
-     - 42
-     - 87
-   * - 3
-     - 0.8533
-     - 0.9650
-     - 17
-     - 72
+   * - Mix
+     - Before, seeds 1 to 4
+     - After, seeds 1 to 4
+   * - six
+     - 0.955, 0.997, 0.975, 0.963
+     - 1.000, 1.000, 1.000, 1.000
+   * - eight
+     - 0.888, 0.892, 0.848, 0.890
+     - 1.000, 1.000, 1.000, 1.000
+   * - sixteen
+     - 0.958, 0.958, 0.980, 0.958
+     - 1.000, 1.000, 1.000, 1.000
+   * - hot8
+     - 0.902, 0.859, 0.883, 0.913
+     - 0.886, 0.898, 0.891, 0.861
+   * - backlog64
+     - 1.000, 1.000, 1.000, 1.000
+     - 1.000, 1.000, 1.000, 1.000
+   * - uniform
+     - 1.000, 1.000, 1.000, 0.996
+     - 1.000, 1.000, 1.000, 0.996
+   * - balanced
+     - 1.000, 1.000, 1.000, 1.000
+     - 1.000, 1.000, 1.000, 1.000
+   * - one backlogged
+     - 0.180, 0.178, 0.178, 0.177
+     - 0.177, 0.178, 0.177, 0.177
 
-Before, the prefetcher counted the error-table place of a decoded return without an error as held until the next
-cycle and refused the continuation of a read returning right behind it. Now that the place is given back in its own
-cycle, the loss left comes from the parked reads. When the mix starts, all four parked entries hold reads of queues
-of the earlier mixes whose head caches are full. Those queues are no longer requested, so the reads are never
-released. A return of the six that can neither continue nor park ends its chain, and the queue is fetched again
-through the refill path. A probe of the prefetcher over two windows of the mix with a top-up to 68, one after the
-balanced mix and one after backlog64 (seed 1), counted 45 of 1,140 returns ending that way and none parked, and the
-queue was fetched again a mean of 13.9 mclk cycles later. The four parked entries were taken at the start of both
-windows with seeds 1 and 2. The mix stays in the workload as a listed miss. Its figure is above hot8's with these
-seeds, so hot8 still sets the dequeue figure.
+Before the change the four parked entries held reads of queues of the earlier mixes, which were no longer requested,
+so a return of the mix's queues that filled its head cache ended its list, and the queue was fetched again through
+the refill path. A continuation held by free_stall ended its list the same way. hot8 picks its queue at random for
+every request and stays a listed miss (review row D7). It sets the dequeue figure.
 
 Before the same change, with a backlog of 64 in a quarter of the queues (four in every group) and the requests
 spread over them once a pass, the dequeue rate was 0.983 over 1,000 cycles and pp_dreq_ready fell in 9 of them.
@@ -318,21 +351,164 @@ column is that of the runs before either change, with seed 1.
 With the RTL after the WAIT change, reset_mid now fails at the mclk restart after the lrst_n (17 cycles, seed 1).
 In signoff's bench check restart_resume_mclk fell from 14 to 11.
 
-The WAIT change moved every later event of the runs by a few cycles, and the one-backlogged mix then read an enqueue
-rate of 0.995 on the sign-off seed (pp_enq_ready low in 3 of 600 cycles). The unchanged RTL reads 0.995 to 1.000 in
-that mix over seeds 2 to 4, so the enqueue path has no margin there. A monitor in a scratch build of the sign-off
-seed traced the lost cycles to the free-pointer manager's stall. While the backlog fill appends to empty queues,
-each append frees the queue's old tail, and with the backlogged queue's return frees about 0.99 pointers a cycle
-enter an input buffer that pops one. The stall at more than four buffered pointers, registered and overshooting by
-two or three cycles, took 21 mclk cycles in nine bursts against 11.7 spare cycles, and the enqueue FIFO, whose
-synchronizers hold about 7 of its 16 entries, ran full three times. A stall level of 8 removed every stall on that
-seed, but the input buffer's worst case at that level has not been counted, so the RTL keeps 4.
-
 The handshake change moves the start of every run after power-on as well, which acts on the random mixes like a new
 seed. On the sign-off seed the enqueue rate reads 0.9983, the dequeue rate (hot8) 0.897 against 0.902, the
 six-queue mix 0.9417 against 0.955 and the exhaust run's enqueue rate 0.916 against 0.924. Over seeds 1 to 4 hot8
 read 0.859 to 0.913 before and 0.850 to 0.906 after, and the six-queue mix 0.955 to 0.997 before and 0.942 to 0.972
 after. Neither change alters the block between resets.
+
+Free-pointer manager stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-backlogged mix measures the enqueue rate while the backlog fill appends to empty queues. Each such append
+frees the queue's old tail, and together with the backlogged queue's frees about 0.99 pointers a cycle enter the
+free-pointer manager's input buffer, which pops one. With the stall at more than four pointers, registered and
+overshooting by two or three cycles, a monitor in a scratch build of the sign-off seed counted 21 mclk cycles of
+stall in nine bursts against 11.7 spare cycles, and the enqueue FIFO, whose synchronizers hold about 7 of its 16
+entries, ran full three times (pp_enq_ready low in 3 of 600 lclk cycles). The stall is now set at more than eight
+pointers, the input buffer holds 40 entries, and recovered grants wait for the stall, which the specification's
+count of the worst case needs. The figures are the workload's enqueue_rate, from ``obj/bench +verilator+seed+N
++test=workload +period_ns=12`` (seed 1 is the sign-off seed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Stall at four, 20 entries
+     - Stall at eight, 40 entries
+   * - 1
+     - 0.9950
+     - 1.0000
+   * - 2
+     - 0.9983
+     - 1.0000
+   * - 3
+     - 1.0000
+     - 1.0000
+   * - 4
+     - 1.0000
+     - 1.0000
+
+A probe in a scratch build saw no stall in any of the workload's mixes on seeds 1 to 4, and at most 7 pointers
+held.
+
+Other workload figures moved with the stall level, on the same commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stall at four, seeds 1 to 4
+     - Stall at eight with the spill register, seeds 1 to 4
+   * - dequeue_rate_hot8
+     - 0.9020, 0.8590, 0.8830, 0.9130
+     - 0.9080, 0.8820, 0.8810, 0.8940
+   * - dequeue_rate_six
+     - 0.9550, 0.9967, 0.9750, 0.9633
+     - 1.0000, 0.9917, 1.0000, 1.0000
+   * - dequeue_rate_one_backlogged
+     - 0.1800, 0.1783, 0.1783, 0.1767
+     - 0.1783 on every seed
+
+On that RTL a stall also kept returns from continuing their read chains, which may account for the six-queue mix's
+gain. That was not traced. Since the parking per queue (review row D12) a continuation waits through the stall
+instead.
+
+With dequeues only and no grant taken, every free goes to the spill path once the ring holds more than 448
+pointers (review D13). The path gathered three pointers in three cycles and wrote them in the fourth, so it drained
+the buffer at three pointers in four mclk cycles, below the 15 in 16 that the dequeues free, and free_stall held the
+dequeues. The stall level of 8 alone did not change that. A full node now moves into a spill register and is
+written from there while the next is gathered. The workload's dequeue-only window reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - dequeue_rate_dequeue_only
+     - Seeds
+   * - stall at four, 20 entries
+     - 0.8017
+     - 1 and 2
+   * - stall at eight, 40 entries
+     - 0.7967 to 0.7983
+     - 1 to 4
+   * - with the spill register
+     - 1.0000
+     - 1 to 4
+
+With the spill register none of the workload's rate windows sets the stall, so three cases drive it. In the
+workload's request bursts to every queue the packet processor returns each grant it takes in a release-only
+command, and free_stall was set in 753 mclk cycles of that phase with at most 11 pointers held (seed 1). The exhaust
+run releases 96 held grants beside its drain once the ring spills. In a scratch build with the stall taken out, the input buffer
+took 52 pointers there and the run failed on a doubled grant. With the stall, free_stall was set in 51 mclk cycles
+and at most 11 pointers were held (seed 1). In directed_reset an lrst_n falls 16 lclk cycles into a burst of 48
+beside dequeues from eight queues, and the grant FIFO's recovery walk waited for the stall in 6 of its cycles
+(seed 1).
+
+An assertion build of the bench (Verilator with ``--assert`` over design.json's files and the bench's, top
+timpani_qlm_tb, all 11 runs on seed 1 and the workload on seeds 2 to 4) fired nothing. Each new assertion of the
+free-pointer manager was seen failing in a scratch copy of the RTL with one step broken: input_buffer_bound and
+input_buffer_overflow with the stall taken out and the spill writes held, engine_free_after_stall with the engines
+seeing the stall a cycle late, recovered_after_stall with the walk not waiting and a stall at any pointer held (run
+reset_mid), and stalled_return_count with the dequeue pops and P0 not waiting for the stall.
+
+Two weaknesses remain. The functional bench sees a lost or doubled free pointer only when the pointer is granted
+again within the run, which only the exhaust run does: with the stall taken out and the spill writes held, the
+workload passed with 67 pointers written into the 40 entries, and only the assertion build failed. And in
+directed_reset, an lrst_n 6 to 9 lclk cycles into the release burst, before the stall has backed up the enqueue
+FIFO, makes the conservation check of the next case (R7) fail by one pointer, with the RTL before this change as
+well (scratch runs, seed 1). The likely cause is the bench model, which takes every command that
+DISCARDED_COMMANDS does not count as executed, while the interface lets a command accepted less than five mclk
+cycles before the reset be discarded uncounted. This has not been confirmed, and the run keeps the lrst_n at 16
+cycles, where the walk meets the stall.
+
+Stall and parking together
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free-pointer manager's stall and the parking per queue each passed the bench alone. Merged, test=secded stopped
+in its uniform traffic with errors, 17 requests outstanding and the oldest for queue 114, with free_stall low. A
+probe in a scratch copy of the prefetcher showed the state that held from 29.5 us to the watchdog at 68.0 us
+(seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+   * - dequeue window
+     - the oldest request, for queue 114, waiting dry with no read in flight
+   * - release queue
+     - 8 of 8, queue 114's release at the head, from a pop while the queue was parked
+   * - P1 and P2
+     - 0 and 4 reads, of queues 250, 50, 194 and 162, none the oldest request's
+   * - error table
+     - 7 of 8, elements of queues 42, 34, 170, 26, 106 and 138, none requested in the window
+
+A P2 read that is not the oldest request's needs two free error-table places, and the release needed P1 and P2 to
+hold three reads or fewer. A release had taken P2's last place, which a take leaves for the oldest request's read,
+so nothing moved. With releases made to leave that place, seeds 7, 8, 9, 15 and 35 of the run still stopped, now
+with the oldest request's release behind a release that P2 could not take. The head release now goes back to its
+parked flag in that case (review row D16). In the assertion build, test=secded passed on seeds 1 to 40 and the
+other runs on seeds 1 to 4, before test=secded gained its dry-request phase. With that phase, ``make assertions``
+passes (all eleven runs, 104 s) and test=secded passes on seeds 1 to 4. Of the 40 seeds, 17 park a release again, 1 to 8 times a run, and the sign-off seed does not.
+Two assertions in the prefetcher cover the class: oldest_place_kept (P1 and P2 hold at most three reads of other
+queues while the oldest request waits dry) fires at 16.1 us of test=secded without the fix, and
+oldest_release_bounded (the oldest request's queued release reaches P1 within 256 cycles outside stalls and holds)
+fires on seeds 7, 8, 9, 15 and 35 with the head release never parked again.
+
+The input buffer's worst case was counted again for the merged prefetcher (32 of 40 entries, specification). During
+the stall no pop is made, and P0, the release queue and the waiting continuations start no read, so only the reads
+in flight and those in P1 and P2 can free a pointer. stalled_return_count now checks 13 such frees. A probe of the
+merged RTL (scratch build, seed 1) saw the stall set in 754, 64 and 11 mclk cycles of the workload, exhaust and
+directed_reset runs, with at most 11, 11 and 10 pointers held, and no fetch return freed a pointer while the stall
+was set, so the bench leaves that part of the count untested. A scratch copy whose prefetcher started reads during
+the stall, with the stall level lowered to one pointer, still did not exceed 13 such frees, and stalled_return_count
+at 13 has not been seen failing.
+
+On the merged RTL with the fix, the workload reads dequeue_rate_hot8 0.869, 0.884, 0.881 and 0.864 on seeds 1 to 4
+(``obj/bench +verilator+seed+N +test=workload +period_ns=12`` of the assertion build), against 0.886, 0.898, 0.891
+and 0.861 with the parking per queue alone. The six-, eight- and sixteen-queue mixes, backlog64, uniform, balanced
+and the dequeue-only window read 1.000 on every seed, and the one backlogged queue 0.1767.
 
 Run time
 ~~~~~~~~
@@ -358,9 +534,15 @@ The testbench keeps the number of time steps down in three ways:
 - xclk runs at 40 ns in the config, secded, full_queue, directed_queue and directed_reset runs. The cell bus shares
   no logic with the other domains. It runs at 10 ns in the workload, latency, stop_restart, reset_mid and exhaust
   runs, and the workload gives the power activity.
-- The refill probe of the workload starts once no QDR read has been issued for 32 mclk cycles, at most 400. The
-  round robin issues reads only while a head cache has room and its queue has a backlog, and it is done after 309
-  cycles behind the carry and borrow phase, against 161 before that phase was added.
+- The refill probe of the workload starts once no QDR read has been issued for 32 mclk cycles, at most 1,000. The
+  round robin issues reads only while a head cache has room and its queue has a backlog. With the stall at more
+  than eight pointers and no release-only commands beside the request bursts, the read chains refilled the caches
+  themselves in 48 cycles, the round robin was hardly used, and a mutant that hides queue 204 from the round robin
+  survived. The release-only commands set the stall, which then ended chains and brought the round robin back into
+  use, so that the probe was done after 530 to 553 cycles on seeds 1 to 4 (the probe had run into its limit of
+  400 at the stall level of four). Since continuations wait through the stall, the merged RTL refills the caches
+  after 44 mclk cycles (seed 1), mostly through the read chains. The mutant of queue 204 is not in the current
+  draw, and whether a run would catch it now has not been checked.
 
 The times below were measured with ``obj/bench +verilator+seed+1 +test=NAME +period_ns=12`` from the project's
 root (the command in ``run.test=NAME.log.cmd``), the programs of both RTL versions in turn, one run at a time, on a
@@ -414,18 +596,41 @@ directed_reset is the longest run after the workload because of its DISCARDED_RE
 274 µs of 316 lclk reset pulses to carry the counter past 4,096. The workload's backlog fill is 17,408 appends at
 one an lclk cycle (223 µs), the full queue takes 4,095 appends (52 µs), and the two stops take 2,000 cycles each.
 
-The workload's carry and borrow phase makes 16,188 appends and 17,664 requests in 18,552 lclk cycles (237 µs).
-Each queue needs 69 pops to go from 132 elements to 63, so the request port sets its length. In the bench check of
-``signoff run signoff/timpani_qlm.toml --only lock,design,bench`` the workload run took 14.1 s with the phase and
-7.3 s without it, and the times of the eleven runs added up to 32.5 s against 23.6 s.
+The workload's carry and borrow phase fills every queue to 133 elements, since a full head cache and its parked read
+hold five, and requests it down to 63, in 18,661 lclk cycles (239 µs). Each queue needs 70 pops, so the request
+port sets its length. In the bench check of ``signoff run signoff/timpani_qlm.toml --only lock,design,bench`` the
+workload run took 14.1 s with the phase and 7.3 s without it, and the times of the eleven runs added up to 32.5 s
+against 23.6 s. With the eight- and sixteen-queue mixes the workload run took 13.2 s and the eleven runs 29.1 s of
+rtl_simulation_s (``signoff run ... --only lock,design,bench,coverage,mutants``, host load about 15).
+
+With the free-pointer manager's changes and the stall cases, the bench check of ``signoff run
+signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants`` gave rtl_simulation_s 25.0 s for the eleven
+runs, the workload 12.9 s and directed_reset 4.5 s, on a host with a load of about 20 (the check took 149 s with
+the build, coverage 160 s).
+
+On the merged RTL with the fix of review row D16, rtl_simulation_s was 33.2 s before test=secded gained its
+dry-request phase, 41.9 s with the phase over 249 queues, and 33.6 s with the phase over the 128 odd-numbered
+queues (``signoff run signoff/timpani_qlm.toml --only lock,design,bench``, host load about 4). The figures line of
+that check reads dequeue_rate_hot8 and dequeue_rate 0.869, enqueue_rate 1, dequeue_rate_six, _eight, _sixteen,
+_backlog64, _uniform, _balanced and _dequeue_only 1, dequeue_rate_one_backlogged 0.1767, cycles 48,382, dequeue
+latency 12 lclk cycles, restart_resume_mclk 11 and exhaust_enqueue_rate 0.91. Coverage reached 98.9 % of lines and
+98.5 % of branches, and the mutants 26 of 30 and 18 of 20, in the full check with the 249-queue phase
+(``--only lock,design,bench,coverage,mutants``). Neither has been run again on the 128-queue phase.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The mutants drawn by ``signoff`` that no run catches are listed with the reason. The first four are of the main
-draw, in which 26 of 30 are caught, and the last two of the control draw, in which 18 of 20 are caught. The
-DISCARDED_RETURNS phase of directed_reset catches the counter's bit-12 adder stuck at 0, and the carry and borrow
-phase of the workload catches the borrow flag of row 99 left unwritten by its own borrow.
+draw, in which 26 of 30 are caught, and the last two of the control draw, in which 18 of 20 are caught
+(``signoff run signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants`` on the merged RTL with the fix of
+review row D16). The merged draw added the dry-request member compare of queue 139 stuck at 0, which survived the
+first merged run (25 of 30). A dry-request phase of test=secded over 249 queues caught it in signoff's check. The
+phase now covers the 128 odd-numbered queues to keep the runs under 40 s, and that version was checked only with a
+scratch copy whose compare for queue 139 is broken, where the queue's request waited 109 lclk cycles for the round
+robin against the limit of 64. The DISCARDED_RETURNS phase of directed_reset catches the counter's bit-12 adder stuck at 0, and the carry and borrow
+phase of the workload catches the borrow flag of row 99 written only when its enable is off. That mutant survived the
+fill to 132 once P0 parked full head caches, because a queue then reached a length of 132 with a backlog of 127 and
+never carried.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +650,6 @@ phase of the workload catches the borrow flag of row 99 left unwritten by its ow
        after mrst_n falls, which takes the delay of the reset tree. In zero-delay simulation the synchronizer is
        clear by the edge at which the mutant opens the ports, and the interface bounds the time to ready only from
        above.
-   * - bypass and append taken out of the dequeue engine's enqueue event
-     - A dry request whose queue was appended to is still fetched through the fewest-cached round robin a few
-       mclk cycles later. The QDR read order changes, but no return crosses a latency bound or a rate figure.
    * - bit 0 of group 14's round-robin position stuck at 0 while the position is held (measured with one clock
        gate a row, the draw of run R14's RTL)
      - The position falls back to an even member in every cycle in which S2 does not advance the group. After an
@@ -457,6 +659,18 @@ phase of the workload catches the borrow flag of row 99 left unwritten by its ow
        group 14 the dequeue rate is 0.8925 with and without the mutant, a recalibration among those requests is
        followed by the same QDR reads in the same cycles, and the head caches refill after the workload's bursts in
        231 mclk cycles against 229.
+   * - walk_ready stuck at 1 in the grant return, so that the grant FIFO's recovery walk goes on while
+       free_stall is set
+     - The wait is needed by the input buffer's bound in the specification, which counts no pops, for a
+       recalibration drain in spill mode with the grant FIFO full. Everywhere else the buffer's pop takes the
+       recovered grants, and such a drain lasts a few cycles at the fixed QDR read latency of 4, so a walk that
+       does not wait leaves the buffer far below its 40 entries and the ports unchanged. On the merged RTL the
+       count without pops is 32, and the walk's up to 21 grants could take it past 40 only in a stalled run in
+       which no pointer is popped and every other source frees at its limit, which no run can arrange at the
+       ports. In directed_reset, whose walk waits for the stall in 6 cycles, the walk going on made the stall
+       last 22 cycles against 11 with at most 11 pointers held (scratch build of the free-pointer manager's
+       change before the merge, seed 1). The assertion recovered_after_stall catches it in the assertion build,
+       which signoff's mutants check does not use.
    * - grant FIFO flush left out of the enqueue valid
      - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
        without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
@@ -469,7 +683,7 @@ phase of the workload catches the borrow flag of row 99 left unwritten by its ow
 Assertion build
 ~~~~~~~~~~~~~~~
 
-signoff builds the bench without Verilator's ``--assert``, so the 91 assertion statements of 12 RTL modules are
+signoff builds the bench without Verilator's ``--assert``, so the 98 assertion statements of 12 RTL modules are
 checked by ``make assertions``, which ``make ci`` runs. ``scripts/assertions.sh`` builds the bench from
 design.json's files with ``--assert``, with behavioural models of the three kit cells that the RTL instantiates
 (``scripts/kit_cells.sv``) and the kit's SRAM models with their access messages turned off, on four threads. The

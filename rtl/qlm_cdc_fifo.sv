@@ -18,6 +18,7 @@ module qlm_cdc_fifo #(
   output logic [$clog2(DEPTH):0]   write_discard_count,
   output logic                     recover_valid,
   output logic [WIDTH-1:0]         recover_data,
+  input  logic                     recover_ready,
 
   input  logic                     read_clock,
   input  logic                     read_reset_n,
@@ -270,9 +271,9 @@ module qlm_cdc_fifo #(
         walk_shadow <= undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH);
         walk_pointer <= read_pointer_held;
         walk_end <= write_pointer;
-      end else if (walk_shadow) begin
+      end else if (walk_shadow && recover_ready) begin
         walk_shadow <= 1'b0;
-      end else if (walk_pointer != walk_end) begin
+      end else if (walk_pointer != walk_end && recover_ready) begin
         walk_pointer <= walk_pointer + 1'b1;
       end
     end

@@ -75,6 +75,7 @@ module qlm_core
   logic [7:0]        take_queue;
   queue_select_t     take_select;
   logic              take_fetchable;
+  logic              take_full;
   logic [1:0]        take_slot;
   logic              take_valid;
   logic [7:0]        fetch_queue;
@@ -100,6 +101,7 @@ module qlm_core
   logic              pop_arrival;
   logic              pop_valid;
   logic [255:0]      fetchable;
+  logic [255:0]      full;
   logic [255:0][1:0] cached;
   logic [255:0]      continue_ready;
   logic [255:0]      park_ready;
@@ -209,6 +211,7 @@ module qlm_core
     .take_queue           (take_queue),
     .take_select          (take_select),
     .take_fetchable       (take_fetchable),
+    .take_full            (take_full),
     .take_slot            (take_slot),
     .take_valid           (take_valid),
     .fetch_queue          (fetch_queue),
@@ -234,6 +237,7 @@ module qlm_core
     .pop_arrival          (pop_arrival),
     .pop_valid            (pop_valid),
     .fetchable            (fetchable),
+    .full                 (full),
     .cached               (cached),
     .continue_ready       (continue_ready),
     .park_ready           (park_ready),
@@ -247,6 +251,7 @@ module qlm_core
     .core_hold             (core_hold),
     .free_stall            (free_stall),
     .fetchable             (fetchable),
+    .full                  (full),
     .cached                (cached),
     .continue_ready        (continue_ready),
     .park_ready            (park_ready),
@@ -256,6 +261,7 @@ module qlm_core
     .take_queue            (take_queue),
     .take_select           (take_select),
     .take_fetchable        (take_fetchable),
+    .take_full             (take_full),
     .take_slot             (take_slot),
     .take_valid            (take_valid),
     .return_valid          (return_valid),
@@ -273,6 +279,8 @@ module qlm_core
     .oldest_queue          (oldest_queue),
     .pop_valid             (pop_valid),
     .pop_queue             (pop_queue),
+    .pop_select            (pop_select),
+    .pop_slot              (pop_head + pop_count[1:0] + 2'(pop_arrival)),
     .pop_refetch           (pop_refetch),
     .handoff_valid         (handoff_valid),
     .handoff_queue         (handoff_queue),

@@ -32,8 +32,9 @@ module qlm_free_manager (
 
   localparam int SOURCES = 5;
   localparam int BANKS = 5;
-  localparam int BANK_DEPTH = 4;
-  localparam int STALL_LEVEL = 4;
+  localparam int BANK_DEPTH = 8;
+  localparam int ROW_BITS = $clog2(BANK_DEPTH);
+  localparam int STALL_LEVEL = 8;
   localparam int STACKS = 4;
   localparam int NODE_DEPTH = 4;
 
@@ -54,9 +55,9 @@ module qlm_free_manager (
   logic [3:0]  buffer_write_sum;
   logic [2:0]  buffer_write_bank_next;
   logic [2:0]  buffer_read_bank;
-  logic [4:0]  buffer_count;
-  logic [5:0]  buffer_count_next;
-  logic [5:0]  buffer_count_sum;
+  logic [5:0]  buffer_count;
+  logic [6:0]  buffer_count_next;
+  logic [6:0]  buffer_count_sum;
   logic [STALL_LEVEL+1:0] buffer_level [2];
   logic [1:0]  buffer_pop_given;
   logic [1:0]  stall_given;
@@ -81,7 +82,12 @@ module qlm_free_manager (
 
   logic [19:0] assembly [3];
   logic [1:0]  assembly_count;
+  logic [1:0]  assembly_slot;
   logic        assembly_fill;
+  logic [19:0] spill_node [3];
+  logic        spill_node_clock;
+  logic        spill_node_full;
+  logic        spill_node_load;
   logic        spill_accept;
 
   logic [3:0]  grant_reserved;
@@ -184,8 +190,8 @@ module qlm_free_manager (
     logic [2:0]  distance;
     logic        load;
     logic [19:0] load_data;
-    logic [1:0]  write_row;
-    logic [1:0]  read_row;
+    logic [ROW_BITS-1:0] write_row;
+    logic [ROW_BITS-1:0] read_row;
     logic [19:0] row_data [BANK_DEPTH];
 
     assign distance = 3'(bank) >= buffer_write_bank ? 3'(bank) - buffer_write_bank
@@ -204,8 +210,8 @@ module qlm_free_manager (
         write_row <= '0;
         read_row <= '0;
       end else begin
-        write_row <= write_row + {1'b0, load};
-        read_row <= read_row + {1'b0, buffer_pop && buffer_read_bank == 3'(bank)};
+        write_row <= write_row + ROW_BITS'(load);
+        read_row <= read_row + ROW_BITS'(buffer_pop && buffer_read_bank == 3'(bank));
       end
     end
 
@@ -215,7 +221,7 @@ module qlm_free_manager (
 
       qlm_clock_gate u_gate (
         .clock       (clock),
-        .enable      (load && write_row == 2'(row)),
+        .enable      (load && write_row == ROW_BITS'(row)),
         .test_enable (test_enable),
         .gated_clock (row_clock)
       );
@@ -230,19 +236,19 @@ module qlm_free_manager (
     assign bank_head[bank] = row_data[read_row];
   end
 
-  assign buffer_any = buffer_count != 5'd0;
+  assign buffer_any = buffer_count != 6'd0;
   assign buffer_head = bank_head[buffer_read_bank];
   assign buffer_pop = grant_from_buffer || ring_write_from_buffer || assembly_fill;
   assign buffer_write_sum = buffer_write_bank + staged_count;
   assign buffer_write_bank_next = 3'(buffer_write_sum >= 4'(BANKS) ? buffer_write_sum - 4'(BANKS) : buffer_write_sum);
-  assign buffer_count_next = {1'b0, buffer_count} + {3'd0, staged_count} - {5'd0, buffer_pop};
-  assign buffer_count_sum = {1'b0, buffer_count} + {3'd0, staged_count};
+  assign buffer_count_next = {1'b0, buffer_count} + {4'd0, staged_count} - {6'd0, buffer_pop};
+  assign buffer_count_sum = {1'b0, buffer_count} + {4'd0, staged_count};
 
   // stall terms for either grant room, chosen by the room last
   always_comb begin
     for (int room = 0; room < 2; room++) begin
       for (int level = 0; level <= STALL_LEVEL + 1; level++) begin
-        buffer_level[room][level] = buffer_count_sum >= 6'(level) + 6'(buffer_pop_given[room]);
+        buffer_level[room][level] = buffer_count_sum >= 7'(level) + 7'(buffer_pop_given[room]);
       end
       stall_given[room] = 1'b0;
       for (int level = 0; level <= SOURCES; level++) begin
@@ -262,7 +268,7 @@ module qlm_free_manager (
       if (buffer_pop) begin
         buffer_read_bank <= buffer_read_bank == 3'(BANKS - 1) ? 3'd0 : buffer_read_bank + 3'd1;
       end
-      buffer_count <= buffer_count_next[4:0];
+      buffer_count <= buffer_count_next[5:0];
       free_stall <= grant_room ? stall_given[1] : stall_given[0];
     end
   end
@@ -321,7 +327,7 @@ module qlm_free_manager (
       ring_read_given[room] = room == 1 && ring_stored != 10'd0 && !buffer_any;
       buffer_pop_given[room] = buffer_any && (grant_from_buffer_given[room] || !spill_mode
                                               && !(ring_read_stage2 && room == 1)
-                                              || spill_mode && assembly_count != 2'd3);
+                                              || spill_mode && (assembly_count != 2'd3 || !spill_node_full));
       ring_stored_given[room] = ring_stored;
       if (ring_write_given[room] && !ring_read_given[room]) begin
         ring_stored_given[room] = ring_stored + 10'd1;
@@ -369,23 +375,31 @@ module qlm_free_manager (
   end
 
   // spill node assembly
-  assign assembly_fill = buffer_any && !grant_from_buffer && spill_mode && assembly_count != 2'd3;
-  assign spill_write_valid = assembly_count == 2'd3 && !stack_reading[spill_stack];
-  assign spill_write_address = assembly[0];
-  assign spill_write_data = {stack_nonempty[spill_stack] ? stack_top[spill_stack] : assembly[0],
-                             assembly[1], assembly[2], 4'd0};
+  // A full assembly moves into the spill node, which waits there for the write port. The assembly
+  // then takes a pointer in every cycle as long as each node gets a write within three cycles.
+  assign spill_node_load = assembly_count == 2'd3 && !spill_node_full;
+  assign assembly_slot = spill_node_load ? 2'd0 : assembly_count;
+  assign assembly_fill = buffer_any && !grant_from_buffer && spill_mode && (assembly_count != 2'd3 || !spill_node_full);
+  assign spill_write_valid = spill_node_full && !stack_reading[spill_stack];
+  assign spill_write_address = spill_node[0];
+  assign spill_write_data = {stack_nonempty[spill_stack] ? stack_top[spill_stack] : spill_node[0],
+                             spill_node[1], spill_node[2], 4'd0};
   assign spill_accept = spill_write_valid && spill_write_ready;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       assembly_count <= '0;
+      spill_node_full <= 1'b0;
       spill_stack <= '0;
     end else begin
+      assembly_count <= assembly_slot + {1'b0, assembly_fill} - {1'b0, grant_from_assembly};
+      if (spill_node_load) begin
+        spill_node_full <= 1'b1;
+      end else if (spill_accept) begin
+        spill_node_full <= 1'b0;
+      end
       if (spill_accept) begin
-        assembly_count <= '0;
         spill_stack <= spill_stack + 2'd1;
-      end else begin
-        assembly_count <= assembly_count + {1'b0, assembly_fill} - {1'b0, grant_from_assembly};
       end
     end
   end
@@ -396,7 +410,7 @@ module qlm_free_manager (
 
     qlm_clock_gate u_gate (
       .clock       (clock),
-      .enable      (assembly_fill && assembly_count == 2'(slot)),
+      .enable      (assembly_fill && assembly_slot == 2'(slot)),
       .test_enable (test_enable),
       .gated_clock (slot_clock)
     );
@@ -406,6 +420,17 @@ module qlm_free_manager (
     end
 
     assign assembly[slot] = slot_data;
+  end
+
+  qlm_clock_gate u_spill_node_gate (
+    .clock       (clock),
+    .enable      (spill_node_load),
+    .test_enable (test_enable),
+    .gated_clock (spill_node_clock)
+  );
+
+  always_ff @(posedge spill_node_clock) begin
+    spill_node <= assembly;
   end
 
   // a node row is held from its read until its three pointers are in the ring
@@ -484,7 +509,7 @@ module qlm_free_manager (
     );
 
     always_ff @(posedge top_clock) begin
-      top_data <= spill_here ? assembly[0] : return_next;
+      top_data <= spill_here ? spill_node[0] : return_next;
     end
 
     assign stack_top[stack] = top_data;
@@ -548,7 +573,7 @@ module qlm_free_manager (
   end
 
 `ifndef SYNTHESIS
-  input_buffer_overflow : assert property (@(posedge clock) buffer_count_next <= 6'(BANKS * BANK_DEPTH));
+  input_buffer_overflow : assert property (@(posedge clock) buffer_count_next <= 7'(BANKS * BANK_DEPTH));
   free_count_range : assert property (@(posedge clock) free_count <= POINTER_SPACE);
   ring_overflow : assert property (@(posedge clock) ring_stored <= 10'd512);
   refill_return_expected : assert property (@(posedge clock) !refill_return_valid || node_count != node_returned);
@@ -557,10 +582,35 @@ module qlm_free_manager (
   staged_count_match : assert property (@(posedge clock) disable iff (!reset_n)
     staged_count == 3'($countones({staged_valid[0], staged_valid[1], staged_valid[2], staged_valid[3], staged_valid[4]})));
   stall_level_match : assert property (@(posedge clock) disable iff (!reset_n)
-    stall_given[grant_room] == (buffer_count_next + {3'd0, incoming_count} > 6'(STALL_LEVEL)));
+    stall_given[grant_room] == (buffer_count_next + {4'd0, incoming_count} > 7'(STALL_LEVEL)));
   ring_count_match : assert property (@(posedge clock) disable iff (!reset_n)
     buffer_pop_given[grant_room] == buffer_pop
     && ring_stored_given[grant_room] == ring_stored + {9'd0, ring_write} - {9'd0, ring_read});
+
+  // input buffer bound: the engines' frees come two cycles after their stall check and recovered
+  // grants wait for it, so a stalled run adds at most 11 pointers past the stall level besides the
+  // fetch returns, of which the prefetcher has at most 13 to come
+  logic [5:0] stalled_returns;
+  logic [5:0] stalled_returns_next;
+
+  assign stalled_returns_next = free_stall ? stalled_returns + 6'(free_valid[1]) : 6'd0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stalled_returns <= '0;
+    end else begin
+      stalled_returns <= stalled_returns_next;
+    end
+  end
+
+  engine_free_after_stall : assert property (@(posedge clock) disable iff (!reset_n)
+    $past(free_stall, 2) |-> !free_valid[0] && !free_valid[2] && !free_valid[3]);
+  recovered_after_stall : assert property (@(posedge clock) disable iff (!reset_n)
+    free_stall |-> !recovered_valid);
+  stalled_return_count : assert property (@(posedge clock) disable iff (!reset_n)
+    stalled_returns_next <= 6'd13);
+  input_buffer_bound : assert property (@(posedge clock) disable iff (!reset_n)
+    buffer_count_next + {4'd0, incoming_count} <= 7'(STALL_LEVEL + 11) + {1'b0, stalled_returns_next});
 `endif
 
 endmodule

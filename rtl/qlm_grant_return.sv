@@ -6,6 +6,8 @@ module qlm_grant_return (
   input  logic [4:0]  grant_space,
   input  logic        walk_valid,
   input  logic [19:0] walk_pointer,
+  input  logic        free_stall,
+  output logic        walk_ready,
   output logic        recovered_valid,
   output logic [19:0] recovered_pointer
 );
@@ -19,7 +21,7 @@ module qlm_grant_return (
   logic        drain;
 
   assign refused = grant_push && grant_space == 5'd0;
-  assign drain = !walk_valid && held_count != 3'd0;
+  assign drain = !walk_valid && held_count != 3'd0 && !free_stall;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -40,7 +42,9 @@ module qlm_grant_return (
     end
   end
 
-  assign recovered_valid = walk_valid || drain;
+  // the walk waits while the free manager stalls the engines, so that no source outruns its input buffer
+  assign walk_ready = !free_stall;
+  assign recovered_valid = (walk_valid && walk_ready) || drain;
   assign recovered_pointer = walk_valid ? walk_pointer : held[0];
 
   held_overflow : assert property (@(posedge clock) disable iff (!reset_n) !(refused && !drain && held_count == 3'd4));

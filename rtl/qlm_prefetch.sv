@@ -8,6 +8,7 @@ module qlm_prefetch
   input  logic              free_stall,
 
   input  logic [255:0]      fetchable,
+  input  logic [255:0]      full,
   input  logic [255:0][1:0] cached,
   input  logic [255:0]      continue_ready,
   input  logic [255:0]      park_ready,
@@ -17,6 +18,7 @@ module qlm_prefetch
   output logic [7:0]        take_queue,
   output queue_select_t     take_select,
   input  logic              take_fetchable,
+  input  logic              take_full,
   input  logic [1:0]        take_slot,
   output logic              take_valid,
   output logic              return_valid,
@@ -35,6 +37,8 @@ module qlm_prefetch
   input  logic [7:0]        oldest_queue,
   input  logic              pop_valid,
   input  logic [7:0]        pop_queue,
+  input  queue_select_t     pop_select,
+  input  logic [1:0]        pop_slot,
   input  logic              pop_refetch,
 
   input  logic              handoff_valid,
@@ -75,10 +79,11 @@ module qlm_prefetch
 
   localparam int READS = 8;
   localparam int ERRORS = 8;
-  localparam int PARKED = 4;
+  localparam int RELEASES = 8;
 
   // selection
   logic [3:0][255:0] class_vector;
+  logic [255:0]      selectable;
   logic [255:0]      fetch_ready;
   logic [3:0][15:0]  group_any;
   logic [3:0][15:0]  s0_group_any;
@@ -131,6 +136,8 @@ module qlm_prefetch
   logic              p0_issue;
   logic              take_continue;
   logic              p0_hold;
+  logic              p0_parked;
+  logic              p0_release;
   logic              p1_valid;
   logic [7:0]        p1_queue;
   logic [1:0]        p1_slot;
@@ -153,19 +160,14 @@ module qlm_prefetch
   // read port
   logic              present_pending;
   logic              present_continue;
-  logic              present_parked;
   logic              present_pipe;
   logic              pipe_ready;
-  logic              parked_choice;
   logic [7:0]        present_queue;
   logic [1:0]        present_slot;
   logic              present_any;
   logic [3:0][7:0]   pending_hits;
   logic [3:0]        pending_older;
   logic [3:0]        pending_conflict;
-  logic [3:0][7:0]   parked_hits;
-  logic [PARKED-1:0] parked_older;
-  logic [PARKED-1:0] parked_conflict;
   logic [3:0][7:0]   p2_hits;
   logic [3:0]        p2_older;
   logic [3:0]        p2_conflict;
@@ -210,23 +212,34 @@ module qlm_prefetch
   logic [3:0]        replay_select;
   logic [3:0]        continue_select;
 
-  // continuations parked until a pop makes room in the head cache
-  logic [PARKED-1:0] parked_valid;
-  logic [PARKED-1:0] parked_released;
-  logic [PARKED-1:0] parked_ready;
-  logic [PARKED-1:0] parked_urgent;
-  logic [7:0]        parked_queue [PARKED];
-  logic [1:0]        parked_slot [PARKED];
-  logic [19:0]       parked_address [PARKED];
-  logic [2:0]        parked_free;
-  logic              parked_room;
-  logic [2:0]        parked_free_found;
-  logic [2:0]        parked_ready_found;
-  logic [2:0]        parked_urgent_found;
-  logic [1:0]        parked_index;
-  logic              parked_take;
+  // parked continuations, and those released by a pop waiting for the head-state read
+  logic [255:0]      parked;
+  logic [255:0]      parked_set;
+  logic [255:0]      parked_clear;
   logic              pop_event;
+  queue_select_t     pop_event_select;
   logic [7:0]        pop_event_queue;
+  logic [1:0]        pop_event_slot;
+  logic              pop_parked;
+  logic              release_room;
+  logic              room_queued;
+  logic              pop_queued;
+  logic [1:0]        release_pushes;
+  logic [3:0]        release_count;
+  logic [3:0]        release_count_next;
+  logic [2:0]        release_head;
+  logic [2:0]        release_tail;
+  logic [7:0]        release_queue [RELEASES];
+  logic [1:0]        release_slot [RELEASES];
+  logic              release_issue;
+  logic              release_urgent;
+  logic              release_pipe_room;
+  logic              release_urgent_found;
+  logic              release_behind_urgent;
+  logic              release_repark;
+  logic [2:0]        release_wait;
+  logic              p1_release;
+  logic [1:0]        p1_release_slot;
 
   // returns
   logic              continue_ok;
@@ -297,10 +310,14 @@ module qlm_prefetch
     return above[4] ? above : lowest_set(bits);
   endfunction
 
-  // S0: which groups of 16 queues hold fetchable queues of each cached count
+  // S0: which groups of 16 queues hold fetchable queues of each cached count. A parked queue
+  // that a pop left with room is picked like a fetchable one, in case its release found the
+  // release queue full.
+  assign selectable = fetchable | (parked & ~full);
+
   for (genvar queue = 0; queue < 256; queue++) begin : g_class
     for (genvar level = 0; level < 4; level++) begin : g_level
-      assign class_vector[level][queue] = fetchable[queue] && cached[queue] == 2'(level);
+      assign class_vector[level][queue] = selectable[queue] && cached[queue] == 2'(level);
     end
   end
 
@@ -332,7 +349,7 @@ module qlm_prefetch
   // The dry-request check uses the vector as it stood in the last cycle, so that it starts
   // from flops beside it rather than from the rows. P0 checks the queue against its current row.
   always_ff @(posedge clock) begin
-    fetch_ready <= fetchable;
+    fetch_ready <= selectable;
   end
 
   // S1: the class with the fewest cached elements, then one of its groups in rotation
@@ -408,7 +425,7 @@ module qlm_prefetch
 
   for (genvar group = 0; group < 16; group++) begin : g_pick
     for (genvar member = 0; member < 16; member++) begin : g_member
-      assign group_members[group][member] = fetchable[group*16 + member] && cached[group*16 + member] == pick_level;
+      assign group_members[group][member] = selectable[group*16 + member] && cached[group*16 + member] == pick_level;
     end
 
     always_ff @(posedge clock) begin
@@ -465,9 +482,10 @@ module qlm_prefetch
 
   // P0: check the queue against its current row, set fetching and take one element. A
   // continuation takes its element with its decoded return, through the same bookkeeping
-  // write, and P0 waits for that cycle.
+  // write, and P0 waits for that cycle. P0 also waits while a released parked continuation
+  // reads the head state.
   assign take_continue = active && ret_continued;
-  assign p0_hold = take_continue && p0_valid;
+  assign p0_hold = (take_continue || release_issue) && p0_valid;
   assign take_read_queue = pr_queue;
   assign take_read_select = pr_select;
   assign take_hold = p0_hold;
@@ -488,24 +506,34 @@ module qlm_prefetch
   // error table filled by elements nobody requests cannot hold up the window.
   assign p0_urgent = oldest_blocked && p0_queue == oldest_queue;
   assign pipe_room = p2_count + 3'(p1_valid) <= (p0_urgent ? 3'd3 : 3'd2);
-  assign p0_issue = p0_valid && !take_continue && take_fetchable && !handoff_blocked
+  assign p0_issue = p0_valid && !take_continue && !release_issue && take_fetchable && !handoff_blocked
                     && !core_hold && !free_stall && pipe_room;
 
-  // P1
+  // A parked queue at P0 is released without a take, if a pop has left it room and is not
+  // queueing its release in the same cycle.
+  assign p0_parked = select_bit(p0_select, parked);
+  assign p0_release = p0_valid && p0_parked && !take_full && !take_continue && !release_issue
+                      && !(pop_queued && pop_event_queue == p0_queue) && !core_hold && !free_stall && pipe_room;
+
+  // P1, for a take or a released parked continuation. A take of a full head cache parks the
+  // queue's list instead, with the fetch pointer left in the head state.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       p1_valid <= 1'b0;
+      p1_release <= 1'b0;
     end else begin
-      p1_valid <= p0_issue;
+      p1_valid <= (p0_issue && !take_full) || p0_release || release_issue;
+      p1_release <= release_issue;
     end
   end
 
   always_ff @(posedge clock) begin
-    p1_queue <= p0_queue;
+    p1_queue <= release_issue ? release_queue[release_head] : p0_queue;
+    p1_release_slot <= release_slot[release_head];
   end
 
   // the book keeps the taken row, and forms the slot at P1
-  assign p1_slot = take_slot;
+  assign p1_slot = p1_release ? p1_release_slot : take_slot;
 
   // P2: the newest entry takes its fetch pointer from the head-state word in its first
   // cycle, so the read can go out at once
@@ -581,11 +609,11 @@ module qlm_prefetch
     end
   end
 
-  // Read port: a new continuation, then waiting continuations and replays, then the urgent
-  // P2 read, released parked continuations and other P2 reads. Waiting reads go in rotation,
-  // so that one held by the write window does not hold the rest.
+  // Read port: a new continuation, then waiting continuations and replays, then P2 reads,
+  // the urgent one first. Waiting reads go in rotation, so that one held by the write window
+  // does not hold the rest. During free_stall the continuations wait.
   assign pending_ready = pending_valid & ~pending_awaiting;
-  assign present_pending = |pending_ready && !continue_now;
+  assign present_pending = |pending_ready && !present_continue && !free_stall;
 
   always_comb begin
     pending_index = pending_turn;
@@ -596,13 +624,11 @@ module qlm_prefetch
     end
   end
 
-  assign present_continue = continue_now;
+  assign present_continue = continue_now && !free_stall;
   assign pipe_ready = p2_count != 3'd0 && (urgent_head ? room : room_reserved);
-  assign parked_choice = parked_take && !(urgent_head && pipe_ready);
-  assign present_parked = !present_pending && !present_continue && parked_choice;
-  assign present_pipe = !present_pending && !present_continue && !parked_choice && pipe_ready;
-  assign present_any = present_pending || present_continue || parked_choice || pipe_ready;
-  assign read_continuation = present_pending || present_continue || present_parked;
+  assign present_pipe = !present_pending && !present_continue && pipe_ready;
+  assign present_any = present_pending || present_continue || pipe_ready;
+  assign read_continuation = present_pending || present_continue;
 
   // Every source is checked against the QDR write window before the choice, which then
   // selects a result. The read is presented only outside the window. A stored address has
@@ -611,8 +637,6 @@ module qlm_prefetch
   for (genvar entry = 0; entry < 4; entry++) begin : g_window
     assign pending_hits[entry] = window_hits(pending_address[entry], write_window_valid, write_window_address);
     assign pending_conflict[entry] = pending_older[entry] || pending_hits[entry][0];
-    assign parked_hits[entry] = window_hits(parked_address[entry], write_window_valid, write_window_address);
-    assign parked_conflict[entry] = parked_older[entry] || parked_hits[entry][0];
     assign p2_hits[entry] = window_hits(p2_address[entry], write_window_valid, write_window_address);
     assign p2_conflict[entry] = p2_older[entry] || p2_hits[entry][0];
   end
@@ -623,8 +647,7 @@ module qlm_prefetch
   assign continue_conflict = |raw_hits;
   assign pipe_conflict = p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits;
   assign read_conflict = present_continue ? continue_conflict
-                         : present_pending ? pending_conflict[pending_index]
-                         : parked_choice ? parked_conflict[parked_index] : pipe_conflict;
+                         : present_pending ? pending_conflict[pending_index] : pipe_conflict;
   assign read_valid = present_any && !read_conflict;
 
   always_comb begin
@@ -636,10 +659,6 @@ module qlm_prefetch
       present_queue = pending_queue[pending_index];
       present_slot = pending_slot[pending_index];
       read_address = pending_address[pending_index];
-    end else if (parked_choice) begin
-      present_queue = parked_queue[parked_index];
-      present_slot = parked_slot[parked_index];
-      read_address = parked_address[parked_index];
     end else begin
       present_queue = p2_queue[p2_head];
       present_slot = p2_slot[p2_head];
@@ -697,7 +716,7 @@ module qlm_prefetch
   // Error table places in use or held by reads sent or decided and not yet returned. A P2
   // read and a continuation each go out only while the table has room for every read
   // outstanding, and one place is kept for the urgent read. The sum is kept in one counter
-  // so that the read port sees a compare and no adder. An accepted P2 or parked read is
+  // so that the read port sees a compare and no adder. An accepted P2 read is
   // flagged first and added a cycle later, so that the acceptance drives one flop, and the
   // compares take the flag as one more place.
   // A decoded return without an error gives its place back in its own cycle, although the
@@ -719,7 +738,7 @@ module qlm_prefetch
     end else begin
       committed <= 4'(5'(committed) + 5'(committed_sent) + 5'(continue_now) - 5'(active) + 5'(error_insert)
                       - 5'(status_remove && |error_match));
-      committed_sent <= (present_pipe || present_parked) && accepted;
+      committed_sent <= present_pipe && accepted;
     end
   end
 
@@ -750,12 +769,13 @@ module qlm_prefetch
   end
 
   // Two free waiting slots cover this continuation, its replay and the replay of the last
-  // one. A queue whose head cache this return fills parks its continuation instead, so that
-  // a pop restarts the list at once.
+  // one. A continuation during free_stall waits among them rather than end its list. A queue
+  // whose head cache this return fills parks its continuation instead, so that a pop
+  // restarts the list at once.
   assign pending_room = (pending_valid & (pending_valid - 4'd1)) == 4'd0;
   assign continue_now = raw_valid && !read_drop[read_head] && continue_ok && pending_room
-                        && room_reserved && !core_hold && !free_stall;
-  assign park_now = raw_valid && !read_drop[read_head] && park_ok && parked_room && !core_hold && !free_stall;
+                        && room_reserved && !core_hold;
+  assign park_now = raw_valid && !read_drop[read_head] && park_ok && !core_hold;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -768,7 +788,7 @@ module qlm_prefetch
       ret_valid <= raw_valid;
       ret_drop <= read_drop[read_head];
       ret_continued <= continue_now || park_now;
-      ret_sent <= continue_now && accepted;
+      ret_sent <= present_continue && accepted;
       ret_parked <= park_now;
     end
   end
@@ -795,13 +815,13 @@ module qlm_prefetch
   assign return_continue = ret_continued;
   assign free_valid = active && return_frees_pointer;
   assign free_pointer = ret_pointer;
-  assign head_write_return = active && !ret_continued;
+  assign head_write_return = active && (!ret_continued || ret_parked);
 
   // A continuation sent from a next pointer that the correction changed is dropped on
   // return and read again. One still waiting is corrected in place.
   assign push_replay = active && ret_continued && ret_sent && decoded_next_changed;
   assign patch = active && ret_continued && !ret_sent && !ret_parked;
-  assign push_continue = continue_now && !accepted;
+  assign push_continue = continue_now && !(present_continue && accepted);
   always_comb begin
     replay_select = '0;
     continue_select = '0;
@@ -873,8 +893,12 @@ module qlm_prefetch
     end
   end
 
-  // Parked continuations take the corrected next pointer at the decoded return, so none is
-  // replayed. One is released by a pop of its queue, or at once if the return left room.
+  // A parked continuation keeps its queue fetching, with the element taken, and its corrected
+  // next pointer goes into the head state, so a parked queue needs one flag here. A pop of a
+  // parked queue queues its release, and a parking return that finds room queues it at once.
+  // A release that finds the queue of releases full leaves the flag set, and the queue is
+  // then selected like a fetchable one and released by P0. A queued release reads the head
+  // state in place of P0 and joins P2.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pop_event <= 1'b0;
@@ -885,66 +909,85 @@ module qlm_prefetch
 
   always_ff @(posedge clock) begin
     pop_event_queue <= pop_queue;
+    pop_event_select <= pop_select;
+    pop_event_slot <= pop_slot;
   end
 
+  assign pop_parked = pop_event && select_bit(pop_event_select, parked);
+  assign release_room = active && ret_parked && return_room;
+  assign pop_queued = pop_parked && release_count != 4'(RELEASES);
+  assign room_queued = release_room && release_count + 4'(pop_queued) != 4'(RELEASES);
+  assign release_pushes = 2'(pop_queued) + 2'(room_queued);
+
+  // A release takes the head-state read from P0 only when P0 is empty or held for a
+  // continuation, or once it has waited four cycles. Like a take, it leaves the last place
+  // in P2 to the read of the oldest dry request, unless it is that read.
+  assign release_urgent = oldest_blocked && release_queue[release_head] == oldest_queue;
+  assign release_pipe_room = p2_count + 3'(p1_valid) <= (release_urgent ? 3'd3 : 3'd2);
+  assign release_issue = release_count != 4'd0 && release_pipe_room && !core_hold
+                         && !free_stall && (!p0_valid || take_continue || release_wait[2]);
+
+  // The oldest dry request's release can wait behind releases that P2 has no place for, while
+  // P2 waits for error-table places that only that request's pops would give back. The head
+  // release then goes back to its parked flag, and P0 releases it later, so the urgent one
+  // moves up. The flag of an urgent entry behind the head is a cycle old, which at worst
+  // parks one release again early.
   always_comb begin
-    parked_free = '0;
-    parked_free_found = '0;
-    parked_ready_found = '0;
-    parked_urgent_found = '0;
-    for (int entry = PARKED - 1; entry >= 0; entry--) begin
-      parked_ready[entry] = parked_valid[entry] && parked_released[entry];
-      parked_free += 3'(!parked_valid[entry]);
-      if (!parked_valid[entry]) begin
-        parked_free_found = {1'b1, 2'(entry)};
-      end
-      if (parked_ready[entry]) begin
-        parked_ready_found = {1'b1, 2'(entry)};
-      end
-      if (parked_ready[entry] && parked_urgent[entry]) begin
-        parked_urgent_found = {1'b1, 2'(entry)};
-      end
+    release_urgent_found = 1'b0;
+    for (int step = 1; step < RELEASES; step++) begin
+      release_urgent_found |= 4'(step) < release_count && oldest_blocked
+                              && release_queue[3'(release_head + 3'(step))] == oldest_queue;
     end
   end
 
-  assign parked_room = parked_free > 3'(ret_parked);
-  assign parked_index = parked_urgent_found[2] ? parked_urgent_found[1:0] : parked_ready_found[1:0];
-  assign parked_take = parked_ready_found[2] && (parked_urgent_found[2] ? room : room_reserved) && !core_hold;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      release_behind_urgent <= 1'b0;
+    end else begin
+      release_behind_urgent <= release_urgent_found;
+    end
+  end
+
+  assign release_repark = release_count != 4'd0 && !release_pipe_room && release_behind_urgent
+                          && !release_urgent && !core_hold;
+  assign release_count_next = release_count + 4'(release_pushes) - 4'(release_issue) - 4'(release_repark);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      parked_valid <= '0;
-      parked_released <= '0;
-      parked_urgent <= '0;
+      release_count <= '0;
+      release_head <= '0;
+      release_tail <= '0;
+      release_wait <= '0;
     end else begin
-      for (int entry = 0; entry < PARKED; entry++) begin
-        parked_urgent[entry] <= parked_valid[entry] && oldest_blocked && parked_queue[entry] == oldest_queue
-                                && !(present_parked && accepted && parked_index == 2'(entry));
-      end
-      for (int entry = 0; entry < PARKED; entry++) begin
-        if (pop_event && parked_queue[entry] == pop_event_queue) begin
-          parked_released[entry] <= 1'b1;
-        end
-      end
-      if (present_parked && accepted) begin
-        parked_valid[parked_index] <= 1'b0;
-      end
-      if (active && ret_parked) begin
-        parked_valid[parked_free_found[1:0]] <= 1'b1;
-        parked_released[parked_free_found[1:0]] <= return_room;
-      end
+      release_count <= release_count_next;
+      release_head <= release_head + 3'(release_issue || release_repark);
+      release_tail <= release_tail + 3'(release_pushes);
+      release_wait <= release_count == 4'd0 || release_issue || release_repark ? 3'd0
+                      : release_wait + 3'(!release_wait[2]);
     end
   end
 
   always_ff @(posedge clock) begin
-    for (int entry = 0; entry < PARKED; entry++) begin
-      parked_older[entry] <= |parked_hits[entry][6:0];
+    if (pop_queued) begin
+      release_queue[release_tail] <= pop_event_queue;
+      release_slot[release_tail] <= pop_event_slot;
     end
-    if (active && ret_parked) begin
-      parked_queue[parked_free_found[1:0]] <= ret_queue;
-      parked_slot[parked_free_found[1:0]] <= ret_slot + 2'd1;
-      parked_address[parked_free_found[1:0]] <= decoded_data[63:44];
-      parked_older[parked_free_found[1:0]] <= |decoded_hits[6:0];
+    if (room_queued) begin
+      release_queue[3'(release_tail + 3'(pop_queued))] <= ret_queue;
+      release_slot[3'(release_tail + 3'(pop_queued))] <= ret_slot + 2'd1;
+    end
+  end
+
+  assign parked_set = (active && ret_parked && !room_queued ? row_enable(ret_select) : '0)
+                      | (p0_issue && take_full ? row_enable(p0_select) : '0)
+                      | (release_repark ? row_enable(queue_select(release_queue[release_head])) : '0);
+  assign parked_clear = (pop_queued ? row_enable(pop_event_select) : '0) | (p0_release ? row_enable(p0_select) : '0);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      parked <= '0;
+    end else begin
+      parked <= (parked & ~parked_clear) | parked_set;
     end
   end
 
@@ -1014,8 +1057,8 @@ module qlm_prefetch
     .write_enable  (head_write_return || handoff_pop),
     .write_address (head_write_return ? ret_queue : handoff_entry_queue[handoff_head]),
     .write_data    ({12'd0, head_write_return ? decoded_data[63:44] : handoff_entry_pointer[handoff_head]}),
-    .read_enable   (p0_valid),
-    .read_address  (p0_queue),
+    .read_enable   (p0_valid || release_issue),
+    .read_address  (release_issue ? release_queue[release_head] : p0_queue),
     .read_data     (head_word)
   );
 
@@ -1025,12 +1068,6 @@ module qlm_prefetch
   always_ff @(posedge clock) begin
     ok_select <= raw_valid ? head_next_select : head_select;
   end
-
-  function automatic logic [PARKED-1:0] parked_match(input logic [7:0] queue);
-    for (int entry = 0; entry < PARKED; entry++) begin
-      parked_match[entry] = parked_queue[entry] == queue;
-    end
-  endfunction
 
   head_select_stale : assert property (@(posedge clock) disable iff (!reset_n)
     raw_valid |-> head_select == queue_select(read_queue[read_head]));
@@ -1052,10 +1089,52 @@ module qlm_prefetch
     p2_count <= 3'd4);
   urgent_twice : assert property (@(posedge clock) disable iff (!reset_n)
     (p2_urgent & (p2_urgent - 4'd1)) == '0);
-  parked_overflow : assert property (@(posedge clock) disable iff (!reset_n)
-    active && ret_parked |-> parked_free_found[2]);
+  release_overflow : assert property (@(posedge clock) disable iff (!reset_n)
+    release_count <= 4'(RELEASES));
+
+  // P1 and P2 keep a place for the oldest dry request's read
+  logic [2:0] other_reads;
+
+  always_comb begin
+    other_reads = 3'(p1_valid && p1_queue != oldest_queue);
+    for (int entry = 0; entry < 4; entry++) begin
+      other_reads += 3'(3'(2'(entry - p2_head)) < p2_count && p2_queue[entry] != oldest_queue);
+    end
+  end
+
+  oldest_place_kept : assert property (@(posedge clock) disable iff (!reset_n)
+    oldest_blocked |-> other_reads <= 3'd3);
+
+  // and its release, once queued, reaches P1 within 256 running cycles
+  logic       oldest_released;
+  logic [8:0] oldest_release_wait;
+
+  always_comb begin
+    oldest_released = 1'b0;
+    for (int step = 0; step < RELEASES; step++) begin
+      oldest_released |= 4'(step) < release_count && oldest_blocked
+                         && release_queue[3'(release_head + 3'(step))] == oldest_queue;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      oldest_release_wait <= '0;
+    end else if (!oldest_released) begin
+      oldest_release_wait <= '0;
+    end else if (!core_hold && !free_stall) begin
+      oldest_release_wait <= oldest_release_wait + 9'd1;
+    end
+  end
+
+  oldest_release_bounded : assert property (@(posedge clock) disable iff (!reset_n)
+    oldest_release_wait != 9'd256);
   parked_twice : assert property (@(posedge clock) disable iff (!reset_n)
-    active && ret_parked |-> !(|(parked_valid & parked_match(ret_queue))));
+    active && ret_parked |-> !parked[ret_queue]);
+  taken_while_parked : assert property (@(posedge clock) disable iff (!reset_n)
+    p0_issue |-> !parked[p0_queue]);
+  pop_event_select_stale : assert property (@(posedge clock) disable iff (!reset_n)
+    pop_event |-> pop_event_select == queue_select(pop_event_queue));
   handoff_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     handoff_count <= 3'd4);
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
@@ -1065,8 +1144,6 @@ module qlm_prefetch
   for (genvar entry = 0; entry < 4; entry++) begin : g_window_check
     pending_window : assert property (@(posedge clock) disable iff (!reset_n)
       pending_valid[entry] |-> pending_conflict[entry] == |pending_hits[entry]);
-    parked_window : assert property (@(posedge clock) disable iff (!reset_n)
-      parked_valid[entry] |-> parked_conflict[entry] == |parked_hits[entry]);
     p2_window : assert property (@(posedge clock) disable iff (!reset_n)
       p2_loaded[entry] && 3'(2'(entry - p2_head)) < p2_count |-> p2_conflict[entry] == |p2_hits[entry]);
   end

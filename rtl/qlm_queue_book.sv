@@ -23,6 +23,7 @@ module qlm_queue_book
   input  queue_select_t     take_select,
   input  logic              take_valid,
   output logic              take_fetchable,
+  output logic              take_full,
   output logic [1:0]        take_slot,
 
   input  logic [7:0]        fetch_queue,
@@ -51,6 +52,7 @@ module qlm_queue_book
   output logic              length_borrow,
 
   output logic [255:0]      fetchable,
+  output logic [255:0]      full,
   output logic [255:0][1:0] cached,
   output logic [255:0]      continue_ready,
   output logic [255:0]      park_ready,
@@ -319,7 +321,8 @@ module qlm_queue_book
     end
   end
 
-  assign take_fetchable = take_row.valid && !take_row.fetching && !take_row.count[2]
+  // a full head cache is taken for a parked continuation
+  assign take_fetchable = take_row.valid && !take_row.fetching
                           && (take_row.low[6:1] != 6'd0
                               || (!take_row.borrow && (take_row.low[0] || take_row.high_nonzero)));
   // While P0 waits for a continuation, its row is reloaded as it stands at the end of the
@@ -344,6 +347,7 @@ module qlm_queue_book
   end
 
   assign taken_row = apply(taken_data, taken_landing);
+  assign take_full = take_row.count[2];
   assign take_slot = taken_row.head + taken_row.count[1:0];
   assign pop_count = pop_row.count;
   assign pop_head = pop_row.head;
@@ -568,8 +572,9 @@ module qlm_queue_book
     // queue whose borrow waits for its fold is not fetched down to a low part of 0, so that
     // the length field of a pop stays between 1 and the length left until the fold.
     assign can_take = low[6:1] != 6'd0 || (!borrow && (low[0] || high_nonzero));
-    assign fetchable[queue] = valid && can_take && !fetching && !count[2];
-    assign cached[queue] = count[1:0];
+    assign fetchable[queue] = valid && can_take && !fetching;
+    assign full[queue] = count[2];
+    assign cached[queue] = count[2] ? 2'd3 : count[1:0];
     assign continue_ready[queue] = can_take && count <= 3'd2;
     assign park_ready[queue] = can_take && count == 3'd3;
     assign borrow_pending[queue] = borrow;

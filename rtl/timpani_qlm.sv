@@ -154,6 +154,7 @@ module timpani_qlm (
     .write_discard_count (),
     .recover_valid       (),
     .recover_data        (),
+    .recover_ready       (1'b1),
     .read_clock          (mclk_gated),
     .read_reset_n        (mclk_reset_n),
     .read_test_enable    (scan_en),
@@ -194,6 +195,7 @@ module timpani_qlm (
     .write_discard_count (),
     .recover_valid       (),
     .recover_data        (),
+    .recover_ready       (1'b1),
     .read_clock          (mclk_gated),
     .read_reset_n        (mclk_reset_n),
     .read_test_enable    (scan_en),
@@ -238,6 +240,7 @@ module timpani_qlm (
     .write_discard_count (discarded_returns_count),
     .recover_valid       (),
     .recover_data        (),
+    .recover_ready       (1'b1),
     .read_clock          (lclk_root),
     .read_reset_n        (lclk_reset_n),
     .read_test_enable    (scan_en),
@@ -262,6 +265,8 @@ module timpani_qlm (
   logic        grant_flush_active;
   logic        walk_valid;
   logic [19:0] walk_pointer;
+  logic        walk_ready;
+  logic        free_stall;
   logic        recovered_valid;
   logic [19:0] recovered_pointer;
 
@@ -284,6 +289,7 @@ module timpani_qlm (
     .write_discard_count (),
     .recover_valid       (walk_valid),
     .recover_data        (walk_pointer),
+    .recover_ready       (walk_ready),
     .read_clock          (lclk_root),
     .read_reset_n        (lclk_reset_n),
     .read_test_enable    (scan_en),
@@ -304,6 +310,8 @@ module timpani_qlm (
     .grant_space       (grant_fifo_space),
     .walk_valid        (walk_valid),
     .walk_pointer      (walk_pointer),
+    .free_stall        (free_stall),
+    .walk_ready        (walk_ready),
     .recovered_valid   (recovered_valid),
     .recovered_pointer (recovered_pointer)
   );
@@ -401,7 +409,6 @@ module timpani_qlm (
   logic        prefetch_return_next_changed;
   logic [3:0]  free_valid;
   logic [79:0] free_pointer;
-  logic        free_stall;
   logic        command_valid;
   logic [95:0] command_data;
   logic        command_ready;

@@ -1013,30 +1013,30 @@ module timpani_qlm_tb;
     if (in_lowest && dequeue_rate < dequeue_rate_low) dequeue_rate_low = dequeue_rate;
   endtask
 
-  // Six queues from at least two groups of 16 are requested once a pass, while the appends go to the
-  // same six at the full rate. This is the smallest spread for which the interface promises the full
-  // rate. The appends pick their queue at random, so a backlog wanders by about 10 over the mix, and
-  // the top-up to 96 keeps every one above 64.
-  task automatic six_queue_mix(input string mix, input int warm);
-    int six [$];
+  // A few queues from at least two groups of 16 are requested once a pass, while the appends go to
+  // the same queues at the full rate. Six is the smallest spread for which the interface promises the
+  // full rate. The appends pick their queue at random, so a backlog wanders by about 10 over the mix,
+  // and the top-up to 96 keeps every one above 64.
+  task automatic backlogged_mix(input string mix, input int count, input int warm);
+    int chosen [$];
     int shortest = 4095;
     string names = "";
     bit spread = 1'b0;
     while (!spread) begin
-      six.delete();
-      while (six.size() < 6) begin
+      chosen.delete();
+      while (chosen.size() < count) begin
         int q = $urandom() % ALL_QUEUES;
-        if (!(q inside {six})) six.push_back(q);
+        if (!(q inside {chosen})) chosen.push_back(q);
       end
-      foreach (six[i]) if (six[i] / 16 != six[0] / 16) spread = 1'b1;
+      foreach (chosen[i]) if (chosen[i] / 16 != chosen[0] / 16) spread = 1'b1;
     end
     deq_mode = DEQ_OFF;
-    enq_queues = six;
+    enq_queues = chosen;
     fill_target = 96;
     fill_next = 0;
     enq_mode = ENQ_FILL;
-    wait_fill(1000);
-    traffic_queues(six);
+    wait_fill(2000);
+    traffic_queues(chosen);
     deq_pass.delete();
     deq_mode = DEQ_PASSES;
     wait_lclk(warm);
@@ -1044,10 +1044,10 @@ module timpani_qlm_tb;
       measure_window(mix, 600, 1'b1);
       repeat (600) begin
         @(posedge lclk);
-        foreach (six[i]) if (scoreboard.length(six[i]) < shortest) shortest = scoreboard.length(six[i]);
+        foreach (chosen[i]) if (scoreboard.length(chosen[i]) < shortest) shortest = scoreboard.length(chosen[i]);
       end
     join
-    foreach (six[i]) names = {names, $sformatf(" %0d", six[i])};
+    foreach (chosen[i]) names = {names, $sformatf(" %0d", chosen[i])};
     bench_note($sformatf("mix %s: queues%s, shortest backlog %0d", mix, names, shortest));
   endtask
 
@@ -1069,7 +1069,7 @@ module timpani_qlm_tb;
 
     for (int k = 0; k < ALL_QUEUES; k++) order.push_back((k % 16) * 16 + k / 16);
     grant_policy = GRANT_ALWAYS;
-    fill_target = 4 + 128;
+    fill_target = 5 + 128;
     fill_next = 0;
     deq_floor = 63;
     enq_queues = '{order[next++]};
@@ -1097,10 +1097,10 @@ module timpani_qlm_tb;
     quiesce();
     deq_floor = 0;
 
-    // A length of 132 holds a backlog of at least 128, as a head cache and its fetch hold at most four.
+    // A length of 133 holds a backlog of at least 128, as a full head cache and its parked fetch hold at most five.
     // A length of 63 holds a backlog below 64.
     for (int q = 0; q < ALL_QUEUES; q++) begin
-      if (peak[q] >= 4 + 128 && scoreboard.length(q) <= 63) passed++;
+      if (peak[q] >= 5 + 128 && scoreboard.length(q) <= 63) passed++;
       else missed = {missed, $sformatf(" %0d (%0d to %0d)", q, peak[q], scoreboard.length(q))};
     end
     bench_note($sformatf("%0d of %0d queues carried past a backlog of 128 and borrowed below 64 in %0d lclk cycles",
@@ -1180,7 +1180,9 @@ module timpani_qlm_tb;
     wait_lclk(warm);
     measure_window("backlog64", window, 1'b1);
 
-    six_queue_mix("six", warm);
+    backlogged_mix("six", 6, warm);
+    backlogged_mix("eight", 8, warm);
+    backlogged_mix("sixteen", 16, warm);
 
     quiesce();
     $display("FIGURE enqueue_rate %0.4f", enqueue_rate_low);
@@ -1191,26 +1193,31 @@ module timpani_qlm_tb;
 
     // A full drain would take as long as the fill. Every queue instead gets a burst of requests,
     // whose pops meet the refill that the first one started, and a sample is then emptied in turn.
+    // The packet processor returns each grant it takes in a release-only command meanwhile, so the
+    // frees outrun the free-pointer manager and its stall ends read chains.
     begin
       int burst = 3;
       for (int q = 0; q < ALL_QUEUES; q++) begin
         for (int i = 0; i < burst && i < scoreboard.length(q); i++) sched_script.push_back(q);
-        while (sched_script.size() > burst) @(posedge lclk);
+        while (sched_script.size() > burst) begin
+          if (pp_script.size() == 0 && pp_held.size() > 0) push_release(q, OPCODE_RELEASE, 1'b0);
+          @(posedge lclk);
+        end
       end
     end
 
-    // Those bursts leave most head caches below four, with a fetch started by the first pop only, so
-    // the rest falls to the round robin. Once it has topped every queue up, which shows as 32 mclk
-    // cycles without a QDR read, four requests in a row to each queue return within the cached
-    // latency. Two idle cycles after each queue keep the requests from waiting behind the previous
-    // queue's.
+    // Those bursts leave most head caches below four, with the read chain that the first pop started
+    // ended by the stall, so the rest falls to the round robin. Once it has topped every queue up,
+    // which shows as 32 mclk cycles without a QDR read, four requests in a row to each queue return
+    // within the cached latency. Two idle cycles after each queue keep the requests from waiting
+    // behind the previous queue's.
     wait_script(100);
     quiesce();
     begin
       longint reads = u_qdr.reads_issued;
       int quiet = 0;
       int waited = 0;
-      while (quiet < 32 && waited < 400) begin
+      while (quiet < 32 && waited < 1000) begin
         @(posedge mclk);
         waited++;
         quiet = u_qdr.reads_issued == reads ? quiet + 1 : 0;
@@ -1230,6 +1237,31 @@ module timpani_qlm_tb;
     if (latency_worst > 14)
       bench_fail($sformatf("a request to queue %0d took %0d lclk cycles with its head cache refilled", latency_worst_queue,
                            latency_worst));
+
+    // Dequeues only, spread over every queue, with no grant taken: the freed pointers fill the grant
+    // fifo and the ring, and once the ring holds more than 448 every free is spilled to the stacks.
+    // The window follows 600 cycles, which take the ring past that level.
+    begin
+      longint elements;
+      longint request_ready;
+      real rate;
+      grant_policy = GRANT_NONE;
+      enq_mode = ENQ_OFF;
+      deq_queues = backlog;
+      deq_floor = 8;
+      deq_pass.delete();
+      deq_mode = DEQ_PASSES;
+      wait_lclk(600);
+      elements = count_element;
+      request_ready = stall_request_ready;
+      wait_lclk(600);
+      rate = real'(count_element - elements) / 600.0;
+      $display("FIGURE dequeue_rate_dequeue_only %0.4f", rate);
+      bench_note($sformatf("dequeues only with the ring spilling: dequeue rate %0.4f per lclk cycle over 600 cycles, pp_dreq_ready low %0d",
+                           rate, stall_request_ready - request_ready));
+      quiesce();
+      grant_policy = GRANT_ALWAYS;
+    end
 
     begin
       int sample [$];
@@ -1625,6 +1657,8 @@ module timpani_qlm_tb;
     push_append_descriptor(queue, descriptor);
   endtask
 
+  localparam int DRY_REQUEST_LIMIT = 64;
+
   task automatic test_secded();
     int queues [4] = '{3, 40, 77, 200};
     int single_before;
@@ -1706,6 +1740,45 @@ module timpani_qlm_tb;
     expect_register(REG_UNCORRECTABLE_ERRORS, u_qdr.injected_double, "UNCORRECTABLE_ERRORS after traffic");
     if (u_qdr.injected_single == single_before || u_qdr.injected_double == double_before)
       bench_fail("no error reached a QDR entry under traffic");
+    conservation("after errors under traffic");
+
+    // Seven corrected elements that no request wants hold the error table, so only the read of the oldest dry
+    // request goes out. The odd-numbered queues, eight in every group, are emptied from their head caches with a
+    // backlog left in QDR, and each is then requested once, one queue at a time in a random order. The dry-request
+    // pick must start each of those reads at once, where the round robin would reach the queue only after up to 128
+    // picks.
+    bench_note("dry requests with the error table held by unrequested elements");
+    begin
+      int worst = 0;
+      int worst_queue = 0;
+      int order [$];
+      for (int q = 242; q < 256; q += 2) begin
+        for (int i = 0; i < 4; i++) push_append(q);
+        inject_and_append(q, 1, 72'd1 << (q - 240));
+      end
+      wait_script(2000);
+      for (int q = 242; q < 256; q += 2) sched_script.push_back(q);
+      quiesce();
+      for (int q = 1; q < 256; q += 2) for (int i = 0; i < 6; i++) push_append(q);
+      wait_script(4000);
+      for (int q = 1; q < 256; q += 2) repeat (4) sched_script.push_back(q);
+      quiesce();
+      for (int q = 1; q < 256; q += 2) order.push_back(q);
+      order.shuffle();
+      foreach (order[k]) begin
+        request_and_wait(order[k], 200);
+        if (scoreboard.last_latency > worst) begin
+          worst = scoreboard.last_latency;
+          worst_queue = order[k];
+        end
+      end
+      bench_note($sformatf("longest dry request %0d lclk cycles (queue %0d)", worst, worst_queue));
+      if (worst > DRY_REQUEST_LIMIT)
+        bench_fail($sformatf("a dry request to queue %0d took %0d lclk cycles", worst_queue, worst));
+      for (int q = 242; q < 256; q += 2) repeat (4) sched_script.push_back(q);
+      quiesce();
+      drain();
+    end
     conservation("after SEC-DED cases");
   endtask
 
@@ -1770,7 +1843,23 @@ module timpani_qlm_tb;
     expect_register(REG_NEXT_UNUSED, POINTER_COUNT, "NEXT_UNUSED with every pointer spent");
     conservation("with every pointer spent");
 
+    // Once the ring spills, the 96 grants taken meanwhile come back in a burst of release-only commands
+    // beside the dequeues, which outruns the input buffer's pop and sets free_stall. Without the stall
+    // the buffer would take 52 pointers. Every pointer is granted again below, so one lost or doubled
+    // in the buffer shows there.
     bench_note("dequeue everything, so the freed pointers fill the stacks");
+    hold_limit = 96;
+    enq_mode = ENQ_OFF;
+    deq_mode = DEQ_DRAIN;
+    wait_lclk(560);
+    grant_policy = GRANT_NONE;
+    repeat (pp_held.size()) push_release(0, OPCODE_RELEASE, 1'b0);
+    for (int waited = 0; pp_script.size() > 0 || pp_enq_valid; waited++) begin
+      if (waited > 400) bench_fail("release burst did not complete");
+      @(posedge lclk);
+    end
+    hold_limit = 24;
+    grant_policy = GRANT_ALWAYS;
     drain();
     wait_lclk(100);
 
@@ -2076,6 +2165,40 @@ module timpani_qlm_tb;
       bench_fail($sformatf("DISCARDED_COMMANDS %0d with the enqueue FIFO full", discarded_commands));
     scoreboard.resolve_discarded(records, discarded_commands);
     conservation("after lrst_n with commands waiting");
+
+    // Release-only commands in every cycle beside dequeues from eight queues outrun the free-pointer
+    // manager's input buffer, and the lrst_n in the burst starts the walk of the full grant fifo while
+    // free_stall is set, so the walk has to wait for it.
+    bench_note("lrst_n while the free-pointer manager stalls");
+    hold_limit = 48;
+    grant_policy = GRANT_ALWAYS;
+    for (int q = 70; q < 78; q++) append_burst(q, 12);
+    write_register(REG_DISCARDED_COMMANDS, 0);
+    write_register(REG_RECOVERED_GRANTS, 0);
+    wait_lclk(80);
+    grant_policy = GRANT_NONE;
+    wait_lclk(30);
+    deq_queues = '{70, 71, 72, 73, 74, 75, 76, 77};
+    deq_floor = 0;
+    deq_mode = DEQ_AVAILABLE;
+    repeat (pp_held.size()) push_release(70, OPCODE_RELEASE, 1'b0);
+    wait_lclk(16);
+    scoreboard.copy_recent(records, RESET_UNCERTAIN_COMMANDS);
+    lclk_reset_pulse(2);
+    deq_mode = DEQ_OFF;
+    hold_limit = 24;
+    pp_script.delete();
+    wait_core_ready();
+    wait_lclk(20);
+    read_register(REG_DISCARDED_COMMANDS, discarded_commands);
+    read_register(REG_RECOVERED_GRANTS, recovered);
+    bench_note($sformatf("DISCARDED_COMMANDS %0d, RECOVERED_GRANTS %0d", discarded_commands, recovered));
+    if (discarded_commands > RESET_UNCERTAIN_COMMANDS)
+      bench_fail($sformatf("DISCARDED_COMMANDS %0d after a release burst", discarded_commands));
+    if (recovered == 0 || recovered > GRANT_PATH_LIMIT) bench_fail($sformatf("RECOVERED_GRANTS %0d", recovered));
+    scoreboard.resolve_discarded(records, discarded_commands);
+    drain();
+    conservation("after lrst_n while the free-pointer manager stalls");
 
     bench_note("lrst_n with grants held (R7)");
     write_register(REG_RECOVERED_GRANTS, 0);
