@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($synthesized_area + $macro_area) / $core_area}]
-if {abs($utilization - $core_utilization) > 0.005} {
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
   fail [format "utilization: %.1f%% at the start, planned %.1f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 set aspect [expr {($core_x2 - $core_x1) / ($core_y2 - $core_y1)}]

@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ($synthesized_area + $macro_area) / $core_area}]
-if {abs($utilization - 100 * $core_utilization) > 0.5} {
+if {abs($utilization - 100 * $core_utilization) > 100 * $utilization_tolerance} {
   fail [format "utilization: %.1f%%, planned %.1f%%" $utilization [expr {100 * $core_utilization}]]
 }
 lappend lines "" [format "utilization %.1f%% (cells after synthesis and macros over the core), planned %.1f%%" \
