@@ -300,6 +300,13 @@ free the release queue can wait for error-table places that only pops give back.
 request's release must not wait behind a release that P2 has no place for: the release at the head then goes back
 to its parked flag, one a cycle, until the oldest request's release is at the head.
 
+The release decision holds P0 and S1, so it must be known early in the cycle. The oldest request is the first entry
+of the dequeue window, or the second while the first leaves. The match of the head release's queue against each of
+those two entries is registered in the cycle before, from the values that the release queue, its head pointer and
+the window will hold (a release pushed in that cycle is taken into account). The decision then only selects one of
+the two flags and gates it with the oldest request's blocked flag, and it is the same in every cycle as a compare
+made in the cycle itself.
+
 An element read with an error carries its status (1 or 2) in a table of 8 entries, keyed by queue and slot, until it
 is popped. A fetch is issued only while the table has room for every read outstanding. A read stops being
 outstanding in the cycle of its decoded return if that return has no error, so the continuation of a read returning

@@ -132,6 +132,8 @@ module qlm_core
   logic              starving_taken;
   logic              oldest_blocked;
   logic [7:0]        oldest_queue;
+  logic              front_leaving;
+  logic [1:0][7:0]   front_queue_next;
   logic [7:0]        status_queue;
   logic [1:0]        status_slot;
   logic              status_remove;
@@ -277,6 +279,8 @@ module qlm_core
     .starving_taken        (starving_taken),
     .oldest_blocked        (oldest_blocked),
     .oldest_queue          (oldest_queue),
+    .front_leaving         (front_leaving),
+    .front_queue_next      (front_queue_next),
     .pop_valid             (pop_valid),
     .pop_queue             (pop_queue),
     .pop_select            (pop_select),
@@ -380,6 +384,8 @@ module qlm_core
     .starving_taken        (starving_taken),
     .oldest_blocked        (oldest_blocked),
     .oldest_queue          (oldest_queue),
+    .front_leaving         (front_leaving),
+    .front_queue_next      (front_queue_next),
     .free_valid            (free_dequeue_valid),
     .free_pointer          (free_dequeue_pointer)
   );

@@ -56,6 +56,8 @@ module qlm_dequeue
   input  logic        starving_taken,
   output logic        oldest_blocked,
   output logic [7:0]  oldest_queue,
+  output logic        front_leaving,
+  output logic [1:0][7:0] front_queue_next,
 
   output logic        free_valid,
   output logic [19:0] free_pointer
@@ -103,6 +105,7 @@ module qlm_dequeue
   logic [3:0]        next_sequence [WINDOW+1];
   logic [WINDOW-1:0] shift;
   logic [WINDOW-1:0] insert;
+  logic [7:0]        queue_after [WINDOW];
 
   // DR to D2
   logic              dr_valid;
@@ -184,6 +187,7 @@ module qlm_dequeue
   assign oldest_queue = entry_leaving[0] ? entry_queue[1] : entry_queue[0];
   assign oldest_blocked = entry_leaving[0] ? entry_valid[1] && entry_blocked[1]
                           : entry_valid[0] && entry_blocked[0];
+  assign front_leaving = entry_leaving[0];
   assign sequence_distance = request_sequence - oldest_sequence;
   assign admit = !(|entry_waiting) || sequence_distance < 4'd8;
 
@@ -289,8 +293,12 @@ module qlm_dequeue
       end else begin
         insert[entry] = request_pop && !entry_valid[entry] && (entry == 0 || entry_valid[entry-1]);
       end
+      queue_after[entry] = insert[entry] ? request_queue : shift[entry] ? next_queue[entry+1] : entry_queue[entry];
     end
   end
+
+  // the queues of the two front entries in the next cycle, for the prefetcher's release check
+  assign front_queue_next = {queue_after[1], queue_after[0]};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -334,11 +342,10 @@ module qlm_dequeue
 
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < WINDOW; entry++) begin
+      entry_queue[entry] <= queue_after[entry];
       if (insert[entry]) begin
-        entry_queue[entry] <= request_queue;
         entry_sequence[entry] <= request_sequence;
       end else if (shift[entry]) begin
-        entry_queue[entry] <= next_queue[entry+1];
         entry_sequence[entry] <= next_sequence[entry+1];
       end
     end

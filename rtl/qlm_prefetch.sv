@@ -35,6 +35,8 @@ module qlm_prefetch
   output logic              starving_taken,
   input  logic              oldest_blocked,
   input  logic [7:0]        oldest_queue,
+  input  logic              front_leaving,
+  input  logic [1:0][7:0]   front_queue_next,
   input  logic              pop_valid,
   input  logic [7:0]        pop_queue,
   input  queue_select_t     pop_select,
@@ -237,6 +239,10 @@ module qlm_prefetch
   logic              release_urgent_found;
   logic              release_behind_urgent;
   logic              release_repark;
+  logic              release_advance;
+  logic [1:0][7:0]   release_head_next;
+  logic [1:0][1:0]   release_front_next;
+  logic [1:0]        release_head_front;
   logic [2:0]        release_wait;
   logic              p1_release;
   logic [1:0]        p1_release_slot;
@@ -921,8 +927,11 @@ module qlm_prefetch
 
   // A release takes the head-state read from P0 only when P0 is empty or held for a
   // continuation, or once it has waited four cycles. Like a take, it leaves the last place
-  // in P2 to the read of the oldest dry request, unless it is that read.
-  assign release_urgent = oldest_blocked && release_queue[release_head] == oldest_queue;
+  // in P2 to the read of the oldest dry request, unless it is that read. The oldest request
+  // is the dequeue window's first or second entry, and the head release's match against
+  // both is registered from their next values, because the compare in this cycle sat in
+  // front of P0's hold and the group pick.
+  assign release_urgent = oldest_blocked && release_head_front[front_leaving];
   assign release_pipe_room = p2_count + 3'(p1_valid) <= (release_urgent ? 3'd3 : 3'd2);
   assign release_issue = release_count != 4'd0 && release_pipe_room && !core_hold
                          && !free_stall && (!p0_valid || take_continue || release_wait[2]);
@@ -951,6 +960,27 @@ module qlm_prefetch
   assign release_repark = release_count != 4'd0 && !release_pipe_room && release_behind_urgent
                           && !release_urgent && !core_hold;
   assign release_count_next = release_count + 4'(release_pushes) - 4'(release_issue) - 4'(release_repark);
+  assign release_advance = release_issue || release_repark;
+
+  // the next head is this head or the entry behind it, either possibly written in this cycle
+  always_comb begin
+    for (int step = 0; step < 2; step++) begin
+      release_head_next[step] = release_queue[3'(release_head + 3'(step))];
+      if (pop_queued && release_tail == 3'(release_head + 3'(step))) begin
+        release_head_next[step] = pop_event_queue;
+      end
+      if (room_queued && 3'(release_tail + 3'(pop_queued)) == 3'(release_head + 3'(step))) begin
+        release_head_next[step] = ret_queue;
+      end
+      for (int front = 0; front < 2; front++) begin
+        release_front_next[step][front] = release_head_next[step] == front_queue_next[front];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    release_head_front <= release_advance ? release_front_next[1] : release_front_next[0];
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -960,9 +990,9 @@ module qlm_prefetch
       release_wait <= '0;
     end else begin
       release_count <= release_count_next;
-      release_head <= release_head + 3'(release_issue || release_repark);
+      release_head <= release_head + 3'(release_advance);
       release_tail <= release_tail + 3'(release_pushes);
-      release_wait <= release_count == 4'd0 || release_issue || release_repark ? 3'd0
+      release_wait <= release_count == 4'd0 || release_advance ? 3'd0
                       : release_wait + 3'(!release_wait[2]);
     end
   end
@@ -1091,6 +1121,8 @@ module qlm_prefetch
     (p2_urgent & (p2_urgent - 4'd1)) == '0);
   release_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     release_count <= 4'(RELEASES));
+  release_urgent_stale : assert property (@(posedge clock) disable iff (!reset_n)
+    release_urgent == (oldest_blocked && release_queue[release_head] == oldest_queue));
 
   // P1 and P2 keep a place for the oldest dry request's read
   logic [2:0] other_reads;
