@@ -250,7 +250,9 @@ request wants would otherwise stop the window.
 - S0 registers, for each cached count, which groups hold a fetchable queue, and every queue's fetchable flag.
 - S1 picks the class and the group from the values registered in the cycle before. In the same cycle, the next queue
   of every group in that class is found from the current flags and registered. A group that S2 advances in that
-  cycle is searched from its new position.
+  cycle is searched from its new position, which follows its registered pick. While P0 waits, S1 holds its class
+  and the picks registered are those of the held class. Both sets of picks are found in every cycle, and the wait,
+  which is known late, only chooses between them.
 - S2 takes the registered pick of its group, so a pick can name a queue that has just become unfetchable. A queue in
   PR or P0 is not picked again.
 - PR reads the row of the queue and registers it together with the writes landing at the end of the cycle.

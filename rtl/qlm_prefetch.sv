@@ -107,8 +107,8 @@ module qlm_prefetch
   logic              refetch_valid;
   logic [7:0]        refetch_queue;
   logic              starving_fetchable;
-  logic [1:0]        pick_level;
   logic [15:0][15:0] group_members;
+  logic [15:0][15:0] group_held;
   logic [15:0][4:0]  group_pick;
   logic [4:0][15:0]  pick_bits;
   logic              member_step;
@@ -424,18 +424,24 @@ module qlm_prefetch
   // vector, so that S2 only selects one of 16 registered picks. The group S2 advances in
   // the same cycle is picked again from its new place, which keeps the picks exactly those
   // of a pick made in S2.
-  assign pick_level = p0_hold ? s1_level : class_found[1:0];
+  // P0's hold arrives late, behind the release decision, so the picks for a held S1 are
+  // made apart from the others and the hold only selects. The advanced group's new place
+  // follows its own registered pick, which is the one S2 took, because the group select is
+  // one-hot.
   assign member_step = !p0_hold && !starving_fetchable && round_robin_valid;
-  assign member_advance = member_step ? s1_group_select : 16'd0;
+  assign member_advance = !starving_fetchable && round_robin_valid ? s1_group_select : 16'd0;
   assign member_after = member_found[3:0] + 4'd1;
 
   for (genvar group = 0; group < 16; group++) begin : g_pick
     for (genvar member = 0; member < 16; member++) begin : g_member
-      assign group_members[group][member] = selectable[group*16 + member] && cached[group*16 + member] == pick_level;
+      assign group_members[group][member] = selectable[group*16 + member]
+                                            && cached[group*16 + member] == class_found[1:0];
+      assign group_held[group][member] = selectable[group*16 + member] && cached[group*16 + member] == s1_level;
     end
 
     always_ff @(posedge clock) begin
-      group_pick[group] <= member_advance[group] ? rotate_pick(group_members[group], member_after)
+      group_pick[group] <= p0_hold ? rotate_pick(group_held[group], member_next[group])
+                           : member_advance[group] ? rotate_pick(group_members[group], group_pick[group][3:0] + 4'd1)
                            : rotate_pick(group_members[group], member_next[group]);
     end
 
