@@ -240,7 +240,9 @@ module qlm_prefetch
   logic              release_behind_urgent;
   logic              release_repark;
   logic              release_advance;
-  logic [1:0][7:0]   release_head_next;
+  logic [3:0]        release_count_kept;
+  logic [1:0]        pop_event_front;
+  logic [1:0]        ret_front;
   logic [1:0][1:0]   release_front_next;
   logic [1:0]        release_head_front;
   logic [2:0]        release_wait;
@@ -307,11 +309,15 @@ module qlm_prefetch
     return result;
   endfunction
 
-  // first set bit at or after start, wrapping
+  // First set bit at or after start, wrapping. The mask is built from compares rather than a
+  // shift, because synthesis shares shifts under a select and would put S2's late selects in
+  // front of the group picks.
   function automatic logic [4:0] rotate_pick(input logic [15:0] bits, input logic [3:0] start);
     logic [15:0] upper;
     logic [4:0]  above;
-    upper = bits & ~((16'd1 << start) - 16'd1);
+    for (int index = 0; index < 16; index++) begin
+      upper[index] = bits[index] && 4'(index) >= start;
+    end
     above = lowest_set(upper);
     return above[4] ? above : lowest_set(bits);
   endfunction
@@ -965,21 +971,27 @@ module qlm_prefetch
 
   assign release_repark = release_count != 4'd0 && !release_pipe_room && release_behind_urgent
                           && !release_urgent && !core_hold;
-  assign release_count_next = release_count + 4'(release_pushes) - 4'(release_issue) - 4'(release_repark);
+  // the return's room arrives late, so its push is added last
+  assign release_count_kept = release_count + 4'(pop_queued) - 4'(release_issue) - 4'(release_repark);
+  assign release_count_next = room_queued ? release_count_kept + 4'd1 : release_count_kept;
   assign release_advance = release_issue || release_repark;
 
-  // the next head is this head or the entry behind it, either possibly written in this cycle
+  // The next head is this head or the entry behind it, either possibly written in this cycle.
+  // Each queue that can be there is compared first, and the late pushes only select a flag.
   always_comb begin
+    for (int front = 0; front < 2; front++) begin
+      pop_event_front[front] = pop_event_queue == front_queue_next[front];
+      ret_front[front] = ret_queue == front_queue_next[front];
+    end
     for (int step = 0; step < 2; step++) begin
-      release_head_next[step] = release_queue[3'(release_head + 3'(step))];
+      for (int front = 0; front < 2; front++) begin
+        release_front_next[step][front] = release_queue[3'(release_head + 3'(step))] == front_queue_next[front];
+      end
       if (pop_queued && release_tail == 3'(release_head + 3'(step))) begin
-        release_head_next[step] = pop_event_queue;
+        release_front_next[step] = pop_event_front;
       end
       if (room_queued && 3'(release_tail + 3'(pop_queued)) == 3'(release_head + 3'(step))) begin
-        release_head_next[step] = ret_queue;
-      end
-      for (int front = 0; front < 2; front++) begin
-        release_front_next[step][front] = release_head_next[step] == front_queue_next[front];
+        release_front_next[step] = ret_front;
       end
     end
   end
