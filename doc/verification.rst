@@ -510,6 +510,90 @@ On the merged RTL with the fix, the workload reads dequeue_rate_hot8 0.869, 0.88
 and 0.861 with the parking per queue alone. The six-, eight- and sixteen-queue mixes, backlog64, uniform, balanced
 and the dequeue-only window read 1.000 on every seed, and the one backlogged queue 0.1767.
 
+Release decision timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the stall and the parking merged, ``make place NUM_CORES=4`` placed mclk at -1.813 ns, the figure of the CI
+rehearsal. The worst path ran from the dequeue window's entry_leaving[0] through the oldest request's queue, its
+compare with release_queue[release_head], release_issue and P0's hold into the 256-queue compares of the S2 group
+picks (group_pick[0], 13.05 ns against 11.24 ns required). The prefetcher was changed in three steps, none of which
+changes its behaviour in any cycle:
+
+- The head release's match against the window's first two entries is registered from the values that the release
+  queue, its head and the window will hold, so release_urgent selects a flag.
+- The group picks for a held S1 are made beside the others, so P0's hold only selects among registered candidates,
+  and an advanced group restarts after its own registered pick rather than after the shared member_found.
+- The late pushes of the release queue only select precomputed match flags, the return's push is added last to the
+  release count, and rotate_pick masks with compares instead of a shift. Yosys's share pass had merged the shifts of
+  the two group-pick candidates under P0's hold and the advance select, which put both selects back in front of the
+  picks.
+
+The figures are from the summary of ``make place check-floorplan check-floorplan-cases NUM_CORES=4`` after each
+step (the first row from ``make place NUM_CORES=4``). The three later runs passed the floorplan check and its four
+bad cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - mclk WNS / TNS (ns)
+     - lclk WNS (ns)
+     - xclk WNS (ns)
+     - Utilization at the floorplan
+     - Worst mclk path
+   * - merged, before
+     - -1.813 / -98.17
+     - 0.220
+     - 2.258
+     - 46.5 %
+     - entry_leaving[0] to group_pick[0]
+   * - release match registered
+     - -0.936 / -42.73
+     - -0.038
+     - 2.271
+     - 46.6 %
+     - p1_valid to group_pick[10]
+   * - held picks apart
+     - -1.084 / -26.46
+     - -0.013
+     - 2.272
+     - 46.7 %
+     - write_pop_select[42] to release_head_front[0], through return_room
+   * - late selects last (kept)
+     - -0.451 / -11.56
+     - -0.017
+     - 2.263
+     - 46.8 %
+     - s0_class_any[1] to s1_group_select[4]
+
+In the kept RTL the worst mclk path is S1's class choice, whose net also feeds the 256 compares of the group picks,
+so the group select is found at the end of their buffer tree. The next are a row of the book to continue_ok
+(-0.360 ns) and the class to group_pick[25] (-0.255 ns). The lclk path is core_ready_lclk to the pp_dreq_ready
+output, which the RTL changes do not touch and which read 0.220 ns in the first run. A fourth step registered the
+class a second time for the 256 compares. It took the S1 path out of the 16 worst endpoints, but the run read mclk
+-1.023 ns (TNS -24.43 ns), from fill_queue[4] to entry_blocked[0] through 41 buf_1 rebuffers in series (7.3 ns). The
+place stage's chain removal had left 56 such links after its second repair. That step was not kept, and
+the -0.40 ns aim is missed by 0.05 ns. Routed timing was not run.
+
+The assertion release_urgent_stale checks in every cycle that release_urgent equals the compare of
+release_queue[release_head] with oldest_queue, and member_pick_ahead still checks every S2 pick against one made from
+the registered vector. ``make assertions`` passed after each step. In the assertion build of the kept RTL, test=secded
+passed on seeds 1 to 40 and the workload on seeds 1 to 4, and the workload read the figures of the merged RTL (hot8
+0.869, 0.884, 0.881 and 0.864, cycles 48,382 on seed 1). The same bench built with the merged RTL's prefetcher,
+dequeue engine and core (``scripts/assertions.sh`` with those three files replaced) wrote the same log as the kept
+RTL, apart from Verilator's run-time lines, for the eleven runs on seed 1, test=secded on seeds 1 to 40 and the
+workload on seeds 2 to 4. The logs hold the bench's messages and figures, not a trace of every cycle.
+release_urgent_stale was seen failing on two scratch copies: one without this cycle's pushes in the next head's
+match (at 15.2 us of the workload and 62.2 us of directed_queue, while test=secded passed on seed 1), and one whose
+registered match never follows the head's advance (at 4.8 us of test=secded). The pipeline model in
+``model/murphi`` is unaffected because the cycle behaviour is unchanged, and ``make model`` was not run.
+
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 4`` passed all 17 bench items
+with rtl_simulation_s 36.4 s, coverage 98.9 % of lines and 98.5 % of branches, and mutants 26 of 30 and 18 of 20,
+the survivors being those listed below. Its figures line reads dequeue_rate and dequeue_rate_hot8 0.869,
+enqueue_rate 1, the other dequeue mixes 1 apart from one_backlogged 0.1767, cycles 48,382, dequeue latency 12 lclk
+cycles, restart_resume_mclk 11 and exhaust_enqueue_rate 0.91.
+
 Run time
 ~~~~~~~~
 
@@ -683,7 +767,7 @@ never carried.
 Assertion build
 ~~~~~~~~~~~~~~~
 
-signoff builds the bench without Verilator's ``--assert``, so the 98 assertion statements of 12 RTL modules are
+signoff builds the bench without Verilator's ``--assert``, so the 99 assertion statements of 12 RTL modules are
 checked by ``make assertions``, which ``make ci`` runs. ``scripts/assertions.sh`` builds the bench from
 design.json's files with ``--assert``, with behavioural models of the three kit cells that the RTL instantiates
 (``scripts/kit_cells.sv``) and the kit's SRAM models with their access messages turned off, on four threads. The
