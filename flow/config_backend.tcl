@@ -96,10 +96,8 @@ set repair_overflow_max 3000
 
 # detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# With 84,692 tracks of global-route overflow, the router's second iteration raised the marker count and took
-# 76 minutes on this block (run R10). With the overflow cut by the per-group row writes, the router gets up to 20
-# iterations, and it stops earlier once no marker is left.
-set route_end_iteration 20
+# the router's own limit, so that it runs to convergence; it stops earlier once no marker is left
+set route_end_iteration 64
 # Antenna repair reroutes the whole block, so it is run only once the routing is nearly clean.
 set antenna_route_violations_max 1000
 set routed_odb $build_dir/route/timpani_qlm.odb
