@@ -59,11 +59,6 @@ set clock_skew_max {mclk 0.6 lclk 0.6 xclk 0.5}
 # each clock's port registers and their spread at ss after the tree (ns), below signoff's 0.5 ns for routing
 set clock_port_groups {mclk {qdr_*} lclk {pp_*} xclk {cb_*}}
 set clock_port_spread 0.25
-# non-default rule of the clock nets above the leaves, twice the kit's width and spacing
-set clock_ndr_width {met3 *2 met4 *2}
-set clock_ndr_spacing {met3 *2 met4 *2}
-# half-perimeter of a clock net's pins from which it takes that rule (um)
-set clock_ndr_span 300.0
 set cts_dont_use {
   */sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*
   */sky130_fd_sc_hd__clkdlybuf4s*

@@ -726,36 +726,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement -max_displacement $hold_displacement
 global_connect
 
-# The long clock nets above the leaves, the port and trunk nets among them, take twice the width and spacing on
-# met3 and met4, so that routing cannot squeeze them through the crowded corridor: run R19's routing raised the
-# latest mclk register from 4.02 to 5.77 ns after the tree. Nets shorter than clock_ndr_span keep the default
-# rule, since with all 1,993 nets above the leaves on the wide rule global route had not ended after 80 minutes
-# (run R28).
-create_ndr -name clock_double -width $clock_ndr_width -spacing $clock_ndr_spacing
-set ndr [$block findNonDefaultRule clock_double]
-set muxes [lmap {clock cells} $clock_roots {lindex $cells 0}]
-set ruled 0
-foreach net [$block getNets] {
-  set driver [output_of $net]
-  if {$driver ne ""} {
-    set inst [$driver getInst]
-    if {![regexp {__(clk(buf|inv|dlybuf4s\d+)|sdlclkp)_} [[$inst getMaster] getName]] && [$inst getName] ni $muxes} continue
-  } elseif {![llength [lmap bterm [$net getBTerms] {expr {[$bterm getName] in {mclk lclk xclk tclk} ? 1 : [continue]}}]]} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] < $clock_ndr_span * [$block getDbUnitsPerMicron]} continue
-  foreach load [loads_of $net] {
-    set inst [$load getInst]
-    if {[regexp {__(clk(buf|inv|dlybuf4s\d+)|sdlclkp)_} [[$inst getMaster] getName]] || [$inst getName] in $muxes} {
-      $net setNonDefaultRule $ndr
-      incr ruled
-      break
-    }
-  }
-}
-puts "clock nets on the double rule: $ruled"
-
 check_placement -verbose
 check_macros
 check_supplies $supply_nets -floorplanning
