@@ -35,6 +35,8 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_strong 4
 set clock_gate_leaves 6
 set clock_gate_leaf_span 500
+# registers a clock gate drives before it is cloned, by clock
+set clock_gate_clone_fanout {mclk 16}
 # delay cells for units that arrive early, in ascending order of their delay at ss ahead of an inverter (ns)
 set clock_pad_cells {
   sky130_fd_sc_hd__clkbuf_16 0.3 sky130_fd_sc_hd__clkbuf_2 0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.85

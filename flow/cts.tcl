@@ -114,9 +114,10 @@ proc output_pin {inst} {
 # the gate's own leaf buffers. Such a gate with its buffers is slower than two levels of inverters, so it is
 # marked to hang two levels higher in the top tree. Where a gate's registers are scattered, its leaves take in
 # a wider span, because one buffer driving twenty leaves over a millimetre took 0.77 ns with 0.76 ns of slew.
+# On a clock with a clone fanout, a larger gate is cloned instead (see clone_gate). Returns the gate's units.
 proc gate_unit {name iterm} {
   global dbu clock_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
-  global clock_gate_leaves clock_gate_leaf_span
+  global clock_gate_leaves clock_gate_leaf_span gate_clone_fanout
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set loads [loads_of $gated]
@@ -125,6 +126,9 @@ proc gate_unit {name iterm} {
   foreach load $loads {
     $load disconnect
     lappend units [list {*}[pin_location $load] 0 $load]
+  }
+  if {$gate_clone_fanout && [llength $units] > $gate_clone_fanout} {
+    return [clone_gate $inst $units]
   }
   set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
   while {[llength $groups] > $clock_gate_leaves && $span < $clock_gate_leaf_span} {
@@ -137,7 +141,7 @@ proc gate_unit {name iterm} {
     }
     clock_net $name [$inst findITerm GCLK] $units
     $inst setLocation {*}[middle $units]
-    return [list {*}[pin_location $iterm] 1 $iterm]
+    return [list [list {*}[pin_location $iterm] 1 $iterm]]
   }
   set leaves {}
   set index 0
@@ -154,7 +158,37 @@ proc gate_unit {name iterm} {
   $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
   $inst setLocation $x $y
   clock_net $name [$inst findITerm GCLK] [list [list $x $y 2 [$buffer findITerm A]]]
-  return [list {*}[pin_location $iterm] 3 $iterm 2]
+  return [list [list {*}[pin_location $iterm] 3 $iterm 2]]
+}
+
+# A gate that drives a whole FIFO row took 1.17 ns through its inverter and leaves on the return FIFO's rows,
+# the latest mclk registers. Each local group of at most gate_clone_fanout of its registers gets a gate of its
+# own instead, on the same enable and test enable, and the clones are height 1 units as the bookkeeping gates are.
+proc clone_gate {inst units} {
+  global dbu block clock_stages clock_gate_master gate_clone_fanout gate_clone_count
+  set span [lindex $clock_stages 0 1]
+  set master [[ord::get_db] findMaster $clock_gate_master]
+  set enable [[$inst findITerm GATE] getNet]
+  set test [[$inst findITerm SCE] getNet]
+  $inst swapMaster $master
+  set found {}
+  set index 0
+  foreach group [clusters $units $gate_clone_fanout [expr {round($span * $dbu)}]] {
+    set gate $inst
+    if {$index} {
+      set gate [odb::dbInst_create $block $master [$inst getName]_clone_$index]
+      [$gate findITerm GATE] connect $enable
+      [$gate findITerm SCE] connect $test
+      $gate setSourceType TIMING
+      incr gate_clone_count
+    }
+    $gate setLocation {*}[middle $group]
+    $gate setPlacementStatus PLACED
+    clock_net [$inst getName]_clone_${index}_clock [$gate findITerm GCLK] $group
+    lappend found [list {*}[pin_location [$gate findITerm CLK]] 1 [$gate findITerm CLK]]
+    incr index
+  }
+  return $found
 }
 
 # Clusters the units of one height under new buffers one height above, leaving the others.
@@ -183,7 +217,7 @@ proc build_levels {name loads levels} {
   foreach iterm $loads {
     $iterm disconnect
     if {[is_clock_gate [$iterm getInst]]} {
-      lappend units [gate_unit ${name}_g[[$iterm getInst] getId] $iterm]
+      lappend units {*}[gate_unit ${name}_g[[$iterm getInst] getId] $iterm]
     } else {
       lappend units [list {*}[pin_location $iterm] 0 $iterm]
     }
@@ -447,6 +481,8 @@ proc unpad {iterm cell} {
 set clock_buffers {}
 dict for {clock cells} $clock_roots {
   set clock_buffer_count 0
+  set gate_clone_count 0
+  set gate_clone_fanout [expr {[dict exists $clock_gate_clone_fanout $clock] ? [dict get $clock_gate_clone_fanout $clock] : 0}]
   set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
   set registers [register_count $root]
   set main $root
@@ -476,8 +512,8 @@ dict for {clock cells} $clock_roots {
     build_tree ${clock}_side [output_pin $buffer] $side $levels
   }
   dict set bottom_units $clock $tree_units
-  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate, %d units below %d levels" \
-    $clock $registers $clock_buffer_count [llength $side] $units $depth]
+  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d gate clones, %d beside the root gate, %d units below %d levels" \
+    $clock $registers $clock_buffer_count $gate_clone_count [llength $side] $units $depth]
   if {[set inverted [inverted_sinks $root 0]]} {
     error "$clock: $inverted registers or gates see an inverted clock"
   }
