@@ -11,12 +11,28 @@ set clock_roots {
 }
 set clock_root_inset 12.0
 set clock_side_buffer sky130_fd_sc_hd__clkbuf_4
-# fanout, span (um) and buffer by height: registers into leaves, leaves into branches, and so on
+# Fanout, span (um) and buffer by height and clock: registers into leaves, leaves into branches, and so on.
+# On mclk, eight branches over 700 and 1,200 um loaded their inverters with up to 0.53 pF (0.6 ns at ss), so the
+# two upper levels take four.
 set clock_stages {
-  {16 150 sky130_fd_sc_hd__clkbuf_8}
-  {8 300 sky130_fd_sc_hd__clkinv_16}
-  {8 700 sky130_fd_sc_hd__clkinv_16}
-  {8 1200 sky130_fd_sc_hd__clkinv_16}
+  mclk {
+    {16 150 sky130_fd_sc_hd__clkbuf_8}
+    {8 300 sky130_fd_sc_hd__clkinv_16}
+    {4 600 sky130_fd_sc_hd__clkinv_16}
+    {4 1200 sky130_fd_sc_hd__clkinv_16}
+  }
+  lclk {
+    {16 150 sky130_fd_sc_hd__clkbuf_8}
+    {8 300 sky130_fd_sc_hd__clkinv_16}
+    {8 700 sky130_fd_sc_hd__clkinv_16}
+    {8 1200 sky130_fd_sc_hd__clkinv_16}
+  }
+  xclk {
+    {16 150 sky130_fd_sc_hd__clkbuf_8}
+    {8 300 sky130_fd_sc_hd__clkinv_16}
+    {8 700 sky130_fd_sc_hd__clkinv_16}
+    {8 1200 sky130_fd_sc_hd__clkinv_16}
+  }
 }
 # Levels built from the registers up before the top tree takes over. With three, mclk's 215 units needed a binary
 # top tree six levels deep, 1.9 ns from the root gate; with four, 34 units take four.

@@ -116,12 +116,12 @@ proc output_pin {inst} {
 # a wider span, because one buffer driving twenty leaves over a millimetre took 0.77 ns with 0.76 ns of slew.
 # On a clock with a clone fanout, a larger gate is cloned instead (see clone_gate). Returns the gate's units.
 proc gate_unit {name iterm} {
-  global dbu clock_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
+  global dbu level_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
   global clock_gate_leaves clock_gate_leaf_span gate_clone_fanout
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set loads [loads_of $gated]
-  lassign [lindex $clock_stages 0] fanout span master
+  lassign [lindex $level_stages 0] fanout span master
   set units {}
   foreach load $loads {
     $load disconnect
@@ -165,8 +165,8 @@ proc gate_unit {name iterm} {
 # the latest mclk registers. Each local group of at most gate_clone_fanout of its registers gets a gate of its
 # own instead, on the same enable and test enable, and the clones are height 1 units as the bookkeeping gates are.
 proc clone_gate {inst units} {
-  global dbu block clock_stages clock_gate_master gate_clone_fanout gate_clone_count
-  set span [lindex $clock_stages 0 1]
+  global dbu block level_stages clock_gate_master gate_clone_fanout gate_clone_count
+  set span [lindex $level_stages 0 1]
   set master [[ord::get_db] findMaster $clock_gate_master]
   set enable [[$inst findITerm GATE] getNet]
   set test [[$inst findITerm SCE] getNet]
@@ -193,8 +193,8 @@ proc clone_gate {inst units} {
 
 # Clusters the units of one height under new buffers one height above, leaving the others.
 proc level_up {name units height} {
-  global dbu clock_stages
-  lassign [lindex $clock_stages [expr {min($height, [llength $clock_stages] - 1)}]] fanout span master
+  global dbu level_stages
+  lassign [lindex $level_stages [expr {min($height, [llength $level_stages] - 1)}]] fanout span master
   set current {}
   set others {}
   foreach unit $units {
@@ -362,12 +362,12 @@ proc relocate {buffers} {
 # inverters, counting those inside the units.
 proc build_tree {name driver loads levels} {
   global dbu clock_top_leaf clock_top_leaf_max clock_trunk_step clock_inverter
-  global clock_buffers clock_relocate_passes clock_stages
+  global clock_buffers clock_relocate_passes level_stages
   set first [llength $clock_buffers]
   set units [build_levels $name $loads $levels]
   set count [llength $units]
   set inverted 0
-  foreach stage [lrange $clock_stages 0 [expr {[tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 2}]] - 1}]] {
+  foreach stage [lrange $level_stages 0 [expr {[tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 2}]] - 1}]] {
     incr inverted [string match *clkinv* [lindex $stage 2]]
   }
   lassign [pin_location $driver] x1 y1
@@ -482,6 +482,7 @@ set clock_buffers {}
 dict for {clock cells} $clock_roots {
   set clock_buffer_count 0
   set gate_clone_count 0
+  set level_stages [dict get $clock_stages $clock]
   set gate_clone_fanout [expr {[dict exists $clock_gate_clone_fanout $clock] ? [dict get $clock_gate_clone_fanout $clock] : 0}]
   set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
   set registers [register_count $root]
