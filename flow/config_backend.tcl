@@ -59,6 +59,8 @@ set clock_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 1.05 sky130_fd_sc_hd__clkdlybuf4s50_1 1.35
 }
 set clock_pad_rounds 8
+# clocks whose units are padded by their latest register rather than their mean
+set clock_pad_latest {mclk}
 set clock_pad_tolerance 0.05
 # margin below the skew bound at which early leaves get delay cells (ns)
 set clock_leaf_margin 0.1

@@ -529,9 +529,10 @@ estimate_parasitics -placement
 
 # Median cuts give sparse regions longer wires, so the branches of a top tree differ by up to a nanosecond at ss.
 # Each unit below a top tree whose registers arrive early on average gets a delay cell ahead of it, in rounds
-# towards the latest unit of the first round. A cell's delay depends on what it drives, so a unit that ends up
-# later than the target by more than the tolerance gets its last cell one size smaller, or none, and is padded
-# no further.
+# towards the latest unit of the first round. On the clocks in clock_pad_latest a unit is judged by its latest
+# register instead, so that no unit is padded past the latest register of the first round: mclk's limit bounds
+# that register, not a mean. A cell's delay depends on what it drives, so a unit that ends up later than the
+# target by more than the tolerance gets its last cell one size smaller, or none, and is padded no further.
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells */$clock_delay_cell]
 set pad_masters [dict keys $clock_pad_cells]
@@ -545,25 +546,27 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     dict for {pin corners} [dict get $latencies $clock] {
       dict set arrival [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e9}]
     }
-    set means {}
+    set ranked {}
+    set judge [expr {$clock in $clock_pad_latest ? "latest" : "mean"}]
     foreach iterm $units {
       set times {}
       foreach register [registers_below $iterm] {
         if {[dict exists $arrival $register]} { lappend times [dict get $arrival $register] }
       }
       if {![llength $times]} continue
-      lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $iterm]
+      set time [expr {$judge eq "latest" ? [tcl::mathfunc::max {*}$times] : [tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend ranked [list $time $iterm]
     }
-    set means [lsort -real -index 0 $means]
+    set ranked [lsort -real -index 0 $ranked]
     if {$round == 0} {
-      dict set pad_target $clock [lindex $means end 0]
+      dict set pad_target $clock [lindex $ranked end 0]
     }
     set target [dict get $pad_target $clock]
     set padded 0
     set trimmed 0
-    foreach item $means {
-      lassign $item mean iterm
-      if {$mean > $target + $clock_pad_tolerance && [dict exists $pads $iterm]} {
+    foreach item $ranked {
+      lassign $item time iterm
+      if {$time > $target + $clock_pad_tolerance && [dict exists $pads $iterm]} {
         set cell [lindex [dict get $pads $iterm] end]
         set index [lsearch -exact $pad_masters [[$cell getMaster] getName]]
         if {$index > 0} {
@@ -580,15 +583,15 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
       if {[dict exists $settled $iterm]} continue
       set cell ""
       foreach {master delay} $clock_pad_cells {
-        if {$delay <= $target - $mean} { set cell $master }
+        if {$delay <= $target - $time} { set cell $master }
       }
       if {$cell ne ""} {
         dict lappend pads $iterm [pad ${clock}_pad_${round}_$padded $iterm $cell]
         incr padded
       }
     }
-    puts [format "%s: round %d, unit means %.3f to %.3f ns at slow, %d of %d units padded, %d trimmed" $clock \
-      $round [lindex $means 0 0] [lindex $means end 0] $padded [llength $means] $trimmed]
+    puts [format "%s: round %d, units by %s arrival %.3f to %.3f ns at slow, %d of %d padded, %d trimmed" $clock \
+      $round $judge [lindex $ranked 0 0] [lindex $ranked end 0] $padded [llength $ranked] $trimmed]
     incr changed [expr {$padded + $trimmed}]
   }
   if {!$changed} break
