@@ -75,6 +75,11 @@ set clock_insertion_tolerance 0.25
 set clock_insertion_max 3.5
 # spread of the domains' mean tclk arrival left by the delay cells ahead of the muxes' test inputs (ns)
 set clock_test_tolerance 0.1
+# delay cells for the muxes' test inputs and their delay there at ss (ns), from the tclk rounds of branch cts2's
+# cts stage on run R29's placement
+set clock_test_cells {
+  sky130_fd_sc_hd__clkbuf_2 0.16 sky130_fd_sc_hd__clkbuf_16 0.24 sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
+}
 set clock_skew_max {mclk 0.6 lclk 0.6 xclk 0.5}
 # each clock's port registers and their spread at ss after the tree (ns), below signoff's 0.5 ns for routing
 set clock_port_groups {mclk {qdr_*} lclk {pp_*} xclk {cb_*}}

@@ -704,7 +704,9 @@ dict for {clock target} $clock_insertion_target {
 # tclk reaches each domain over a trunk of its own to that domain's mux, and the domains' trees differ in
 # insertion, so it clocked the lclk registers 2.2 ns before the mclk ones and the shift paths between domains
 # missed hold by up to 1.9 ns. Delay cells ahead of each mux's test input bring every domain's mean tclk
-# arrival to within the tolerance of the latest domain's.
+# arrival to within the tolerance of the latest domain's. Each round takes the longest cell that fits the gap.
+# A gap shorter than every cell still gets the shortest where it overshoots by less than the gap, because no
+# cell there is shorter than 0.15 ns and the gap would otherwise stay above the tolerance.
 proc test_clock_means {} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set means {}
@@ -724,9 +726,12 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {clock mean} $means {
+    set gap [expr {$latest - $mean}]
     set cell ""
-    foreach {master delay} $clock_pad_cells {
-      if {$delay <= $latest - $mean && $latest - $mean > $clock_test_tolerance} { set cell $master }
+    if {$gap > $clock_test_tolerance} {
+      foreach {master delay} $clock_test_cells {
+        if {$delay <= $gap || ($cell eq "" && $delay - $gap < $gap)} { set cell $master }
+      }
     }
     if {$cell ne ""} {
       pad ${clock}_test_delay_$round [[$block findInst u_${clock}_mux.u_mux] findITerm A1] $cell
