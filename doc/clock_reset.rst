@@ -217,6 +217,93 @@ and leaf counted above, and the padding still aligns branch means rather than th
      - 3.094 to 3.338 ns (0.244)
      - 2.946 to 3.186 ns (0.240)
 
+The cts stage of branch cts2 on run R29's placement, 4 threads (make cts, placement parasitics), clones every mclk
+gate that drives more than 16 registers, so that each local group of its registers has a gate of its own on the
+same enable and test enable. The return FIFO's rows are then clocked through gates of at most 16 registers
+instead of one gate, an inverter and leaves. The two upper mclk levels take four branches in place of eight, and
+each unit below the top tree is padded by its latest register rather than its mean. The latest sink is again a
+return FIFO register in the north strip (``u_return_fifo.g_row[12].row_data[63]``, late arrival, wire as the
+half-perimeter of the net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire it drives (um)
+     - Delay (ns)
+     - Arrival (ns)
+   * - port, driven by buf_4
+     -
+     - 16
+     - 0.027
+     - 0.027
+   * - clock mux
+     - mux2_4
+     - 7
+     - 0.301
+     - 0.328
+   * - root gate
+     - sdlclkp_4
+     - 11
+     - 0.463
+     - 0.791
+   * - top tree, root inverter at the gate
+     - clkinv_16
+     - 1,603
+     - 0.495
+     - 1.286
+   * - top tree, four more levels
+     - clkinv_16
+     - 262 to 924 each
+     - 1.405
+     - 2.691
+   * - branch, four loads
+     - clkinv_16
+     - 714
+     - 0.411
+     - 3.102
+   * - branch
+     - clkinv_16
+     - 130
+     - 0.306
+     - 3.408
+   * - branch
+     - clkinv_16
+     - 71
+     - 0.158
+     - 3.566
+   * - row gate clone, ten registers
+     - sdlclkp_4
+     - 150
+     - 0.522
+     - 4.088
+
+The row gate now takes 0.52 ns, within the 0.76 ns counted above for gate and leaf. The eight inverters between
+the root gate and the row gate still take 2.78 ns, where the 2.4 mm from the pin need about 1.2 ns, so this
+register's insertion delay is 3.89 ns, 0.39 ns above the limit. Before padding, the latest registers of the units
+below the top trees ranged from 2.25 to 3.89 ns, and padding leaves the latest where it was. The table compares
+the tree with that of commit 93b00e9, built by the same stage on the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, ss, R29's placement
+     - Commit 93b00e9
+     - Branch cts2
+   * - mclk, earliest to latest sink (skew)
+     - 3.775 to 4.274 ns (0.499)
+     - 3.392 to 3.891 ns (0.499)
+   * - lclk
+     - 2.444 to 2.876 ns (0.431)
+     - 2.444 to 2.876 ns (0.431)
+   * - xclk
+     - 2.842 to 3.110 ns (0.267)
+     - 2.842 to 3.111 ns (0.269)
+   * - tclk in shift, spread of the domains' means
+     - 0.147 ns
+     - 0.055 ns
+
 Resets
 ~~~~~~
 
