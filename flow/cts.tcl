@@ -114,17 +114,21 @@ proc output_pin {inst} {
 # the gate's own leaf buffers. Such a gate with its buffers is slower than two levels of inverters, so it is
 # marked to hang two levels higher in the top tree. Where a gate's registers are scattered, its leaves take in
 # a wider span, because one buffer driving twenty leaves over a millimetre took 0.77 ns with 0.76 ns of slew.
+# On a clock with a clone fanout, a larger gate is cloned instead (see clone_gate). Returns the gate's units.
 proc gate_unit {name iterm} {
-  global dbu clock_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
-  global clock_gate_leaves clock_gate_leaf_span
+  global dbu level_stages clock_gate_buffer clock_gate_leaf clock_gate_strong clock_gate_master
+  global clock_gate_leaves clock_gate_leaf_span gate_clone_fanout
   set inst [$iterm getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set loads [loads_of $gated]
-  lassign [lindex $clock_stages 0] fanout span master
+  lassign [lindex $level_stages 0] fanout span master
   set units {}
   foreach load $loads {
     $load disconnect
     lappend units [list {*}[pin_location $load] 0 $load]
+  }
+  if {$gate_clone_fanout && [llength $units] > $gate_clone_fanout} {
+    return [clone_gate $inst $units]
   }
   set groups [clusters $units $fanout [expr {round($span * $dbu)}]]
   while {[llength $groups] > $clock_gate_leaves && $span < $clock_gate_leaf_span} {
@@ -137,7 +141,7 @@ proc gate_unit {name iterm} {
     }
     clock_net $name [$inst findITerm GCLK] $units
     $inst setLocation {*}[middle $units]
-    return [list {*}[pin_location $iterm] 1 $iterm]
+    return [list [list {*}[pin_location $iterm] 1 $iterm]]
   }
   set leaves {}
   set index 0
@@ -154,13 +158,43 @@ proc gate_unit {name iterm} {
   $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
   $inst setLocation $x $y
   clock_net $name [$inst findITerm GCLK] [list [list $x $y 2 [$buffer findITerm A]]]
-  return [list {*}[pin_location $iterm] 3 $iterm 2]
+  return [list [list {*}[pin_location $iterm] 3 $iterm 2]]
+}
+
+# A gate that drives a whole FIFO row took 1.17 ns through its inverter and leaves on the return FIFO's rows,
+# the latest mclk registers. Each local group of at most gate_clone_fanout of its registers gets a gate of its
+# own instead, on the same enable and test enable, and the clones are height 1 units as the bookkeeping gates are.
+proc clone_gate {inst units} {
+  global dbu block level_stages clock_gate_master gate_clone_fanout gate_clone_count
+  set span [lindex $level_stages 0 1]
+  set master [[ord::get_db] findMaster $clock_gate_master]
+  set enable [[$inst findITerm GATE] getNet]
+  set test [[$inst findITerm SCE] getNet]
+  $inst swapMaster $master
+  set found {}
+  set index 0
+  foreach group [clusters $units $gate_clone_fanout [expr {round($span * $dbu)}]] {
+    set gate $inst
+    if {$index} {
+      set gate [odb::dbInst_create $block $master [$inst getName]_clone_$index]
+      [$gate findITerm GATE] connect $enable
+      [$gate findITerm SCE] connect $test
+      $gate setSourceType TIMING
+      incr gate_clone_count
+    }
+    $gate setLocation {*}[middle $group]
+    $gate setPlacementStatus PLACED
+    clock_net [$inst getName]_clone_${index}_clock [$gate findITerm GCLK] $group
+    lappend found [list {*}[pin_location [$gate findITerm CLK]] 1 [$gate findITerm CLK]]
+    incr index
+  }
+  return $found
 }
 
 # Clusters the units of one height under new buffers one height above, leaving the others.
 proc level_up {name units height} {
-  global dbu clock_stages
-  lassign [lindex $clock_stages [expr {min($height, [llength $clock_stages] - 1)}]] fanout span master
+  global dbu level_stages
+  lassign [lindex $level_stages [expr {min($height, [llength $level_stages] - 1)}]] fanout span master
   set current {}
   set others {}
   foreach unit $units {
@@ -183,7 +217,7 @@ proc build_levels {name loads levels} {
   foreach iterm $loads {
     $iterm disconnect
     if {[is_clock_gate [$iterm getInst]]} {
-      lappend units [gate_unit ${name}_g[[$iterm getInst] getId] $iterm]
+      lappend units {*}[gate_unit ${name}_g[[$iterm getInst] getId] $iterm]
     } else {
       lappend units [list {*}[pin_location $iterm] 0 $iterm]
     }
@@ -328,12 +362,12 @@ proc relocate {buffers} {
 # inverters, counting those inside the units.
 proc build_tree {name driver loads levels} {
   global dbu clock_top_leaf clock_top_leaf_max clock_trunk_step clock_inverter
-  global clock_buffers clock_relocate_passes clock_stages
+  global clock_buffers clock_relocate_passes level_stages
   set first [llength $clock_buffers]
   set units [build_levels $name $loads $levels]
   set count [llength $units]
   set inverted 0
-  foreach stage [lrange $clock_stages 0 [expr {[tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 2}]] - 1}]] {
+  foreach stage [lrange $level_stages 0 [expr {[tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 2}]] - 1}]] {
     incr inverted [string match *clkinv* [lindex $stage 2]]
   }
   lassign [pin_location $driver] x1 y1
@@ -447,6 +481,9 @@ proc unpad {iterm cell} {
 set clock_buffers {}
 dict for {clock cells} $clock_roots {
   set clock_buffer_count 0
+  set gate_clone_count 0
+  set level_stages [dict get $clock_stages $clock]
+  set gate_clone_fanout [expr {[dict exists $clock_gate_clone_fanout $clock] ? [dict get $clock_gate_clone_fanout $clock] : 0}]
   set root [[[$block findInst [lindex $cells 0]] findITerm X] getNet]
   set registers [register_count $root]
   set main $root
@@ -476,8 +513,8 @@ dict for {clock cells} $clock_roots {
     build_tree ${clock}_side [output_pin $buffer] $side $levels
   }
   dict set bottom_units $clock $tree_units
-  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d beside the root gate, %d units below %d levels" \
-    $clock $registers $clock_buffer_count [llength $side] $units $depth]
+  puts [format "clock tree: %-5s %6d registers, %5d buffers, %d gate clones, %d beside the root gate, %d units below %d levels" \
+    $clock $registers $clock_buffer_count $gate_clone_count [llength $side] $units $depth]
   if {[set inverted [inverted_sinks $root 0]]} {
     error "$clock: $inverted registers or gates see an inverted clock"
   }
@@ -492,9 +529,10 @@ estimate_parasitics -placement
 
 # Median cuts give sparse regions longer wires, so the branches of a top tree differ by up to a nanosecond at ss.
 # Each unit below a top tree whose registers arrive early on average gets a delay cell ahead of it, in rounds
-# towards the latest unit of the first round. A cell's delay depends on what it drives, so a unit that ends up
-# later than the target by more than the tolerance gets its last cell one size smaller, or none, and is padded
-# no further.
+# towards the latest unit of the first round. On the clocks in clock_pad_latest a unit is judged by its latest
+# register instead, so that no unit is padded past the latest register of the first round: mclk's limit bounds
+# that register, not a mean. A cell's delay depends on what it drives, so a unit that ends up later than the
+# target by more than the tolerance gets its last cell one size smaller, or none, and is padded no further.
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells */$clock_delay_cell]
 set pad_masters [dict keys $clock_pad_cells]
@@ -508,25 +546,27 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     dict for {pin corners} [dict get $latencies $clock] {
       dict set arrival [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e9}]
     }
-    set means {}
+    set ranked {}
+    set judge [expr {$clock in $clock_pad_latest ? "latest" : "mean"}]
     foreach iterm $units {
       set times {}
       foreach register [registers_below $iterm] {
         if {[dict exists $arrival $register]} { lappend times [dict get $arrival $register] }
       }
       if {![llength $times]} continue
-      lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $iterm]
+      set time [expr {$judge eq "latest" ? [tcl::mathfunc::max {*}$times] : [tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend ranked [list $time $iterm]
     }
-    set means [lsort -real -index 0 $means]
+    set ranked [lsort -real -index 0 $ranked]
     if {$round == 0} {
-      dict set pad_target $clock [lindex $means end 0]
+      dict set pad_target $clock [lindex $ranked end 0]
     }
     set target [dict get $pad_target $clock]
     set padded 0
     set trimmed 0
-    foreach item $means {
-      lassign $item mean iterm
-      if {$mean > $target + $clock_pad_tolerance && [dict exists $pads $iterm]} {
+    foreach item $ranked {
+      lassign $item time iterm
+      if {$time > $target + $clock_pad_tolerance && [dict exists $pads $iterm]} {
         set cell [lindex [dict get $pads $iterm] end]
         set index [lsearch -exact $pad_masters [[$cell getMaster] getName]]
         if {$index > 0} {
@@ -543,15 +583,15 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
       if {[dict exists $settled $iterm]} continue
       set cell ""
       foreach {master delay} $clock_pad_cells {
-        if {$delay <= $target - $mean} { set cell $master }
+        if {$delay <= $target - $time} { set cell $master }
       }
       if {$cell ne ""} {
         dict lappend pads $iterm [pad ${clock}_pad_${round}_$padded $iterm $cell]
         incr padded
       }
     }
-    puts [format "%s: round %d, unit means %.3f to %.3f ns at slow, %d of %d units padded, %d trimmed" $clock \
-      $round [lindex $means 0 0] [lindex $means end 0] $padded [llength $means] $trimmed]
+    puts [format "%s: round %d, units by %s arrival %.3f to %.3f ns at slow, %d of %d padded, %d trimmed" $clock \
+      $round $judge [lindex $ranked 0 0] [lindex $ranked end 0] $padded [llength $ranked] $trimmed]
     incr changed [expr {$padded + $trimmed}]
   }
   if {!$changed} break
@@ -664,7 +704,9 @@ dict for {clock target} $clock_insertion_target {
 # tclk reaches each domain over a trunk of its own to that domain's mux, and the domains' trees differ in
 # insertion, so it clocked the lclk registers 2.2 ns before the mclk ones and the shift paths between domains
 # missed hold by up to 1.9 ns. Delay cells ahead of each mux's test input bring every domain's mean tclk
-# arrival to within the tolerance of the latest domain's.
+# arrival to within the tolerance of the latest domain's. Each round takes the longest cell that fits the gap.
+# A gap shorter than every cell still gets the shortest where it overshoots by less than the gap, because no
+# cell there is shorter than 0.15 ns and the gap would otherwise stay above the tolerance.
 proc test_clock_means {} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set means {}
@@ -684,9 +726,12 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {clock mean} $means {
+    set gap [expr {$latest - $mean}]
     set cell ""
-    foreach {master delay} $clock_pad_cells {
-      if {$delay <= $latest - $mean && $latest - $mean > $clock_test_tolerance} { set cell $master }
+    if {$gap > $clock_test_tolerance} {
+      foreach {master delay} $clock_test_cells {
+        if {$delay <= $gap || ($cell eq "" && $delay - $gap < $gap)} { set cell $master }
+      }
     }
     if {$cell ne ""} {
       pad ${clock}_test_delay_$round [[$block findInst u_${clock}_mux.u_mux] findITerm A1] $cell
