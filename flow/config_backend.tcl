@@ -11,12 +11,28 @@ set clock_roots {
 }
 set clock_root_inset 12.0
 set clock_side_buffer sky130_fd_sc_hd__clkbuf_4
-# fanout, span (um) and buffer by height: registers into leaves, leaves into branches, and so on
+# Fanout, span (um) and buffer by height and clock: registers into leaves, leaves into branches, and so on.
+# On mclk, eight branches over 700 and 1,200 um loaded their inverters with up to 0.53 pF (0.6 ns at ss), so the
+# two upper levels take four.
 set clock_stages {
-  {16 150 sky130_fd_sc_hd__clkbuf_8}
-  {8 300 sky130_fd_sc_hd__clkinv_16}
-  {8 700 sky130_fd_sc_hd__clkinv_16}
-  {8 1200 sky130_fd_sc_hd__clkinv_16}
+  mclk {
+    {16 150 sky130_fd_sc_hd__clkbuf_8}
+    {8 300 sky130_fd_sc_hd__clkinv_16}
+    {4 600 sky130_fd_sc_hd__clkinv_16}
+    {4 1200 sky130_fd_sc_hd__clkinv_16}
+  }
+  lclk {
+    {16 150 sky130_fd_sc_hd__clkbuf_8}
+    {8 300 sky130_fd_sc_hd__clkinv_16}
+    {8 700 sky130_fd_sc_hd__clkinv_16}
+    {8 1200 sky130_fd_sc_hd__clkinv_16}
+  }
+  xclk {
+    {16 150 sky130_fd_sc_hd__clkbuf_8}
+    {8 300 sky130_fd_sc_hd__clkinv_16}
+    {8 700 sky130_fd_sc_hd__clkinv_16}
+    {8 1200 sky130_fd_sc_hd__clkinv_16}
+  }
 }
 # Levels built from the registers up before the top tree takes over. With three, mclk's 215 units needed a binary
 # top tree six levels deep, 1.9 ns from the root gate; with four, 34 units take four.
@@ -35,12 +51,16 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_strong 4
 set clock_gate_leaves 6
 set clock_gate_leaf_span 500
+# registers a clock gate drives before it is cloned, by clock
+set clock_gate_clone_fanout {mclk 16}
 # delay cells for units that arrive early, in ascending order of their delay at ss ahead of an inverter (ns)
 set clock_pad_cells {
   sky130_fd_sc_hd__clkbuf_16 0.3 sky130_fd_sc_hd__clkbuf_2 0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.85
   sky130_fd_sc_hd__clkdlybuf4s25_1 1.05 sky130_fd_sc_hd__clkdlybuf4s50_1 1.35
 }
 set clock_pad_rounds 8
+# clocks whose units are padded by their latest register rather than their mean
+set clock_pad_latest {mclk}
 set clock_pad_tolerance 0.05
 # margin below the skew bound at which early leaves get delay cells (ns)
 set clock_leaf_margin 0.1
@@ -55,13 +75,15 @@ set clock_insertion_tolerance 0.25
 set clock_insertion_max 3.5
 # spread of the domains' mean tclk arrival left by the delay cells ahead of the muxes' test inputs (ns)
 set clock_test_tolerance 0.1
+# delay cells for the muxes' test inputs and their delay there at ss (ns), from the tclk rounds of branch cts2's
+# cts stage on run R29's placement
+set clock_test_cells {
+  sky130_fd_sc_hd__clkbuf_2 0.16 sky130_fd_sc_hd__clkbuf_16 0.24 sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
+}
 set clock_skew_max {mclk 0.6 lclk 0.6 xclk 0.5}
 # each clock's port registers and their spread at ss after the tree (ns), below signoff's 0.5 ns for routing
 set clock_port_groups {mclk {qdr_*} lclk {pp_*} xclk {cb_*}}
 set clock_port_spread 0.25
-# non-default rule of the clock nets above the leaves, twice the kit's width and spacing
-set clock_ndr_width {met3 *2 met4 *2}
-set clock_ndr_spacing {met3 *2 met4 *2}
 set cts_dont_use {
   */sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*
   */sky130_fd_sc_hd__clkdlybuf4s*
@@ -94,10 +116,8 @@ set repair_overflow_max 3000
 
 # detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# With 84,692 tracks of global-route overflow, the router's second iteration raised the marker count and took
-# 76 minutes on this block (run R10). With the overflow cut by the per-group row writes, the router gets up to 20
-# iterations, and it stops earlier once no marker is left.
-set route_end_iteration 20
+# the router's own limit, so that it runs to convergence; it stops earlier once no marker is left
+set route_end_iteration 64
 # Antenna repair reroutes the whole block, so it is run only once the routing is nearly clean.
 set antenna_route_violations_max 1000
 set routed_odb $build_dir/route/timpani_qlm.odb
