@@ -290,3 +290,35 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - see record
      - `R28 changed RTL and reworked tree <28-closure-rtl-global-route.rst>`_
+   * - R29
+     - main's RTL with R27's tree (commit f2d65a5), global route; a first global route with the wide rule on 249
+       nets was stopped when its overflow passes restarted
+     - -0.565 / -26.7 placed; -1.80 / -262 after the tree; -10.67 / -7,160 at global route
+     - +0.587 placed
+     - +2.271 placed
+     - +0.050 after the tree (570 hold buffers); -0.43 at global route
+     - 7,325
+     - not routed
+     - 86,627
+     - `R29 main's RTL through global route <29-main-global-route.rst>`_
+   * - R30
+     - the cloned-gate tree (commit 6afb69a) on R29's placement, global route
+     - -1.22 / -338 after the tree; -11.41 / -5,170 at global route
+     - see R29
+     - see R29
+     - +0.050 after the tree (446 hold buffers); -0.50 at global route
+     - 8,156
+     - not routed
+     - R29's placement
+     - `R30 and R31 cloned-gate tree and channel blockages <30-gate-clone-tree-and-channel-blockage.rst>`_
+   * - R31
+     - partial blockages over the north channels (commit a039b1d, not on main); detailed placement failed on 254
+       cells
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not legal
+     - `R30 and R31 cloned-gate tree and channel blockages <30-gate-clone-tree-and-channel-blockage.rst>`_
