@@ -188,8 +188,11 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        (R25, R26), so what is left is the core logic's own demand. The detours that the overflow forces, round the
        south macro row and through the macros, cost up to seven times a net's estimated capacitance and are where
        setup is lost at global route (R23), and R19's wires inside the SRAMs were the router's unresolved detours
-       through them. Routing stays on the pending list.
-     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26
+       through them. Main's RTL with the reworked trees leaves 7,325 and 8,156 tracks (R29, R30): about 2,900 in the
+       corridor, whatever the tree, and 2,673 and 3,526 on the zero-capacity tiles across ``g_bank[1].u_high``, where
+       met1 routes join cells in the channels on both sides of the macro. Those cells are the north strip's
+       overflow: with the channels closed to them, 254 cells found no site (R31). Routing stays on the pending list.
+     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R31
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,431 gated clocks in the RTL. Verilator evaluates
        every one at each time step, so the bench runs took 42 to 76 s against 40, and the tree builder balanced

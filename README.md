@@ -17,55 +17,53 @@ failing test. These have followed, each with its reason:
 | a23a648 | bookkeeping rows written with one enable per field group, their clock gates inserted by synthesis | bench run time (review D11) |
 | 5bf303d | the engines run during the stop controller's wait, pp_core_ready without the grant FIFO's walk | resume 24 mclk cycles against 16 (review D14) |
 | 53093aa, 6dd4e22 | a reset side of a crossing FIFO opens once its acknowledge has fallen, pp_core_ready waits only for the mclk sides' own resets, discard counts and the recovery walk wait for the whole handshake | resume 17 cycles after an mclk restart that follows an lrst_n (review D14), and a stale count that the message model found (review M11) |
-
-Two further changes, to the free-pointer manager (a stall at eight pointers, a 40-entry input buffer and a spill
-register) and to the dequeue path (parked continuations kept per queue), read 1.000 for the enqueue rate, for six,
-eight and sixteen backlogged queues and with dequeues only in simulation. Merged, with the fix of a deadlock that
-they showed together in test=secded, they put the oldest request's compare in front of the prefetcher's group pick
-and placed mclk at -1.81 ns against the -0.60 ns bound, so they were taken back (commit 926eb25) and wait for a
-pipelined pick path (R28).
+| bdace8d, 2b23b54, bfeb709, 9bb700f | the free-pointer manager stalls at eight pointers with a 40-entry input buffer and a spill register; parked continuations are kept per queue with an 8-entry release queue; a release leaves P2's last place to the oldest dry request; the release match is registered from next-state values and the group picks are made beside the hold | enqueue rate 0.998 (pending row), six backlogged queues 0.942 (review D12), dequeues only with the free ring spilling (review D13), and the deadlock the first two showed together in test=secded (review D16); the registered match took placed mclk from -1.81 to -0.45 ns |
 
 The outline is fixed at the frozen RTL's die of 2,377.74 x 2,380.00 um (5,659,021 um2, the die_area_um2 goal), so
 later netlists move neither die, pins, macros nor IR feed points. Routing is the open class that holds the others:
-global routing on the fixed outline leaves 2,360 tracks of overflow (R23), in columns of the corridor's core
-logic, in the north strip over the east head-cache channel and across one head-cache macro, and the nets that it
-detours round the macro rows carry up to seven times their estimated capacitance, which is where setup is lost
-(R23). Floorplan probes that moved the north strip or the bus stages made it worse (R24 to R26). The last routed run
-is R19 (commit 29115ad, one router iteration), and `make signoff` has not been run on this floorplan. The reworked clock
-tree balances tclk in shift, so hold repair works again, and puts every xclk sink inside its window, but mclk's
-latest register is 0.44 ns over its 3.5 ns insertion limit after the tree (R28).
+global routing on the fixed outline leaves 2,360 tracks of overflow with R23's RTL and tree, and 7,325 and 8,156 with
+main's RTL before the batch above and the two reworked trees (R29, R30). The overflow lies in the corridor's core
+logic (about 2,900 tracks) and across the head-cache macro `g_bank[1].u_high`, where the router crosses the macro
+between cells in the channels on both sides of it; those cells are the north strip's overflow, since closing the
+channels left 254 of them without a site (R31). The nets that global routing detours carry three to eight times
+their estimated capacitance, which is where setup is lost (R23, R29). Floorplan probes that moved the north strip or
+the bus stages made it worse (R24 to R26). The last routed run is R19 (commit 29115ad, one router iteration), and
+`make signoff` has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts
+every xclk sink inside its window, and clones the mclk gates of more than 16 registers, but mclk's latest register is
+0.39 ns over its 3.5 ns insertion limit after the tree (R30).
 
 ## Targets and results
 
-Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 926eb25 with an
+Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 2159c1c with an
 empty HOME, which has this RTL, testbench, flow and floorplan. Layout figures name their run in `runs/`: R19 is
 `make signoff` on commit 29115ad (the row-enable RTL, with the bus in the corridor), to GDS and the whole sign-off
-run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through global route, R27 and R28 the reworked clock tree.
+run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through global route, R27 to R30 the reworked clock trees.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| enqueue rate, lowest over the mixes | at least 0.999 | 0.998 in the one-backlogged mix (0.995 before commit 53093aa; the stall change read 1.000 and was taken back): **missed** | test=workload, CI |
-| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.897 with eight hot queues picked at random for every request: **missed** (review D7) | test=workload, CI |
-| dequeue rate, six backlogged queues in random order | at least 0.999 | 0.942 (the parking change read 1.000 for six, eight and sixteen queues and was taken back): **missed** (review D12) | test=workload, CI |
+| enqueue rate, lowest over the mixes | at least 0.999 | 1.000 (0.998 before the free-pointer stall change) | test=workload, CI |
+| dequeue rate, lowest over the mixes but one | at least 0.999 | 0.869 with eight hot queues picked at random for every request (0.897 before the parking change): **missed** (review D7) | test=workload, CI |
+| dequeue rate, six / eight / sixteen backlogged queues in random order | at least 0.999 | 1.000 / 1.000 / 1.000 (0.942 for six before the parking change) | test=workload, CI |
+| dequeue rate, dequeues only with the free ring spilling | at least 0.999 | 1.000 (review D13) | test=workload, CI |
 | dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 1.000 / 1.000 / 1.000 | test=workload, CI |
 | dequeue rate, one backlogged queue | listed miss (review R1) | 0.177 | test=workload, CI |
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency, CI |
 | resume after a restart or reset | at most 16 mclk | 11 in stop_restart (the figure); every reset_mid case 14 or less, judged by the bench (17 before commit 53093aa) | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 26.1 s (signoff's rtl_simulation_s) | CI |
-| coverage, lines / branches | 90% / 90% | 98.7% / 98.3% | CI |
+| bench run time, all runs | under 40 s | 40.3 s (signoff's rtl_simulation_s) with two flow runs on the machine, 36.4 s in a run beside one: **missed** under load | CI |
+| coverage, lines / branches | 90% / 90% | 98.9% / 98.5% | CI |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.565 ns, TNS -26.7 ns (0.035 ns inside the bound) | CI |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.587 / +2.271 ns | CI |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 86,627 | CI |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.451 ns, TNS -11.6 ns | CI |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | -0.017 / +2.263 ns | CI |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 93,313 (86,627 before the batch of commit bdace8d) | CI |
 | die area | at most 5,662,000 um2 | 5,659,021 um2 (2,377.74 x 2,380.00 um, fixed) | flow settings |
-| utilization after placement | 46% at the start | 50.7% | CI |
-| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.44 / 3.94 ns (R28; 3.60 / 4.10 in R23): latest **missed** by 0.44 ns | R28 |
-| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.62 / 3.00 ns | R28 |
-| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.78 / 3.06 ns (3.10 / 3.35 in R23) | R28 |
-| hold after the tree | none | +0.050 ns with 390 hold buffers (tclk balanced; R23's repair had stopped at -1.07 ns) | R28 |
-| global route overflow | none | 2,360 tracks (R23; R28 had not ended after 80 minutes): **missed** | R23 |
+| utilization after placement | 46% at the start (within one point) | 46.8% at the start, 51.9% after placement | CI |
+| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.39 / 3.89 ns (R30; 3.78 / 4.27 with R27's tree on the same placement, R29): latest **missed** by 0.39 ns | R30 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.44 / 2.88 ns | R30 |
+| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.84 / 3.11 ns | R30 |
+| hold after the tree | none | +0.050 ns with 446 hold buffers | R30 |
+| global route overflow | none | 8,156 tracks (R30; 7,325 in R29, 2,360 with R23's RTL and tree): **missed** | R30 |
 | router markers after the first iteration | none | 412,371 with the bus in the corridor: **missed** | R19 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
@@ -79,23 +77,25 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | DRC, kit deck | clean | 55,745 markers over 23 rules: **missed** | R19 |
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
-coverage, mutants and the assertion build in CI), the resume after every restart and reset case within 16 mclk
-cycles, placed setup on every clock (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's
-insertion and hold after the tree (R28), and `make signoff` from a clean clone through GDS, the whole sign-off run
-and the project's own scripts (R17, R19).
-Open: routing, with its global-route overflow in the corridor's core logic (review D10, R23 to R26, R28), and the
-sign-off items that follow from it (antennas, DRC, LVS, routed timing, electrical, routed clocks and port skew);
-mclk insertion (0.44 ns over after the tree, R28); the enqueue rate in the one-backlogged mix (0.998) and the
-dequeue rate over six backlogged queues (0.942), whose RTL changes wait for a pipelined pick path (R28); the dequeue
-rate with eight hot queues picked at random for every request (0.897, review D7), which no window size reaches in
-the cycle model; dequeues only with the free ring spilling (review D13); the single backlogged queue (review R1).
+coverage, mutants and the assertion build in CI), the enqueue rate, the dequeue rate over six to sixteen backlogged
+queues and with dequeues only, the resume after every restart and reset case within 16 mclk cycles, placed setup on
+every clock (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's insertion and hold after the
+tree (R30), and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
+(R17, R19).
+Open: routing, with its global-route overflow in the corridor's core logic and across one head-cache macro (review
+D10, R23 to R26, R29 to R31), and the sign-off items that follow from it (antennas, DRC, LVS, routed timing,
+electrical, routed clocks and port skew); mclk insertion (0.39 ns over after the tree, R30); the dequeue rate with
+eight hot queues picked at random for every request (0.869, review D7), which no window size reaches in the cycle
+model; the single backlogged queue (review R1); the bench run time under load (40.3 s).
 
 Known weaknesses: placed WNS moves by up to 1.5 ns between placements of similar netlists (R21 to R28); the main
-mutant score is at its bar, and the survivors' reasons are in doc/verification.rst; the assertion build runs one seed with behavioural models of the kit cells; the
-resume after an mclk restart that follows an lrst_n has about 1.7 cycles of margin at the worst clock phase; the
-clock tree's wide rule makes global routing repeat its overflow passes where it is dropped (R28); the ECO stage ran
-through its repair and incremental global route on R19's routed database only, and has not run inside a complete
-`make signoff`.
+mutant score is at its bar, and the survivors' reasons are in doc/verification.rst; the assertion build runs one
+seed with behavioural models of the kit cells, and the registered release match is checked against a same-cycle
+compare only there (`release_urgent_stale`); the resume after an mclk restart that follows an lrst_n has about 1.7
+cycles of margin at the worst clock phase; the clock nets have no wide rule, since the global router restarts its
+overflow passes whenever it drops one (R28, R29), so routed clock slew rests on routing order alone; the gate clones
+of the mclk tree add 76 ns of setup TNS after the tree (R30); the ECO stage ran through its repair and incremental
+global route on R19's routed database only, and has not run inside a complete `make signoff`.
 
 ## Running it
 
