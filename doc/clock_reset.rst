@@ -217,7 +217,7 @@ and leaf counted above, and the padding still aligns branch means rather than th
      - 3.094 to 3.338 ns (0.244)
      - 2.946 to 3.186 ns (0.240)
 
-The cts stage of branch cts2 on run R29's placement, 4 threads (make cts, placement parasitics), clones every mclk
+The tree of run R30 (commit 6afb69a, on R29's placement, placement parasitics) clones every mclk
 gate that drives more than 16 registers, so that each local group of its registers has a gate of its own on the
 same enable and test enable. The return FIFO's rows are then clocked through gates of at most 16 registers
 instead of one gate, an inverter and leaves. The two upper mclk levels take four branches in place of eight, and
@@ -283,14 +283,14 @@ The row gate now takes 0.52 ns, within the 0.76 ns counted above for gate and le
 the root gate and the row gate still take 2.78 ns, where the 2.4 mm from the pin need about 1.2 ns, so this
 register's insertion delay is 3.89 ns, 0.39 ns above the limit. Before padding, the latest registers of the units
 below the top trees ranged from 2.25 to 3.89 ns, and padding leaves the latest where it was. The table compares
-the tree with that of commit 93b00e9, built by the same stage on the same placement.
+the tree with R29's, built by the stage of commit 93b00e9 on the same placement.
 
 .. list-table::
    :header-rows: 1
 
    * - After the tree, ss, R29's placement
-     - Commit 93b00e9
-     - Branch cts2
+     - R29
+     - R30
    * - mclk, earliest to latest sink (skew)
      - 3.775 to 4.274 ns (0.499)
      - 3.392 to 3.891 ns (0.499)
