@@ -8,8 +8,9 @@ R30 builds the clock tree of commit 6afb69a on R29's placement and routes it at 
 mclk gate that drives more than 16 registers into one gate per local group, on the same enable and test enable,
 gives mclk's two upper levels four branches in place of eight, pads each unit to its latest register, and has no
 wide rule. It has 1,748 mclk clock cells and 662 gate clones against R29's 4,089 clock cells. R31 adds partial
-placement blockages of 15% over the three channels between the head-cache macros (commit a039b1d, branch
-route31, not on main), so that only the macros' own drivers and read registers sit there, and places at 4 threads.
+placement blockages of 15% over the three channels between the head-cache macros (``create_blockage -max_density
+15`` in ``flow/macros.tcl`` over each channel's full height, not kept), so that only the macros' own drivers and
+read registers sit there, and places at 4 threads.
 
 .. list-table::
    :header-rows: 1

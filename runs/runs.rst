@@ -312,8 +312,7 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - R29's placement
      - `R30 and R31 cloned-gate tree and channel blockages <30-gate-clone-tree-and-channel-blockage.rst>`_
    * - R31
-     - partial blockages over the north channels (commit a039b1d, not on main); detailed placement failed on 254
-       cells
+     - partial blockages over the north channels (not kept); detailed placement failed on 254 cells
      - not reached
      - not reached
      - not reached
