@@ -321,3 +321,23 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - not legal
      - `R30 and R31 cloned-gate tree and channel blockages <30-gate-clone-tree-and-channel-blockage.rst>`_
+   * - R32
+     - main with the RTL batch and the cloned-gate tree (commit 7b42b57), global route
+     - -0.451 / -11.6 placed; -1.09 / -112 after the tree; -6.54 / -10,053 at global route
+     - -0.017 placed
+     - +2.263 placed
+     - +0.050 after the tree (368 hold buffers); -0.66 at global route
+     - 17,989
+     - not routed
+     - 93,313
+     - `R32 and R33 the batch through global route, taller north strip <32-batch-rtl-global-route.rst>`_
+   * - R33
+     - R32 with a north strip of 200 um (not kept), global route
+     - -0.338 / -14.6 placed; -1.45 / -201 after the tree; -10.41 / -24,788 at global route
+     - +0.397 placed
+     - +2.280 placed
+     - +0.050 after the tree (394 hold buffers); -0.75 at global route
+     - 25,072
+     - not routed
+     - 93,500
+     - `R32 and R33 the batch through global route, taller north strip <32-batch-rtl-global-route.rst>`_
