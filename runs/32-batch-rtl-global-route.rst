@@ -67,8 +67,8 @@ this placement comes within 0.27 ns of the 3.5 ns limit.
 .. image:: 32-global-route-congestion.png
 
 The taller north strip takes the crossing of ``g_bank[1].u_high`` from 3,484 to 1,927 tracks, as the strip's logic
-now fits, but the corridor, 60 um lower, rises from 11,029 to 16,569 tracks and the router now also crosses the
-head-state macro (2,181), for 25,072 in all. As in R24, height given to the strip costs the corridor more than it
+now fits, but the corridor, 60 um lower, rises from 11,029 to 16,569 tracks between x = 600 and 1,800 um, and the
+router now also crosses the head-state macro (2,181), for 25,072 in all. As in R24, height given to the strip costs the corridor more than it
 saves, so the strip stays at 140 um.
 
 Not done: detailed routing, since both global routes leave overflow far above zero; repair on global-route
