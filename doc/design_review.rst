@@ -191,8 +191,11 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        through them. Main's RTL with the reworked trees leaves 7,325 and 8,156 tracks (R29, R30): about 2,900 in the
        corridor, whatever the tree, and 2,673 and 3,526 on the zero-capacity tiles across ``g_bank[1].u_high``, where
        met1 routes join cells in the channels on both sides of the macro. Those cells are the north strip's
-       overflow: with the channels closed to them, 254 cells found no site (R31). Routing stays on the pending list.
-     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R31
+       overflow: with the channels closed to them, 254 cells found no site (R31), and a 200 um strip cost the
+       corridor more than it saved (R33). With the parking per queue of row D12 the total is 17,989 (R32), the
+       corridor west of its centre rising from about 1,800 to 8,100 tracks where the 256 parked flags feed the
+       queue picks. Routing stays on the pending list.
+     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R33
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,431 gated clocks in the RTL. Verilator evaluates
        every one at each time step, so the bench runs took 42 to 76 s against 40, and the tree builder balanced

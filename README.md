@@ -21,16 +21,17 @@ failing test. These have followed, each with its reason:
 
 The outline is fixed at the frozen RTL's die of 2,377.74 x 2,380.00 um (5,659,021 um2, the die_area_um2 goal), so
 later netlists move neither die, pins, macros nor IR feed points. Routing is the open class that holds the others:
-global routing on the fixed outline leaves 2,360 tracks of overflow with R23's RTL and tree, and 7,325 and 8,156 with
-main's RTL before the batch above and the two reworked trees (R29, R30). The overflow lies in the corridor's core
-logic (about 2,900 tracks) and across the head-cache macro `g_bank[1].u_high`, where the router crosses the macro
-between cells in the channels on both sides of it; those cells are the north strip's overflow, since closing the
-channels left 254 of them without a site (R31). The nets that global routing detours carry three to eight times
+global routing on the fixed outline leaves 2,360 tracks of overflow with R23's RTL and tree, 7,325 and 8,156 with
+the RTL before the batch above and the two reworked trees (R29, R30), and 17,989 with the batch (R32). The batch's
+per-queue parked flags, read into the 256-queue picks, take the corridor west of its centre from about 1,800 to 8,100
+tracks. The rest lies across the head-cache macro `g_bank[1].u_high`, where the router crosses the macro between
+cells in the channels on both sides of it; those cells are the north strip's overflow, since closing the channels
+left 254 of them without a site (R31), while a taller strip costs the corridor more than it saves (R24, R33). The nets that global routing detours carry three to eight times
 their estimated capacitance, which is where setup is lost (R23, R29). Floorplan probes that moved the north strip or
 the bus stages made it worse (R24 to R26). The last routed run is R19 (commit 29115ad, one router iteration), and
 `make signoff` has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts
 every xclk sink inside its window, and clones the mclk gates of more than 16 registers, but mclk's latest register is
-0.39 ns over its 3.5 ns insertion limit after the tree (R30).
+0.27 ns over its 3.5 ns insertion limit after the tree (R32).
 
 ## Targets and results
 
@@ -56,14 +57,14 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
 | mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.451 ns, TNS -11.6 ns | CI |
 | lclk / xclk setup at placement | -0.64 / -0.50 ns | -0.017 / +2.263 ns | CI |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 93,313 (86,627 before the batch of commit bdace8d) | CI |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 93,313 (86,627 before the batch of commit bdace8d) | CI, R32 |
 | die area | at most 5,662,000 um2 | 5,659,021 um2 (2,377.74 x 2,380.00 um, fixed) | flow settings |
 | utilization after placement | 46% at the start (within one point) | 46.8% at the start, 51.9% after placement | CI |
-| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.39 / 3.89 ns (R30; 3.78 / 4.27 with R27's tree on the same placement, R29): latest **missed** by 0.39 ns | R30 |
-| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.44 / 2.88 ns | R30 |
-| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.84 / 3.11 ns | R30 |
-| hold after the tree | none | +0.050 ns with 446 hold buffers | R30 |
-| global route overflow | none | 8,156 tracks (R30; 7,325 in R29, 2,360 with R23's RTL and tree): **missed** | R30 |
+| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.27 / 3.77 ns (R32; 3.39 / 3.89 before the batch, R30): latest **missed** by 0.27 ns | R32 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.52 / 2.92 ns | R32 |
+| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.77 / 3.06 ns | R32 |
+| hold after the tree | none | +0.050 ns with 368 hold buffers | R32 |
+| global route overflow | none | 17,989 tracks (R32; 8,156 before the batch, R30; 2,360 with R23's RTL and tree): **missed** | R32 |
 | router markers after the first iteration | none | 412,371 with the bus in the corridor: **missed** | R19 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
@@ -82,9 +83,10 @@ queues and with dequeues only, the resume after every restart and reset case wit
 every clock (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's insertion and hold after the
 tree (R30), and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
 (R17, R19).
-Open: routing, with its global-route overflow in the corridor's core logic and across one head-cache macro (review
-D10, R23 to R26, R29 to R31), and the sign-off items that follow from it (antennas, DRC, LVS, routed timing,
-electrical, routed clocks and port skew); mclk insertion (0.39 ns over after the tree, R30); the dequeue rate with
+Open: routing, with its global-route overflow in the corridor's core logic, doubled by the batch's parked flags, and
+across one head-cache macro (review D10, R23 to R26, R29 to R33), and the sign-off items that follow from it
+(antennas, DRC, LVS, routed timing, electrical, routed clocks and port skew); mclk insertion (0.27 ns over after the
+tree, R32); the dequeue rate with
 eight hot queues picked at random for every request (0.869, review D7), which no window size reaches in the cycle
 model; the single backlogged queue (review R1); the bench run time under load (40.3 s).
 
@@ -94,7 +96,8 @@ seed with behavioural models of the kit cells, and the registered release match 
 compare only there (`release_urgent_stale`); the resume after an mclk restart that follows an lrst_n has about 1.7
 cycles of margin at the worst clock phase; the clock nets have no wide rule, since the global router restarts its
 overflow passes whenever it drops one (R28, R29), so routed clock slew rests on routing order alone; the gate clones
-of the mclk tree add 76 ns of setup TNS after the tree (R30); the ECO stage ran through its repair and incremental
+of the mclk tree add 76 ns of setup TNS after the tree (R30); messages.m takes 190 to 274 s of its 300 s limit
+under load; the ECO stage ran through its repair and incremental
 global route on R19's routed database only, and has not run inside a complete `make signoff`.
 
 ## Running it
