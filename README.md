@@ -24,10 +24,10 @@ later netlists move neither die, pins, macros nor IR feed points. Routing is the
 global routing on the fixed outline leaves 2,360 tracks of overflow with R23's RTL and tree, 7,325 and 8,156 with
 the RTL before the batch above and the two reworked trees (R29, R30), and 17,989 with the batch (R32). The batch's
 per-queue parked flags, read into the 256-queue picks, take the corridor west of its centre from about 1,800 to 8,100
-tracks. The rest lies across the head-cache macro `g_bank[1].u_high`, where the router crosses the macro between
-cells in the channels on both sides of it; those cells are the north strip's overflow, since closing the channels
-left 254 of them without a site (R31), while a taller strip costs the corridor more than it saves (R24, R33). The nets that global routing detours carry three to eight times
-their estimated capacitance, which is where setup is lost (R23, R29). Floorplan probes that moved the north strip or
+tracks. About 3,500 more lie across the head-cache macro `g_bank[1].u_high`, where the router crosses the macro
+between cells in the channels on both sides of it. Those cells are the north strip's overflow, since closing the
+channels left 254 of them without a site (R31), while a taller strip costs the corridor more than it saves (R24,
+R33). The nets that global routing detours carry three to eight times their estimated capacitance, which is where setup is lost (R23, R29). Floorplan probes that moved the north strip or
 the bus stages made it worse (R24 to R26). The last routed run is R19 (commit 29115ad, one router iteration), and
 `make signoff` has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts
 every xclk sink inside its window, and clones the mclk gates of more than 16 registers, but mclk's latest register is
