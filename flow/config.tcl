@@ -119,7 +119,10 @@ set scan_fixed_ends {
 # At 0.62 the bookkeeping rows packed into a 600 um square by the core's centre, and a three-iteration global
 # route left 136,323 tracks of overflow there; at 0.45 it left 97,056, for 8% more wire.
 set place_density 0.45
-set place_options {}
+# Routability mode inflates the cells of congested bins. With the strip under the south macros open it spread them
+# there (R16, and 14,528 tracks in a short route on R41's floorplan); with the strip blocked it leaves the corridor
+# nearly clear.
+set place_options {-routability_driven}
 # Five passes left the placement of commit ed33212 at -0.82 ns on the dequeue window's starving select while each
 # pass still gained; ten passes ended at -0.17 ns in about the same run time.
 set setup_repair_passes 10

@@ -18,9 +18,31 @@ set_dont_use [get_lib_cells $place_dont_use]
 source flow/cell_bus.tcl
 source flow/capture_registers.tcl
 
+# south strip beneath the macro row
+# Logic placed under the state SRAMs and the free-pointer cache reaches the corridor only around them, and its
+# nets crossed the head-state macro. Global placement therefore sees hard blockages over the strip beside the QDR
+# gap, and they are taken out before repair, so that the bus repeaters can still legalize onto the strip's rows.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[string match $head_state_pattern [$inst getName]]} {
+    set gap_west [$inst getBBox]
+  } elseif {[string match $free_cache_pattern [$inst getName]]} {
+    set gap_east [$inst getBBox]
+  }
+}
+set strip_top [expr {[$gap_west yMin] - round($macro_halo * $dbu)}]
+set strip_blockages [list \
+  [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$gap_west xMax] $strip_top] \
+  [odb::dbBlockage_create $block [$gap_east xMin] [$core yMin] [$core xMax] $strip_top]]
+
 # The placer's timing-driven mode rebuffers inside its loop, and on this block its first pass had not ended
 # after 30 minutes. Timing is repaired after global placement instead, where it took 4 minutes.
 global_placement {*}$place_options -density $place_density
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [concat $cell_bus_fixed $capture_fixed] {
   $inst setPlacementStatus PLACED
 }
