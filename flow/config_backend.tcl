@@ -113,8 +113,9 @@ set antenna_margin 30
 set trace_paths 200
 set route_repair_passes 10
 # R40 started the repair at 1,960 overflowed tiles, and its incremental reroute after repair_design had not ended
-# after 60 minutes, where the whole global route takes 10. The repair waits for a nearly clean route.
-set repair_overflow_max 100
+# after 60 minutes, where the whole global route takes 10. The repair waits for a nearly clean route, such as
+# R43's 134 tiles of one or two tracks each.
+set repair_overflow_max 300
 
 # detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
