@@ -100,13 +100,17 @@ if {$overflowed <= $repair_overflow_max} {
   repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+  # Without a limit the reroute takes the router's default of 50 overflow iterations over the whole block while any
+  # overflow is left, and R43's had not ended after 18 minutes.
+  global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/congestion_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -max_passes $route_repair_passes -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_gate_cloning
   global_route -start_incremental
   detailed_placement -max_displacement $hold_displacement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+  global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/congestion_repair_timing.rpt
   set overflowed [overflowed_tiles $reports/congestion_repair_timing.rpt]
   estimate_parasitics -global_routing
   puts "global route: after repair"
