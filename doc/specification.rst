@@ -627,7 +627,8 @@ met5 is left to the chip grid.
        the QDR datapath gap between them (x = 1,092.0 to 1,621.5 um)
    * - south strip
      - 184 um
-     - the QDR command and data registers, SEC-DED and the qdr\_ pins
+     - the QDR command and data registers, SEC-DED and the qdr\_ pins beneath the QDR gap, and beneath the macros
+       only the bus band, its repeaters and the wires to the macros' write ports
 
 The macros stand 67.6 to 68.3 um from the core's west and east edges, one strap pitch plus a halo and a strap width,
 so that a met4 strap always runs between a macro and the core edge. The three channels of the north row are 188.5 um
@@ -639,7 +640,12 @@ The north channels have no standard-cell rows, apart from one short row for each
 row stands beside the register's data pin, outside the halo, holds a tap and the register, and runs on to the middle
 of the channel so that its rails cross the met4 straps there. A blockage covers the rest of it. Logic placed in
 these channels joined cells on both sides of a macro, and those nets could not be routed around the 683 um macro
-(run R34). The capture registers of the south macros are set beside their pins before global placement in the same
+(run R34). The same holds for the south strip beneath the state macros and the free-pointer cache: logic placed
+there reached the corridor only around the macros, and its nets crossed the head-state macro (runs R41 and R42).
+Hard blockages keep global placement out of that part of the strip, and they are taken out before repair, so that
+the bus band's repeaters can be legalized onto its rows. Global placement runs in routability mode at a target
+density of 0.45, which with the strip blocked inflates the cells of the corridor's congested bins and spreads them
+into its emptier ends. The capture registers of the south macros are set beside their pins before global placement in the same
 way, and held there through it. Scan chains run in horizontal bands, but across each macro row they turn into
 vertical columns, so that no chain link steps over a macro. Macro tops stand 0.8 um above a multiple of 6.9 um, since
 tops at other offsets (2.5 and 3.6 um) leave global-route overflow at the macros' pins.
@@ -651,7 +657,8 @@ and the other 280 bits, valid, xclk and xrst_n through the corridor, whose 1,380
 they share with the core logic at one track in four (pins 2.72 um apart from y = 602 to 1,369 um). The south strip
 took its 200 bits and the north strip gave up half of its band once the prefetcher's changes had cleared the south
 strip and the bus was the first named source of the corridor's and the north strip's overflow (runs R40 and R41). The two stages stand in columns
-60 um wide at one third and two thirds of the core's width, each register on the row nearest its bit's pins. The
+100 um wide at one third and two thirds of the core's width, each register on the row nearest its bit's pins. At 60 um the second stage's
+column was filled with registers, and its met1 left a line of horizontal overflow down the column (run R43). The
 corridor's horizontal tracks are the block's limiting routing resource (review D10).
 
 The block's grid is met1 rails (0.48 um) along the rows and met4 straps 1.6 um wide at a 55.2 um pitch, which are

@@ -1,0 +1,96 @@
+R42 to R44 south strip kept free of logic, routability mode and wider bus columns
+================================================================================
+
+R41 left 1,895 tracks of global-route overflow. In its congestion report, 39% of the tile entries in the hot column
+(x = 1,000 to 1,100 um, y = 600 to 1,300 um) belong to nets with pins on both sides of it, 21% to nets with every pin
+inside it, and 4% to nets that reach the QDR gap. The column holds the landing registers of the rows' reads
+(``take_read_data``, ``popped_data``, ``looked_up``, ``fetched_up``) at a cell density of 44 to 56%, so it is the
+densest part of the corridor's logic rather than a crossing of one structure. Nets traced from the tiles inside the
+head-state macro (279 tracks) run from cells in the QDR gap and the south strip to the corridor, straight through
+the macro's north-east corner.
+
+R42: probes on R41's floorplan
+------------------------------
+
+Each probe placed R41's floorplan with ``flow/place.tcl`` at 4 threads with one change, then ran the short global route
+of the earlier records (3 overflow iterations, the flow's layer adjustments, the unbuffered clock nets left out). The
+slack is the last figure of the placement repair, which times the flow's own SDC without scan, so it runs above the
+report's mclk figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Placement area
+     - Repair's last WNS (ns)
+     - Short route overflow
+     - Corridor / south strip and head-state macro, from the report's tiles
+   * - R41's placement (density 0.45)
+     - +0%
+     - -0.034
+     - 3,174
+     - 2,130 / 897
+   * - density 0.48
+     - +0%
+     - 0.000
+     - 3,780
+     - 3,250 / 417
+   * - density 0.51
+     - +0%
+     - -0.647
+     - 5,347
+     - 4,771 / 375
+   * - routability mode
+     - +43.6%
+     - -0.883
+     - 14,528
+     - 173 / 14,168
+   * - routability mode, inflation at most 1.5
+     - +45.0%
+     - -1.307
+     - 19,582
+     - not split
+   * - hard blockages over the south strip beside the QDR gap during global placement, with a gap at the first bus
+       stage's column
+     - +0%
+     - -0.680
+     - 2,353
+     - 1,915 / 307
+   * - the same blockages and routability mode
+     - +34.8%
+     - -0.461
+     - 968
+     - 186 / 436
+
+With densities 0.40 and 0.42 on the same floorplan (17,226 and 11,471 tracks, R37 to R41's record), density alone has its best figure at 0.45: below
+it the cells go south and their nets cross the macros, above it the corridor overflows. Routability mode clears the
+corridor (173 tracks) but sends the inflated cells into the strip beneath the state SRAMs and the free-pointer cache,
+where their nets cross the macros (14,168 tracks, 10,608 of them in tiles with no capacity). Blocking that strip during
+global placement keeps them in the corridor, and the two together leave 968 tracks.
+
+The blockages are taken out after global placement. Kept through repair, they left 200 repeaters of the south bus
+band with no legal site within the legalizer's reach (``DPL-0036``). In the last probe, the gap left in the blockage
+for the first bus stage took 80 of the prefetcher's hand-off registers, so the flow blocks the strip whole: the bus
+registers are fixed before global placement and stay legal.
+
+Global route of R41's clock-tree database with 50 overflow iterations in place of 15 ended at 2,098 tracks after 43
+minutes at 6 threads, against 1,895, so the iteration limit stays.
+
+R43: the flow with the blockages and routability mode
+-----------------------------------------------------
+
+Commit 410ea52 puts the blockages into ``flow/place.tcl``, found from the head-state and free-pointer cache macros, and
+sets routability mode. Its global route leaves 393 tracks in 134 tiles, none over two tracks:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   met1            893315        494963           55.41%             1 /  0 / 41
+   met2            886899        512793           57.82%             1 /  1 / 40
+   met3            699381        407185           58.22%             3 /  1 / 237
+   Total          2956957       1579402           53.41%             6 /  5 / 393
+
+What is left is a line one tile wide down the second bus stage's column (x = 1,559 um, horizontal capacity 11 to 16
+against about 20 beside it), the north strip at the north-east corner of the second head-cache macro (the enqueue
+FIFO's rows, ``pp_enq_data`` and the FIFO's read pointer), and single tiles at the south macros' top edges where their
+read data pins are reached.
