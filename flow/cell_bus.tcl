@@ -75,14 +75,23 @@ foreach {patterns fraction} $cell_bus_stages {
     error "cell bus: no register matches $patterns"
   }
 
+  # Registers in a single line down the column took met1 from every horizontal track crossing it, and left a line
+  # of overflow there (runs R43 and R44), so neighbouring bits take turns over the lanes of the column.
+  set lane_width [expr {($x2 - $x1) / $cell_bus_lanes / $site * $site}]
+  set index 0
   foreach item [lsort -integer -index 0 $members] {
     lassign $item height inst
     set width [[$inst getMaster] getWidth]
     set ranked [lsort -integer -index 1 [lmap y $row_ys {list $y [expr {abs($y - $height)}]}]]
+    set lane_x [expr {$x1 + ($index % $cell_bus_lanes) * $lane_width}]
+    incr index
     set placed 0
     foreach candidate [lrange $ranked 0 40] {
       set y [lindex $candidate 0]
-      set x [free_slot $y $x1 $x2 $width]
+      set x [free_slot $y $lane_x $x2 $width]
+      if {$x eq ""} {
+        set x [free_slot $y $x1 $x2 $width]
+      }
       if {$x ne ""} {
         $inst setOrient [dict get $row_orient $y]
         $inst setLocation $x $y

@@ -132,9 +132,10 @@ set cell_bus_stages {
   {u_cell_bus.*first_*} 0.333
   {u_cell_bus.*second_* cb_out_*} 0.667
 }
-# At 60 um the second stage's 280 corridor registers filled their column, and its met1 left a line of horizontal
-# overflow down the column (R43); at 100 um a short route of the placement fell from 846 to 618 tracks.
+# The second stage's 280 corridor registers stood in one line down their column, and its met1 left a line of
+# horizontal overflow there (R43, and R44 at 100 um). In three lanes of a 100 um column that line is gone.
 set cell_bus_column_width 100.0
+set cell_bus_lanes 3
 set cell_bus_south_bits 200
 set cell_bus_north_bits 48
 set padding_tie_cell sky130_fd_sc_hd__conb_1
