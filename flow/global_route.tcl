@@ -17,10 +17,12 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# overflow from a report written by global_route
+# overflow from a report written by global_route, or -1 where none was written
+# The incremental reroutes after repair write no report, so their overflow is not known and the antenna repair
+# waits for the routed design.
 proc overflowed_tiles {path} {
   if {![file exists $path]} {
-    return 0
+    return -1
   }
   set channel [open $path r]
   set count [regexp -all -line {^violation type} [read $channel]]
@@ -79,7 +81,7 @@ proc trace_worst_nets {path count} {
 }
 
 pin_access
-file delete -force $reports/congestion.rpt
+file delete -force $reports/congestion.rpt $reports/congestion_repair_design.rpt $reports/congestion_repair_timing.rpt
 # With overflow left the route is still written, so that the congestion map can be read.
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
   -allow_congestion -verbose
@@ -112,6 +114,9 @@ if {$overflowed <= $repair_overflow_max} {
   global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/congestion_repair_timing.rpt
   set overflowed [overflowed_tiles $reports/congestion_repair_timing.rpt]
+  if {$overflowed < 0} {
+    puts "global route: overflow after the repair's reroute not reported"
+  }
   estimate_parasitics -global_routing
   puts "global route: after repair"
   report_worst_slack -max -digits 3
@@ -125,7 +130,7 @@ if {$overflowed <= $repair_overflow_max} {
 if {$overflowed == 0} {
   repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 } else {
-  puts "global route: $overflowed overflowed tiles, antenna repair left to the routed design"
+  puts "global route: overflow $overflowed, antenna repair left to the routed design"
 }
 global_connect
 check_placement -verbose
