@@ -487,11 +487,12 @@ First access after a reset
 
 The lclk ports become ready once the flush handshakes of the enqueue, request and return FIFOs have completed,
 within 16 mclk cycles of the reset release. The grant port follows when the grant FIFO's flush has completed, which
-after an lrst_n includes the return of its unread grants to the free pool. An append in the first cycle in which
-pp_enq_ready is high is accepted and executed. A dequeue request in the first ready cycle after an mrst_n returns
-status 3. A flush requested while the other domain's clock is stopped completes when that clock restarts, and the
-ports then become ready within 16 mclk cycles of the restart, counted for mclk from the cycle in which the block
-sees qdr_cal_req low.
+after an lrst_n includes the return of its unread grants to the free pool. No command accepted after the lrst_n is
+executed before then, so a register read in the first of them already counts those grants in RECOVERED_GRANTS. An
+append in the first cycle in which pp_enq_ready is high is accepted and executed. A dequeue request in the first
+ready cycle after an mrst_n returns status 3. A flush requested while the other domain's clock is stopped completes
+when that clock restarts, and the ports then become ready within 16 mclk cycles of the restart, counted for mclk
+from the cycle in which the block sees qdr_cal_req low.
 
 Clock stop and restart
 ~~~~~~~~~~~~~~~~~~~~~~
