@@ -193,7 +193,9 @@ are:
        cycle, each with 14 status-3 returns waiting, after which the counter must equal the returns discarded. The
        return offered on pp_dret_data when lrst_n falls is cleared with the lclk side and is not counted, because the
        count is made by the return FIFO's mclk side. An lrst_n in a burst of release-only commands beside dequeues
-       from eight queues, so that the grant FIFO's recovery walk waits for free_stall
+       from eight queues, so that the grant FIFO's recovery walk waits for free_stall. Four lrst_n pulses of 1 to 4
+       lclk cycles with the grant FIFO full, each followed at once by a read of RECOVERED_GRANTS, which must
+       already count every grant of the walk
    * - test=capture
      - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
        rising edge of tclk
@@ -869,6 +871,49 @@ directed_queue on the same line as the scratch copy, and the survivors are the s
 group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's write_blocked and the hand-off compare.
 ``make assertions`` passed.
 
+The six were studied again with signoff's own mutated design, the ``mutants/mutated.v`` of a check of commit
+b026643, built with the bench of this change by signoff's bench command, in which ``+signoff_mutant=N`` switches on
+mutant N of ``mutants.csv``. Each of the twelve runs with a survivor switched on was compared line by line with the
+same run without one, on seed 1. member_next[56] (mutant 5), the repark hit (90) and the lclk reset stage (25)
+change no line of any run. walk_ready (21) changes only the timing of test=directed_reset, write_blocked (100) that
+of test=directed_reset and test=reset_mid, and the hand-off compare (101) that of test=secded on both of its seeds.
+The logs hold the bench's messages and figures, not a trace of the ports.
+
+In test=reset_mid the read of IDENT among the first commands after the lrst_n was answered 8 lclk cycles earlier
+with write_blocked stuck at 0, because it reached the core while the grant FIFO was still flushing. The interface
+now states that no command accepted after an lrst_n is executed before that flush has completed, which a packet
+processor relies on when it reads RECOVERED_GRANTS to learn how many pointers the reset returned.
+test=directed_reset gained four lrst_n pulses of 1 to 4 lclk cycles with the grant FIFO full and no grant held, each
+followed at once by a read of RECOVERED_GRANTS, which must equal the value read 64 mclk cycles later. The RTL reads
+17 and 17 after every pulse. A scratch copy of the RTL with the term left out (``assign enqueue_valid =
+enqueue_fifo_valid;`` in ``timpani_qlm.sv``), built by the command of signoff's bench build, fails ``obj/bench
++verilator+seed+1 +test=directed_reset +period_ns=12`` at 240,470.5 ns with "RECOVERED_GRANTS read 16 by the first
+command after lrst_n and 17 later", and passes test=reset_mid. Mutant 100 of signoff's mutated design fails in the
+same way on seeds 1 to 6, after the first or the second pulse, and with no mutant the phase passes on the same
+seeds. The read misses only the last grant of the walk, so the margin is one mclk cycle. The grant FIFO's
+write_blocked is no longer a survivor.
+
+A first form of that phase took 24 grants before each of its four resets, so that the packet processor dropped them.
+Its conservation check after the fourth reset failed by one pointer (FREE_COUNT 1,048,337 against at least
+1,048,338) once NEXT_UNUSED had moved from 218 to 239, and two more of the pointers that the model held as uncertain
+from the run's earlier resets had been granted again. The same check passed after each of the first three resets and
+with the last three alone. Whether the block or the model's account of uncertain pointers is at fault was not found.
+The kept phase takes no grant.
+
+The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
+compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in
+cycles in which a fetch return writes the head state. A phase of test=directed_queue, not kept, appended once to
+each of 208 full head caches with no backlog, so that a hand-off was made in almost every cycle, gave eight queues
+with four cached elements their fifth element among those appends, and requested the eight once a round. With one
+round to release their reads and four rounds 60 cycles later, the 32 returns took 31 lclk cycles with no mutant and
+with each survivor, and the lclk ports with the hand-off mutant did not differ from those without it in any cycle of
+the phase, so the takes that the mutant delays lie on the path of no return. With five rounds in a row the RTL
+itself took 48 lclk cycles, because each release waited four cycles behind P0's parking takes, so that form is no
+full-rate case. A take is needed only to park a full head cache after its first append to QDR, or to refill a queue
+that such an append left unparked, and the pops of parked queues, which make the head-state writes that hold a hand-
+off, leave the hand-off queue one cycle in 16 to drain. No sequence was found that holds entry 1 long enough for a
+return to wait on it.
+
 .. list-table::
    :header-rows: 1
 
@@ -886,7 +931,10 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
      - It matters only when the core_ready synchronizer still captures a high core_ready at the first lclk edge
        after mrst_n falls, which takes the delay of the reset tree. In zero-delay simulation the synchronizer is
        clear by the edge at which the mutant opens the ports, and the interface bounds the time to ready only from
-       above.
+       above. With mrst_n falling on an lclk edge the synchronizer does capture the old high core_ready, but its
+       output falls at the second edge, the edge at which the mutant's core_open rises, and core_ready itself
+       rises only after the flushes, so pp_core_ready never rises early. On signoff's mutated design no line of
+       the twelve runs changes.
    * - bit 0 of group 14's round-robin position stuck at 0 while the position is held (measured with one clock
        gate a row, the draw of run R14's RTL)
      - The position falls back to an even member in every cycle in which S2 does not advance the group. After an
@@ -895,7 +943,9 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
        the fetches keep their order and single S2 cycles are lost. With the requests spread over the 16 queues of
        group 14 the dequeue rate is 0.8925 with and without the mutant, a recalibration among those requests is
        followed by the same QDR reads in the same cycles, and the head caches refill after the workload's bursts in
-       231 mclk cycles against 229.
+       231 mclk cycles against 229. On signoff's mutated design of the current RTL no line of the twelve runs
+       changes, since the position is wrong only once group 14 has gone two cycles without a pick, and matters
+       only while the queue it names still shows as fetchable.
    * - walk_ready stuck at 1 in the grant return, so that the grant FIFO's recovery walk goes on while
        free_stall is set
      - The wait is needed by the input buffer's bound in the specification, which counts no pops, for a
@@ -907,15 +957,14 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
        ports. In directed_reset, whose walk waits for the stall in 6 cycles, the walk going on made the stall
        last 22 cycles against 11 with at most 11 pointers held (scratch build of the free-pointer manager's
        change before the merge, seed 1). The assertion recovered_after_stall catches it in the assertion build,
-       which signoff's mutants check does not use.
-   * - grant FIFO flush left out of the enqueue valid
-     - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
-       without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
-       The term guards the case in which the crossings of the two FIFOs resolve in different cycles, which
-       zero-delay simulation does not produce.
+       which signoff's mutants check does not use. On signoff's mutated design only test=directed_reset changes,
+       ending after 23,802 lclk cycles against 23,787, and its counts and checks are unchanged. While the grant
+       FIFO flushes the core takes no command, so the buffer's pops are stopped only by core_hold, which lasts
+       until the reads in flight have returned and then stops the walk with the clock.
    * - prefetch hand-off compare stuck at 1
-     - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
-       no return crosses a latency bound or a rate figure.
+     - A take is refused while entry 1 of the hand-off queue waits, which lasts a few cycles. The refill order
+       changes, but no return crosses a latency bound or a rate figure, and a phase of full head caches handed
+       over in almost every cycle gave the same ports (above).
    * - release-queue room compare inverted in room_queued
      - Not equivalent. A parking return that finds room while the release queue is full overwrites the head
        release, and that queue's requests are never answered (test=secded fails on seeds 9, 17, 18, 22 and 24).
@@ -925,7 +974,7 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
      - The pop then queues no release, and its queue keeps the flag that the repark set, a state that a full
        release queue also leaves. P0 or the dry-request pick releases the queue later, so only the refill time
        changes, and no interface bound covers it. The case occurs on seed 15 of test=secded, which passes with
-       the mutant.
+       the mutant. On signoff's mutated design no line of the twelve runs changes.
 
 Assertion build
 ~~~~~~~~~~~~~~~
