@@ -910,9 +910,18 @@ with each survivor, and the lclk ports with the hand-off mutant did not differ f
 the phase, so the takes that the mutant delays lie on the path of no return. With five rounds in a row the RTL
 itself took 48 lclk cycles, because each release waited four cycles behind P0's parking takes, so that form is no
 full-rate case. A take is needed only to park a full head cache after its first append to QDR, or to refill a queue
-that such an append left unparked, and the pops of parked queues, which make the head-state writes that hold a hand-
-off, leave the hand-off queue one cycle in 16 to drain. No sequence was found that holds entry 1 long enough for a
-return to wait on it.
+that such an append left unparked, and the pops of parked queues, which make the head-state writes that hold a
+hand-off, leave the hand-off queue one cycle in 16 to drain. No sequence was found that holds entry 1 long enough
+for a return to wait on it.
+
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3`` on commit bfcc00f, which holds the new phase,
+passed all 18 bench items with rtl_simulation_s 14.7 s (15.2 s before the phase, on the same host). ``signoff run
+signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 3`` on the same commit passed them with
+rtl_simulation_s 15.8 s, coverage 98.8 % of lines (1,545 of 1,563) and 98.5 % of branches (592 of 601), and mutants
+27 of 30 and 18 of 20 in the same draw as before. Its mutant 100, write_blocked, fails test=directed_reset, and the
+survivors are member_next[56], walk_ready and the lclk reset stage in the main draw and the repark hit and the
+hand-off compare in the control draw, each with its row below. ``make assertions`` passed all twelve runs, run on
+three cores (``taskset -c 0-2``).
 
 .. list-table::
    :header-rows: 1

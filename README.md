@@ -62,7 +62,7 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
 | bench run time, all runs | under 40 s | 17.3 s (signoff's rtl_simulation_s, twelve runs, with other work on the host; 44.0 s under a heavier load on the earlier host) | CI |
 | coverage, lines / branches | 90% / 90% | 98.8% / 98.5% | CI |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (the P2 entries' stored window matches stuck at 0, new in this draw, caught by test=directed_queue) | CI |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (the grant FIFO's write_blocked caught by test=directed_reset's first-command reads of RECOVERED_GRANTS; 27 of 30 / 17 of 20 in CI before it) | signoff check of commit bfcc00f |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
 | mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.193 ns, TNS -5.2 ns (-1.474 ns on one path in R40's placement) | CI |
 | lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.145 / +2.146 ns | CI |
