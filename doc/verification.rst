@@ -898,7 +898,10 @@ Its conservation check after the fourth reset failed by one pointer (FREE_COUNT 
 1,048,338) once NEXT_UNUSED had moved from 218 to 239, and two more of the pointers that the model held as uncertain
 from the run's earlier resets had been granted again. The same check passed after each of the first three resets and
 with the last three alone. Whether the block or the model's account of uncertain pointers is at fault was not found.
-The kept phase takes no grant.
+The kept phase takes no grant. The first form is still in the bench behind a plusarg that design.json's runs do not
+give, and it is a listed miss: ``obj/bench +verilator+seed+1 +test=directed_reset +grant_resets +period_ns=12``
+fails at 249,494.5 ns with "pointer conservation: FREE_COUNT 1048337, expected 1048338 to 1048339", and seeds 2 to 6
+fail with the same figures.
 
 The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
 compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in

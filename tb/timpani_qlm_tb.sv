@@ -2242,7 +2242,8 @@ module timpani_qlm_tb;
 
     // The first command after a short lrst_n reads RECOVERED_GRANTS. It reaches the core while the
     // grant fifo's recovery walk may still run, and must wait for it, so it reads the final count.
-    // No grant is taken, so the fifo is full at each reset.
+    // No grant is taken, so the fifo is full at each reset. With +grant_resets the packet processor
+    // first takes 24 grants and drops them at the reset, the form that fails conservation.
     bench_note("RECOVERED_GRANTS read by the first command after lrst_n");
     grant_policy = GRANT_NONE;
     for (int pulse = 1; pulse <= 4; pulse++) begin
@@ -2250,6 +2251,15 @@ module timpani_qlm_tb;
       logic [31:0] first;
       int waited = 0;
       write_register(REG_RECOVERED_GRANTS, 0);
+      if ($test$plusargs("grant_resets")) begin
+        grant_policy = GRANT_ALWAYS;
+        while (pp_held.size() < 24) begin
+          if (waited++ > 400) bench_fail("24 grants not taken before lrst_n");
+          @(posedge lclk);
+        end
+        grant_policy = GRANT_NONE;
+        waited = 0;
+      end
       wait_lclk(20 + pulse);
       lrst_request = pulse;
       @(posedge lclk);
