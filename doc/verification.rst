@@ -475,11 +475,11 @@ Two weaknesses remain. The functional bench sees a lost or doubled free pointer 
 again within the run, which only the exhaust run does: with the stall taken out and the spill writes held, the
 workload passed with 67 pointers written into the 40 entries, and only the assertion build failed. And in
 directed_reset, an lrst_n 6 to 9 lclk cycles into the release burst, before the stall has backed up the enqueue
-FIFO, makes the conservation check of the next case (R7) fail by one pointer, with the RTL before this change as
-well (scratch runs, seed 1). The likely cause is the bench model, which takes every command that
-DISCARDED_COMMANDS does not count as executed, while the interface lets a command accepted less than five mclk
-cycles before the reset be discarded uncounted. This has not been confirmed, and the run keeps the lrst_n at 16
-cycles, where the walk meets the stall.
+FIFO, made the conservation check of the next case (R7) fail by one pointer, with the RTL before this change as
+well (scratch runs, seed 1). The cause was the bench model's account of discarded commands, found later with the
+RECOVERED_GRANTS phase's first form and described there. With the model corrected, a scratch copy of the bench with
+the lrst_n 4 to 18 lclk cycles into the burst passes on seed 1 (4 to 12 failed before the correction). The run keeps
+the lrst_n at 16 cycles, where the walk meets the stall.
 
 Stall and parking together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -897,11 +897,34 @@ A first form of that phase took 24 grants before each of its four resets, so tha
 Its conservation check after the fourth reset failed by one pointer (FREE_COUNT 1,048,337 against at least
 1,048,338) once NEXT_UNUSED had moved from 218 to 239, and two more of the pointers that the model held as uncertain
 from the run's earlier resets had been granted again. The same check passed after each of the first three resets and
-with the last three alone. Whether the block or the model's account of uncertain pointers is at fault was not found.
-The kept phase takes no grant. The first form is still in the bench behind a plusarg that design.json's runs do not
-give, and it is a listed miss: ``obj/bench +verilator+seed+1 +test=directed_reset +grant_resets +period_ns=12``
-fails at 249,494.5 ns with "pointer conservation: FREE_COUNT 1048337, expected 1048338 to 1048339", and seeds 2 to 6
-fail with the same figures.
+with the last three alone. The kept phase takes no grant. The first form is still in the bench behind a plusarg,
+``obj/bench +verilator+seed+1 +test=directed_reset +grant_resets +period_ns=12``, which failed at 249,494.5 ns with
+"pointer conservation: FREE_COUNT 1048337, expected 1048338 to 1048339", and on seeds 2 to 6 with the same figures.
+
+The fault was in the bench model, and the block meets the interface. A probe in a scratch copy of the bench followed
+every pointer through the grant FIFO's writes, the packet processor's takes, the four free lanes into the
+free-pointer manager and the recovery walk, and compared the result with the model's states at each conservation
+check. One pointer differed: 154, which the model held free and the block did not. It was granted in lclk cycle
+17,946, in the 80 cycles of grants before the release burst of the case "lrst_n while the free-pointer manager
+stalls", and its release command was accepted in cycle 18,097, 57.6 ns (4.8 mclk cycles) before lrst_n fell. The core
+took the commands up to the release of 153 and discarded the releases of 154 to 158, the last five accepted, all
+within five mclk cycles of the reset. DISCARDED_COMMANDS counted three of them, which the interface allows, because
+a command accepted less than five mclk cycles before an lrst_n may be discarded uncounted. The block never freed 154
+again, so the pointer is lost to it, as the interface states for the pointers of discarded commands.
+
+The model had two faults. It took the newest commands, as many as DISCARDED_COMMANDS counted, as discarded and every
+older one as executed, but the uncounted discards are the newest and the counted ones older. And its copy of the
+commands was made a cycle before the reset, so it missed the release of 158, accepted in the reset's own cycle. It
+took the releases of 155 to 157 as discarded and freed 154. The check of that case still passed, because eleven of
+its twelve uncertain pointers were free in the block. The four resets of the first form granted those again, and
+once only 158 was left uncertain, the model's free count was one above the block's.
+
+The model now keeps the last 20 commands as the lrst_n falls, with its cycle. The newest commands, as many as
+DISCARDED_COMMANDS counted, are discarded. As many older ones as were accepted within 8 lclk cycles of the reset
+(RESET_UNCOUNTED_LCLK, which covers five mclk cycles with margin, as the 8 cycles of grants do for four) stay
+uncertain, and only the rest are taken as executed. The same command now passes on seeds 1 to 6, and the
+conservation check after the four resets finds FREE_COUNT 1,048,337 against 1,048,354 free in the model, 17 of them
+in the grant path, with two pointers uncertain. The other runs of design.json pass on seed 1.
 
 The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
 compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in

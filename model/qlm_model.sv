@@ -13,6 +13,7 @@ package qlm_model_pkg;
   // a command or a grant this close to an lclk reset may or may not have reached the core
   localparam int RESET_UNCERTAIN_COMMANDS = 20;
   localparam int RESET_UNCERTAIN_GRANT_LCLK = 8;
+  localparam int RESET_UNCOUNTED_LCLK = 8;
   localparam int RESET_RECOVERED_FRESH = 20;
   localparam int GRANT_PATH_LIMIT = 17;
 
@@ -233,6 +234,10 @@ package qlm_model_pkg;
     longint            command_serial;
     qlm_command_record recent_commands [$];
 
+    // the last commands before the last lclk reset
+    qlm_command_record reset_commands [$];
+    longint            reset_cycle;
+
     // never-used pointers are granted in ascending order from NEXT_UNUSED
     longint fresh_next;
     longint fresh_jump_from;
@@ -325,6 +330,8 @@ package qlm_model_pkg;
       outstanding.delete();
       config_pending.delete();
       recent_commands.delete();
+      reset_commands.delete();
+      reset_cycle = 0;
       invalid_commands = 0;
       rejected_appends = 0;
       invalid_uncertain = 1'b0;
@@ -916,7 +923,12 @@ package qlm_model_pkg;
 
       first = recent_commands.size() - RESET_UNCERTAIN_COMMANDS;
       if (first < 0) first = 0;
-      for (int i = first; i < recent_commands.size(); i++) make_uncertain(recent_commands[i]);
+      reset_commands.delete();
+      reset_cycle = cycle;
+      for (int i = first; i < recent_commands.size(); i++) begin
+        make_uncertain(recent_commands[i]);
+        reset_commands.push_back(recent_commands[i]);
+      end
       recent_commands.delete();
 
       // each outstanding request may remove the first element not already made uncertain by an earlier reset
@@ -972,11 +984,17 @@ package qlm_model_pkg;
         set_state(record.release_pointer, POINTER_UNCERTAIN);
     endfunction
 
-    // commands already known to be discarded: the newest count of those accepted before the last lclk reset
-    function void resolve_discarded(qlm_command_record records [$], int count);
-      for (int i = 0; i < records.size(); i++) begin
-        qlm_command_record record = records[i];
-        bit discarded = i >= records.size() - count;
+    // commands known to be discarded at the last lclk reset, from the count that DISCARDED_COMMANDS gained.
+    // The discarded commands are the newest, and any left uncounted are the newest of those, accepted less
+    // than five mclk cycles before the reset. So the newest count are discarded, as many older ones as were
+    // accepted in that window may have been, and the rest were executed.
+    function void resolve_discarded(int count);
+      int executed = reset_commands.size() - count;
+      foreach (reset_commands[i]) if (reset_cycle - reset_commands[i].accepted < RESET_UNCOUNTED_LCLK) executed--;
+      for (int i = 0; i < reset_commands.size(); i++) begin
+        qlm_command_record record = reset_commands[i];
+        bit discarded = i >= reset_commands.size() - count;
+        if (!discarded && i >= executed) continue;
         if (record.kind == KIND_APPEND && !record.rejected && record.element != null) begin
           if (discarded) begin
             if (!record.element.removed) remove_element(record.element);
@@ -986,13 +1004,6 @@ package qlm_model_pkg;
         if (record.release_valid && state_of(record.release_pointer) == POINTER_UNCERTAIN)
           set_state(record.release_pointer, discarded ? POINTER_LOST : POINTER_FREE);
       end
-    endfunction
-
-    function void copy_recent(ref qlm_command_record records [$], input int count);
-      int first = recent_commands.size() - count;
-      records.delete();
-      if (first < 0) first = 0;
-      for (int i = first; i < recent_commands.size(); i++) records.push_back(recent_commands[i]);
     endfunction
 
     // error injection seen by the QDR model at the write of an element's entry

@@ -2095,7 +2095,6 @@ module timpani_qlm_tb;
     logic [31:0] discarded_commands;
     logic [31:0] recovered;
     longint lost_before;
-    qlm_command_record records [$];
     hold_limit = 24;
 
     // Requests to queues never appended to return status 3 at once, and 14 of them fit in the return
@@ -2179,7 +2178,6 @@ module timpani_qlm_tb;
         @(posedge lclk);
       end
     end
-    scoreboard.copy_recent(records, RESET_UNCERTAIN_COMMANDS);
     lclk_reset_pulse(5);
     hold_limit = 24;
     dret_ready_percent = 100;
@@ -2190,7 +2188,7 @@ module timpani_qlm_tb;
     bench_note($sformatf("DISCARDED_COMMANDS %0d", discarded_commands));
     if (discarded_commands < 1 || discarded_commands > RESET_UNCERTAIN_COMMANDS)
       bench_fail($sformatf("DISCARDED_COMMANDS %0d with the enqueue FIFO full", discarded_commands));
-    scoreboard.resolve_discarded(records, discarded_commands);
+    scoreboard.resolve_discarded(discarded_commands);
     conservation("after lrst_n with commands waiting");
 
     // Release-only commands in every cycle beside dequeues from eight queues outrun the free-pointer
@@ -2210,7 +2208,6 @@ module timpani_qlm_tb;
     deq_mode = DEQ_AVAILABLE;
     repeat (pp_held.size()) push_release(70, OPCODE_RELEASE, 1'b0);
     wait_lclk(16);
-    scoreboard.copy_recent(records, RESET_UNCERTAIN_COMMANDS);
     lclk_reset_pulse(2);
     deq_mode = DEQ_OFF;
     hold_limit = 24;
@@ -2223,7 +2220,7 @@ module timpani_qlm_tb;
     if (discarded_commands > RESET_UNCERTAIN_COMMANDS)
       bench_fail($sformatf("DISCARDED_COMMANDS %0d after a release burst", discarded_commands));
     if (recovered == 0 || recovered > GRANT_PATH_LIMIT) bench_fail($sformatf("RECOVERED_GRANTS %0d", recovered));
-    scoreboard.resolve_discarded(records, discarded_commands);
+    scoreboard.resolve_discarded(discarded_commands);
     drain();
     conservation("after lrst_n while the free-pointer manager stalls");
 
