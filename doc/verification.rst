@@ -897,9 +897,9 @@ A first form of that phase took 24 grants before each of its four resets, so tha
 Its conservation check after the fourth reset failed by one pointer (FREE_COUNT 1,048,337 against at least
 1,048,338) once NEXT_UNUSED had moved from 218 to 239, and two more of the pointers that the model held as uncertain
 from the run's earlier resets had been granted again. The same check passed after each of the first three resets and
-with the last three alone. The kept phase takes no grant. The first form is still in the bench behind a plusarg,
-``obj/bench +verilator+seed+1 +test=directed_reset +grant_resets +period_ns=12``, which failed at 249,494.5 ns with
-"pointer conservation: FREE_COUNT 1048337, expected 1048338 to 1048339", and on seeds 2 to 6 with the same figures.
+with the last three alone. That form was first kept behind a plusarg, ``obj/bench +verilator+seed+1
++test=directed_reset +grant_resets +period_ns=12``, which failed at 249,494.5 ns with "pointer conservation:
+FREE_COUNT 1048337, expected 1048338 to 1048339", and on seeds 2 to 6 with the same figures.
 
 The fault was in the bench model, and the block meets the interface. A probe in a scratch copy of the bench followed
 every pointer through the grant FIFO's writes, the packet processor's takes, the four free lanes into the
@@ -922,9 +922,15 @@ once only 158 was left uncertain, the model's free count was one above the block
 The model now keeps the last 20 commands as the lrst_n falls, with its cycle. The newest commands, as many as
 DISCARDED_COMMANDS counted, are discarded. As many older ones as were accepted within 8 lclk cycles of the reset
 (RESET_UNCOUNTED_LCLK, which covers five mclk cycles with margin, as the 8 cycles of grants do for four) stay
-uncertain, and only the rest are taken as executed. The same command now passes on seeds 1 to 6, and the
-conservation check after the four resets finds FREE_COUNT 1,048,337 against 1,048,354 free in the model, 17 of them
-in the grant path, with two pointers uncertain. The other runs of design.json pass on seed 1.
+uncertain, and only the rest are taken as executed. The same command then passed on seeds 1 to 6.
+
+signoff allows no more than the 12 bench runs that design.json already lists, so the first form became a second
+round of the phase in test=directed_reset itself, and the plusarg was removed. The first round is the kept phase,
+unchanged up to its conservation check. In the second, the packet processor takes 24 grants before each of the four
+pulses. The run passes on seeds 1 to 6, and the check after the second round finds FREE_COUNT 1,048,337 against
+1,048,354 free in the model, 17 of them in the grant path, with two pointers uncertain (seed 1). The model before
+the correction fails the same run at 258,518.5 ns with the figures above. The run now ends at 323 µs instead of
+313 µs.
 
 The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
 compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in

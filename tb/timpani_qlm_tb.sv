@@ -2239,43 +2239,44 @@ module timpani_qlm_tb;
 
     // The first command after a short lrst_n reads RECOVERED_GRANTS. It reaches the core while the
     // grant fifo's recovery walk may still run, and must wait for it, so it reads the final count.
-    // No grant is taken, so the fifo is full at each reset. With +grant_resets the packet processor
-    // first takes 24 grants and drops them at the reset, the form that fails conservation.
+    // The fifo is full at each reset. In the second round the packet processor first takes 24 grants
+    // and drops them at the reset, which grants again the pointers left uncertain by the earlier
+    // cases, so the conservation check sees how the model resolved them.
     bench_note("RECOVERED_GRANTS read by the first command after lrst_n");
     grant_policy = GRANT_NONE;
-    for (int pulse = 1; pulse <= 4; pulse++) begin
-      logic [19:0] tag;
-      logic [31:0] first;
-      int waited = 0;
-      write_register(REG_RECOVERED_GRANTS, 0);
-      if ($test$plusargs("grant_resets")) begin
+    for (int taken = 0; taken <= 24; taken += 24) begin
+      for (int pulse = 1; pulse <= 4; pulse++) begin
+        logic [19:0] tag;
+        logic [31:0] first;
+        int waited = 0;
+        write_register(REG_RECOVERED_GRANTS, 0);
         grant_policy = GRANT_ALWAYS;
-        while (pp_held.size() < 24) begin
-          if (waited++ > 400) bench_fail("24 grants not taken before lrst_n");
+        while (pp_held.size() < taken) begin
+          if (waited++ > 400) bench_fail($sformatf("%0d grants not taken before lrst_n", taken));
           @(posedge lclk);
         end
         grant_policy = GRANT_NONE;
         waited = 0;
-      end
-      wait_lclk(20 + pulse);
-      lrst_request = pulse;
-      @(posedge lclk);
-      tag = new_tag();
-      push_raw(make_config(1'b0, REG_RECOVERED_GRANTS, '0, tag));
-      while (!scoreboard.config_result.exists(tag)) begin
-        if (waited++ > 3000) bench_fail("no response to the first command after lrst_n");
+        wait_lclk(20 + pulse);
+        lrst_request = pulse;
         @(posedge lclk);
+        tag = new_tag();
+        push_raw(make_config(1'b0, REG_RECOVERED_GRANTS, '0, tag));
+        while (!scoreboard.config_result.exists(tag)) begin
+          if (waited++ > 3000) bench_fail("no response to the first command after lrst_n");
+          @(posedge lclk);
+        end
+        first = scoreboard.config_result[tag];
+        scoreboard.config_result.delete(tag);
+        wait_mclk(64);
+        read_register(REG_RECOVERED_GRANTS, recovered);
+        bench_note($sformatf("lrst_n of %0d lclk cycles, %0d grants dropped: RECOVERED_GRANTS %0d in the first command, %0d later",
+                             pulse, taken, first, recovered));
+        if (recovered == 0 || first != recovered)
+          bench_fail($sformatf("RECOVERED_GRANTS read %0d by the first command after lrst_n and %0d later", first, recovered));
       end
-      first = scoreboard.config_result[tag];
-      scoreboard.config_result.delete(tag);
-      wait_mclk(64);
-      read_register(REG_RECOVERED_GRANTS, recovered);
-      bench_note($sformatf("lrst_n of %0d lclk cycles: RECOVERED_GRANTS %0d in the first command, %0d later", pulse,
-                           first, recovered));
-      if (recovered == 0 || first != recovered)
-        bench_fail($sformatf("RECOVERED_GRANTS read %0d by the first command after lrst_n and %0d later", first, recovered));
+      conservation($sformatf("after first commands that read RECOVERED_GRANTS, %0d grants dropped", taken));
     end
-    conservation("after first commands that read RECOVERED_GRANTS");
 
     bench_note("orderly shutdown: grants released before lrst_n");
     grant_policy = GRANT_ALWAYS;
