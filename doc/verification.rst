@@ -931,6 +931,10 @@ pulses. The run passes on seeds 1 to 6, and the check after the second round fin
 1,048,354 free in the model, 17 of them in the grant path, with two pointers uncertain (seed 1). The model before
 the correction fails the same run at 258,518.5 ns with the figures above. The run now ends at 323 µs instead of
 313 µs.
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3`` on commit 0b2d89d passed all 18 bench items
+with rtl_simulation_s 14.9 s. A first try with the second form as a thirteenth run in design.json failed the design
+item bench/runs ("13 runs (at most 12)") and passed the bench with rtl_simulation_s 17.1 s. Coverage and mutants were
+not run on this change.
 
 The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
 compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in
