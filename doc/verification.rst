@@ -936,7 +936,8 @@ with rtl_simulation_s 14.9 s. A first try with the second form as a thirteenth r
 item bench/runs ("13 runs (at most 12)") and passed the bench with rtl_simulation_s 17.1 s. ``signoff run
 signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 3`` on commit b663325 passed them with
 rtl_simulation_s 15.9 s, coverage 98.8 % of lines and 98.5 % of branches, and mutants 27 of 30 and 18 of 20 with the
-same five survivors as before (5, 21, 25, 90 and 101).
+same five survivors as before (5, 21, 25, 90 and 101). The assertion build (``scripts/assertions.sh`` on three cores)
+passed test=directed_reset, and its other runs were not repeated.
 
 The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
 compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in
