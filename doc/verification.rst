@@ -193,7 +193,9 @@ are:
        cycle, each with 14 status-3 returns waiting, after which the counter must equal the returns discarded. The
        return offered on pp_dret_data when lrst_n falls is cleared with the lclk side and is not counted, because the
        count is made by the return FIFO's mclk side. An lrst_n in a burst of release-only commands beside dequeues
-       from eight queues, so that the grant FIFO's recovery walk waits for free_stall
+       from eight queues, so that the grant FIFO's recovery walk waits for free_stall. Four lrst_n pulses of 1 to 4
+       lclk cycles with the grant FIFO full, each followed at once by a read of RECOVERED_GRANTS, which must
+       already count every grant of the walk
    * - test=capture
      - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
        rising edge of tclk
@@ -473,11 +475,11 @@ Two weaknesses remain. The functional bench sees a lost or doubled free pointer 
 again within the run, which only the exhaust run does: with the stall taken out and the spill writes held, the
 workload passed with 67 pointers written into the 40 entries, and only the assertion build failed. And in
 directed_reset, an lrst_n 6 to 9 lclk cycles into the release burst, before the stall has backed up the enqueue
-FIFO, makes the conservation check of the next case (R7) fail by one pointer, with the RTL before this change as
-well (scratch runs, seed 1). The likely cause is the bench model, which takes every command that
-DISCARDED_COMMANDS does not count as executed, while the interface lets a command accepted less than five mclk
-cycles before the reset be discarded uncounted. This has not been confirmed, and the run keeps the lrst_n at 16
-cycles, where the walk meets the stall.
+FIFO, made the conservation check of the next case (R7) fail by one pointer, with the RTL before this change as
+well (scratch runs, seed 1). The cause was the bench model's account of discarded commands, found later with the
+RECOVERED_GRANTS phase's first form and described there. With the model corrected, a scratch copy of the bench with
+the lrst_n 4 to 18 lclk cycles into the burst passes on seed 1 (4 to 12 failed before the correction). The run keeps
+the lrst_n at 16 cycles, where the walk meets the stall.
 
 Stall and parking together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -869,6 +871,97 @@ directed_queue on the same line as the scratch copy, and the survivors are the s
 group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's write_blocked and the hand-off compare.
 ``make assertions`` passed.
 
+The six were studied again with signoff's own mutated design, the ``mutants/mutated.v`` of a check of commit
+b026643, built with the bench of this change by signoff's bench command, in which ``+signoff_mutant=N`` switches on
+mutant N of ``mutants.csv``. Each of the twelve runs with a survivor switched on was compared line by line with the
+same run without one, on seed 1. member_next[56] (mutant 5), the repark hit (90) and the lclk reset stage (25)
+change no line of any run. walk_ready (21) changes only the timing of test=directed_reset, write_blocked (100) that
+of test=directed_reset and test=reset_mid, and the hand-off compare (101) that of test=secded on both of its seeds.
+The logs hold the bench's messages and figures, not a trace of the ports.
+
+In test=reset_mid the read of IDENT among the first commands after the lrst_n was answered 8 lclk cycles earlier
+with write_blocked stuck at 0, because it reached the core while the grant FIFO was still flushing. The interface
+now states that no command accepted after an lrst_n is executed before that flush has completed, which a packet
+processor relies on when it reads RECOVERED_GRANTS to learn how many pointers the reset returned.
+test=directed_reset gained four lrst_n pulses of 1 to 4 lclk cycles with the grant FIFO full and no grant held, each
+followed at once by a read of RECOVERED_GRANTS, which must equal the value read 64 mclk cycles later. The RTL reads
+17 and 17 after every pulse. A scratch copy of the RTL with the term left out (``assign enqueue_valid =
+enqueue_fifo_valid;`` in ``timpani_qlm.sv``), built by the command of signoff's bench build, fails ``obj/bench
++verilator+seed+1 +test=directed_reset +period_ns=12`` at 240,470.5 ns with "RECOVERED_GRANTS read 16 by the first
+command after lrst_n and 17 later", and passes test=reset_mid. Mutant 100 of signoff's mutated design fails in the
+same way on seeds 1 to 6, after the first or the second pulse, and with no mutant the phase passes on the same
+seeds. The read misses only the last grant of the walk, so the margin is one mclk cycle. The grant FIFO's
+write_blocked is no longer a survivor.
+
+A first form of that phase took 24 grants before each of its four resets, so that the packet processor dropped them.
+Its conservation check after the fourth reset failed by one pointer (FREE_COUNT 1,048,337 against at least
+1,048,338) once NEXT_UNUSED had moved from 218 to 239, and two more of the pointers that the model held as uncertain
+from the run's earlier resets had been granted again. The same check passed after each of the first three resets and
+with the last three alone. That form was first kept behind a plusarg, ``obj/bench +verilator+seed+1
++test=directed_reset +grant_resets +period_ns=12``, which failed at 249,494.5 ns with "pointer conservation:
+FREE_COUNT 1048337, expected 1048338 to 1048339", and on seeds 2 to 6 with the same figures.
+
+The fault was in the bench model, and the block meets the interface. A probe in a scratch copy of the bench followed
+every pointer through the grant FIFO's writes, the packet processor's takes, the four free lanes into the
+free-pointer manager and the recovery walk, and compared the result with the model's states at each conservation
+check. One pointer differed: 154, which the model held free and the block did not. It was granted in lclk cycle
+17,946, in the 80 cycles of grants before the release burst of the case "lrst_n while the free-pointer manager
+stalls", and its release command was accepted in cycle 18,097, 57.6 ns (4.8 mclk cycles) before lrst_n fell. The core
+took the commands up to the release of 153 and discarded the releases of 154 to 158, the last five accepted, all
+within five mclk cycles of the reset. DISCARDED_COMMANDS counted three of them, which the interface allows, because
+a command accepted less than five mclk cycles before an lrst_n may be discarded uncounted. The block never freed 154
+again, so the pointer is lost to it, as the interface states for the pointers of discarded commands.
+
+The model had two faults. It took the newest commands, as many as DISCARDED_COMMANDS counted, as discarded and every
+older one as executed, but the uncounted discards are the newest and the counted ones older. And its copy of the
+commands was made a cycle before the reset, so it missed the release of 158, accepted in the reset's own cycle. It
+took the releases of 155 to 157 as discarded and freed 154. The check of that case still passed, because eleven of
+its twelve uncertain pointers were free in the block. The four resets of the first form granted those again, and
+once only 158 was left uncertain, the model's free count was one above the block's.
+
+The model now keeps the last 20 commands as the lrst_n falls, with its cycle. The newest commands, as many as
+DISCARDED_COMMANDS counted, are discarded. As many older ones as were accepted within 8 lclk cycles of the reset
+(RESET_UNCOUNTED_LCLK, which covers five mclk cycles with margin, as the 8 cycles of grants do for four) stay
+uncertain, and only the rest are taken as executed. The same command then passed on seeds 1 to 6.
+
+signoff allows no more than the 12 bench runs that design.json already lists, so the first form became a second
+round of the phase in test=directed_reset itself, and the plusarg was removed. The first round is the kept phase,
+unchanged up to its conservation check. In the second, the packet processor takes 24 grants before each of the four
+pulses. The run passes on seeds 1 to 6, and the check after the second round finds FREE_COUNT 1,048,337 against
+1,048,354 free in the model, 17 of them in the grant path, with two pointers uncertain (seed 1). The model before
+the correction fails the same run at 258,518.5 ns with the figures above. The run now ends at 323 µs instead of
+313 µs.
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3`` on commit 0b2d89d passed all 18 bench items
+with rtl_simulation_s 14.9 s. A first try with the second form as a thirteenth run in design.json failed the design
+item bench/runs ("13 runs (at most 12)") and passed the bench with rtl_simulation_s 17.1 s. ``signoff run
+signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 3`` on commit b663325 passed them with
+rtl_simulation_s 15.9 s, coverage 98.8 % of lines and 98.5 % of branches, and mutants 27 of 30 and 18 of 20 with the
+same five survivors as before (5, 21, 25, 90 and 101). The assertion build (``scripts/assertions.sh`` on three cores)
+passed test=directed_reset, and its other runs were not repeated.
+
+The hand-off compare of signoff's draw is that of entry 1 of the hand-off queue alone (``mutated.v`` replaces the
+compare of entry 1), so a take is refused while entry 1 waits, not while any entry does. A hand-off waits only in
+cycles in which a fetch return writes the head state. A phase of test=directed_queue, not kept, appended once to
+each of 208 full head caches with no backlog, so that a hand-off was made in almost every cycle, gave eight queues
+with four cached elements their fifth element among those appends, and requested the eight once a round. With one
+round to release their reads and four rounds 60 cycles later, the 32 returns took 31 lclk cycles with no mutant and
+with each survivor, and the lclk ports with the hand-off mutant did not differ from those without it in any cycle of
+the phase, so the takes that the mutant delays lie on the path of no return. With five rounds in a row the RTL
+itself took 48 lclk cycles, because each release waited four cycles behind P0's parking takes, so that form is no
+full-rate case. A take is needed only to park a full head cache after its first append to QDR, or to refill a queue
+that such an append left unparked, and the pops of parked queues, which make the head-state writes that hold a
+hand-off, leave the hand-off queue one cycle in 16 to drain. No sequence was found that holds entry 1 long enough
+for a return to wait on it.
+
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3`` on commit bfcc00f, which holds the new phase,
+passed all 18 bench items with rtl_simulation_s 14.7 s (15.2 s before the phase, on the same host). ``signoff run
+signoff/timpani_qlm.toml --only lock,design,bench,coverage,mutants -j 3`` on the same commit passed them with
+rtl_simulation_s 15.8 s, coverage 98.8 % of lines (1,545 of 1,563) and 98.5 % of branches (592 of 601), and mutants
+27 of 30 and 18 of 20 in the same draw as before. Its mutant 100, write_blocked, fails test=directed_reset, and the
+survivors are member_next[56], walk_ready and the lclk reset stage in the main draw and the repark hit and the
+hand-off compare in the control draw, each with its row below. ``make assertions`` passed all twelve runs, run on
+three cores (``taskset -c 0-2``).
+
 .. list-table::
    :header-rows: 1
 
@@ -886,7 +979,10 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
      - It matters only when the core_ready synchronizer still captures a high core_ready at the first lclk edge
        after mrst_n falls, which takes the delay of the reset tree. In zero-delay simulation the synchronizer is
        clear by the edge at which the mutant opens the ports, and the interface bounds the time to ready only from
-       above.
+       above. With mrst_n falling on an lclk edge the synchronizer does capture the old high core_ready, but its
+       output falls at the second edge, the edge at which the mutant's core_open rises, and core_ready itself
+       rises only after the flushes, so pp_core_ready never rises early. On signoff's mutated design no line of
+       the twelve runs changes.
    * - bit 0 of group 14's round-robin position stuck at 0 while the position is held (measured with one clock
        gate a row, the draw of run R14's RTL)
      - The position falls back to an even member in every cycle in which S2 does not advance the group. After an
@@ -895,7 +991,9 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
        the fetches keep their order and single S2 cycles are lost. With the requests spread over the 16 queues of
        group 14 the dequeue rate is 0.8925 with and without the mutant, a recalibration among those requests is
        followed by the same QDR reads in the same cycles, and the head caches refill after the workload's bursts in
-       231 mclk cycles against 229.
+       231 mclk cycles against 229. On signoff's mutated design of the current RTL no line of the twelve runs
+       changes, since the position is wrong only once group 14 has gone two cycles without a pick, and matters
+       only while the queue it names still shows as fetchable.
    * - walk_ready stuck at 1 in the grant return, so that the grant FIFO's recovery walk goes on while
        free_stall is set
      - The wait is needed by the input buffer's bound in the specification, which counts no pops, for a
@@ -907,15 +1005,14 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
        ports. In directed_reset, whose walk waits for the stall in 6 cycles, the walk going on made the stall
        last 22 cycles against 11 with at most 11 pointers held (scratch build of the free-pointer manager's
        change before the merge, seed 1). The assertion recovered_after_stall catches it in the assertion build,
-       which signoff's mutants check does not use.
-   * - grant FIFO flush left out of the enqueue valid
-     - M3 at all 15 phases of lclk against mclk, with lrst_n 0 to 3 cycles after the grant, ends the same with and
-       without the mutant, so in zero-delay simulation no command reaches the core while the grant FIFO flushes.
-       The term guards the case in which the crossings of the two FIFOs resolve in different cycles, which
-       zero-delay simulation does not produce.
+       which signoff's mutants check does not use. On signoff's mutated design only test=directed_reset changes,
+       ending after 23,802 lclk cycles against 23,787, and its counts and checks are unchanged. While the grant
+       FIFO flushes the core takes no command, so the buffer's pops are stopped only by core_hold, which lasts
+       until the reads in flight have returned and then stops the walk with the clock.
    * - prefetch hand-off compare stuck at 1
-     - A take is refused while any queue's hand-off waits, which lasts a few cycles. The refill order changes, but
-       no return crosses a latency bound or a rate figure.
+     - A take is refused while entry 1 of the hand-off queue waits, which lasts a few cycles. The refill order
+       changes, but no return crosses a latency bound or a rate figure, and a phase of full head caches handed
+       over in almost every cycle gave the same ports (above).
    * - release-queue room compare inverted in room_queued
      - Not equivalent. A parking return that finds room while the release queue is full overwrites the head
        release, and that queue's requests are never answered (test=secded fails on seeds 9, 17, 18, 22 and 24).
@@ -925,7 +1022,7 @@ group 14, walk_ready, the lclk reset stage, the repark hit, the grant FIFO's wri
      - The pop then queues no release, and its queue keeps the flag that the repark set, a state that a full
        release queue also leaves. P0 or the dry-request pick releases the queue later, so only the refill time
        changes, and no interface bound covers it. The case occurs on seed 15 of test=secded, which passes with
-       the mutant.
+       the mutant. On signoff's mutated design no line of the twelve runs changes.
 
 Assertion build
 ~~~~~~~~~~~~~~~

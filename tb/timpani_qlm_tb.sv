@@ -2095,7 +2095,6 @@ module timpani_qlm_tb;
     logic [31:0] discarded_commands;
     logic [31:0] recovered;
     longint lost_before;
-    qlm_command_record records [$];
     hold_limit = 24;
 
     // Requests to queues never appended to return status 3 at once, and 14 of them fit in the return
@@ -2179,7 +2178,6 @@ module timpani_qlm_tb;
         @(posedge lclk);
       end
     end
-    scoreboard.copy_recent(records, RESET_UNCERTAIN_COMMANDS);
     lclk_reset_pulse(5);
     hold_limit = 24;
     dret_ready_percent = 100;
@@ -2190,7 +2188,7 @@ module timpani_qlm_tb;
     bench_note($sformatf("DISCARDED_COMMANDS %0d", discarded_commands));
     if (discarded_commands < 1 || discarded_commands > RESET_UNCERTAIN_COMMANDS)
       bench_fail($sformatf("DISCARDED_COMMANDS %0d with the enqueue FIFO full", discarded_commands));
-    scoreboard.resolve_discarded(records, discarded_commands);
+    scoreboard.resolve_discarded(discarded_commands);
     conservation("after lrst_n with commands waiting");
 
     // Release-only commands in every cycle beside dequeues from eight queues outrun the free-pointer
@@ -2210,7 +2208,6 @@ module timpani_qlm_tb;
     deq_mode = DEQ_AVAILABLE;
     repeat (pp_held.size()) push_release(70, OPCODE_RELEASE, 1'b0);
     wait_lclk(16);
-    scoreboard.copy_recent(records, RESET_UNCERTAIN_COMMANDS);
     lclk_reset_pulse(2);
     deq_mode = DEQ_OFF;
     hold_limit = 24;
@@ -2223,7 +2220,7 @@ module timpani_qlm_tb;
     if (discarded_commands > RESET_UNCERTAIN_COMMANDS)
       bench_fail($sformatf("DISCARDED_COMMANDS %0d after a release burst", discarded_commands));
     if (recovered == 0 || recovered > GRANT_PATH_LIMIT) bench_fail($sformatf("RECOVERED_GRANTS %0d", recovered));
-    scoreboard.resolve_discarded(records, discarded_commands);
+    scoreboard.resolve_discarded(discarded_commands);
     drain();
     conservation("after lrst_n while the free-pointer manager stalls");
 
@@ -2239,6 +2236,47 @@ module timpani_qlm_tb;
     bench_note($sformatf("RECOVERED_GRANTS %0d", recovered));
     if (recovered == 0 || recovered > GRANT_PATH_LIMIT) bench_fail($sformatf("RECOVERED_GRANTS %0d", recovered));
     conservation("after lrst_n with grants held");
+
+    // The first command after a short lrst_n reads RECOVERED_GRANTS. It reaches the core while the
+    // grant fifo's recovery walk may still run, and must wait for it, so it reads the final count.
+    // The fifo is full at each reset. In the second round the packet processor first takes 24 grants
+    // and drops them at the reset, which grants again the pointers left uncertain by the earlier
+    // cases, so the conservation check sees how the model resolved them.
+    bench_note("RECOVERED_GRANTS read by the first command after lrst_n");
+    grant_policy = GRANT_NONE;
+    for (int taken = 0; taken <= 24; taken += 24) begin
+      for (int pulse = 1; pulse <= 4; pulse++) begin
+        logic [19:0] tag;
+        logic [31:0] first;
+        int waited = 0;
+        write_register(REG_RECOVERED_GRANTS, 0);
+        grant_policy = GRANT_ALWAYS;
+        while (pp_held.size() < taken) begin
+          if (waited++ > 400) bench_fail($sformatf("%0d grants not taken before lrst_n", taken));
+          @(posedge lclk);
+        end
+        grant_policy = GRANT_NONE;
+        waited = 0;
+        wait_lclk(20 + pulse);
+        lrst_request = pulse;
+        @(posedge lclk);
+        tag = new_tag();
+        push_raw(make_config(1'b0, REG_RECOVERED_GRANTS, '0, tag));
+        while (!scoreboard.config_result.exists(tag)) begin
+          if (waited++ > 3000) bench_fail("no response to the first command after lrst_n");
+          @(posedge lclk);
+        end
+        first = scoreboard.config_result[tag];
+        scoreboard.config_result.delete(tag);
+        wait_mclk(64);
+        read_register(REG_RECOVERED_GRANTS, recovered);
+        bench_note($sformatf("lrst_n of %0d lclk cycles, %0d grants dropped: RECOVERED_GRANTS %0d in the first command, %0d later",
+                             pulse, taken, first, recovered));
+        if (recovered == 0 || first != recovered)
+          bench_fail($sformatf("RECOVERED_GRANTS read %0d by the first command after lrst_n and %0d later", first, recovered));
+      end
+      conservation($sformatf("after first commands that read RECOVERED_GRANTS, %0d grants dropped", taken));
+    end
 
     bench_note("orderly shutdown: grants released before lrst_n");
     grant_policy = GRANT_ALWAYS;
