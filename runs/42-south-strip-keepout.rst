@@ -94,3 +94,41 @@ What is left is a line one tile wide down the second bus stage's column (x = 1,5
 against about 20 beside it), the north strip at the north-east corner of the second head-cache macro (the enqueue
 FIFO's rows, ``pp_enq_data`` and the FIFO's read pointer), and single tiles at the south macros' top edges where their
 read data pins are reached.
+
+Its placement reports mclk at -1.194 ns (TNS -15.0 ns) and lclk at +0.367 ns, and after the tree mclk's registers
+see 3.637 to 4.136 ns at ss. With global-route parasitics and before repair, setup is -4.68 ns (TNS -1,713 ns) and
+hold -0.52 ns. The repair on global-route parasitics, which the stage left out above 100 tiles, was allowed up to 300
+(commit 33beef8) and run again from the tree's database. Its reroute after repair_design had not ended after 18
+minutes: without a limit of its own, the incremental reroute takes the router's default of 50 overflow iterations
+while any overflow is left. The run was stopped, and the reroutes now keep the stage's 15 iterations and allow the
+overflow left (commit 1b03666).
+
+R44: bus columns 100 um wide
+----------------------------
+
+The second stage's registers stood in one line at x = 1,554 um, every register on the row nearest its pins. A short
+route of R43's placement gave 846 tracks, and one of a placement with the columns 100 um wide 618. The full run
+(commit 0ec47e1, placed at 4 threads) gave 560 tracks:
+
+.. code-block:: text
+
+   met1            893295        486986           54.52%             2 /  0 / 96
+   met2            886899        506135           57.07%             0 /  2 / 48
+   met3            699381        401151           57.36%             6 /  1 / 345
+   met4            477362        161879           33.91%             1 /  2 / 71
+   Total          2956937       1556151           52.63%             9 /  5 / 560
+
+The line of overflow had only moved to the column's new west edge (x = 1,537 um), because each register takes the
+first free site from that edge. The registers' met1 takes horizontal tracks from every tile they stand in, so a
+line of them 770 um long cuts the corridor's horizontal capacity along its whole height. Commit 8efb710 sets
+neighbouring bits in three lanes of the column, and a short route of that placement has no line left there (783
+tracks, scattered). The rest of R44's overflow lies in the north strip over the first two head-cache macros (129
+tracks in the report's tiles), where the enqueue and return FIFOs' rows, their read pointers and ``pp_enq_data``
+meet the head-cache capture registers' data.
+
+R44 placed mclk at -0.378 ns (TNS -22.4 ns). After the tree mclk's registers see 3.734 to 4.233 ns, lclk's 2.312 to
+2.611 ns and xclk's 2.814 to 3.033 ns, with 360 hold buffers and setup at -2.67 ns (TNS -492 ns). With global-route
+parasitics setup is -3.47 ns (TNS -1,890 ns) before repair. With the reroute limited, repair_design and its reroute
+took about 10 minutes (575 slew and 68 capacitance violations, 487 cells resized, 183 buffers). The reroute wrote no
+congestion report, and the stage took the missing report for zero overflow; a missing report now counts as overflow
+not known (commit f243608). R44 was stopped in its setup repair to free the host for R45 and CI.
