@@ -1,5 +1,5 @@
-R42 to R44 south strip kept free of logic, routability mode and wider bus columns
-================================================================================
+R42 to R45 south strip kept free of logic, routability mode and the bus registers' lanes
+========================================================================================
 
 R41 left 1,895 tracks of global-route overflow. In its congestion report, 39% of the tile entries in the hot column
 (x = 1,000 to 1,100 um, y = 600 to 1,300 um) belong to nets with pins on both sides of it, 21% to nets with every pin

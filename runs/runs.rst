@@ -421,3 +421,35 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - not routed
      - 94,300
      - `R37 to R41 broadcast selects, stored window matches and the bus bands <37-broadcast-selects-and-bus-bands.rst>`_
+   * - R42
+     - placement probes on R41's floorplan with a short global route (densities 0.48 and 0.51, routability mode,
+       blockages over the south strip), and R41's tree database routed with 50 overflow iterations
+     - see record
+     - see record
+     - see record
+     - not measured
+     - 968 to 19,582 in the short routes; 2,098 with 50 iterations
+     - not routed
+     - see record
+     - `R42 to R45 south strip kept free of logic, routability mode and the bus registers' lanes <42-south-strip-keepout.rst>`_
+   * - R43
+     - the south strip blocked during global placement and routability mode, global route (repair stopped in its
+       reroute)
+     - -1.194 / -15.0 placed; -2.61 / -325 after the tree; -4.68 / -1,713 at global route
+     - +0.367 placed
+     - +2.155 placed
+     - +0.050 after the tree (450 hold buffers); -0.52 at global route
+     - 393
+     - not routed
+     - 96,192
+     - `R42 to R45 south strip kept free of logic, routability mode and the bus registers' lanes <42-south-strip-keepout.rst>`_
+   * - R44
+     - R43 with bus columns 100 um wide, global route (stopped in the repair)
+     - -0.378 / -22.4 placed; -2.67 / -492 after the tree; -3.47 / -1,890 at global route
+     - +0.654 placed
+     - +2.147 placed
+     - +0.050 after the tree (360 hold buffers); -0.09 at global route
+     - 560
+     - not routed
+     - 96,301
+     - `R42 to R45 south strip kept free of logic, routability mode and the bus registers' lanes <42-south-strip-keepout.rst>`_
