@@ -204,9 +204,12 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        corridor's overflowed tile entries, and the comparators of the QDR write window a quarter of the south's
        (R37). With a copy of those registers in each group, stored window matches shifted with the window, 200 cell
        bus bits in the south strip and 48 in the north strip, the total is 1,895 (R38 to R41), most of it in one
-       column of the corridor and the south strip beside the head-state macro's north-east corner. Routing stays on
-       the pending list.
-     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R41
+       column of the corridor and the south strip beside the head-state macro's north-east corner. Routability mode
+       clears the corridor but sends the spread cells into the south strip beneath the macros, and with that strip
+       blocked during global placement and the bus registers in three lanes of their columns the total is 423 (R42
+       to R45), in single tiles in the north strip and at the macros' pin edges, for placed mclk at -0.96 ns.
+       Routing stays on the pending list.
+     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R45
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,431 gated clocks in the RTL. Verilator evaluates
        every one at each time step, so the bench runs took 42 to 76 s against 40, and the tree builder balanced

@@ -132,3 +132,32 @@ parasitics setup is -3.47 ns (TNS -1,890 ns) before repair. With the reroute lim
 took about 10 minutes (575 slew and 68 capacitance violations, 487 cells resized, 183 buffers). The reroute wrote no
 congestion report, and the stage took the missing report for zero overflow; a missing report now counts as overflow
 not known (commit f243608). R44 was stopped in its setup repair to free the host for R45 and CI.
+
+R45: the bus registers in three lanes
+-------------------------------------
+
+R45 is the flow of commit f243608 from synthesis at 8 threads, the thread count of CI, and its placement is the one
+that CI's rehearsal of the landing commit placed (mclk -0.956 ns, TNS -80.2 ns). Its global route leaves 423 tracks
+in 143 tiles, none over two tracks, and the corridor is all but clear:
+
+.. code-block:: text
+
+   met1            893607        490277           54.86%             2 /  0 / 43
+   met2            886899        504660           56.90%             0 /  2 / 57
+   met3            699381        406917           58.18%             3 /  1 / 265
+   met4            477362        163287           34.21%             1 /  2 / 58
+   Total          2957249       1565141           52.93%             6 /  5 / 423
+
+   region (tiles of the report)    R41     R43     R44     R45
+   corridor                       1,067      58      73      34
+   north strip                      120      34     129      73
+   south, QDR gap, head state       443      43      23      40
+   head-cache macros' edges          10       0      15       6
+
+.. image:: 45-global-route-congestion.png
+
+The north strip keeps the largest share, over the west edge of the first head-cache macro and the east edge of the
+second, where the enqueue and return FIFOs' rows and read pointers meet ``pp_enq_data`` and the head-cache capture
+registers' data. The rest are single tiles at the south macros' top edges and the free-pointer cache's top edge,
+where the read data pins are reached through the edge tile that the macro covers by 0.8 um (33 tiles have no
+capacity at all), and at the tail-state macro's north-west corner.

@@ -25,26 +25,27 @@ failing test. These have followed, each with its reason:
 The outline is fixed at the frozen RTL's die of 2,377.74 x 2,380.00 um (5,659,021 um2, the die_area_um2 goal), so
 later netlists move neither die, pins, macros nor IR feed points. Routing is the open class that holds the others.
 Global routing on the fixed outline left 2,360 tracks of overflow with R23's RTL and tree, 8,156 with the RTL before
-the batch above (R30) and 17,076 after it (R35, reproduced as R37). Traced to the cells that drive them, the
-overflowed tiles of the corridor were led by four broadcast selects of the prefetcher, each reaching about 500
-member selects over all 16 groups of rows, and those of the south by the 64 comparators of the QDR write window
-(R37). With a copy of those registers in each group, the stored window matches shifted with the window, 200 of the
-cell bus's bits moved from the corridor into the south strip and half of its north band into the corridor, the
-flow's global route leaves 1,895 tracks (R41): 1,067 in the corridor, most of them in one column beside the
-head-state macro's north-east corner, 443 in the south below that corner, 120 in the north strip and 10 at the
-head-cache macros' edges. R40 was the first run under the flow's bound for repair on global-route parasitics, whose
-incremental reroute had not ended after 60 minutes, so the repair now waits for fewer than 100 overflowed tiles.
-Earlier floorplan probes (a taller north strip, bus stages near the edges, lower placement density, cell padding,
-routability mode, channel blockages) moved the overflow rather than removing it (R16, R24 to R26, R31, R33, R34).
+the batch above (R30) and 17,076 after it (R35, reproduced as R37). With a copy of the prefetcher's class registers
+in each group of rows, the stored write-window matches, and 200 and 48 of the cell bus's bits in the south and north
+strips, it left 1,895 (R41), most of them in the corridor's densest column and in the south strip beneath the
+head-state macro. Routability mode spreads the corridor's congested bins, and hard blockages over the south strip
+beneath the macros during global placement keep the spread cells from going there, whose nets crossed the macros
+(R42). With that, and the bus stage registers in three lanes of their columns rather than one line, the flow's
+global route leaves 423 tracks in 143 tiles, none over two tracks (R45): 73 in the north strip where the FIFOs'
+rows meet the head-cache capture data, 34 in the corridor, and the rest at the macros' pin edges. Placed mclk
+setup fell from -0.19 to -0.96 ns with routability mode. The repair on global-route parasitics is bounded at 300
+overflowed tiles and its reroutes at the stage's 15 overflow iterations, since without that limit the reroute did not
+end (R40, R43). Earlier floorplan probes (a taller north strip, bus stages near the edges, other placement densities,
+cell padding, channel blockages) moved the overflow rather than removing it (R16, R24 to R26, R31, R33, R34, R42).
 The last routed run is R19 (commit 29115ad, one router iteration), and `make signoff` has not been run on this
 floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
 clones the mclk gates of more than 16 registers, but mclk's latest register stays over its 3.5 ns insertion limit
-after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R41), after three structural tree reworks (R18,
+after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R45), after three structural tree reworks (R18,
 R27 to R30, R36).
 
 ## Targets and results
 
-Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 52a2162 with an
+Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 2cde891 with an
 empty HOME, which has this RTL, testbench, flow and floorplan. Layout figures name their run in `runs/`: R19 is
 `make signoff` on commit 29115ad (the row-enable RTL, with the bus in the corridor), to GDS and the whole sign-off
 run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through global route, R27 to R30 the reworked clock trees.
@@ -62,18 +63,18 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
 | bench run time, all runs | under 40 s | 17.3 s (signoff's rtl_simulation_s, twelve runs, with other work on the host; 44.0 s under a heavier load on the earlier host) | CI |
 | coverage, lines / branches | 90% / 90% | 98.8% / 98.5% | CI |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (the grant FIFO's write_blocked caught by test=directed_reset's first-command reads of RECOVERED_GRANTS; 27 of 30 / 17 of 20 in CI before it) | signoff check of commit bfcc00f |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (the grant FIFO's write_blocked, new in this score, caught by test=directed_reset's first-command reads of RECOVERED_GRANTS) | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.193 ns, TNS -5.2 ns (-1.474 ns on one path in R40's placement) | CI |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.145 / +2.146 ns | CI |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 94,300 (94,645 before the class copies and the window matches, 86,627 before the batch of commit bdace8d) | R41, R37 |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.956 ns, TNS -80.2 ns, with routability mode (-0.193 ns without it in R41): **missed** | CI, R45 |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.512 / +2.088 ns | CI, R45 |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 96,161 (94,300 in R41 before routability mode, 94,645 before the class copies and the window matches, 86,627 before the batch of commit bdace8d) | R45, R41, R37 |
 | die area | at most 5,662,000 um2 | 5,659,021 um2 (2,377.74 x 2,380.00 um, fixed) | flow settings |
 | utilization after placement | 46% at the start (the check allows 1.5 points on the fixed outline) | 47.0% at the start: 1.0 point over, from the RTL changes since freeze | CI |
-| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.36 / 3.86 ns (R41; 3.30 / 3.80 in R38, 3.83 / 4.33 in R39, 3.59 / 4.09 in R40): latest **missed** by 0.36 ns | R41 |
-| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.59 / 2.95 ns | R41 |
-| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.82 / 3.09 ns | R41 |
-| hold after the tree | none | +0.050 ns with 259 hold buffers | R41 |
-| global route overflow | none | 1,895 tracks (R41; 2,837 in R40, 5,282 with the class copies alone, R38; 17,076 in R35 and R37): **missed** | R41 |
+| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.55 / 4.05 ns (R45; 3.36 / 3.86 in R41, 3.30 / 3.80 in R38, 3.83 / 4.33 in R39): latest **missed** by 0.55 ns | R45 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.39 / 2.81 ns | R45 |
+| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.78 / 3.05 ns | R45 |
+| hold after the tree | none | +0.050 ns with 290 hold buffers | R45 |
+| global route overflow | none | 423 tracks in 143 tiles (R45; 1,895 in R41, 17,076 in R35 and R37): **missed** | R45 |
 | router markers after the first iteration | none | 412,371 with the bus in the corridor: **missed** | R19 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
@@ -89,18 +90,18 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
 coverage, mutants and the assertion build in CI), the enqueue rate, the dequeue rate over six to sixteen backlogged
 queues and with dequeues only, the resume after every restart and reset case within 16 mclk cycles, placed setup on
-every clock (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's insertion and hold after the
+lclk and xclk (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's insertion and hold after the
 tree (R30), and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
 (R17, R19).
-Open: routing, with 1,895 tracks of global-route overflow, most of them in the corridor and the south strip beside
-the head-state macro's north-east corner (review D10, R23 to R26, R29 to R41), and the sign-off items that follow
-from it (antennas, DRC, LVS, routed timing, electrical, routed clocks and port skew); mclk insertion (0.30 to 0.83
-ns over after the tree as the placement changes, R38 to R41, after three structural tree reworks, R18, R27 to R30,
-R36); the hand-off views and the top-level trial, which have run only on a global-route database; the dequeue rate
+Open: routing, with 423 tracks of global-route overflow, in the north strip and at the macros' pin edges (review
+D10, R23 to R26, R29 to R45), and the sign-off items that follow from it (antennas, DRC, LVS, routed timing,
+electrical, routed clocks and port skew); placed mclk setup (-0.956 ns against -0.60 ns with routability mode,
+R45); mclk insertion (0.30 to 0.83 ns over after the tree as the placement changes, R38 to R45, after three
+structural tree reworks, R18, R27 to R30, R36); the hand-off views and the top-level trial, which have run only on a global-route database; the dequeue rate
 with eight hot queues picked at random for every request (0.869, review D7), which no window size reaches in the
 cycle model; the single backlogged queue (review R1).
 
-Known weaknesses: placed WNS moves by up to 1.5 ns between placements of similar netlists (R21 to R28, R38 to R41); the main
+Known weaknesses: placed WNS moves by up to 1.5 ns between placements of similar netlists (R21 to R28, R38 to R41, R43 to R45); the main
 mutant score is 90% against its bar of 85%, and the survivors' reasons are in doc/verification.rst; the assertion build runs one
 seed with behavioural models of the kit cells, and the registered release match is checked against a same-cycle
 compare only there (`release_urgent_stale`); the resume after an mclk restart that follows an lrst_n has about 1.7
