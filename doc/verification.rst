@@ -1037,6 +1037,11 @@ clock's period. Together they take about 33 s of processor time and 18 s on four
 run is worth leaving out. The target fails when the build fails, when an assertion fires, or when a run does not end
 with BENCH PASS.
 
+The runs start with Verilator's default register values (``+verilator+rand+reset+1``, as in signoff's bench). With
+every register random at the start (``+verilator+rand+reset+2``), the free-pointer manager's ``ring_overflow``
+assertion fires at 7 ns, before the reset has acted. Whether the assertion should be held off until the first reset
+or a register lacks its reset was not traced, and it is listed as a weakness.
+
 ``make assertions-bad`` builds the same bench with a copy of ``qlm_stop_control.sv`` in which
 ``ack_only_when_stopped`` has its gate term inverted (``tests/cases/assertions/ack_only_when_stopped.sed``), from
 the good build's objects so that only the changed code is compiled again, and passes only if stop_restart then fails
