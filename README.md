@@ -103,7 +103,8 @@ cycle model; the single backlogged queue (review R1).
 
 Known weaknesses: placed WNS moves by up to 1.5 ns between placements of similar netlists (R21 to R28, R38 to R41, R43 to R45); the main
 mutant score is 90% against its bar of 85%, and the survivors' reasons are in doc/verification.rst; the assertion build runs one
-seed with behavioural models of the kit cells, and the registered release match is checked against a same-cycle
+seed with behavioural models of the kit cells, fires ring_overflow before the reset when every register starts
+random (not traced), and the registered release match is checked against a same-cycle
 compare only there (`release_urgent_stale`); the resume after an mclk restart that follows an lrst_n has about 1.7
 cycles of margin at the worst clock phase; the clock nets have no wide rule, since the global router restarts its
 overflow passes whenever it drops one (R28, R29), so routed clock slew rests on routing order alone; the gate clones
