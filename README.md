@@ -61,7 +61,7 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency, CI |
 | resume after a restart or reset | at most 16 mclk | 11 in stop_restart (the figure); every reset_mid case 14 or less, judged by the bench (17 before commit 53093aa) | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 17.3 s (signoff's rtl_simulation_s, twelve runs, with other work on the host; 44.0 s under a heavier load on the earlier host) | CI |
+| bench run time, all runs | under 40 s | 17.8 s (signoff's rtl_simulation_s, twelve runs, with a global-route run on the host; 44.0 s under a heavier load on the earlier host) | CI |
 | coverage, lines / branches | 90% / 90% | 98.8% / 98.5% | CI |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (the grant FIFO's write_blocked, new in this score, caught by test=directed_reset's first-command reads of RECOVERED_GRANTS) | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
@@ -120,7 +120,7 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, in about 17 minutes on a host with 15 cores, run R40 and two other jobs beside it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check and its bad inputs, `signoff run --early` on the placed database, and the SVA assertion build of the bench with its broken copy |
+| `make ci` | the test command (CI runs it through `.ci/run`, in about 20 minutes on a host with 15 cores with the global route of R45 beside it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check and its bad inputs, `signoff run --early` on the placed database, and the SVA assertion build of the bench with its broken copy |
 | `make bench` | the testbench runs on the RTL, through `signoff` |
 | `make assertions`, `make assertions-bad` | the bench built with Verilator `--assert`, every run; and a copy with one assertion's rule broken, which must fail |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and stitching, under `build/flow/` |
