@@ -161,3 +161,15 @@ second, where the enqueue and return FIFOs' rows and read pointers meet ``pp_enq
 registers' data. The rest are single tiles at the south macros' top edges and the free-pointer cache's top edge,
 where the read data pins are reached through the edge tile that the macro covers by 0.8 um (33 tiles have no
 capacity at all), and at the tail-state macro's north-west corner.
+
+Before repair, setup with global-route parasitics is -3.28 ns (TNS -1,788 ns) and hold -0.21 ns. The repair started
+at 143 tiles: repair_design found 587 slew and 78 capacitance violations, resized 509 cells and added 175 buffers,
+and its reroute, now held to 15 overflow iterations, ended with the overflow left (``GRT-0115``) a few minutes later.
+The setup repair then began on 2,524 failing endpoints (``-3.280 / -1044.0 / -1717.8`` in its first line) and
+had printed no further pass after 40 minutes, when the run was stopped at the end of the working session. No
+database after repair exists, so the timing after repair on global-route parasitics is not known.
+
+Not done: a fix for the north strip's overflow, detailed routing (overflow is not zero), and the repair on
+global-route parasitics to its end. The short routes of the probes run at other thread counts than the flow, and
+their figures differ from the full route's by up to a factor of two (R44: 618 short, 560 full; R43: 846 short, 393
+full), so a probe decides only between large differences.
