@@ -165,11 +165,22 @@ capacity at all), and at the tail-state macro's north-west corner.
 Before repair, setup with global-route parasitics is -3.28 ns (TNS -1,788 ns) and hold -0.21 ns. The repair started
 at 143 tiles: repair_design found 587 slew and 78 capacitance violations, resized 509 cells and added 175 buffers,
 and its reroute, now held to 15 overflow iterations, ended with the overflow left (``GRT-0115``) a few minutes later.
-The setup repair then began on 2,524 failing endpoints (``-3.280 / -1044.0 / -1717.8`` in its first line) and
-had printed no further pass after 40 minutes, when the run was stopped at the end of the working session. No
-database after repair exists, so the timing after repair on global-route parasitics is not known.
+The setup repair then took 2,524 failing endpoints from -3.280 ns to -1.082 ns in its own estimate (152 buffers
+removed, 1,963 cells sized up, 371 buffers added), and hold repair added 12 buffers but left -0.176 ns (TNS -2.38 ns,
+``RSZ-0064``) within its buffer and displacement limits. After the last reroute the stage reports:
 
-Not done: a fix for the north strip's overflow, detailed routing (overflow is not zero), and the repair on
-global-route parasitics to its end. The short routes of the probes run at other thread counts than the flow, and
-their figures differ from the full route's by up to a factor of two (R44: 618 short, 560 full; R43: 846 short, 393
+.. code-block:: text
+
+   global route: overflow after the repair's reroute not reported
+   global route: after repair
+   worst slack max -1.272
+   worst slack min -0.176
+   tns max -96.276
+   [INFO ANT-0002] Found 2440 net violations.
+
+The stage took 46 minutes, and the setup repair printed nothing for at least 22 of them before its first pass line. The incremental reroutes write no congestion report, so the overflow after the repair is not
+known; the route's 423 tracks are the figure before it.
+
+Not done: a fix for the north strip's overflow, and detailed routing (overflow is not zero). The short routes of
+the probes run at other thread counts than the flow, and their figures differ from the full route's by up to a factor of two (R44: 618 short, 560 full; R43: 846 short, 393
 full), so a probe decides only between large differences.

@@ -455,10 +455,11 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - `R42 to R45 south strip kept free of logic, routability mode and the bus registers' lanes <42-south-strip-keepout.rst>`_
    * - R45
      - R44 with the bus registers in three lanes (commit f243608, CI's placement), global route
-     - -0.956 / -80.2 placed; -2.21 / -551 after the tree; -3.28 / -1,788 at global route
+     - -0.956 / -80.2 placed; -2.21 / -551 after the tree; -3.28 / -1,788 at global route, -1.27 / -96 after its
+       repair
      - +0.512 placed
      - +2.088 placed
-     - +0.050 after the tree (290 hold buffers); -0.21 at global route
+     - +0.050 after the tree (290 hold buffers); -0.21 at global route, -0.18 after its repair
      - 423
      - not routed
      - 96,161

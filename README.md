@@ -33,7 +33,8 @@ beneath the macros during global placement keep the spread cells from going ther
 (R42). With that, and the bus stage registers in three lanes of their columns rather than one line, the flow's
 global route leaves 423 tracks in 143 tiles, none over two tracks (R45): 73 in the north strip where the FIFOs'
 rows meet the head-cache capture data, 34 in the corridor, and the rest at the macros' pin edges. Placed mclk
-setup fell from -0.19 to -0.96 ns with routability mode. The repair on global-route parasitics is bounded at 300
+setup fell from -0.19 to -0.96 ns with routability mode, and with global-route parasitics it is -3.28 ns before the
+repair on them and -1.27 ns (TNS -96 ns, hold -0.18 ns) after it (R45). The repair on global-route parasitics is bounded at 300
 overflowed tiles and its reroutes at the stage's 15 overflow iterations, since without that limit the reroute did not
 end (R40, R43). Earlier floorplan probes (a taller north strip, bus stages near the edges, other placement densities,
 cell padding, channel blockages) moved the overflow rather than removing it (R16, R24 to R26, R31, R33, R34, R42).
