@@ -55,6 +55,8 @@ set capture_row_gap 2.0
 set capture_strip 24.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
+# met4 track inside each side edge of a rotated SRAM, which the router reaches with a via in the pin
+set rotated_pin_track_depth 0.08
 set channel_mouth_depth 30.0
 set qdr_gap_min 200.0
 

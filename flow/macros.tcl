@@ -12,6 +12,7 @@ proc macros_named {pattern} {
 
 proc place_sram {inst x y orient} {
   global dbu
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -60,6 +61,29 @@ set north_bottom [expr {$north_top - $height}]
 foreach inst $head_cache orient {MXR90 R90 MXR90 R90} index {0 1 2 3} {
   set x [snap_down [expr {$core_x1 + $edge_gap + $index * ($width + $channel)}] $site_width]
   place_sram $inst $x $north_bottom $orient
+}
+
+# Rotated, the SRAM's met4 data pins on its side edges lie across met4's preferred direction, and its met3
+# address pins on the top and bottom edges across met3's. The router then runs stubs along the edge beside the
+# macro's obstructions (R47). It reaches a side pin cleanly with a via3 in the pin on a met4 track 0.08 um
+# inside the edge, with the pin centres on met3 tracks. The macro is 452.76 met4 pitches wide, so its east
+# edge goes on the track grid and one track is added inside its west edge.
+set tech [ord::get_db_tech]
+lassign [[$block findTrackGrid [$tech findLayer met4]] getGridPatternX 0] met4_origin met4_count met4_pitch
+lassign [[$block findTrackGrid [$tech findLayer met3]] getGridPatternY 0] met3_origin met3_count met3_pitch
+set depth [expr {round($rotated_pin_track_depth * $dbu)}]
+foreach inst $head_cache {
+  set box [$inst getBBox]
+  set past_track [expr {([$box xMax] - $depth - $met4_origin) % $met4_pitch}]
+  set pin_box [[$inst findITerm {dout1[0]}] getBBox]
+  set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set off_track [expr {($pin_centre - $met3_origin) % $met3_pitch}]
+  if {$off_track > $met3_pitch / 2} {
+    set off_track [expr {$off_track - $met3_pitch}]
+  }
+  place_sram $inst [expr {([$box xMin] - $past_track) / double($dbu)}] [expr {([$box yMin] - $off_track) / double($dbu)}] \
+    [$inst getOrient]
+  [$block findTrackGrid [$tech findLayer met4]] addGridPatternX [expr {[[$inst getBBox] xMin] + $depth}] 1 $met4_pitch
 }
 
 # south row: tail and head state west of the QDR datapath gap, free-pointer cache east of it
