@@ -485,3 +485,14 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 894 router markers (215,760 after the first pass)
      - 96,161
      - `R47 detailed routing of R45's global-route database <47-detailed-route.rst>`_
+   * - R48
+     - one-macro cuts of R45's global-route database, detailed routing at 3 threads, eight probes
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 423 (R45)
+     - 115 markers in the cut of ``g_bank[1].u_high`` (83 at its side edges); 45 with the pin-access rule (15 at its
+       edges)
+     - 129 in the cut
+     - `R48 pin access at the rotated head-cache SRAMs <48-rotated-sram-pin-access.rst>`_
