@@ -44,6 +44,7 @@ set site_width 0.46
 set macro_halo 10.0
 set row_min_width 20.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
 set north_strip 140.0
 set south_strip 180.0
 set sram_channel 60.0

@@ -49,12 +49,66 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, u
 source flow/macros.tcl
 
 # rows around the macros, and well taps
-tapcell -distance 14 -tapcell_master $tap_cell \
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 source flow/pins.tcl
 source flow/scan_swap.tcl
 source flow/channels.tcl
+
+# tapcell leaves some row ends beside a macro more than a tap distance from the row's last tap
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [$tap_master getWidth]
+set tap_reach [expr {round($tap_distance * $dbu)}]
+set taps_at {}
+set fixed_at {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    dict lappend taps_at [$box yMin] [$box xMin]
+  } else {
+    dict lappend fixed_at [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set end_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [$box yMin]
+  set inside {}
+  if {[dict exists $taps_at $row_y]} {
+    foreach x [dict get $taps_at $row_y] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        lappend inside $x
+      }
+    }
+  }
+  set inside [lsort -integer $inside]
+  set wanted {}
+  if {![llength $inside] || [lindex $inside 0] - [$box xMin] > $tap_reach} {
+    lappend wanted [$box xMin]
+  }
+  if {![llength $inside] || [$box xMax] - [lindex $inside end] - $tap_width > $tap_reach} {
+    lappend wanted [expr {[$box xMax] - $tap_width}]
+  }
+  foreach x [lsort -unique -integer $wanted] {
+    set taken 0
+    if {[dict exists $fixed_at $row_y]} {
+      foreach span [dict get $fixed_at $row_y] {
+        if {[lindex $span 0] < $x + $tap_width && [lindex $span 1] > $x} {
+          set taken 1
+        }
+      }
+    }
+    if {$taken} continue
+    set tap [odb::dbInst_create $block $tap_master TAP_ROW_END_$end_taps]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x $row_y
+    $tap setPlacementStatus FIRM
+    incr end_taps
+  }
+}
+puts "floorplan: $end_taps taps added at row ends"
 source flow/pdn.tcl
 
 check_macros
