@@ -614,11 +614,11 @@ met5 is left to the chip grid.
      - 145 um
      - the lclk sides of the FIFOs, the pp\_, scan and test pins
    * - north macro row
-     - 683.1 um (y = 1,546.4 to 2,229.5 um)
+     - 683.1 um (y = 1,546.47 to 2,229.57 um)
      - the four head-cache macros, turned so that their long side is vertical, in pairs whose read ports face a
        shared channel
    * - corridor
-     - 938.4 um (y = 608.0 to 1,546.4 um)
+     - 938.5 um (y = 608.0 to 1,546.47 um)
      - the pending cache, the bookkeeping rows, the engines, the prefetcher, the free-pointer manager, the
        configuration decoder, and the cell bus with its two stages
    * - south macro row
@@ -649,6 +649,14 @@ into its emptier ends. The capture registers of the south macros are set beside 
 way, and held there through it. Scan chains run in horizontal bands, but across each macro row they turn into
 vertical columns, so that no chain link steps over a macro. Macro tops stand 0.8 um above a multiple of 6.9 um, since
 tops at other offsets (2.5 and 3.6 um) leave global-route overflow at the macros' pins.
+
+Turned, a head-cache macro has its met4 data pins across met4's preferred direction, and the router reaches
+them cleanly only with a via3 in the pin on a met4 track 0.08 um inside the side edge, with the pin centre on a
+met3 track (run R48). Each head-cache macro is therefore moved by less than one met4 pitch west and less than half
+a met3 pitch north or south from its row position, so that its east edge lies 0.08 um past a met4 track. Its width
+is 452.76 met4 pitches, so one met4 track is added 0.08 um inside its west edge. The north row then stands at
+x = 72.52, 677.88, 1,282.32 and 1,887.68 um and y = 1,546.47 um. Because these edges are off the site grid, a
+row end beside a macro can lie over 14 um from its last tap, and a tap is added at every such end.
 
 The cell bus's 529 signals run straight from the west pins to the east pins, one met3 track each, shared over the
 three channels that cross the die from west to east. The low 200 data bits run through the south strip (pins on
