@@ -56,7 +56,8 @@ source flow/pins.tcl
 source flow/scan_swap.tcl
 source flow/channels.tcl
 
-# tapcell leaves some row ends beside a macro more than a tap distance from the row's last tap
+# tapcell leaves some row ends beside a macro more than a tap distance from the row's last tap; a capture row
+# holds only its register and tap, and a blockage covers the rest of it
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_width [$tap_master getWidth]
 set tap_reach [expr {round($tap_distance * $dbu)}]
@@ -73,6 +74,7 @@ foreach inst [$block getInsts] {
 }
 set end_taps 0
 foreach row [$block getRows] {
+  if {[string match CAPTURE_* [$row getName]]} continue
   set box [$row getBBox]
   set row_y [$box yMin]
   set inside {}
