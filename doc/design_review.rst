@@ -211,9 +211,12 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
        The south macros' top edges on a route tile line and a north band of 24 bits gave 859 (R46). The detailed
        router on R45's global route came down from 215,760 markers to 894 (R47). Its met1 markers in the
        corridor and the QDR gap keep falling with each pass, but about 340 met4 markers at the pins of the rotated
-       head-cache macros, whose met4 pins lie across met4's preferred direction, do not. Routing stays on the
-       pending list.
-     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R47
+       head-cache macros, whose met4 pins lie across met4's preferred direction, do not. They come from stubs that
+       the router runs from half-track access points beside the macros' obstructions. With a met4 track 0.08 um
+       inside each side edge and the pin centres on met3 tracks it puts a via3 in the pin instead, which clears the
+       read-port edges and leaves 11 to 15 markers on each write-port edge in one-macro probes (R48), and the
+       floorplan places the north row that way. Routing stays on the pending list.
+     - runs R12, R13, R16, R17, R19, R20, R22, R23 to R26, R29 to R48
    * - D11
      - Five clock gates in each of the 256 bookkeeping rows made 1,431 gated clocks in the RTL. Verilator evaluates
        every one at each time step, so the bench runs took 42 to 76 s against 40, and the tree builder balanced

@@ -42,7 +42,11 @@ Placing the south macros' top edges on a route tile line and halving the north b
 took it to 859 (R46), so R45's floorplan stays. Detailed routing of R45's global-route database (R47, uncapped at 12
 threads) came down from 215,760 router markers after its first pass to 894 after iteration 15, and was stopped there, before it
 wrote a routed database. About 340 of what is left are met4 markers at the pins of the rotated head-cache macros,
-which no pass removes. The last routed database is R19's (commit 29115ad, one router iteration), and `make signoff`
+which no pass removes. Routing probes on one macro at a time traced them to stubs that the router runs from
+half-track access points along the macro edge, beside the macro's obstructions, and found that a met4 track
+0.08 um inside the edge, with the pin centres on met3 tracks, lets it place a via3 in the pin instead (R48). The
+floorplan now places the north row that way. On the probe, the read-port edges are clean and the write-port edges
+keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. The last routed database is R19's (commit 29115ad, one router iteration), and `make signoff`
 has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
 clones the mclk gates of more than 16 registers, but mclk's latest register stays over its 3.5 ns insertion limit
 after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R45), after three structural tree reworks (R18,
