@@ -68,7 +68,8 @@ both fail). The macro is 452.76 met4 pitches wide, so only one of its two side e
 grid at that depth. The other edge gets one added track. Blockages do not help, because the router keeps its
 access points and shorts the blockages instead.
 
-The write-port edge keeps 11 to 15 markers a macro. On that edge the pins are 2.04 um apart (``din0`` between the
+The write-port edge keeps 11 to 15 markers a macro. Allowing vias in pins on met3 and met4
+(``detailed_route -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4``) gave the same 45 markers, 15 on that edge. On that edge the pins are 2.04 um apart (``din0`` between the
 unused ``dout0`` pins), and for about a third of them the router still places the via on the next met3 track and
 reaches the pin with a 0.68 um stub, marked ``NS Metal``.
 
