@@ -496,3 +496,14 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
        edges)
      - 129 in the cut
      - `R48 pin access at the rotated head-cache SRAMs <48-rotated-sram-pin-access.rst>`_
+   * - R49
+     - detailed routing of R45's global-route database capped at iteration 12 (12 threads), then the ECO round
+       with one router iteration, which stopped at DRT-0352 after diode repair
+     - -1.826 / -724 routed and extracted, worst over slow and fast, before the ECO repair
+     - see record
+     - see record
+     - -0.269 routed, before the ECO repair
+     - 423 (R45)
+     - 1,359 router markers (818 corridor, 346 at the head-cache edges, 183 south strip)
+     - 96,161 (458 added by the ECO repair)
+     - `R49 capped detailed route of R45's database, and the ECO round on it <49-capped-route-and-eco.rst>`_
