@@ -46,7 +46,7 @@ which no pass removes. Routing probes on one macro at a time traced them to stub
 half-track access points along the macro edge, beside the macro's obstructions, and found that a met4 track
 0.08 um inside the edge, with the pin centres on met3 tracks, lets it place a via3 in the pin instead (R48). The
 floorplan now places the north row that way. On the probe, the read-port edges are clean and the write-port edges
-keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. The last routed database is R19's (commit 29115ad, one router iteration), and `make signoff`
+keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. R45's floorplan was routed to iteration 12 (1,359 markers, 818 of them in the corridor, 346 at the head-cache edges), with routed setup -1.83 ns before the ECO round, and that round stopped at DRT-0352 after its diode repair, so it wrote no final database (R49). The last routed database is R19's (commit 29115ad, one router iteration), and `make signoff`
 has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
 clones the mclk gates of more than 16 registers, but mclk's latest register stays over its 3.5 ns insertion limit
 after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R45), after three structural tree reworks (R18,
@@ -84,7 +84,8 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.78 / 3.05 ns | R45 |
 | hold after the tree | none | +0.050 ns with 290 hold buffers | R45 |
 | global route overflow | none | 423 tracks in 143 tiles (R45; 1,895 in R41, 17,076 in R35 and R37): **missed** | R45 |
-| router markers | none | 894 (215,760 after the first pass; 412,371 after R19's one iteration with the bus in the corridor): **missed** | R47, R19 |
+| router markers | none | 1,359 after iteration 12, routed database written (894 after iteration 15 in R47, which wrote none; 412,371 after R19's one iteration with the bus in the corridor): **missed** | R49, R47, R19 |
+| setup / hold routed and extracted, before the ECO round (slow and fast) | 0 ns | -1.826 ns, TNS -724 ns / -0.269 ns; the ECO round then stopped at DRT-0352: **missed** | R49 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
 | equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
