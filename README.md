@@ -46,8 +46,7 @@ which no pass removes. Routing probes on one macro at a time traced them to stub
 half-track access points along the macro edge, beside the macro's obstructions, and found that a met4 track
 0.08 um inside the edge, with the pin centres on met3 tracks, lets it place a via3 in the pin instead (R48). The
 floorplan now places the north row that way. On the probe, the read-port edges are clean and the write-port edges
-keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. R45's floorplan was routed to iteration 12 (1,359 markers, 818 of them in the corridor, 346 at the head-cache edges), with routed setup -1.83 ns before the ECO round, and that round stopped at DRT-0352 after its diode repair, so it wrote no final database (R49). The last routed database is R19's (commit 29115ad, one router iteration), and `make signoff`
-has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
+keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. R45's floorplan was routed to iteration 12 (1,359 markers, 818 of them in the corridor, 346 at the head-cache edges), with routed setup -1.83 ns before the ECO round, and that round stopped at DRT-0352 after its diode repair, so it wrote no final database (R49). The only complete `make signoff` is R19's (commit 29115ad, one router iteration), and it has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
 clones the mclk gates of more than 16 registers, but mclk's latest register stays over its 3.5 ns insertion limit
 after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R45), after three structural tree reworks (R18,
 R27 to R30, R36).
@@ -74,8 +73,8 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | coverage, lines / branches | 90% / 90% | 98.8% / 98.5% | CI |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (the grant FIFO's write_blocked, new in this score, caught by test=directed_reset's first-command reads of RECOVERED_GRANTS) | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.956 ns, TNS -80.2 ns, with routability mode (-0.193 ns without it in R41): **missed** | CI, R45 |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.512 / +2.088 ns | CI, R45 |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.894 ns, TNS -12.7 ns, with R48's north row (-0.956 ns in R45; -0.193 ns without routability mode in R41): **missed** | CI of commit e6f1f3e, R45 |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | -0.156 / +2.098 ns (+0.512 / +2.088 in R45) | CI of commit e6f1f3e |
 | placed cells | about 35,000 (estimate), 70,000 planned in the limits | 96,161 (94,300 in R41 before routability mode, 94,645 before the class copies and the window matches, 86,627 before the batch of commit bdace8d) | R45, R41, R37 |
 | die area | at most 5,662,000 um2 | 5,659,021 um2 (2,377.74 x 2,380.00 um, fixed) | flow settings |
 | utilization after placement | 46% at the start (the check allows 1.5 points on the fixed outline) | 47.0% at the start: 1.0 point over, from the RTL changes since freeze | CI |
