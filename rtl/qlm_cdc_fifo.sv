@@ -3,7 +3,9 @@ module qlm_cdc_fifo #(
   parameter int DEPTH = 8,
   parameter bit RECOVER = 1'b0,
   parameter bit READ_REGISTER = 1'b0,
-  parameter int WRITE_POINTER_STAGES = 3
+  parameter int WRITE_POINTER_STAGES = 3,
+  parameter int TOTAL_WIDTH = 8,
+  parameter int TOTAL_LAG = 7
 ) (
   input  logic                     write_clock,
   input  logic                     write_reset_n,
@@ -19,6 +21,7 @@ module qlm_cdc_fifo #(
   output logic                     recover_valid,
   output logic [WIDTH-1:0]         recover_data,
   input  logic                     recover_ready,
+  output logic [TOTAL_WIDTH-1:0]   write_total,
 
   input  logic                     read_clock,
   input  logic                     read_reset_n,
@@ -29,7 +32,9 @@ module qlm_cdc_fifo #(
   output logic                     read_flush_active,
   output logic                     read_reset_flush,
   output logic                     read_discard_valid,
-  output logic [$clog2(DEPTH):0]   read_discard_count
+  output logic [$clog2(DEPTH):0]   read_discard_count,
+  output logic [TOTAL_WIDTH-1:0]   read_total,
+  output logic [$clog2(DEPTH):0]   read_waiting
 );
 
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
@@ -155,6 +160,34 @@ module qlm_cdc_fifo #(
       read_pointer_held <= read_pointer_synced;
     end
   end
+
+  // write side: pushes of this epoch, as counted TOTAL_LAG cycles ago
+
+  logic [TOTAL_WIDTH-1:0] push_total;
+  logic [TOTAL_LAG-1:0]   push_history;
+  logic [TOTAL_WIDTH-1:0] push_recent;
+
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      push_total <= '0;
+      push_history <= '0;
+    end else if (write_flush_start) begin
+      push_total <= '0;
+      push_history <= '0;
+    end else begin
+      push_total <= push_total + TOTAL_WIDTH'(push);
+      push_history <= {push_history[TOTAL_LAG-2:0], push};
+    end
+  end
+
+  always_comb begin
+    push_recent = '0;
+    for (int cycle = 0; cycle < TOTAL_LAG; cycle++) begin
+      push_recent += TOTAL_WIDTH'(push_history[cycle]);
+    end
+  end
+
+  assign write_total = push_total - push_recent;
 
   // write side: storage rows
 
@@ -369,6 +402,20 @@ module qlm_cdc_fifo #(
       write_pointer_held <= write_pointer_synced;
     end
   end
+
+  // read side: entries taken in this epoch, and entries seen but not taken
+
+  always_ff @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_total <= '0;
+    end else if (read_flush_start) begin
+      read_total <= '0;
+    end else begin
+      read_total <= read_total + TOTAL_WIDTH'(take);
+    end
+  end
+
+  assign read_waiting = read_blocked ? '0 : write_pointer_synced - read_pointer;
 
   // read side: output register
 

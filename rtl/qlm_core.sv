@@ -11,9 +11,13 @@ module qlm_core
   input  logic        enqueue_valid,
   input  logic [95:0] enqueue_data,
   output logic        enqueue_pop,
+  input  logic [7:0]  command_total,
+  input  logic [4:0]  command_waiting,
+  input  logic        command_flush,
 
   input  logic        request_valid,
   input  logic [7:0]  request_queue,
+  input  logic [7:0]  request_tag,
   output logic        request_pop,
   input  logic        request_flush,
 
@@ -148,6 +152,8 @@ module qlm_core
   logic              status_remove;
   logic [1:0]        status;
 
+  logic              config_command;
+
   // frees by source
   logic              free_dequeue_valid;
   logic [19:0]       free_dequeue_pointer;
@@ -198,6 +204,7 @@ module qlm_core
     .free_release_pointer (free_release_pointer),
     .config_valid         (config_valid),
     .config_data          (config_data),
+    .config_command       (config_command),
     .config_ready         (config_ready),
     .invalid_command      (invalid_command),
     .rejected_append      (rejected_append)
@@ -370,8 +377,14 @@ module qlm_core
     .free_stall            (free_stall),
     .request_valid         (request_valid),
     .request_queue         (request_queue),
+    .request_tag           (request_tag),
     .request_pop           (request_pop),
     .request_flush         (request_flush),
+    .command_total         (command_total),
+    .command_waiting       (command_waiting),
+    .command_pop           (enqueue_pop),
+    .command_flush         (command_flush),
+    .config_command        (config_command),
     .return_push           (return_push),
     .return_data           (return_data),
     .return_space          (return_space),

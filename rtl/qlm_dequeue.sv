@@ -8,8 +8,15 @@ module qlm_dequeue
 
   input  logic        request_valid,
   input  logic [7:0]  request_queue,
+  input  logic [7:0]  request_tag,
   output logic        request_pop,
   input  logic        request_flush,
+
+  input  logic [7:0]  command_total,
+  input  logic [4:0]  command_waiting,
+  input  logic        command_pop,
+  input  logic        command_flush,
+  input  logic        config_command,
 
   output logic        return_push,
   output logic [83:0] return_data,
@@ -74,6 +81,9 @@ module qlm_dequeue
   logic [WINDOW-1:0] entry_tried;
   logic [WINDOW-1:0] entry_reading;
   logic [WINDOW-1:0] entry_picked;
+  logic [WINDOW-1:0] entry_ordered;
+  logic [WINDOW-1:0] entry_clamp;
+  logic [4:0]        entry_need [WINDOW];
   logic [7:0]        entry_queue [WINDOW];
   logic [3:0]        entry_sequence [WINDOW];
   logic [3:0]        request_sequence;
@@ -101,6 +111,12 @@ module qlm_dequeue
   logic [WINDOW:0]   next_tried;
   logic [WINDOW:0]   next_reading;
   logic [WINDOW:0]   next_picked;
+  logic [WINDOW:0]   next_ordered;
+  logic [4:0]        next_need [WINDOW+1];
+  logic [4:0]        need_now [WINDOW];
+  logic [7:0]        request_behind;
+  logic [4:0]        request_need;
+  logic [4:0]        inserted_need;
   logic [7:0]        next_queue [WINDOW+1];
   logic [3:0]        next_sequence [WINDOW+1];
   logic [WINDOW-1:0] shift;
@@ -126,6 +142,12 @@ module qlm_dequeue
   logic              block;
   logic              done;
   logic              config_take;
+  logic              config_discard;
+  logic [2:0]        config_outstanding;
+  logic [2:0]        config_outstanding_next;
+  logic [2:0]        config_stale;
+  logic              command_flush_seen;
+  logic              command_flush_start;
 
   logic              d1_valid;
   logic              d1_pop;
@@ -191,14 +213,23 @@ module qlm_dequeue
   assign sequence_distance = request_sequence - oldest_sequence;
   assign admit = !(|entry_waiting) || sequence_distance < 4'd8;
 
+  // Commands that the enqueue fifo took at least eight lclk cycles before a request and that
+  // the enqueue engine has not yet taken. A distance above the fifo's depth means the engine is
+  // past the tag. A request can reach the window a cycle before such a command, after a clock
+  // restart, so the count is held to the commands in sight one cycle after the request arrives.
+  assign request_behind = request_tag - command_total;
+  assign request_need = (command_flush || request_behind > 8'd16) ? 5'd0 : request_behind[4:0];
+  assign inserted_need = request_need - 5'(command_pop && request_need != 5'd0);
+
   // DS: the oldest entry that is first for its queue, not counting those now in DR and D0,
   // and not waiting for its queue to change. A fetch return releases its waiting entry in
   // the same cycle, because the pop two cycles later sees the element.
   assign request_pop = request_valid && (!entry_valid[WINDOW-1] || |entry_leaving) && admit
                        && !core_hold && !request_flush;
-  assign eligible = entry_waiting & ~(entry_blocked & ~return_hit) & ~entry_staged & ~older_waiting;
+  assign eligible = entry_waiting & ~(entry_blocked & ~return_hit) & ~entry_staged & ~older_waiting
+                    & (entry_ordered | entry_discard);
   assign pick_found = lowest_index(eligible);
-  assign pick_incoming = !pick_found[3] && request_pop && !incoming_behind;
+  assign pick_incoming = !pick_found[3] && request_pop && !incoming_behind && request_need == 5'd0;
 
   // DR reads the pick's row, which D0 takes with the writes landed since
   always_ff @(posedge clock or negedge reset_n) begin
@@ -235,13 +266,14 @@ module qlm_dequeue
   assign space = return_space > 4'(in_flight);
   assign cached = pop_count != 3'd0;
   assign empty = !cached && !pop_fetching && pop_low == 7'd0 && !pop_high_nonzero;
-  assign ready = d0_valid && !d0_older && (d0_discard || space);
+  assign ready = d0_valid && !d0_older && (d0_discard || space) && !config_take;
   assign pop = ready && cached && !free_stall;
   assign empty_return = ready && empty;
   assign block = d0_valid && !d0_older && !cached && !empty;
   assign done = pop || empty_return;
-  assign config_take = config_response_valid && !done && !(d1_valid && d1_config)
-                       && !(d2_valid && d2_config) && (request_flush || space);
+  // A waiting configuration response goes ahead of D0, which tries its request again later.
+  assign config_take = config_response_valid && !(d1_valid && d1_config) && !(d2_valid && d2_config)
+                       && (request_flush || space);
 
   assign pop_queue = d0_queue;
   assign pop_select = d0_select;
@@ -271,6 +303,10 @@ module qlm_dequeue
                           && !event_hit[entry] && !(entry == 1 && entry_leaving[0]);
       next_reading[entry] = pick_found[3] && pick_found[2:0] == 3'(entry);
       next_picked[entry] = entry_reading[entry];
+      need_now[entry] = entry_clamp[entry] && command_waiting < entry_need[entry] ? command_waiting
+                        : entry_need[entry];
+      next_need[entry] = command_flush ? 5'd0 : need_now[entry] - 5'(command_pop && need_now[entry] != 5'd0);
+      next_ordered[entry] = next_need[entry] == 5'd0;
       next_queue[entry] = entry_queue[entry];
       next_sequence[entry] = entry_sequence[entry];
     end
@@ -281,6 +317,8 @@ module qlm_dequeue
     next_tried[WINDOW] = 1'b0;
     next_reading[WINDOW] = 1'b0;
     next_picked[WINDOW] = 1'b0;
+    next_ordered[WINDOW] = 1'b0;
+    next_need[WINDOW] = '0;
     next_queue[WINDOW] = '0;
     next_sequence[WINDOW] = '0;
     for (int entry = 0; entry < WINDOW; entry++) begin
@@ -309,6 +347,8 @@ module qlm_dequeue
       entry_tried <= '0;
       entry_reading <= '0;
       entry_picked <= '0;
+      entry_ordered <= '0;
+      entry_clamp <= '0;
     end else begin
       for (int entry = 0; entry < WINDOW; entry++) begin
         if (insert[entry]) begin
@@ -319,6 +359,8 @@ module qlm_dequeue
           entry_tried[entry] <= 1'b0;
           entry_reading[entry] <= pick_incoming;
           entry_picked[entry] <= 1'b0;
+          entry_ordered[entry] <= inserted_need == 5'd0;
+          entry_clamp[entry] <= inserted_need != 5'd0;
         end else if (shift[entry]) begin
           entry_valid[entry] <= next_valid[entry+1];
           entry_leaving[entry] <= next_leaving[entry+1];
@@ -327,6 +369,8 @@ module qlm_dequeue
           entry_tried[entry] <= next_tried[entry+1];
           entry_reading[entry] <= next_reading[entry+1];
           entry_picked[entry] <= next_picked[entry+1];
+          entry_ordered[entry] <= next_ordered[entry+1];
+          entry_clamp[entry] <= 1'b0;
         end else begin
           entry_valid[entry] <= next_valid[entry];
           entry_leaving[entry] <= next_leaving[entry];
@@ -335,6 +379,8 @@ module qlm_dequeue
           entry_tried[entry] <= next_tried[entry];
           entry_reading[entry] <= next_reading[entry];
           entry_picked[entry] <= next_picked[entry];
+          entry_ordered[entry] <= next_ordered[entry];
+          entry_clamp[entry] <= 1'b0;
         end
       end
     end
@@ -345,8 +391,12 @@ module qlm_dequeue
       entry_queue[entry] <= queue_after[entry];
       if (insert[entry]) begin
         entry_sequence[entry] <= request_sequence;
+        entry_need[entry] <= inserted_need;
       end else if (shift[entry]) begin
         entry_sequence[entry] <= next_sequence[entry+1];
+        entry_need[entry] <= next_need[entry+1];
+      end else begin
+        entry_need[entry] <= next_need[entry];
       end
     end
   end
@@ -356,6 +406,28 @@ module qlm_dequeue
       request_sequence <= '0;
     end else begin
       request_sequence <= request_sequence + 4'(request_pop);
+    end
+  end
+
+  // Responses of the configuration commands that the enqueue engine took before a flush of the
+  // enqueue fifo belong to the packet processor's last epoch and are discarded.
+  assign config_outstanding_next = config_outstanding + 3'(config_command) - 3'(config_take);
+  assign command_flush_start = command_flush && !command_flush_seen;
+  assign config_discard = request_flush || command_flush_start || config_stale != 3'd0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      config_outstanding <= '0;
+      config_stale <= '0;
+      command_flush_seen <= 1'b0;
+    end else begin
+      config_outstanding <= config_outstanding_next;
+      command_flush_seen <= command_flush;
+      if (command_flush_start) begin
+        config_stale <= config_outstanding_next;
+      end else if (config_take && config_stale != 3'd0) begin
+        config_stale <= config_stale - 3'd1;
+      end
     end
   end
 
@@ -375,8 +447,8 @@ module qlm_dequeue
     end else begin
       d1_valid <= done || config_take;
       d1_pop <= pop;
-      d1_config <= !done && config_take;
-      d1_discard <= done ? d0_discard : request_flush;
+      d1_config <= config_take;
+      d1_discard <= done ? d0_discard : config_discard;
       // freed once its successor is cached, also when that arrives in the cycle of the pop
       d1_free <= pop && (pop_count >= 3'd2 || pop_arrival);
       d2_valid <= d1_valid;
@@ -434,6 +506,10 @@ module qlm_dequeue
     dr_valid == |entry_reading);
   config_response_missing : assert property (@(posedge clock) disable iff (!reset_n)
     config_response_pop |-> config_response_valid);
+  decided_out_of_order : assert property (@(posedge clock) disable iff (!reset_n)
+    (entry_picked & ~entry_ordered & ~entry_discard) == '0);
+  config_count_underflow : assert property (@(posedge clock) disable iff (!reset_n)
+    config_take |-> config_outstanding != 3'd0 || config_command);
 `endif
 
 endmodule

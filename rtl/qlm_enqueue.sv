@@ -48,6 +48,7 @@ module qlm_enqueue
   output logic         config_valid,
   output logic [95:0]  config_data,
   input  logic         config_ready,
+  output logic         config_command,
 
   output logic         invalid_command,
   output logic         rejected_append
@@ -309,6 +310,7 @@ module qlm_enqueue
   assign free_release_pointer = e2_command[83:64];
 
   assign config_valid = e2_valid && e2_config;
+  assign config_command = e1_valid && e1_config;
   assign config_data = e2_command;
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -134,6 +134,10 @@ module timpani_qlm (
   logic        enqueue_reset_flush;
   logic        discarded_commands_valid;
   logic [4:0]  discarded_commands_count;
+  logic [7:0]  command_total_lagged;
+  logic [7:0]  command_total;
+  logic [4:0]  command_waiting;
+  logic        command_flush;
 
   // a fourth write pointer stage makes a command arrive a cycle after a grant pop of the same lclk cycle
   qlm_cdc_fifo #(
@@ -155,31 +159,37 @@ module timpani_qlm (
     .recover_valid       (),
     .recover_data        (),
     .recover_ready       (1'b1),
+    .write_total         (command_total_lagged),
     .read_clock          (mclk_gated),
     .read_reset_n        (mclk_reset_n),
     .read_test_enable    (scan_en),
     .read_valid          (enqueue_fifo_valid),
     .read_data           (enqueue_data),
     .read_pop            (enqueue_pop),
-    .read_flush_active   (),
+    .read_flush_active   (command_flush),
     .read_reset_flush    (enqueue_reset_flush),
     .read_discard_valid  (discarded_commands_valid),
-    .read_discard_count  (discarded_commands_count)
+    .read_discard_count  (discarded_commands_count),
+    .read_total          (command_total),
+    .read_waiting        (command_waiting)
   );
 
   // dequeue request fifo, lclk to mclk
+  // Each request carries the count of commands that the enqueue fifo took at least eight lclk cycles
+  // before it, so that the dequeue engine decides it only after the enqueue engine has taken them.
 
   logic       request_write_valid;
   logic       request_write_ready;
 
   logic       request_valid;
   logic [7:0] request_queue;
+  logic [7:0] request_tag;
   logic       request_pop;
   logic       request_flush_active;
   logic       request_reset_flush;
 
   qlm_cdc_fifo #(
-    .WIDTH (8),
+    .WIDTH (16),
     .DEPTH (16)
   ) u_request_fifo (
     .write_clock         (lclk_root),
@@ -187,7 +197,7 @@ module timpani_qlm (
     .write_test_enable   (scan_en),
     .write_valid         (request_write_valid),
     .write_ready         (request_write_ready),
-    .write_data          (pp_dreq_queue),
+    .write_data          ({command_total_lagged, pp_dreq_queue}),
     .write_space         (),
     .write_flush_active  (),
     .write_reset_flush   (),
@@ -196,16 +206,19 @@ module timpani_qlm (
     .recover_valid       (),
     .recover_data        (),
     .recover_ready       (1'b1),
+    .write_total         (),
     .read_clock          (mclk_gated),
     .read_reset_n        (mclk_reset_n),
     .read_test_enable    (scan_en),
     .read_valid          (request_valid),
-    .read_data           (request_queue),
+    .read_data           ({request_tag, request_queue}),
     .read_pop            (request_pop),
     .read_flush_active   (request_flush_active),
     .read_reset_flush    (request_reset_flush),
     .read_discard_valid  (),
-    .read_discard_count  ()
+    .read_discard_count  (),
+    .read_total          (),
+    .read_waiting        ()
   );
 
   // dequeue return fifo, mclk to lclk
@@ -241,6 +254,7 @@ module timpani_qlm (
     .recover_valid       (),
     .recover_data        (),
     .recover_ready       (1'b1),
+    .write_total         (),
     .read_clock          (lclk_root),
     .read_reset_n        (lclk_reset_n),
     .read_test_enable    (scan_en),
@@ -250,7 +264,9 @@ module timpani_qlm (
     .read_flush_active   (return_read_flush),
     .read_reset_flush    (),
     .read_discard_valid  (),
-    .read_discard_count  ()
+    .read_discard_count  (),
+    .read_total          (),
+    .read_waiting        ()
   );
 
   // free-pointer grant fifo, mclk to lclk
@@ -290,6 +306,7 @@ module timpani_qlm (
     .recover_valid       (walk_valid),
     .recover_data        (walk_pointer),
     .recover_ready       (walk_ready),
+    .write_total         (),
     .read_clock          (lclk_root),
     .read_reset_n        (lclk_reset_n),
     .read_test_enable    (scan_en),
@@ -299,7 +316,9 @@ module timpani_qlm (
     .read_flush_active   (),
     .read_reset_flush    (),
     .read_discard_valid  (),
-    .read_discard_count  ()
+    .read_discard_count  (),
+    .read_total          (),
+    .read_waiting        ()
   );
 
   qlm_grant_return u_grant_return (
@@ -428,8 +447,12 @@ module timpani_qlm (
     .enqueue_valid                 (enqueue_valid),
     .enqueue_data                  (enqueue_data),
     .enqueue_pop                   (enqueue_pop),
+    .command_total                 (command_total),
+    .command_waiting               (command_waiting),
+    .command_flush                 (command_flush),
     .request_valid                 (request_valid),
     .request_queue                 (request_queue),
+    .request_tag                   (request_tag),
     .request_pop                   (request_pop),
     .request_flush                 (request_flush_active),
     .return_push                   (return_push),
