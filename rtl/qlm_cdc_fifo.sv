@@ -74,6 +74,7 @@ module qlm_cdc_fifo #(
   logic write_blocked;
   logic write_blocked_next;
   logic walk_busy;
+  logic write_row_walking;
 
   qlm_flush_request u_write_request (
     .clock        (write_clock),
@@ -91,7 +92,7 @@ module qlm_cdc_fifo #(
     .clock       (write_clock),
     .reset_n     (write_reset_n),
     .request     (read_request),
-    .hold        (walk_busy),
+    .hold        (1'b0),
     .start       (write_flush_start),
     .active      (write_response_active),
     .active_next (write_response_active_next),
@@ -131,8 +132,9 @@ module qlm_cdc_fifo #(
   assign read_pointer_synced = to_binary(read_pointer_gray_synced);
   assign write_count = write_pointer - read_pointer_synced;
   assign write_ready = write_open && !write_request_active;
-  assign push = write_valid && write_ready && !write_blocked;
-  assign write_space = (write_ready && !write_blocked) ? POINTER_WIDTH'(DEPTH) - write_count : '0;
+  assign push = write_valid && write_ready && !write_blocked && !write_row_walking;
+  assign write_space = (write_ready && !write_blocked && !write_row_walking) ? POINTER_WIDTH'(DEPTH) - write_count
+                       : '0;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -254,9 +256,13 @@ module qlm_cdc_fifo #(
     logic                     shadow_enable;
     logic                     shadow_clock;
     logic [WIDTH-1:0]         shadow_data;
+    logic [POINTER_WIDTH-1:0] unread;
+    logic [DEPTH-1:0]         flushed_rows;
     logic                     walk_shadow;
-    logic [POINTER_WIDTH-1:0] walk_pointer;
-    logic [POINTER_WIDTH-1:0] walk_end;
+    logic                     walk_shadow_next;
+    logic [DEPTH-1:0]         walk_rows;
+    logic [DEPTH-1:0]         walk_rows_next;
+    logic [ADDRESS_WIDTH-1:0] walk_row;
 
     qlm_sync #(
       .STAGES (3),
@@ -292,30 +298,53 @@ module qlm_cdc_fifo #(
     end
 
     assign undelivered = read_pointer_held - handover_pointer_held;
+    assign unread = write_pointer - read_pointer_held;
 
-    // entries of an earlier write-side epoch are never walked, because a write-side
-    // reset has already returned them to their owner
-    always_ff @(posedge write_clock or negedge write_reset_n) begin
-      if (!write_reset_n) begin
-        walk_shadow <= 1'b0;
-        walk_pointer <= '0;
-        walk_end <= '0;
-      end else if (write_flush_start && !write_request_pending) begin
-        walk_shadow <= undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH);
-        walk_pointer <= read_pointer_held;
-        walk_end <= write_pointer;
-      end else if (walk_shadow && recover_ready) begin
-        walk_shadow <= 1'b0;
-      end else if (walk_pointer != walk_end && recover_ready) begin
-        walk_pointer <= walk_pointer + 1'b1;
+    // The walk returns the unread rows in row order from row 0, and the refill after the flush
+    // writes rows in the same order, so a push waits only while its own row is still to be walked
+    // and the handshake does not wait for the walk. A flush that starts during a walk adds its own
+    // rows, which are never rows still to be walked.
+    always_comb begin
+      for (int row = 0; row < DEPTH; row++) begin
+        logic [ADDRESS_WIDTH-1:0] offset;
+        offset = ADDRESS_WIDTH'(row) - read_pointer_held[ADDRESS_WIDTH-1:0];
+        flushed_rows[row] = unread <= POINTER_WIDTH'(DEPTH) && {1'b0, offset} < unread;
+      end
+      walk_row = '0;
+      for (int row = DEPTH - 1; row >= 0; row--) begin
+        if (walk_rows[row]) begin
+          walk_row = ADDRESS_WIDTH'(row);
+        end
+      end
+      walk_shadow_next = walk_shadow && !recover_ready;
+      walk_rows_next = walk_rows;
+      if (!walk_shadow && recover_ready) begin
+        walk_rows_next[walk_row] = 1'b0;
+      end
+      if (write_flush_start && !write_request_pending) begin
+        walk_shadow_next = walk_shadow_next || (undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH));
+        walk_rows_next = walk_rows_next | flushed_rows;
       end
     end
 
-    assign walk_busy = walk_shadow || walk_pointer != walk_end;
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+      if (!write_reset_n) begin
+        walk_shadow <= 1'b0;
+        walk_rows <= '0;
+      end else begin
+        walk_shadow <= walk_shadow_next;
+        walk_rows <= walk_rows_next;
+      end
+    end
+
+    // the shadow is walked before any push, so no read of the new epoch can replace it first
+    assign write_row_walking = walk_shadow || walk_rows[write_pointer[ADDRESS_WIDTH-1:0]];
+    assign walk_busy = walk_shadow || walk_rows != '0;
     assign recover_valid = walk_busy;
-    assign recover_data = walk_shadow ? shadow_data : storage[walk_pointer[ADDRESS_WIDTH-1:0]];
+    assign recover_data = walk_shadow ? shadow_data : storage[walk_row];
   end else begin : g_no_recover
     assign walk_busy = 1'b0;
+    assign write_row_walking = 1'b0;
     assign recover_valid = 1'b0;
     assign recover_data = '0;
   end

@@ -336,8 +336,8 @@ module timpani_qlm (
   );
 
   // a command whose grant pop the recovery walk has not seen reaches the core no earlier than the grant
-  // fifo's flush request, so the core takes no command while that fifo flushes
-  assign enqueue_valid = enqueue_fifo_valid && !grant_flush_active;
+  // fifo's flush request, so the core takes no command while that fifo flushes or walks
+  assign enqueue_valid = enqueue_fifo_valid && !grant_flush_active && !walk_valid;
 
   // the writers count space up to 15, which is all their credit logic needs
   assign return_space = return_fifo_space[4] ? 4'd15 : return_fifo_space[3:0];
