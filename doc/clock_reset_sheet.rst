@@ -240,4 +240,5 @@ port once its own flush is complete.
      - nothing
      - unchanged
 
-The interface document lists the few commands and returns that the counters miss at an lrst_n.
+The interface document lists the few commands and returns that the counters miss at an lrst_n, and the returns
+that DISCARDED_RETURNS may count although they reached the port.

@@ -327,7 +327,7 @@ the Murphi models. Bench runs are named by their plusargs (``test=NAME``), and w
    * - M5
      - DISCARDED_RETURNS counted with a pointer that was cleared in the same cycle reads wrong.
      - minor
-     - The count uses the synchronized pointer from the cycle before the request was seen. The interface states that the return standing on pp_dret_data as lrst_n falls is dropped uncounted, and test=directed_reset checks the exact count over 316 resets.
+     - The count uses the synchronized pointer from the cycle before the request was seen. The interface states which returns near the reset the count may also take in, and that a return standing on pp_dret_data since earlier is dropped uncounted. test=directed_reset checks the exact count over 316 resets with pp_dret_ready low.
      - lrst_discarded_returns; test=directed_reset
    * - M6
      - pp_dreq_ready rises before the return FIFO has flushed, and the restarted scheduler's first request is discarded.

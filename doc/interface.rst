@@ -462,14 +462,16 @@ and its valid and ready outputs are low.
    * - lrst_n
      - the lclk interface logic, and through the flush handshake the mclk sides of the four crossing FIFOs
      - queue contents are kept. Commands already taken by the mclk core are executed, and those still in the
-       enqueue FIFO are discarded and counted in DISCARDED_COMMANDS, though a command accepted less than five mclk
-       cycles before the reset may be discarded without being counted. Their pointers are lost, as are the grants
-       that the packet processor held. Grants still in the grant FIFO return to the free pool and are counted in
-       RECOVERED_GRANTS. So may a grant taken less than four mclk cycles before the reset, and a command that
-       carries such a grant is then discarded and never executed. Every dequeue request already taken by the core
-       completes, but its return is discarded and counted in DISCARDED_RETURNS (all but the return standing on
-       pp_dret_data as lrst_n falls, which is dropped uncounted), and the element it removed is
-       lost.
+       enqueue FIFO are discarded and counted in DISCARDED_COMMANDS, though a command accepted less than five core
+       clock cycles before the reset may be discarded without being counted. Their pointers are lost, as are the
+       grants that the packet processor held. Grants still in the grant FIFO return to the free pool and are
+       counted in RECOVERED_GRANTS. So may a grant taken less than four core clock cycles before the reset, and a
+       command that carries such a grant is then discarded and never executed. Commands accepted and grants taken
+       while the block is stopped for recalibration fall inside these windows. Every dequeue request already taken
+       by the core completes, but its return is discarded and counted in DISCARDED_RETURNS, and the element it
+       removed is lost. The count may also take in returns that reached pp_dret_data less than three core clock
+       cycles before lrst_n fell, or while the core clock was stopped, whether they were taken or not. A return
+       standing on pp_dret_data since earlier is dropped uncounted.
    * - xrst_n
      - the cell bus pipeline
      - cb_out_valid is low from the reset until two xclk cycles after its release; nothing else changes
