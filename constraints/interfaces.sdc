@@ -15,6 +15,8 @@ set pp_inputs [get_ports {pp_enq_valid pp_enq_data[*] pp_grant_ready pp_dreq_val
 set pp_outputs [get_ports {pp_enq_ready pp_grant_valid pp_grant_ptr[*] pp_dreq_ready pp_dret_valid pp_dret_data[*] pp_core_ready}]
 set_input_delay {*}$lclk_outside -max 5.8 $pp_inputs
 set_input_delay {*}$lclk_outside -min 0.0 $pp_inputs
+# When mrst_n is asserted, pp_core_ready and the four valid and ready outputs fall at once, asynchronously to
+# lclk and outside this budget, and the packet processor takes pp_core_ready through a synchronizer.
 set_output_delay {*}$lclk_outside -max 6.4 $pp_outputs
 set_output_delay {*}$lclk_outside -min 0.0 $pp_outputs
 
@@ -32,8 +34,9 @@ set_input_delay {*}$mclk_outside 0.0 [get_ports mrst_n]
 set_input_delay {*}$lclk_outside 0.0 [get_ports lrst_n]
 set_input_delay {*}$xclk_outside 0.0 [get_ports xrst_n]
 
-# Each reset port is asserted asynchronously and reaches only its synchronizer.
-# Bound it to one period of its clock and leave the release to the synchronizer.
+# Each reset port is asserted asynchronously and reaches only reset synchronizers. mrst_n reaches the mclk one
+# and the lclk one that closes the lclk ports (u_mclk_reset_lclk), and its 12.0 ns bound is within both periods.
+# Bound each port to one period of its clock and leave the release to the synchronizers.
 set_max_delay -ignore_clock_latency 12.0 -from [get_ports mrst_n]
 # mrst_n assertion is asynchronous
 set_false_path -hold -from [get_ports mrst_n]

@@ -205,8 +205,9 @@ port once its own flush is complete.
      - nothing until the ports open
      - commands and requests not yet taken by the core, returns and grants not yet delivered, and the grants that
        the packet processor holds
-     - pp_core_ready falls as mrst_n is asserted, and pp_enq_ready, pp_dreq_ready, pp_grant_valid and
-       pp_dret_valid fall with it. Afterwards every queue is empty, FREE_COUNT is 2^20 and NEXT_UNUSED 0.
+     - pp_core_ready falls as mrst_n is asserted, asynchronously to lclk, and pp_enq_ready, pp_dreq_ready,
+       pp_grant_valid and pp_dret_valid fall with it. Afterwards every queue is empty. FREE_COUNT starts at 2^20
+       and NEXT_UNUSED at 0, and they read 2^20 - 17 and 17 once the grant FIFO has filled.
    * - mrst_n
      - cb\_
      - unchanged

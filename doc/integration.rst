@@ -61,6 +61,9 @@ at the block's port registers.
      - 0.0 / 5.8 ns
      - 0.0 / 6.4 ns
 
+The lclk outputs keep this budget except while a reset is asserted. An lrst_n finds the packet processor in reset
+or shut down, and at an mrst_n five of the outputs fall asynchronously, as `Resets and grants`_ describes.
+
 Clocks
 ------
 
@@ -79,6 +82,10 @@ the acknowledge of the first flush from that of the second. The packet processor
 - it drops every grant it holds when pp_core_ready falls, and when its own lclk domain is reset with lrst_n;
 - it returns held grants with release fields before an orderly shutdown of its ports;
 - it reads FREE_COUNT to find pointers lost across resets.
+
+When mrst_n is asserted, pp_core_ready, pp_enq_ready, pp_dreq_ready, pp_grant_valid and pp_dret_valid fall at once,
+asynchronously to lclk. The packet processor takes pp_core_ready through a synchronizer, and a transfer in the lclk
+cycle in which it falls is void.
 
 QDR controller
 --------------

@@ -10,9 +10,9 @@ the ports and in the configuration registers.
 Ports
 -----
 
-Every data port is sampled and driven by a register on its interface clock, except the asynchronous resets and
-the static test inputs. Inputs are sampled on the rising edge. A valid/ready transfer takes place in a cycle in
-which both are high.
+Every data port is sampled and driven by a register on its interface clock, except the asynchronous resets, the
+static test inputs, and the lclk outputs that mrst_n closes (see `Resets`_). Inputs are sampled on the rising edge.
+A valid/ready transfer takes place in a cycle in which both are high.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -455,8 +455,9 @@ and its valid and ready outputs are low.
    * - mrst_n
      - the core: queue state, pending cache, head-cache bookkeeping, free pool, counters, and through the flush
        handshake the lclk sides of the four crossing FIFOs
-     - every queue is empty and every pointer is free (FREE_COUNT 2^20, NEXT_UNUSED 0). pp_core_ready falls as mrst_n is
-       asserted, and pp_enq_ready, pp_dreq_ready, pp_grant_valid and pp_dret_valid fall with it. The packet processor
+     - every queue is empty. FREE_COUNT starts at 2^20 and NEXT_UNUSED at 0, and they read 2^20 - 17 and 17 once
+       the grant FIFO has filled. pp_core_ready falls as mrst_n is asserted, asynchronously to lclk, and
+       pp_enq_ready, pp_dreq_ready, pp_grant_valid and pp_dret_valid fall with it. The packet processor
        must then drop every grant it holds and every request it has outstanding. Commands and requests accepted
        before the reset and not yet taken by the core are discarded.
    * - lrst_n
