@@ -357,6 +357,8 @@ With all ports idle for 64 mclk cycles, every pointer is in exactly one of these
   whenever the free pool is not empty;
 - an element of a queue;
 - the sentinel of a queue that has been appended to since the mclk reset and is now empty, one per such queue;
+- the pointer of a queue's last dequeued element, while its next element waits in QDR for a fetch, as it can at
+  rest while the error table (the status of up to eight cached elements read with an error) is full;
 - the free pool, whose size is register FREE_COUNT.
 
 FREE_COUNT starts at 2^20 after an mclk reset. It falls by one for each pointer moved into the grant FIFO and rises
@@ -387,8 +389,9 @@ and ignore writes, but are answered.
    * - 0x002
      - NEXT_UNUSED
      - read and write
-     - next never-used pointer, 21 bits (2^20 when all are spent). A write of a higher value also lowers FREE_COUNT
-       by the number of pointers skipped. A write of a lower value is ignored.
+     - next never-used pointer, 21 bits (2^20 when all are spent). A write uses bits 20:0 of its data, and a value
+       of 2^20 or more there sets 2^20. A write of a higher value also lowers FREE_COUNT by the number of pointers
+       skipped, and a write of a lower value is ignored.
    * - 0x003
      - INVALID_COMMANDS
      - counter

@@ -590,9 +590,10 @@ Pointer space
 -------------
 
 256 full queues hold 4,095 elements each and one sentinel each, 256 x 4,096 = 2^20 pointers, so the 20-bit pointer
-space has no slack at full occupancy. Pointers are lost only by resets: up to 8 grants and 8 commands at an lclk
-reset, and the grants the packet processor held. FREE_COUNT shows the shortfall, and the packet processor returns
-held grants with release fields before an orderly shutdown.
+space has no slack at full occupancy. Apart from uncorrectable QDR errors, pointers are lost only by resets: the
+pointers of the commands discarded from the enqueue FIFO at an lclk reset (up to 16 commands, each with its pointer
+and release pointer), and the grants that the packet processor held. FREE_COUNT shows the shortfall, and the packet
+processor returns held grants with release fields before an orderly shutdown.
 
 Floorplan and power
 -------------------
