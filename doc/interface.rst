@@ -403,11 +403,13 @@ and ignore writes, but are answered.
    * - 0x005
      - CORRECTED_ERRORS
      - counter
-     - QDR entries with a corrected single-bit error, 16 bits
+     - QDR reads that returned a corrected single-bit error, free-stack nodes and reads whose data is dropped
+       included, 16 bits
    * - 0x006
      - UNCORRECTABLE_ERRORS
      - counter
-     - QDR entries with an uncorrectable error, 16 bits
+     - QDR reads that returned an uncorrectable error, free-stack nodes and reads whose data is dropped included,
+       16 bits
    * - 0x007
      - DISCARDED_RETURNS
      - counter
@@ -429,10 +431,15 @@ command presented in cycle t is presented with qdr_rdata_valid in cycle t + 4, a
 address that was written fewer than 8 cycles earlier may return the old contents, so the block never issues such a
 read. Writes are posted.
 
-An entry holds 64 data bits and 8 check bits of a Hsiao (72,64) SEC-DED code in 71:64. A list entry at address A
-holds the pointer of A's successor in 63:44 and its descriptor in 43:0. A free-stack node holds the next node in
-63:44 and two free pointers in 43:24 and 23:4, with 3:0 at 0. A single-bit error is corrected, and a double-bit error
-is detected and reported.
+An entry holds 64 data bits and 8 check bits of a Hsiao (72,64) SEC-DED code in 71:64. Check bit 64 + i is the XOR
+of the data bits selected by mask i: 0xF100_0000_001F_FFFF, 0xE300_000F_FFE0_003F, 0xC700_3FF0_03E0_07C1,
+0x8F0F_C0F0_3C20_7842, 0x1F71_C711_C443_8884, 0x3EB6_5926_488C_9108, 0x7CDA_AA4A_9115_2210, 0xF8ED_348D_221A_4420
+(i = 0 to 7). A single-bit error is corrected, and a double-bit error is detected and reported.
+
+A list entry at address A holds the pointer of A's successor in 63:44 and its descriptor in 43:0. A free-stack node
+holds the next node in 63:44 and two free pointers in 43:24 and 23:4, with 3:0 at 0. A free-stack node with an
+uncorrectable error is counted and used as read, so the free pool may then lose pointers or take in pointers that
+are in use.
 
 Recalibration
 ~~~~~~~~~~~~~
