@@ -12,7 +12,8 @@ Ports
 
 Every data port is sampled and driven by a register on its interface clock, except the asynchronous resets, the
 static test inputs, and the lclk outputs that mrst_n closes (see `Resets`_). Inputs are sampled on the rising edge.
-A valid/ready transfer takes place in a cycle in which both are high.
+A valid/ready transfer takes place in a cycle in which both are high. Once pp_grant_valid or pp_dret_valid is high,
+it stays high with its data unchanged until the transfer, except at a reset.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -301,7 +302,8 @@ Dequeue return
    * - 4
      - configuration read response, data in 31:0
    * - 5
-     - configuration write acknowledge, data in 31:0 is the value written
+     - configuration write acknowledge, data in 31:0 is the command's write data, also when the register ignores
+       the write
 
 Status codes 6 to 15 are not used, so bit 83 is always 0.
 
@@ -422,6 +424,10 @@ and ignore writes, but are answered.
      - RECOVERED_GRANTS
      - counter
      - grants returned to the free pool from the grant FIFO because of an lclk reset, 16 bits
+
+A read counts the events of every command accepted before it, except that REJECTED_APPENDS may miss a rejection of
+the command just before the read. Events that do not come from commands have no fixed order against a read, apart
+from the recovered grants that `First access after a reset`_ orders.
 
 QDR controller
 --------------
