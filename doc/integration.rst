@@ -68,9 +68,10 @@ Clocks
 ------
 
 mclk comes from the QDR controller, at half its memory clock, and may be stopped by the controller only after the
-block has raised qdr_cal_ack. lclk may stop at any time between transfers. xclk never stops, and its insertion
-delay is built to 3.0 ns so that the cell bus registers match the neighbouring pipeline flops. tclk is used only with
-test_mode at 1.
+block has raised qdr_cal_ack. lclk may stop, high or low, after any rising edge and restart at any time, with no
+pulse shorter than half its period. The lclk inputs are not sampled while it is stopped. xclk never stops, and its
+insertion delay is built to 3.0 ns so that the cell bus registers match the neighbouring pipeline flops. tclk is used
+only with test_mode at 1.
 
 Resets and grants
 -----------------

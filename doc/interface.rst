@@ -334,7 +334,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One append and one dequeue can be accepted in every lclk cycle. A dequeue request whose queue's head entry is held in
-the head cache returns within 14 lclk cycles of its acceptance when nothing else is waiting. A queue whose head must
+the head cache returns within 14 lclk cycles of its acceptance when nothing else is waiting, counted from the lclk
+edge that accepts the request to the first edge at which pp_dret_valid presents its return. A queue whose head must
 come from QDR delivers one element per QDR round trip (6 mclk cycles), so a scheduler that requests one backlogged
 queue on every cycle sees about 0.18 returns per lclk cycle. Requests spread over at least six backlogged queues, each
 requested once in every round of requests, run at the full rate. Requests that pick one of a few backlogged queues at
@@ -453,7 +454,9 @@ Recalibration
 The controller raises qdr_cal_req and holds it. The block stops issuing reads and writes, waits for every
 outstanding read to return, raises qdr_cal_ack and stops its core clock. The controller may then stop mclk. When
 qdr_cal_req falls, the block restarts its core clock and lowers qdr_cal_ack in the same cycle, and traffic resumes
-within 16 mclk cycles. The lclk ports keep running throughout and back-pressure once the crossing FIFOs fill.
+within 16 mclk cycles. That is, when QDR work waits, the first QDR command is issued within 16 mclk cycles of the
+cycle in which the block sees qdr_cal_req low. The lclk ports keep running throughout and back-pressure once the
+crossing FIFOs fill.
 
 Resets
 ------
@@ -516,9 +519,10 @@ from the cycle in which the block sees qdr_cal_req low.
 Clock stop and restart
 ~~~~~~~~~~~~~~~~~~~~~~
 
-mclk stops only through the recalibration handshake. lclk may stop at any time between transfers, and its crossing
-FIFOs hold their contents. The mclk core keeps working on what it has taken and waits for space in the return and
-grant FIFOs. xclk never stops.
+mclk stops only through the recalibration handshake. lclk may stop, high or low, after any rising edge and restart
+at any time, with no pulse shorter than half its period. The lclk inputs are not sampled while it is stopped, and
+its crossing FIFOs hold their contents. The mclk core keeps working on what it has taken and waits for space in
+the return and grant FIFOs. xclk never stops.
 
 Cell bus
 --------
