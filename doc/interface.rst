@@ -10,9 +10,10 @@ the ports and in the configuration registers.
 Ports
 -----
 
-Every data port is sampled and driven by a register on its interface clock, except the asynchronous resets and
-the static test inputs. Inputs are sampled on the rising edge. A valid/ready transfer takes place in a cycle in
-which both are high.
+Every data port is sampled and driven by a register on its interface clock, except the asynchronous resets, the
+static test inputs, and the lclk outputs that mrst_n closes (see `Resets`_). Inputs are sampled on the rising edge.
+A valid/ready transfer takes place in a cycle in which both are high. Once pp_grant_valid or pp_dret_valid is high,
+it stays high with its data unchanged until the transfer, except at a reset.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -301,7 +302,8 @@ Dequeue return
    * - 4
      - configuration read response, data in 31:0
    * - 5
-     - configuration write acknowledge, data in 31:0 is the value written
+     - configuration write acknowledge, data in 31:0 is the command's write data, also when the register ignores
+       the write
 
 Status codes 6 to 15 are not used, so bit 83 is always 0.
 
@@ -332,7 +334,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One append and one dequeue can be accepted in every lclk cycle. A dequeue request whose queue's head entry is held in
-the head cache returns within 14 lclk cycles of its acceptance when nothing else is waiting. A queue whose head must
+the head cache returns within 14 lclk cycles of its acceptance when nothing else is waiting, counted from the lclk
+edge that accepts the request to the first edge at which pp_dret_valid presents its return. A queue whose head must
 come from QDR delivers one element per QDR round trip (6 mclk cycles), so a scheduler that requests one backlogged
 queue on every cycle sees about 0.18 returns per lclk cycle. Requests spread over at least six backlogged queues, each
 requested once in every round of requests, run at the full rate. Requests that pick one of a few backlogged queues at
@@ -357,6 +360,8 @@ With all ports idle for 64 mclk cycles, every pointer is in exactly one of these
   whenever the free pool is not empty;
 - an element of a queue;
 - the sentinel of a queue that has been appended to since the mclk reset and is now empty, one per such queue;
+- the pointer of a queue's last dequeued element, while its next element waits in QDR for a fetch, as it can at
+  rest while the error table (the status of up to eight cached elements read with an error) is full;
 - the free pool, whose size is register FREE_COUNT.
 
 FREE_COUNT starts at 2^20 after an mclk reset. It falls by one for each pointer moved into the grant FIFO and rises
@@ -387,8 +392,9 @@ and ignore writes, but are answered.
    * - 0x002
      - NEXT_UNUSED
      - read and write
-     - next never-used pointer, 21 bits (2^20 when all are spent). A write of a higher value also lowers FREE_COUNT
-       by the number of pointers skipped. A write of a lower value is ignored.
+     - next never-used pointer, 21 bits (2^20 when all are spent). A write uses bits 20:0 of its data, and a value
+       of 2^20 or more there sets 2^20. A write of a higher value also lowers FREE_COUNT by the number of pointers
+       skipped, and a write of a lower value is ignored.
    * - 0x003
      - INVALID_COMMANDS
      - counter
@@ -400,11 +406,13 @@ and ignore writes, but are answered.
    * - 0x005
      - CORRECTED_ERRORS
      - counter
-     - QDR entries with a corrected single-bit error, 16 bits
+     - QDR reads that returned a corrected single-bit error, free-stack nodes and reads whose data is dropped
+       included, 16 bits
    * - 0x006
      - UNCORRECTABLE_ERRORS
      - counter
-     - QDR entries with an uncorrectable error, 16 bits
+     - QDR reads that returned an uncorrectable error, free-stack nodes and reads whose data is dropped included,
+       16 bits
    * - 0x007
      - DISCARDED_RETURNS
      - counter
@@ -418,6 +426,10 @@ and ignore writes, but are answered.
      - counter
      - grants returned to the free pool from the grant FIFO because of an lclk reset, 16 bits
 
+A read counts the events of every command accepted before it, except that REJECTED_APPENDS may miss a rejection of
+the command just before the read. Events that do not come from commands have no fixed order against a read, apart
+from the recovered grants that `First access after a reset`_ orders.
+
 QDR controller
 --------------
 
@@ -426,10 +438,15 @@ command presented in cycle t is presented with qdr_rdata_valid in cycle t + 4, a
 address that was written fewer than 8 cycles earlier may return the old contents, so the block never issues such a
 read. Writes are posted.
 
-An entry holds 64 data bits and 8 check bits of a Hsiao (72,64) SEC-DED code in 71:64. A list entry at address A
-holds the pointer of A's successor in 63:44 and its descriptor in 43:0. A free-stack node holds the next node in
-63:44 and two free pointers in 43:24 and 23:4, with 3:0 at 0. A single-bit error is corrected, and a double-bit error
-is detected and reported.
+An entry holds 64 data bits and 8 check bits of a Hsiao (72,64) SEC-DED code in 71:64. Check bit 64 + i is the XOR
+of the data bits selected by mask i: 0xF100_0000_001F_FFFF, 0xE300_000F_FFE0_003F, 0xC700_3FF0_03E0_07C1,
+0x8F0F_C0F0_3C20_7842, 0x1F71_C711_C443_8884, 0x3EB6_5926_488C_9108, 0x7CDA_AA4A_9115_2210, 0xF8ED_348D_221A_4420
+(i = 0 to 7). A single-bit error is corrected, and a double-bit error is detected and reported.
+
+A list entry at address A holds the pointer of A's successor in 63:44 and its descriptor in 43:0. A free-stack node
+holds the next node in 63:44 and two free pointers in 43:24 and 23:4, with 3:0 at 0. A free-stack node with an
+uncorrectable error is counted and used as read, so the free pool may then lose pointers or take in pointers that
+are in use.
 
 Recalibration
 ~~~~~~~~~~~~~
@@ -437,7 +454,9 @@ Recalibration
 The controller raises qdr_cal_req and holds it. The block stops issuing reads and writes, waits for every
 outstanding read to return, raises qdr_cal_ack and stops its core clock. The controller may then stop mclk. When
 qdr_cal_req falls, the block restarts its core clock and lowers qdr_cal_ack in the same cycle, and traffic resumes
-within 16 mclk cycles. The lclk ports keep running throughout and back-pressure once the crossing FIFOs fill.
+within 16 mclk cycles. That is, when QDR work waits, the first QDR command is issued within 16 mclk cycles of the
+cycle in which the block sees qdr_cal_req low. The lclk ports keep running throughout and back-pressure once the
+crossing FIFOs fill.
 
 Resets
 ------
@@ -455,21 +474,24 @@ and its valid and ready outputs are low.
    * - mrst_n
      - the core: queue state, pending cache, head-cache bookkeeping, free pool, counters, and through the flush
        handshake the lclk sides of the four crossing FIFOs
-     - every queue is empty and every pointer is free (FREE_COUNT 2^20, NEXT_UNUSED 0). pp_core_ready falls as mrst_n is
-       asserted, and pp_enq_ready, pp_dreq_ready, pp_grant_valid and pp_dret_valid fall with it. The packet processor
+     - every queue is empty. FREE_COUNT starts at 2^20 and NEXT_UNUSED at 0, and they read 2^20 - 17 and 17 once
+       the grant FIFO has filled. pp_core_ready falls as mrst_n is asserted, asynchronously to lclk, and
+       pp_enq_ready, pp_dreq_ready, pp_grant_valid and pp_dret_valid fall with it. The packet processor
        must then drop every grant it holds and every request it has outstanding. Commands and requests accepted
        before the reset and not yet taken by the core are discarded.
    * - lrst_n
      - the lclk interface logic, and through the flush handshake the mclk sides of the four crossing FIFOs
      - queue contents are kept. Commands already taken by the mclk core are executed, and those still in the
-       enqueue FIFO are discarded and counted in DISCARDED_COMMANDS, though a command accepted less than five mclk
-       cycles before the reset may be discarded without being counted. Their pointers are lost, as are the grants
-       that the packet processor held. Grants still in the grant FIFO return to the free pool and are counted in
-       RECOVERED_GRANTS. So may a grant taken less than four mclk cycles before the reset, and a command that
-       carries such a grant is then discarded and never executed. Every dequeue request already taken by the core
-       completes, but its return is discarded and counted in DISCARDED_RETURNS (all but the return standing on
-       pp_dret_data as lrst_n falls, which is dropped uncounted), and the element it removed is
-       lost.
+       enqueue FIFO are discarded and counted in DISCARDED_COMMANDS, though a command accepted less than five core
+       clock cycles before the reset may be discarded without being counted. Their pointers are lost, as are the
+       grants that the packet processor held. Grants still in the grant FIFO return to the free pool and are
+       counted in RECOVERED_GRANTS. So may a grant taken less than four core clock cycles before the reset, and a
+       command that carries such a grant is then discarded and never executed. Commands accepted and grants taken
+       while the block is stopped for recalibration fall inside these windows. Every dequeue request already taken
+       by the core completes, but its return is discarded and counted in DISCARDED_RETURNS, and the element it
+       removed is lost. The count may also take in returns that reached pp_dret_data less than three core clock
+       cycles before lrst_n fell, or while the core clock was stopped, whether they were taken or not. A return
+       standing on pp_dret_data since earlier is dropped uncounted.
    * - xrst_n
      - the cell bus pipeline
      - cb_out_valid is low from the reset until two xclk cycles after its release; nothing else changes
@@ -497,9 +519,10 @@ from the cycle in which the block sees qdr_cal_req low.
 Clock stop and restart
 ~~~~~~~~~~~~~~~~~~~~~~
 
-mclk stops only through the recalibration handshake. lclk may stop at any time between transfers, and its crossing
-FIFOs hold their contents. The mclk core keeps working on what it has taken and waits for space in the return and
-grant FIFOs. xclk never stops.
+mclk stops only through the recalibration handshake. lclk may stop, high or low, after any rising edge and restart
+at any time, with no pulse shorter than half its period. The lclk inputs are not sampled while it is stopped, and
+its crossing FIFOs hold their contents. The mclk core keeps working on what it has taken and waits for space in
+the return and grant FIFOs. xclk never stops.
 
 Cell bus
 --------
