@@ -338,7 +338,7 @@ Four FIFOs cross between lclk and mclk.
      - lclk flops
    * - dequeue request
      - lclk to mclk
-     - 8
+     - 16
      - 16
      - lclk flops
    * - dequeue return
@@ -355,7 +355,9 @@ Four FIFOs cross between lclk and mclk.
 Each FIFO keeps its storage on the write side, read by a mux on the read side, and passes Gray-coded pointers through
 three-stage synchronizers. The enqueue command FIFO's write pointer has a fourth stage, for the grant recovery
 described below. The read data is qualified by the synchronized write pointer, so it is stable for at least one
-read-side cycle before it is used.
+read-side cycle before it is used. A dequeue request is stored with the count of commands that the enqueue FIFO
+accepted at least eight lclk cycles earlier, which the dequeue engine compares with the commands that the enqueue
+engine has taken (see the specification's dequeue engine).
 
 A FIFO's two sides are reset by different resets and are flushed together by a four-phase handshake. A side whose
 domain is reset clears its pointer, and its reset also sets its flush request flop. The other side takes the request
@@ -375,12 +377,15 @@ the other clock is stopped completes when that clock restarts.
 
 A flush on the mclk side of a FIFO also has a side effect there:
 
-- the enqueue command FIFO counts the commands it discards in DISCARDED_COMMANDS;
+- the enqueue command FIFO counts the commands it discards in DISCARDED_COMMANDS, and the dequeue engine drops the
+  responses of the configuration commands that the core took before the flush;
 - the dequeue return FIFO counts the returns it discards in DISCARDED_RETURNS, and tells the dequeue engine to mark
   every request that it holds, so that their returns are dropped and counted as well;
 - the free-pointer grant FIFO passes every grant that the lclk side had not yet read, as far as the mclk side knows,
-  back to the free-pointer manager, one in each cycle without free_stall, and counts them in RECOVERED_GRANTS
-  before it acknowledges.
+  back to the free-pointer manager, one in each cycle without free_stall, and counts them in RECOVERED_GRANTS. The
+  walk does not hold the handshake. It takes the grant of the read side's output register first and then the
+  unread rows in row order from row 0, and the refill after the flush writes rows in the same order, so a push
+  waits only while its own row is still to be walked. A flush that starts during a walk adds its own rows.
 
 The walk takes its view of the lclk read pointers from the cycle before the request was seen, because the cleared
 pointers can reach the synchronizer outputs in the same cycle as the request. Grants that the lclk side had read but
@@ -389,8 +394,8 @@ grants at lrst_n, and because no command that carries such a grant is executed:
 
 - the fourth stage on the enqueue FIFO's write pointer makes a command visible to the core one mclk cycle later than
   a grant read in the same lclk cycle becomes visible to the grant FIFO's mclk side;
-- the core takes no command while the grant FIFO's mclk side is flushing, because the requests of the two FIFOs pass
-  separate synchronizers and can be seen a cycle apart.
+- the core takes no command while the grant FIFO's mclk side is flushing or walking, because the requests of the two
+  FIFOs pass separate synchronizers and can be seen a cycle apart.
 
 A command that reaches the core before the grant FIFO's request was seen therefore carries a grant whose read is in
 the walk's view. A command whose grant was recovered is still in the enqueue FIFO when that FIFO's flush starts, and
@@ -401,7 +406,7 @@ one cycle after its reset has been released, once the mclk sides of the enqueue,
 lowered the flush requests of that reset. The flushes that an lrst_n starts on the mclk sides do not lower it,
 because each lclk side stays closed until its own handshake is complete. The grant FIFO's flush is not waited for,
 because its lclk side presents no grant until that flush is acknowledged and the core takes no command while it
-runs, so the recovery walk of unread grants after an lrst_n holds back only the grant port. The dequeue request port
+and its walk run. The dequeue request port
 also stays closed until the return FIFO's lclk side has completed its flush, so that no return of a new request can
 meet that flush. mrst_n also drives a reset synchronizer on lclk, so that pp_core_ready falls in the instant the
 core's reset is asserted rather than two lclk cycles later. pp_core_ready rises no earlier than one lclk cycle after

@@ -489,7 +489,9 @@ and its valid and ready outputs are low.
        command that carries such a grant is then discarded and never executed. Commands accepted and grants taken
        while the block is stopped for recalibration fall inside these windows. Every dequeue request already taken
        by the core completes, but its return is discarded and counted in DISCARDED_RETURNS, and the element it
-       removed is lost. The count may also take in returns that reached pp_dret_data less than three core clock
+       removed is lost. A configuration command already taken by the core is executed, and its response is
+       discarded and counted in DISCARDED_RETURNS, so no response to a command accepted before the reset leaves
+       after it. The count may also take in returns that reached pp_dret_data less than three core clock
        cycles before lrst_n fell, or while the core clock was stopped, whether they were taken or not. A return
        standing on pp_dret_data since earlier is dropped uncounted.
    * - xrst_n
@@ -508,9 +510,10 @@ First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lclk ports become ready once the flush handshakes of the enqueue, request and return FIFOs have completed,
-within 16 mclk cycles of the reset release. The grant port follows when the grant FIFO's flush has completed, which
-after an lrst_n includes the return of its unread grants to the free pool. No command accepted after the lrst_n is
-executed before then, so a register read in the first of them already counts those grants in RECOVERED_GRANTS. An
+within 16 mclk cycles of the reset release. The grant port offers its first grant once the grant FIFO's flush has
+completed and the FIFO has refilled. After an lrst_n the FIFO's unread grants return to the free pool meanwhile,
+and no command accepted after the lrst_n is executed before they have all returned, so a register read in the first
+of them already counts those grants in RECOVERED_GRANTS. An
 append in the first cycle in which pp_enq_ready is high is accepted and executed. A dequeue request in the first
 ready cycle after an mrst_n returns status 3. A flush requested while the other domain's clock is stopped completes
 when that clock restarts, and the ports then become ready within 16 mclk cycles of the restart, counted for mclk

@@ -352,8 +352,22 @@ each cycle the engine picks the oldest entry that is the oldest for its queue am
 is not waiting for its queue to change. The entry's row is read at DR and decided at D0. A pop is made when the
 queue has a cached element, and an empty return when it holds nothing at all. Otherwise the entry waits in the window
 until an element arrives in its queue's head cache. The engine takes a new operation only with room for its return
-in the return FIFO, counting those in its pipeline. Configuration responses take the return path in cycles in which
-no pop is selected.
+in the return FIFO, counting those in its pipeline. A waiting configuration response takes the return path ahead of
+D0, whose request is then picked again, so one response leaves every three mclk cycles at most and no response waits
+behind dequeues.
+
+Each request carries the count of commands that the enqueue FIFO had accepted eight lclk cycles before the request
+(8 bits, counted from the FIFO's last flush). On entry to the window the distance from the commands that E0 has taken
+gives the number the request must still wait for. A distance above the FIFO's depth means E0 is already past it. An
+entry is picked at DS only once E0 has taken those commands in an earlier cycle, so D0 sees the appends' bookkeeping
+writes. A request can reach the window one mclk cycle before a command accepted well ahead of it, after a clock
+restart, because the enqueue FIFO's write pointer has a fourth synchronizer stage. The count is therefore limited, one
+cycle after entry, to the commands then waiting in the enqueue FIFO, which also bounds the wait when the 8-bit count
+has wrapped. A flush of the enqueue FIFO clears every wait, since the commands it discards are never taken.
+
+The responses of configuration commands that E0 took before a flush of the enqueue FIFO (an lrst_n) are dropped at
+D1 and counted in DISCARDED_RETURNS. The engine counts the configuration commands between E1 and D1, and takes that
+count at the flush as the number of responses to drop.
 
 - DS picks an entry, or the request entering the window, and registers its queue and select.
 - DR reads the row of that queue and registers it together with the writes landing at the end of the cycle.
