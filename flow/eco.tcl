@@ -87,11 +87,22 @@ puts "eco: $added instances added, [dict size $touched] nets rerouted"
 # bounded as in the global-route stage, whose unbounded incremental reroute did not end (R43)
 global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
+# Diodes only on a block that the router has nearly closed, as in the route stage. On R45's routed block the
+# round's diode repair added 16,336 diodes and the reroute after it stopped at DRT-0352 (congested guides), so no
+# final database was written (R49).
 if {[dict size $touched]} {
   detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+  set channel [open $reports/eco_drc.rpt r]
+  set eco_violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  puts "eco: $eco_violations violations after the reroute"
   if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
-    repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-    detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+    if {$eco_violations <= $antenna_route_violations_max} {
+      repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+      detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+    } else {
+      puts "eco: no diode repair with $eco_violations violations left (limit $antenna_route_violations_max)"
+    }
   }
 }
 filler_placement $filler_cells
