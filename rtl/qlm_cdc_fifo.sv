@@ -75,6 +75,8 @@ module qlm_cdc_fifo #(
   logic write_blocked_next;
   logic walk_busy;
   logic write_row_walking;
+  logic [$clog2(DEPTH):0] write_room;
+  logic [$clog2(DEPTH):0] write_free;
 
   qlm_flush_request u_write_request (
     .clock        (write_clock),
@@ -133,8 +135,8 @@ module qlm_cdc_fifo #(
   assign write_count = write_pointer - read_pointer_synced;
   assign write_ready = write_open && !write_request_active;
   assign push = write_valid && write_ready && !write_blocked && !write_row_walking;
-  assign write_space = (write_ready && !write_blocked && !write_row_walking) ? POINTER_WIDTH'(DEPTH) - write_count
-                       : '0;
+  assign write_free = POINTER_WIDTH'(DEPTH) - write_count;
+  assign write_space = !(write_ready && !write_blocked) ? '0 : write_room < write_free ? write_room : write_free;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -263,6 +265,10 @@ module qlm_cdc_fifo #(
     logic [DEPTH-1:0]         walk_rows;
     logic [DEPTH-1:0]         walk_rows_next;
     logic [ADDRESS_WIDTH-1:0] walk_row;
+    logic [ADDRESS_WIDTH-1:0] walk_row_next;
+    logic [ADDRESS_WIDTH-1:0] walk_start;
+    logic [POINTER_WIDTH-1:0] walk_room;
+    logic [POINTER_WIDTH-1:0] walk_room_next;
 
     qlm_sync #(
       .STAGES (3),
@@ -300,42 +306,61 @@ module qlm_cdc_fifo #(
     assign undelivered = read_pointer_held - handover_pointer_held;
     assign unread = write_pointer - read_pointer_held;
 
-    // The walk returns the unread rows in row order from row 0, and the refill after the flush
-    // writes rows in the same order, so a push waits only while its own row is still to be walked
-    // and the handshake does not wait for the walk. A flush that starts during a walk adds its own
-    // rows, which are never rows still to be walked.
+    // The walk returns the unread grants in their order, from the row after the last read, and does
+    // not hold the handshake. The refill after the flush writes rows from row 0, and a writer's room
+    // ends at the next row still to be walked, so a push never meets one. A flush that starts during
+    // a walk adds its own rows, which are never rows still to be walked.
+    function automatic logic [POINTER_WIDTH-1:0] rows_before(input logic [DEPTH-1:0] rows,
+                                                             input logic [ADDRESS_WIDTH-1:0] start);
+      logic [POINTER_WIDTH-1:0] distance;
+      distance = POINTER_WIDTH'(DEPTH);
+      for (int step = DEPTH - 1; step >= 0; step--) begin
+        if (rows[ADDRESS_WIDTH'(start + ADDRESS_WIDTH'(step))]) begin
+          distance = POINTER_WIDTH'(step);
+        end
+      end
+      return distance;
+    endfunction
+
     always_comb begin
       for (int row = 0; row < DEPTH; row++) begin
         logic [ADDRESS_WIDTH-1:0] offset;
         offset = ADDRESS_WIDTH'(row) - read_pointer_held[ADDRESS_WIDTH-1:0];
         flushed_rows[row] = unread <= POINTER_WIDTH'(DEPTH) && {1'b0, offset} < unread;
       end
-      walk_row = '0;
-      for (int row = DEPTH - 1; row >= 0; row--) begin
-        if (walk_rows[row]) begin
-          walk_row = ADDRESS_WIDTH'(row);
-        end
-      end
       walk_shadow_next = walk_shadow && !recover_ready;
       walk_rows_next = walk_rows;
-      if (!walk_shadow && recover_ready) begin
+      walk_start = walk_row;
+      if (!walk_shadow && recover_ready && walk_rows != '0) begin
         walk_rows_next[walk_row] = 1'b0;
+        walk_start = walk_row + 1'b1;
       end
       if (write_flush_start && !write_request_pending) begin
         walk_shadow_next = walk_shadow_next || (undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH));
         walk_rows_next = walk_rows_next | flushed_rows;
+        if (walk_rows == '0) begin
+          walk_start = read_pointer_held[ADDRESS_WIDTH-1:0];
+        end
       end
+      walk_row_next = walk_start + ADDRESS_WIDTH'(rows_before(walk_rows_next, walk_start));
+      walk_room_next = walk_shadow_next ? '0 : rows_before(walk_rows_next, write_pointer_next[ADDRESS_WIDTH-1:0]);
     end
 
     always_ff @(posedge write_clock or negedge write_reset_n) begin
       if (!write_reset_n) begin
         walk_shadow <= 1'b0;
         walk_rows <= '0;
+        walk_row <= '0;
+        walk_room <= POINTER_WIDTH'(DEPTH);
       end else begin
         walk_shadow <= walk_shadow_next;
         walk_rows <= walk_rows_next;
+        walk_row <= walk_row_next;
+        walk_room <= walk_room_next;
       end
     end
+
+    assign write_room = walk_room;
 
     // the shadow is walked before any push, so no read of the new epoch can replace it first
     assign write_row_walking = walk_shadow || walk_rows[write_pointer[ADDRESS_WIDTH-1:0]];
@@ -345,6 +370,7 @@ module qlm_cdc_fifo #(
   end else begin : g_no_recover
     assign walk_busy = 1'b0;
     assign write_row_walking = 1'b0;
+    assign write_room = POINTER_WIDTH'(DEPTH);
     assign recover_valid = 1'b0;
     assign recover_data = '0;
   end

@@ -142,6 +142,7 @@ module qlm_dequeue
   logic              block;
   logic              done;
   logic              config_take;
+  logic              config_turn;
   logic              config_discard;
   logic [2:0]        config_outstanding;
   logic [2:0]        config_outstanding_next;
@@ -266,14 +267,22 @@ module qlm_dequeue
   assign space = return_space > 4'(in_flight);
   assign cached = pop_count != 3'd0;
   assign empty = !cached && !pop_fetching && pop_low == 7'd0 && !pop_high_nonzero;
-  assign ready = d0_valid && !d0_older && (d0_discard || space) && !config_take;
+  assign ready = d0_valid && !d0_older && (d0_discard || space) && !config_turn;
   assign pop = ready && cached && !free_stall;
   assign empty_return = ready && empty;
   assign block = d0_valid && !d0_older && !cached && !empty;
   assign done = pop || empty_return;
-  // A waiting configuration response goes ahead of D0, which tries its request again later.
-  assign config_take = config_response_valid && !(d1_valid && d1_config) && !(d2_valid && d2_config)
-                       && (request_flush || space);
+  // A waiting configuration response goes ahead of D0, which tries its request again later. The
+  // turn is registered, so that the return room reaches the pop and the head-cache read as before.
+  assign config_take = config_turn && (request_flush || space);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      config_turn <= 1'b0;
+    end else begin
+      config_turn <= config_response_valid && !config_take && !(d1_valid && d1_config) && !(d2_valid && d2_config);
+    end
+  end
 
   assign pop_queue = d0_queue;
   assign pop_select = d0_select;
