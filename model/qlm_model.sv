@@ -157,7 +157,6 @@ package qlm_model_pkg;
     logic [31:0] data;
     bit          expected_known;
     logic [31:0] expected;
-    bit          uncertain;
 
     function new();
       command = 0;
@@ -167,7 +166,6 @@ package qlm_model_pkg;
       data = '0;
       expected_known = 1'b0;
       expected = '0;
-      uncertain = 1'b0;
     endfunction
   endclass
 
@@ -225,6 +223,7 @@ package qlm_model_pkg;
     // configuration
     qlm_config_command config_pending [$];
     logic [31:0]       config_result [logic [19:0]];
+    bit                config_before_reset [logic [19:0]];
     int                invalid_commands;
     int                rejected_appends;
     bit                invalid_uncertain;
@@ -245,10 +244,6 @@ package qlm_model_pkg;
     bit     fresh_jump_pending;
     int     fresh_jump_allowed;
     bit     recovered_fresh [logic [19:0]];
-
-    // lclk cycles in which the enqueue path was held up, as merged intervals
-    longint stall_first [$];
-    longint stall_last [$];
 
     // learned once: pointers that sit in the grant path when the ports are idle
     int grant_path;
@@ -329,6 +324,7 @@ package qlm_model_pkg;
       recent_appends.delete();
       outstanding.delete();
       config_pending.delete();
+      config_before_reset.delete();
       recent_commands.delete();
       reset_commands.delete();
       reset_cycle = 0;
@@ -356,33 +352,8 @@ package qlm_model_pkg;
       end
     endfunction
 
-    // the 8-cycle visibility of an append holds only while the enqueue path moves: with pp_enq_ready
-    // low, configuration responses held up at the return port, a recalibration or an mclk reset,
-    // commands wait in the enqueue FIFO while requests go on
-    function void note_stall(longint cycle);
-      if (stall_last.size() > 0 && stall_last[$] >= cycle - 1) begin
-        stall_last[$] = cycle;
-        return;
-      end
-      stall_first.push_back(cycle);
-      stall_last.push_back(cycle);
-      if (stall_first.size() > 512) begin
-        void'(stall_first.pop_front());
-        void'(stall_last.pop_front());
-      end
-    endfunction
-
-    function bit stalled_between(longint first, longint last);
-      for (int i = stall_first.size() - 1; i >= 0; i--) begin
-        if (stall_last[i] < first) return 1'b0;
-        if (stall_first[i] <= last) return 1'b1;
-      end
-      return 1'b0;
-    endfunction
-
-    function bit seen_by(qlm_element element, qlm_request entry, longint cycle);
-      return !element.uncertain && element.accepted + APPEND_VISIBLE_LCLK <= entry.accepted &&
-             !stalled_between(element.accepted - 2 * APPEND_VISIBLE_LCLK, cycle);
+    function bit seen_by(qlm_element element, qlm_request entry);
+      return !element.uncertain && element.accepted + APPEND_VISIBLE_LCLK <= entry.accepted;
     endfunction
 
     function int available(int queue);
@@ -756,7 +727,7 @@ package qlm_model_pkg;
         return $sformatf("empty return for queue %0d with pointer %0d descriptor %h", q, fields.pointer, fields.descriptor);
       for (int i = 0; i < elements[q].size(); i++) begin
         qlm_element element = elements[q][i];
-        if (seen_by(element, entry, cycle))
+        if (seen_by(element, entry))
           return $sformatf("empty return for queue %0d, whose element %0d (pointer %0d) was appended %0d cycles before the request",
                            q, i, element.pointer, entry.accepted - element.accepted);
       end
@@ -852,7 +823,7 @@ package qlm_model_pkg;
           continue;
         end
         high++;
-        if (seen_by(elements[q][i], entry, cycle)) low++;
+        if (seen_by(elements[q][i], entry)) low++;
       end
       // with 64 or more possibly waiting in QDR the field reads 255, or less while a borrow waits to be folded
       low = clamp_length(low);
@@ -876,9 +847,9 @@ package qlm_model_pkg;
       returns_config++;
       if (fields.queue != 0 || fields.length != 0)
         return $sformatf("configuration response with queue %0d length %0d", fields.queue, fields.length);
-      // responses to commands accepted before an lclk reset may or may not come
-      while (config_pending.size() > 0 && config_pending[0].uncertain && !config_matches(config_pending[0], fields))
-        void'(config_pending.pop_front());
+      if (config_before_reset.exists(fields.pointer))
+        return $sformatf("configuration response (status %0d tag %0d address %h) to a command accepted before the last lrst_n",
+                         fields.status, fields.pointer, fields.descriptor[43:32]);
       if (config_pending.size() == 0)
         return $sformatf("configuration response (status %0d tag %0d address %h) with no command outstanding",
                          fields.status, fields.pointer, fields.descriptor[43:32]);
@@ -944,7 +915,8 @@ package qlm_model_pkg;
         queue_requests[q].delete();
       end
       outstanding.delete();
-      foreach (config_pending[i]) config_pending[i].uncertain = 1'b1;
+      foreach (config_pending[i]) config_before_reset[config_pending[i].tag] = 1'b1;
+      config_pending.delete();
       fresh_jump_allowed = RESET_RECOVERED_FRESH;
     endfunction
 
@@ -976,7 +948,6 @@ package qlm_model_pkg;
               set_state(record.sentinel_pointer, POINTER_UNCERTAIN);
           end
         end
-        KIND_CONFIG: record.config_command.uncertain = 1'b1;
         KIND_INVALID: invalid_uncertain = 1'b1;
         default: ;
       endcase

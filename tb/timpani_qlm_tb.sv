@@ -312,7 +312,6 @@ module timpani_qlm_tb;
   logic [7:0]  take_request_queue = '0;
   bit          take_return = 1'b0;
   logic [83:0] take_return_data = '0;
-  bit          stall_sampled = 1'b0;
 
   function automatic logic [43:0] new_descriptor(int queue);
     logic [11:0] salt = $urandom();
@@ -463,8 +462,6 @@ module timpani_qlm_tb;
     take_return = open && pp_dret_ready && pp_dret_valid;
     take_return_data = pp_dret_data;
     ready_sampled = open && (pp_enq_ready || pp_dreq_ready);
-    stall_sampled = (pp_enq_valid && !pp_enq_ready) || (pp_dret_valid && !pp_dret_ready && scoreboard.config_pending.size() > 0) ||
-                    u_qdr.calibration_request || qdr_cal_ack || !mrst_n;
     lclk_sampled = 1'b1;
     if (trace_lclk)
       $display("%0.1f lclk %0d: core %0d lrst %0d enq %0d/%0d grant %0d/%0d dreq %0d/%0d dret %0d/%0d %h", $realtime,
@@ -550,7 +547,6 @@ module timpani_qlm_tb;
     end
     core_ready_seen = sample_core_ready;
 
-    if (stall_sampled) scoreboard.note_stall(lcycle);
     scoreboard.tick(lcycle);
 
     // liveness: a request outstanding or a command waiting must make progress
