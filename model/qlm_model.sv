@@ -385,6 +385,11 @@ package qlm_model_pkg;
       return outstanding.size() == 0 && config_pending.size() == 0;
     endfunction
 
+    function bit only_uncertain(int queue);
+      foreach (elements[queue][i]) if (!elements[queue][i].uncertain) return 1'b0;
+      return 1'b1;
+    endfunction
+
     function void forget_element(qlm_element element);
       element.removed = 1'b1;
       if (element.aged) aged_count[element.queue]--;
@@ -731,7 +736,7 @@ package qlm_model_pkg;
           return $sformatf("empty return for queue %0d, whose element %0d (pointer %0d) was appended %0d cycles before the request",
                            q, i, element.pointer, entry.accepted - element.accepted);
       end
-      // uncertain elements that the request should have seen are gone
+      // uncertain elements that the request should have seen are gone, and the pointer popped last is the sentinel
       for (int i = 0; i < elements[q].size(); i++) begin
         qlm_element element = elements[q][i];
         if (element.uncertain && element.accepted + APPEND_VISIBLE_LCLK <= entry.accepted) begin
@@ -740,6 +745,11 @@ package qlm_model_pkg;
           elements_lost++;
           i--;
         end
+      end
+      if (elements[q].size() == 0 && has_last_popped[q] && state_of(last_popped[q]) == POINTER_UNCERTAIN) begin
+        set_state(last_popped[q], POINTER_SENTINEL);
+        has_sentinel[q] = 1'b1;
+        sentinel[q] = last_popped[q];
       end
       high = clamp_length(elements[q].size());
       if (fields.length > high)
@@ -797,7 +807,8 @@ package qlm_model_pkg;
       if (fields.status == STATUS_CORRECTED) returns_corrected++;
       if (fields.status == STATUS_UNCORRECTABLE) returns_uncorrectable++;
 
-      // the popped pointer is freed, or stays as the sentinel of a queue left empty
+      // The popped pointer is freed, or stays as the sentinel of a queue left empty. With only uncertain
+      // appends behind it, the block holds it as the sentinel if it discarded them.
       has_last_popped[q] = 1'b1;
       last_popped[q] = element.pointer;
       if (element.uncertain) begin
@@ -808,6 +819,8 @@ package qlm_model_pkg;
           set_state(element.pointer, POINTER_SENTINEL);
           has_sentinel[q] = 1'b1;
           sentinel[q] = element.pointer;
+        end else if (only_uncertain(q)) begin
+          set_state(element.pointer, POINTER_UNCERTAIN);
         end else begin
           set_state(element.pointer, POINTER_FREE);
         end
