@@ -287,8 +287,10 @@ module timpani_qlm_tb;
   longint  stall_request_ready = 0;
   longint  stall_grant_valid = 0;
   realtime last_lclk_transfer = 0;
-  realtime last_lclk_ready = 0;
-  bit      ready_sampled = 1'b0;
+  realtime last_grant_offer = 0;
+  realtime last_command_take = 0;
+  realtime last_request_take = 0;
+  bit      offer_sampled = 1'b0;
   realtime lclk_edge_time = 0;
   bit      lclk_sampled = 1'b0;
   bit      trace_lclk = 1'b0;
@@ -300,6 +302,8 @@ module timpani_qlm_tb;
   int      latency_worst_queue = 0;
   longint  empty_latency_worst = 0;
   int      resume_worst = 0;
+  int      resume_cases = 0;
+  string   resume_misses [$];
 
   // sampled at one falling edge, committed at the next
   bit          sample_core_ready = 1'b0;
@@ -461,7 +465,7 @@ module timpani_qlm_tb;
     take_request_queue = pp_dreq_queue;
     take_return = open && pp_dret_ready && pp_dret_valid;
     take_return_data = pp_dret_data;
-    ready_sampled = open && (pp_enq_ready || pp_dreq_ready);
+    offer_sampled = open && pp_grant_valid;
     lclk_sampled = 1'b1;
     if (trace_lclk)
       $display("%0.1f lclk %0d: core %0d lrst %0d enq %0d/%0d grant %0d/%0d dreq %0d/%0d dret %0d/%0d %h", $realtime,
@@ -482,7 +486,7 @@ module timpani_qlm_tb;
     int kind;
     longint serial;
 
-    if (ready_sampled) last_lclk_ready = lclk_edge_time;
+    if (offer_sampled) last_grant_offer = lclk_edge_time;
 
     if (core_fall_expected) begin
       if (!sample_core_ready) core_fall_expected = 1'b0;
@@ -525,6 +529,7 @@ module timpani_qlm_tb;
       pp_enq_valid = 1'b0;
       enq_has_pointer = 1'b0;
       last_lclk_transfer = lclk_edge_time;
+      last_command_take = lclk_edge_time;
     end
 
     if (take_request) begin
@@ -533,6 +538,7 @@ module timpani_qlm_tb;
       count_request++;
       pp_dreq_valid = 1'b0;
       last_lclk_transfer = lclk_edge_time;
+      last_request_take = lclk_edge_time;
     end
 
     // after this edge's transfers; pp_core_ready also falls during lrst_n, which keeps the queues
@@ -771,31 +777,62 @@ module timpani_qlm_tb;
     deq_mode = DEQ_OFF;
   endtask
 
-  // Restarts: the longest time, in mclk cycles, to the first rising edge at which an lclk port is
-  // ready or a transfer takes place. A ready port counts even when the agents have nothing to send.
+  // Resume is the first transfer of the work that waited. After a reset release that is the first grant
+  // offered and the first command and request accepted, so the agents have a register read and a request
+  // waiting and pp_grant_ready is high. After an mclk restart it is the first QDR command, with QDR work
+  // waiting, and after an lclk restart the first transfer at the lclk ports. A port that was ready
+  // throughout does not count. Misses are judged at the end of the run, so the run's other checks still
+  // act.
 
-  task automatic measure_resume(input realtime event_time, input bit lclk_ports, input bit qdr_port, input bit cell_port,
-                                input string what);
+  typedef enum int {RESUME_RESET, RESUME_QDR, RESUME_LCLK, RESUME_CELL} resume_work_e;
+
+  function automatic real mclk_cycles_since(realtime event_time, realtime found);
+    return (found - event_time) / mclk_period;
+  endfunction
+
+  task automatic measure_resume(input realtime event_time, input resume_work_e work, input string what);
+    realtime grant = 0;
+    realtime command = 0;
+    realtime request = 0;
     realtime found = 0;
+    string detail = "";
     int cycles;
     int waited = 0;
+    if (work == RESUME_RESET && (grant_policy != GRANT_ALWAYS || pp_held.size() >= hold_limit))
+      bench_fail($sformatf("%s: pp_grant_ready low at the release", what));
     while (found == 0) begin
-      if (lclk_ports && last_lclk_transfer > event_time) found = last_lclk_transfer;
-      if (lclk_ports && last_lclk_ready > event_time && (found == 0 || last_lclk_ready < found)) found = last_lclk_ready;
-      if (qdr_port && u_qdr.last_command_time > event_time && (found == 0 || u_qdr.last_command_time < found))
-        found = u_qdr.last_command_time;
-      if (cell_port && u_cell.last_transfer_time > event_time && (found == 0 || u_cell.last_transfer_time < found))
-        found = u_cell.last_transfer_time;
+      case (work)
+        RESUME_RESET: begin
+          if (grant == 0 && last_grant_offer > event_time) grant = last_grant_offer;
+          if (command == 0 && last_command_take > event_time) command = last_command_take;
+          if (request == 0 && last_request_take > event_time) request = last_request_take;
+          if (grant > 0 && command > 0 && request > 0) begin
+            found = grant > command ? grant : command;
+            if (request > found) found = request;
+            detail = $sformatf(" (grant %0.1f, command %0.1f, request %0.1f)", mclk_cycles_since(event_time, grant),
+                               mclk_cycles_since(event_time, command), mclk_cycles_since(event_time, request));
+          end
+        end
+        RESUME_QDR: if (u_qdr.last_command_time > event_time) found = u_qdr.last_command_time;
+        RESUME_LCLK: if (last_lclk_transfer > event_time) found = last_lclk_transfer;
+        RESUME_CELL: if (u_cell.last_transfer_time > event_time) found = u_cell.last_transfer_time;
+      endcase
       if (found == 0) begin
         if (waited++ > 20000) bench_fail($sformatf("no transfer after %s", what));
         #1;
       end
     end
-    cycles = int'($ceil((found - event_time) / mclk_period));
+    cycles = int'($ceil(mclk_cycles_since(event_time, found)));
+    resume_cases++;
     if (cycles > resume_worst) resume_worst = cycles;
-    bench_note($sformatf("%s: ready or transferring after %0d mclk cycles", what, cycles));
-    if (cycles > RESUME_LIMIT_MCLK)
-      bench_fail($sformatf("%s: traffic resumed after %0d mclk cycles, more than %0d", what, cycles, RESUME_LIMIT_MCLK));
+    bench_note($sformatf("%s: resumed after %0d mclk cycles%s", what, cycles, detail));
+    if (cycles > RESUME_LIMIT_MCLK) resume_misses.push_back($sformatf("%s after %0d", what, cycles));
+  endtask
+
+  task automatic judge_resume();
+    if (resume_misses.size() > 0)
+      bench_fail($sformatf("traffic resumed after more than %0d mclk cycles in %0d of %0d cases, worst %0d, first %s",
+                           RESUME_LIMIT_MCLK, resume_misses.size(), resume_cases, resume_worst, resume_misses[0]));
   endtask
 
   // reset and clock-stop sequences
@@ -904,7 +941,7 @@ module timpani_qlm_tb;
     wait_mclk(4);
     u_qdr.calibration_request = 1'b0;
     wait_ack(1'b0, 8, "after qdr_cal_req fell");
-    if (measure) measure_resume(u_qdr.request_fall_time, 1'b1, 1'b1, 1'b0, "mclk restart");
+    if (measure) measure_resume(u_qdr.request_fall_time, RESUME_QDR, "mclk restart");
   endtask
 
   task automatic stop_lclk(input realtime stopped, input bit measure);
@@ -916,7 +953,7 @@ module timpani_qlm_tb;
     lclk_run = 1'b1;
     @(posedge lclk);
     restart = $realtime - 0.001;
-    if (measure) measure_resume(restart, 1'b1, 1'b0, 1'b0, "lclk restart");
+    if (measure) measure_resume(restart, RESUME_LCLK, "lclk restart");
   endtask
 
   // traffic set-ups
@@ -1346,8 +1383,86 @@ module timpani_qlm_tb;
       bench_fail($sformatf("a request to a backlogged queue took %0d lclk cycles after the stop", latency_worst));
   endtask
 
-  task automatic test_stop_restart();
+  // One domain reset alone for hold cycles of its clock, after the traffic drains or in mid-traffic, with a
+  // register read and a request presented from the reset on. Before a drained lrst_n the packet processor
+  // returns its grants, as in an orderly shutdown.
+  task automatic reset_and_resume(input bit lclk_domain, input int hold, input bit drained);
+    string what;
+    logic [19:0] tag;
     realtime released;
+    if (lclk_domain) what = $sformatf("lrst_n release after %0d lclk cycles", hold);
+    else what = $sformatf("mrst_n release after %0d mclk cycles", hold);
+    if (drained) what = {what, ", drained"};
+    else what = {what, " in mid-traffic"};
+    traffic_loaded(5);
+    deq_floor = 0;
+    wait_lclk(100);
+    if (drained) begin
+      quiesce();
+      if (lclk_domain) begin
+        grant_policy = GRANT_NONE;
+        wait_lclk(2);
+        repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
+        wait_script(200);
+      end
+      wait_lclk(16);
+    end
+    enq_mode = ENQ_OFF;
+    deq_mode = DEQ_OFF;
+    if (lclk_domain) begin
+      lrst_request = hold;
+      grant_policy = GRANT_ALWAYS;
+      queue_first_accesses($urandom() % ALL_QUEUES, 1'b0, tag);
+      while (lrst_request != 0 || !lrst_n) @(posedge lclk);
+      released = lrst_release_time;
+    end else begin
+      mclk_reset_assert();
+      fork
+        begin
+          wait_mclk(hold);
+          mclk_reset_release();
+          released = $realtime;
+        end
+        begin
+          wait_core_fall();
+          queue_first_accesses($urandom() % ALL_QUEUES, 1'b0, tag);
+        end
+      join
+    end
+    measure_resume(released, RESUME_RESET, what);
+    wait_response(tag);
+  endtask
+
+  // Both resets at once, as at power-up. lrst_n is held until the release, which comes at an lclk falling
+  // edge with mrst_n in the same time step.
+  int together_holds [3] = '{1, 6, 12};
+
+  task automatic both_resets_and_resume(input int hold);
+    logic [19:0] tag;
+    int waited = 0;
+    traffic_loaded(5);
+    wait_lclk(150);
+    quiesce();
+    enq_mode = ENQ_OFF;
+    deq_mode = DEQ_OFF;
+    mclk_reset_assert();
+    lrst_request = 1000;
+    grant_policy = GRANT_ALWAYS;
+    wait_lclk(1);
+    while (mrst_event || lrst_request != 0) begin
+      if (waited++ > 10) bench_fail("mrst_n not seen with lrst_n");
+      @(posedge lclk);
+    end
+    queue_first_accesses($urandom() % ALL_QUEUES, 1'b0, tag);
+    wait_mclk(hold);
+    lrst_release_cycle = lcycle;
+    @(posedge lrst_n);
+    mrst_n = 1'b1;
+    measure_resume(lrst_release_time, RESUME_RESET, $sformatf("mrst_n and lrst_n released together after %0d mclk cycles", hold));
+    wait_response(tag);
+  endtask
+
+  task automatic test_stop_restart();
     hold_limit = 24;
     bench_note("head caches refilled after a recalibration during refills");
     refill_after_stop();
@@ -1363,32 +1478,22 @@ module timpani_qlm_tb;
     stop_lclk(2000 * mclk_period, 1'b1);
     wait_lclk(250);
 
-    bench_note("mrst_n after the traffic drains");
-    quiesce();
-    wait_mclk(16);
-    mclk_reset_pulse(8);
-    released = $realtime;
-    traffic_loaded(5);
-    measure_resume(released, 1'b1, 1'b1, 1'b0, "mrst_n release");
-    wait_lclk(250);
+    bench_note("each domain reset alone after the traffic drains, held 1 to 12 cycles of its clock");
+    for (int hold = 1; hold <= 12; hold++) begin
+      reset_and_resume(1'b0, hold, 1'b1);
+      reset_and_resume(1'b1, hold, 1'b1);
+    end
 
-    bench_note("lrst_n after the traffic drains and held grants are released");
-    quiesce();
-    grant_policy = GRANT_NONE;
-    wait_lclk(2);
-    repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
-    wait_script(200);
-    wait_lclk(16);
-    lclk_reset_pulse(6);
+    bench_note("mrst_n and lrst_n released together after the traffic drains");
+    foreach (together_holds[i]) both_resets_and_resume(together_holds[i]);
     traffic_loaded(5);
-    measure_resume(lrst_release_time, 1'b1, 1'b0, 1'b0, "lrst_n release");
     wait_lclk(250);
 
     bench_note("xrst_n after the cell bus drains");
     u_cell.driving = 1'b0;
     repeat (4) @(posedge xclk);
     xclk_reset_pulse(5);
-    measure_resume(xrst_release_time, 1'b0, 1'b0, 1'b1, "xrst_n release");
+    measure_resume(xrst_release_time, RESUME_CELL, "xrst_n release");
     wait_lclk(100);
 
     quiesce();
@@ -1396,6 +1501,7 @@ module timpani_qlm_tb;
     conservation("after stop and restart");
     drain();
     conservation("after the drain");
+    judge_resume();
   endtask
 
   // resets of one domain in mid-traffic, with an access in the first cycle after each
@@ -1461,7 +1567,7 @@ module timpani_qlm_tb;
     wait_mclk(6);
     mclk_reset_release();
     released = $realtime;
-    measure_resume(released, 1'b1, 1'b1, 1'b0, "mrst_n release in mid-traffic");
+    measure_resume(released, RESUME_RESET, "mrst_n release after 6 mclk cycles in mid-traffic");
     wait_response(tag);
     quiesce();
     if (count_empty == empty_before || count_element != elements_before)
@@ -1478,7 +1584,7 @@ module timpani_qlm_tb;
     wait_lclk(2);
     queue_first_accesses($urandom() % ALL_QUEUES, 1'b1, tag);
     while (!lrst_n) @(posedge lclk);
-    measure_resume(lrst_release_time, 1'b1, 1'b0, 1'b0, "lrst_n release in mid-traffic");
+    measure_resume(lrst_release_time, RESUME_RESET, "lrst_n release after 4 lclk cycles in mid-traffic");
     wait_response(tag);
     reset_counters("lrst_n in mid-traffic");
     traffic_loaded(5);
@@ -1489,7 +1595,7 @@ module timpani_qlm_tb;
     traffic_loaded(5);
     wait_lclk(300);
     xclk_reset_pulse(3);
-    measure_resume(xrst_release_time, 1'b0, 1'b0, 1'b1, "xrst_n release in mid-traffic");
+    measure_resume(xrst_release_time, RESUME_CELL, "xrst_n release in mid-traffic");
     wait_lclk(150);
 
     bench_note("lrst_n while mclk is stopped");
@@ -1510,7 +1616,7 @@ module timpani_qlm_tb;
     wait_mclk(4);
     u_qdr.calibration_request = 1'b0;
     wait_ack(1'b0, 8, "after qdr_cal_req fell");
-    measure_resume(u_qdr.request_fall_time, 1'b1, 1'b0, 1'b0, "mclk restart after lrst_n");
+    measure_resume(u_qdr.request_fall_time, RESUME_RESET, "mclk restart after lrst_n");
     wait_response(tag);
     reset_counters("lrst_n with mclk stopped");
     traffic_loaded(5);
@@ -1535,7 +1641,7 @@ module timpani_qlm_tb;
     @(posedge lclk);
     released = $realtime;
     fork
-      measure_resume(released, 1'b1, 1'b0, 1'b0, "lclk restart after mrst_n");
+      measure_resume(released, RESUME_RESET, "lclk restart after mrst_n");
     join_none
     wait_core_fall();
     queue_first_accesses($urandom() % ALL_QUEUES, 1'b0, tag);
@@ -1545,8 +1651,17 @@ module timpani_qlm_tb;
     wait_lclk(150);
     quiesce();
     conservation("after mrst_n with lclk stopped");
+
+    bench_note("each domain reset alone in mid-traffic, held 1 to 12 cycles of its clock");
+    for (int hold = 1; hold <= 12; hold++) begin
+      reset_and_resume(1'b0, hold, 1'b0);
+      reset_and_resume(1'b1, hold, 1'b0);
+    end
+    quiesce();
+    conservation("after resets of 1 to 12 cycles in mid-traffic");
     drain();
     conservation("after the drain");
+    judge_resume();
   endtask
 
   // registers, invalid commands, release packets and counters
