@@ -73,6 +73,10 @@ module qlm_cdc_fifo #(
   logic write_response_active_next;
   logic write_blocked;
   logic write_blocked_next;
+  logic write_response_settled;
+  logic write_response_settled_next;
+  logic write_push_blocked;
+  logic write_push_blocked_next;
   logic walk_busy;
   logic write_row_walking;
   logic [$clog2(DEPTH):0] write_room;
@@ -98,11 +102,25 @@ module qlm_cdc_fifo #(
     .start       (write_flush_start),
     .active      (write_response_active),
     .active_next (write_response_active_next),
+    .settled     (write_response_settled),
+    .settled_next(write_response_settled_next),
     .acknowledge (write_acknowledge)
   );
 
   assign write_blocked = write_request_active || write_response_active;
   assign write_blocked_next = write_request_next || write_response_active_next;
+
+  // A recovering FIFO refills from the point at which the new epoch has begun on both sides: its own
+  // request has been acknowledged, or its clear has passed the other side's synchronizer. The read side
+  // takes nothing before its own handshake completes, so the first grant is already waiting when it opens.
+  if (RECOVER) begin : g_early_refill
+    assign write_push_blocked = write_request || (write_response_active && !write_response_settled);
+    assign write_push_blocked_next = write_request_next
+                                     || (write_response_active_next && !write_response_settled_next);
+  end else begin : g_refill
+    assign write_push_blocked = write_blocked;
+    assign write_push_blocked_next = write_blocked_next;
+  end
   assign write_flush_active = write_blocked;
   assign write_reset_flush = write_request;
 
@@ -120,6 +138,8 @@ module qlm_cdc_fifo #(
   logic                     write_open;
   logic [POINTER_WIDTH-1:0] read_pointer_gray;
   logic [POINTER_WIDTH-1:0] handover_pointer_gray;
+  logic [ADDRESS_WIDTH-1:0] row_base;
+  logic [ADDRESS_WIDTH-1:0] write_row;
 
   qlm_sync #(
     .STAGES (3),
@@ -133,10 +153,11 @@ module qlm_cdc_fifo #(
 
   assign read_pointer_synced = to_binary(read_pointer_gray_synced);
   assign write_count = write_pointer - read_pointer_synced;
-  assign write_ready = write_open && !write_request_active;
-  assign push = write_valid && write_ready && !write_blocked && !write_row_walking;
+  assign write_ready = write_open && (RECOVER ? !write_request : !write_request_active);
+  assign push = write_valid && write_ready && !write_push_blocked && !write_row_walking;
   assign write_free = POINTER_WIDTH'(DEPTH) - write_count;
-  assign write_space = !(write_ready && !write_blocked) ? '0 : write_room < write_free ? write_room : write_free;
+  assign write_space = !(write_ready && !write_push_blocked) ? '0
+                       : write_room < write_free ? write_room : write_free;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -160,7 +181,7 @@ module qlm_cdc_fifo #(
     end else begin
       write_pointer <= write_pointer_next;
       write_pointer_gray <= to_gray(write_pointer_next);
-      write_open <= !write_blocked_next && write_count_next < POINTER_WIDTH'(DEPTH);
+      write_open <= !write_push_blocked_next && write_count_next < POINTER_WIDTH'(DEPTH);
       read_pointer_held <= read_pointer_synced;
     end
   end
@@ -194,6 +215,11 @@ module qlm_cdc_fifo #(
   assign write_total = push_total - push_recent;
 
   // write side: storage rows
+  // A recovering FIFO starts each epoch at the row where the last one's first unread entry lies, so
+  // that its refill follows the recovery walk. The base changes only at a flush, while the read side
+  // takes nothing.
+
+  assign write_row = write_pointer[ADDRESS_WIDTH-1:0] + row_base;
 
   logic [DEPTH-1:0] row_enable;
 
@@ -201,7 +227,7 @@ module qlm_cdc_fifo #(
     logic             row_clock;
     logic [WIDTH-1:0] row_data;
 
-    assign row_enable[row] = push && write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(row);
+    assign row_enable[row] = push && write_row == ADDRESS_WIDTH'(row);
 
     qlm_clock_gate u_row_gate (
       .clock       (write_clock),
@@ -267,6 +293,7 @@ module qlm_cdc_fifo #(
     logic [ADDRESS_WIDTH-1:0] walk_row;
     logic [ADDRESS_WIDTH-1:0] walk_row_next;
     logic [ADDRESS_WIDTH-1:0] walk_start;
+    logic [ADDRESS_WIDTH-1:0] row_base_next;
     logic [POINTER_WIDTH-1:0] walk_room;
     logic [POINTER_WIDTH-1:0] walk_room_next;
 
@@ -292,7 +319,7 @@ module qlm_cdc_fifo #(
     );
 
     always_ff @(posedge shadow_clock) begin
-      shadow_data <= storage[ADDRESS_WIDTH'(read_pointer_synced - 1'b1)];
+      shadow_data <= storage[ADDRESS_WIDTH'(read_pointer_synced - 1'b1) + row_base];
     end
 
     always_ff @(posedge write_clock or negedge write_reset_n) begin
@@ -306,10 +333,10 @@ module qlm_cdc_fifo #(
     assign undelivered = read_pointer_held - handover_pointer_held;
     assign unread = write_pointer - read_pointer_held;
 
-    // The walk returns the unread grants in their order, from the row after the last read, and does
-    // not hold the handshake. The refill after the flush writes rows from row 0, and a writer's room
-    // ends at the next row still to be walked, so a push never meets one. A flush that starts during
-    // a walk adds its own rows, which are never rows still to be walked.
+    // The walk returns the unread grants in their order and does not hold the handshake. The refill
+    // of the new epoch writes the same rows in the same order behind it, and a writer's room ends at
+    // the next row still to be walked, so a push never meets one. A flush that starts during a walk
+    // adds its own rows, which are never rows still to be walked.
     function automatic logic [POINTER_WIDTH-1:0] rows_before(input logic [DEPTH-1:0] rows,
                                                              input logic [ADDRESS_WIDTH-1:0] start);
       logic [POINTER_WIDTH-1:0] distance;
@@ -325,7 +352,7 @@ module qlm_cdc_fifo #(
     always_comb begin
       for (int row = 0; row < DEPTH; row++) begin
         logic [ADDRESS_WIDTH-1:0] offset;
-        offset = ADDRESS_WIDTH'(row) - read_pointer_held[ADDRESS_WIDTH-1:0];
+        offset = ADDRESS_WIDTH'(row) - row_base - read_pointer_held[ADDRESS_WIDTH-1:0];
         flushed_rows[row] = unread <= POINTER_WIDTH'(DEPTH) && {1'b0, offset} < unread;
       end
       walk_shadow_next = walk_shadow && !recover_ready;
@@ -339,11 +366,16 @@ module qlm_cdc_fifo #(
         walk_shadow_next = walk_shadow_next || (undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH));
         walk_rows_next = walk_rows_next | flushed_rows;
         if (walk_rows == '0) begin
-          walk_start = read_pointer_held[ADDRESS_WIDTH-1:0];
+          walk_start = row_base + read_pointer_held[ADDRESS_WIDTH-1:0];
         end
       end
       walk_row_next = walk_start + ADDRESS_WIDTH'(rows_before(walk_rows_next, walk_start));
-      walk_room_next = walk_shadow_next ? '0 : rows_before(walk_rows_next, write_pointer_next[ADDRESS_WIDTH-1:0]);
+      walk_room_next = walk_shadow_next ? '0
+                       : rows_before(walk_rows_next, write_pointer_next[ADDRESS_WIDTH-1:0] + row_base_next);
+      row_base_next = row_base;
+      if (write_flush_start && !write_request_pending) begin
+        row_base_next = row_base + read_pointer_held[ADDRESS_WIDTH-1:0];
+      end
     end
 
     always_ff @(posedge write_clock or negedge write_reset_n) begin
@@ -352,18 +384,20 @@ module qlm_cdc_fifo #(
         walk_rows <= '0;
         walk_row <= '0;
         walk_room <= POINTER_WIDTH'(DEPTH);
+        row_base <= '0;
       end else begin
         walk_shadow <= walk_shadow_next;
         walk_rows <= walk_rows_next;
         walk_row <= walk_row_next;
         walk_room <= walk_room_next;
+        row_base <= row_base_next;
       end
     end
 
     assign write_room = walk_room;
 
     // the shadow is walked before any push, so no read of the new epoch can replace it first
-    assign write_row_walking = walk_shadow || walk_rows[write_pointer[ADDRESS_WIDTH-1:0]];
+    assign write_row_walking = walk_shadow || walk_rows[write_row];
     assign walk_busy = walk_shadow || walk_rows != '0;
     assign recover_valid = walk_busy;
     assign recover_data = walk_shadow ? shadow_data : storage[walk_row];
@@ -371,6 +405,7 @@ module qlm_cdc_fifo #(
     assign walk_busy = 1'b0;
     assign write_row_walking = 1'b0;
     assign write_room = POINTER_WIDTH'(DEPTH);
+    assign row_base = '0;
     assign recover_valid = 1'b0;
     assign recover_data = '0;
   end
@@ -403,6 +438,8 @@ module qlm_cdc_fifo #(
     .start       (read_flush_start),
     .active      (read_response_active),
     .active_next (),
+    .settled     (),
+    .settled_next(),
     .acknowledge (read_acknowledge)
   );
 
@@ -435,7 +472,7 @@ module qlm_cdc_fifo #(
 
   assign write_pointer_synced = to_binary(write_pointer_gray_synced);
   assign read_available = !read_blocked && write_pointer_synced != read_pointer;
-  assign read_row_data = storage[read_pointer[ADDRESS_WIDTH-1:0]];
+  assign read_row_data = storage[read_pointer[ADDRESS_WIDTH-1:0] + row_base];
 
   always_comb begin
     read_pointer_next = read_pointer;

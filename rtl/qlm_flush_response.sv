@@ -8,6 +8,8 @@ module qlm_flush_response #(
   output logic start,
   output logic active,
   output logic active_next,
+  output logic settled,
+  output logic settled_next,
   output logic acknowledge
 );
 
@@ -35,6 +37,10 @@ module qlm_flush_response #(
   assign start = request_synced && (state == IDLE || state == SETTLING);
   assign active = request_synced || state != IDLE;
   assign active_next = state_next != IDLE;
+
+  // past the clear, until the side resumes
+  assign settled = (state == ACKNOWLEDGE || state == SETTLING) && !start;
+  assign settled_next = state_next == ACKNOWLEDGE || state_next == SETTLING;
 
   // the acknowledge rises three cycles after the pointer is cleared, so the cleared pointer
   // passes the other side's synchronizer first. the side stays blocked for SETTLE_CYCLES
