@@ -4,7 +4,7 @@ module qlm_flush_response #(
   input  logic clock,
   input  logic reset_n,
   input  logic request,
-  input  logic hold,
+  input  logic cleared,
   output logic start,
   output logic active,
   output logic active_next,
@@ -43,9 +43,10 @@ module qlm_flush_response #(
   assign settled_next = state_next == ACKNOWLEDGE || state_next == SETTLING;
 
   // the acknowledge rises three cycles after the pointer is cleared, so the cleared pointer
-  // passes the other side's synchronizer first. the side stays blocked for SETTLE_CYCLES
-  // after the request falls, so a request raised again while its clock was stopped is still
-  // seen and pointer samples from before the stop have drained
+  // passes the other side's synchronizer first. a side still in the flush of its own reset
+  // cleared its pointer at that reset and has moved nothing since, so it acknowledges at once.
+  // the side stays blocked for SETTLE_CYCLES after the request falls, so a request raised again
+  // while its clock was stopped is still seen and pointer samples from before the stop have drained
   always_comb begin
     state_next = state;
     case (state)
@@ -55,7 +56,7 @@ module qlm_flush_response #(
         end
       end
       FLUSH: begin
-        if (wait_count == 2'd2 && !hold) begin
+        if (wait_count == 2'd2 || cleared) begin
           state_next = ACKNOWLEDGE;
         end
       end
