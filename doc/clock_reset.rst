@@ -364,8 +364,9 @@ domain is reset clears its pointer, and its reset also sets its flush request fl
 through a two-stage synchronizer, one stage fewer than the pointers have, so the request always arrives no later
 than the cleared pointer. From the cycle in which the synchronized request is high, that side pushes and pops
 nothing. It then clears its own pointer, and three cycles later raises its acknowledge, so that the cleared pointer
-has passed its synchronizer before the acknowledge is seen. The reset side lowers its request when the synchronized
-acknowledge is high, and the other side then lowers its acknowledge and resumes. The reset side stays not ready
+has passed its synchronizer before the acknowledge is seen. A side that is still in the flush of its own reset
+acknowledges at once, because its pointer was cleared at that reset and has not moved since. The reset side lowers
+its request when the synchronized acknowledge is high, and the other side then lowers its acknowledge and resumes. The reset side stays not ready
 until its acknowledge synchronizer shows the acknowledge low again, and opens in that cycle, so that its ports
 become ready only once the handshake is complete and a later reset of its domain cannot be answered by the old
 acknowledge. The other side stays blocked for one cycle (two on a FIFO's read side) after it sees the request fall,
@@ -374,6 +375,10 @@ pointer synchronizer on the same side (three on the enqueue FIFO's mclk side, tw
 side's clock stops between the other side's clear and its acknowledge, and both are then caught in the same cycle,
 the cleared pointer fills the pointer synchronizer by the cycle in which the request falls. A flush requested while
 the other clock is stopped completes when that clock restarts.
+
+The grant FIFO's mclk side starts to refill as soon as the new epoch has begun on both sides: as the responding
+side once it has raised its acknowledge, and as the reset side once its request has fallen. Its lclk side takes
+nothing until its own handshake is complete, so the first grant is waiting there when the grant port opens.
 
 A flush on the mclk side of a FIFO also has a side effect there:
 
@@ -384,8 +389,9 @@ A flush on the mclk side of a FIFO also has a side effect there:
 - the free-pointer grant FIFO passes every grant that the lclk side had not yet read, as far as the mclk side knows,
   back to the free-pointer manager, one in each cycle without free_stall, and counts them in RECOVERED_GRANTS. The
   walk does not hold the handshake. It takes the grant of the read side's output register first and then the
-  unread rows in row order from row 0, and the refill after the flush writes rows in the same order, so a push
-  waits only while its own row is still to be walked. A flush that starts during a walk adds its own rows.
+  unread grants in their order. Each epoch of the FIFO starts at the row of the last epoch's first unread grant,
+  so the refill writes the rows in the order in which the walk frees them, and a push waits only while its own
+  row is still to be walked. A flush that starts during a walk adds its own rows.
 
 The walk takes its view of the lclk read pointers from the cycle before the request was seen, because the cleared
 pointers can reach the synchronizer outputs in the same cycle as the request. Grants that the lclk side had read but
