@@ -106,11 +106,12 @@ to = ["scan_out"]
 reason = "scan_out is read only while shifting on tclk; in func mode the tester ignores it"
 
 # The FIFO rows stay on the write side and are read through a mux whose select follows the synchronized
-# write pointer, so a word is stable for a read-side cycle before it is used.
+# write pointer, so a word is stable for a read-side cycle before it is used. The grant FIFO's first row
+# of an epoch changes only at a flush, while its lclk side takes nothing.
 [[crossing]]
 scheme = "qualified"
-from = ["u_enqueue_fifo.g_row[*].row_data", "u_request_fifo.g_row[*].row_data", "u_return_fifo.g_row[*].row_data", "u_grant_fifo.g_row[*].row_data"]
-reason = "FIFO storage read only behind the synchronized write pointer"
+from = ["u_enqueue_fifo.g_row[*].row_data", "u_request_fifo.g_row[*].row_data", "u_return_fifo.g_row[*].row_data", "u_grant_fifo.g_row[*].row_data", "u_grant_fifo.g_recover.row_base"]
+reason = "FIFO storage read only behind the synchronized write pointer, and the grant FIFO's row base set only during a flush"
 
 # resets, asserted asynchronously and released through qlm_reset_sync
 [[crossing]]
