@@ -233,7 +233,7 @@ At E2 an append of (P, D) to queue q, whose tail is T:
    four cached elements: the element is written to slot head + count, no QDR write is made, and T is freed if the
    queue's sentinel flag is set or a pop empties its head cache in the same cycle;
 3. is otherwise written to QDR at T with {P, D}. If the backlog was 0, T becomes the fetch pointer: it is passed to
-   the prefetcher through the fetch-pointer hand-off queue (4 entries), which the prefetcher writes into the head
+   the prefetcher through the fetch-pointer hand-off queue (8 entries), which the prefetcher writes into the head
    state in a cycle in which no fetch return writes it.
 
 In all three cases an existing borrow is folded, P becomes the tail and valid is set (a rejected append changes no

@@ -90,6 +90,7 @@ module qlm_prefetch
   localparam int READS = 8;
   localparam int ERRORS = 8;
   localparam int RELEASES = 8;
+  localparam int HANDOFFS = 8;
 
   // selection
   logic [3:0][15:0]  s0_group_any;
@@ -283,13 +284,13 @@ module qlm_prefetch
   logic [4:0]        error_free_found;
 
   // fetch-pointer hand-off
-  logic [2:0]        handoff_count;
-  logic [1:0]        handoff_head;
-  logic [1:0]        handoff_tail;
-  logic [7:0]        handoff_entry_queue [4];
-  logic [19:0]       handoff_entry_pointer [4];
+  logic [3:0]        handoff_count;
+  logic [2:0]        handoff_head;
+  logic [2:0]        handoff_tail;
+  logic [7:0]        handoff_entry_queue [HANDOFFS];
+  logic [19:0]       handoff_entry_pointer [HANDOFFS];
   logic              handoff_pop;
-  logic [2:0]        handoff_count_next;
+  logic [3:0]        handoff_count_next;
 
   function automatic logic [7:0] window_hits(input logic [19:0] address, input logic [7:0] window_valid,
                                              input logic [7:0][19:0] window_address);
@@ -500,8 +501,8 @@ module qlm_prefetch
 
   always_comb begin
     handoff_blocked = 1'b0;
-    for (int entry = 0; entry < 4; entry++) begin
-      handoff_blocked |= 3'(2'(entry - handoff_head)) < handoff_count
+    for (int entry = 0; entry < HANDOFFS; entry++) begin
+      handoff_blocked |= 4'(3'(entry - handoff_head)) < handoff_count
                          && handoff_entry_queue[entry] == p0_queue;
     end
   end
@@ -1049,9 +1050,11 @@ module qlm_prefetch
     end
   end
 
-  // hand-off queue, written into the head state when no return writes it
-  assign handoff_pop = handoff_count != 3'd0 && !head_write_return;
-  assign handoff_count_next = handoff_count + 3'(handoff_valid) - 3'(handoff_pop);
+  // Hand-off queue, written into the head state when no return writes it. Under a backlog,
+  // returns take the write port in about three cycles of four, so the queue holds eight and
+  // stops E0 at six.
+  assign handoff_pop = handoff_count != 4'd0 && !head_write_return;
+  assign handoff_count_next = handoff_count + 4'(handoff_valid) - 4'(handoff_pop);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -1061,9 +1064,9 @@ module qlm_prefetch
       handoff_ready <= 1'b0;
     end else begin
       handoff_count <= handoff_count_next;
-      handoff_head <= handoff_head + 2'(handoff_pop);
-      handoff_tail <= handoff_tail + 2'(handoff_valid);
-      handoff_ready <= handoff_count_next <= 3'd1;
+      handoff_head <= handoff_head + 3'(handoff_pop);
+      handoff_tail <= handoff_tail + 3'(handoff_valid);
+      handoff_ready <= handoff_count_next <= 4'(HANDOFFS - 3);
     end
   end
 
@@ -1154,7 +1157,7 @@ module qlm_prefetch
   oldest_release_bounded : assert property (@(posedge clock) disable iff (!reset_n)
     oldest_release_wait != 9'd256);
   handoff_overflow : assert property (@(posedge clock) disable iff (!reset_n)
-    handoff_count <= 3'd4);
+    handoff_count <= 4'(HANDOFFS));
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     error_insert |-> !(&error_valid));
   read_window_choice : assert property (@(posedge clock) disable iff (!reset_n)
