@@ -279,15 +279,21 @@ request wants would otherwise stop the window.
   the next cycle adds only its own landing writes.
 - P1 reads the head state, which is captured at the end of the cycle.
 - P2 presents the QDR read of the fetch pointer, with the queue as its tag. It is held while its address is in the
-  QDR write window or a continuation takes the read slot, and P0 and P1 then wait.
+  QDR write window or is that of a write presented in the cycle (below), or a continuation takes the read slot, and
+  P0 and P1 then wait.
 
 The read port takes a new continuation first, then the waiting continuations and replays in rotation, then the P2
 reads, the urgent one first. Every one of these addresses (the raw next pointer, four waiting, four P2 entries and
 the head-state word) is compared with the QDR write window in parallel, and the port choice only selects the
 result. A waiting or loaded P2 address keeps one match bit for each place of the window, loaded from the compare of
 the address it was written from and shifted along with the window in every cycle, so that only the newest write is
-compared in the cycle of the read. A read whose chosen address is in the window is not presented in
-that cycle, and the port is not given to the next source.
+compared in the cycle of the read. Each source is also compared with the two writes that can enter the QDR write
+register in the same cycle: the tail of an append in E2 and the spill node waiting for the port. A correct next
+pointer never names such an entry, but a corrupted one can. Their valids come from flops, so that the late write
+choice stays off the read decision, and a read of the tail of an append that is then rejected or bypassed waits a
+cycle as well. The P2 compare is made on the head entry's address, which flops select. A read whose chosen address
+is in the window or is that of a presented write is not presented in that cycle, and the port is not given to the
+next source.
 
 A list is followed one read at a time. When a fetch returns, the raw next pointer is available one cycle before the
 SEC-DED result. If the queue still has a backlog to take from and will have room for one more element, the prefetcher
@@ -529,9 +535,10 @@ QDR interface
 
 Writes come from the enqueue engine, which has priority, and from stack spills. Reads come from prefetch
 continuations, from P2 reads and from stack refills, in that order, except that a refill goes first while the ring
-holds fewer than 16 pointers. A read whose address was written in any of the last 8 cycles is held. The interface
-makes this check for refills, and passes its write window (the output register and the seven writes before it) to
-the prefetcher, which checks its own reads before it presents them. Commands leave
+holds fewer than 16 pointers. A read whose address was written in any of the last 8 cycles, or may be written in the
+same cycle, is held. The interface makes this check for refills, and passes its write window (the output register
+and the seven writes before it) and the two writes that may enter the output register in the cycle (an append in E2
+and the waiting spill node) to the prefetcher, which checks its own reads before it presents them. Commands leave
 through output registers, SEC-DED check bits are added on the way out, and an in-order tag FIFO of 8 entries matches
 returns to their readers. Read data is captured in an input register, its raw next pointer is passed on at once, and
 the decoded entry follows one cycle later. The interface reports idle when the tag FIFO is empty and no write is

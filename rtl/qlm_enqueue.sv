@@ -37,6 +37,7 @@ module qlm_enqueue
   input  logic         handoff_ready,
 
   output logic         qdr_write_valid,
+  output logic         qdr_write_possible,
   output logic [19:0]  qdr_write_address,
   output logic [63:0]  qdr_write_data,
 
@@ -300,6 +301,7 @@ module qlm_enqueue
   assign handoff_pointer = tail;
 
   assign qdr_write_valid = append;
+  assign qdr_write_possible = e2_append;
   assign qdr_write_address = tail;
   assign qdr_write_data = {pointer, descriptor};
 

@@ -58,6 +58,8 @@ module qlm_prefetch
 
   input  logic [7:0]        write_window_valid,
   input  logic [7:0][19:0]  write_window_address,
+  input  logic [1:0]        write_presented_valid,
+  input  logic [1:0][19:0]  write_presented_address,
   output logic              read_valid,
   output logic              read_continuation,
   output logic [19:0]       read_address,
@@ -177,12 +179,14 @@ module qlm_prefetch
   logic [3:0]        pending_newest;
   logic [3:0][6:0]   pending_match;
   logic [3:0]        pending_conflict;
+  logic [3:0]        pending_blocked;
   logic [3:0]        p2_newest;
   logic [3:0][6:0]   p2_match;
   logic [3:0]        p2_conflict;
   logic [7:0]        raw_hits;
   logic [7:0]        decoded_hits;
   logic [7:0]        head_hits;
+  logic [19:0]       pipe_address;
   logic              continue_conflict;
   logic              pipe_conflict;
   logic              read_conflict;
@@ -296,6 +300,14 @@ module qlm_prefetch
                                              input logic [7:0][19:0] window_address);
     for (int entry = 0; entry < 8; entry++) begin
       window_hits[entry] = window_valid[entry] && window_address[entry] == address;
+    end
+  endfunction
+
+  function automatic logic presented_hit(input logic [19:0] address, input logic [1:0] presented_valid,
+                                         input logic [1:0][19:0] presented_address);
+    presented_hit = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      presented_hit |= presented_valid[index] && presented_address[index] == address;
     end
   endfunction
 
@@ -642,20 +654,27 @@ module qlm_prefetch
   // its matches against the writes that stay in the window, shifted along with the window
   // every cycle, so that it is compared only with the newest write. The window shifts in every
   // mclk cycle and is cleared only by the reset that also clears the stored entries.
+  // A corrupted next pointer can name the entry that a write presented in this cycle makes, so
+  // each source is also compared with the presented writes, whose valids come from flops.
+  // The pipe address is selected by flops ahead of its compare.
   for (genvar entry = 0; entry < 4; entry++) begin : g_window
     assign pending_newest[entry] = write_window_valid[0] && write_window_address[0] == pending_address[entry];
     assign pending_conflict[entry] = |pending_match[entry] || pending_newest[entry];
+    assign pending_blocked[entry] = pending_conflict[entry]
+                                    || presented_hit(pending_address[entry], write_presented_valid, write_presented_address);
     assign p2_newest[entry] = write_window_valid[0] && write_window_address[0] == p2_address[entry];
     assign p2_conflict[entry] = |p2_match[entry] || p2_newest[entry];
   end
 
+  assign pipe_address = p2_loaded[p2_head] ? p2_address[p2_head] : head_word[19:0];
   assign raw_hits = window_hits(raw_next, write_window_valid, write_window_address);
   assign decoded_hits = window_hits(decoded_data[63:44], write_window_valid, write_window_address);
   assign head_hits = window_hits(head_word[19:0], write_window_valid, write_window_address);
-  assign continue_conflict = |raw_hits;
-  assign pipe_conflict = p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits;
+  assign continue_conflict = |raw_hits || presented_hit(raw_next, write_presented_valid, write_presented_address);
+  assign pipe_conflict = (p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits)
+                         || presented_hit(pipe_address, write_presented_valid, write_presented_address);
   assign read_conflict = present_continue ? continue_conflict
-                         : present_pending ? pending_conflict[pending_index] : pipe_conflict;
+                         : present_pending ? pending_blocked[pending_index] : pipe_conflict;
   assign read_valid = present_any && !read_conflict;
 
   always_comb begin
@@ -670,7 +689,7 @@ module qlm_prefetch
     end else begin
       present_queue = p2_queue[p2_head];
       present_slot = p2_slot[p2_head];
-      read_address = p2_loaded[p2_head] ? p2_address[p2_head] : head_word[19:0];
+      read_address = pipe_address;
     end
   end
 
@@ -1161,7 +1180,8 @@ module qlm_prefetch
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     error_insert |-> !(&error_valid));
   read_window_choice : assert property (@(posedge clock) disable iff (!reset_n)
-    present_any |-> read_conflict == |window_hits(read_address, write_window_valid, write_window_address));
+    present_any |-> read_conflict == (|window_hits(read_address, write_window_valid, write_window_address)
+                                      || presented_hit(read_address, write_presented_valid, write_presented_address)));
   // stored matches against a full compare with the window
   logic [3:0][7:0] pending_hits;
   logic [3:0][7:0] p2_hits;

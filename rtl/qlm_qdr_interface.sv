@@ -5,6 +5,7 @@ module qlm_qdr_interface (
   input  logic        read_block,
 
   input  logic        enqueue_write_valid,
+  input  logic        enqueue_write_possible,
   input  logic [19:0] enqueue_write_address,
   input  logic [63:0] enqueue_write_data,
   input  logic        spill_write_valid,
@@ -14,6 +15,8 @@ module qlm_qdr_interface (
 
   output logic [7:0]  write_window_valid,
   output logic [7:0][19:0] write_window_address,
+  output logic [1:0]  write_presented_valid,
+  output logic [1:0][19:0] write_presented_address,
   input  logic        prefetch_read_valid,
   input  logic        prefetch_read_continuation,
   input  logic [19:0] prefetch_read_address,
@@ -160,15 +163,26 @@ module qlm_qdr_interface (
     end
   end
 
+  // The writes that can enter the output register at this edge, with valids from flops: an
+  // append in E2, which may yet be rejected or bypassed, and the waiting spill node, which may
+  // yet lose the port. A read of either address waits a cycle and then meets the window,
+  // because the late write select would otherwise sit in front of the read choice.
+  assign write_presented_valid = {spill_write_valid, enqueue_write_possible};
+  assign write_presented_address = {spill_write_address, enqueue_write_address};
+
   always_comb begin
     refill_conflict = 1'b0;
     for (int index = 0; index < WINDOW; index++) begin
       refill_conflict |= write_window_valid[index] && write_window_address[index] == refill_read_address;
     end
+    for (int index = 0; index < 2; index++) begin
+      refill_conflict |= write_presented_valid[index] && write_presented_address[index] == refill_read_address;
+    end
   end
 
-  // The prefetcher checks each of its sources against the window before its port choice, so
-  // that the compare is off that choice. It presents a read only outside the window.
+  // The prefetcher checks each of its sources against the window and the presented writes
+  // before its port choice, so that the compare is off that choice. It presents a read only
+  // outside them.
   assign read_allowed = !read_block && !core_hold && tag_count != 4'(TAG_DEPTH);
   assign prefetch_eligible = prefetch_read_valid;
   assign refill_eligible = refill_read_valid && !refill_conflict;

@@ -389,10 +389,13 @@ module timpani_qlm (
 
   logic        discarded_return;
   logic        enqueue_write_valid;
+  logic        enqueue_write_possible;
   logic [19:0] enqueue_write_address;
   logic [63:0] enqueue_write_data;
   logic [7:0]  write_window_valid;
   logic [7:0][19:0] write_window_address;
+  logic [1:0]  write_presented_valid;
+  logic [1:0][19:0] write_presented_address;
   logic        prefetch_read_valid;
   logic        prefetch_read_continuation;
   logic [19:0] prefetch_read_address;
@@ -437,10 +440,13 @@ module timpani_qlm (
     .return_space                  (return_space),
     .discarded_return              (discarded_return),
     .qdr_write_valid               (enqueue_write_valid),
+    .qdr_write_possible            (enqueue_write_possible),
     .qdr_write_address             (enqueue_write_address),
     .qdr_write_data                (enqueue_write_data),
     .write_window_valid            (write_window_valid),
     .write_window_address          (write_window_address),
+    .write_presented_valid         (write_presented_valid),
+    .write_presented_address       (write_presented_address),
     .prefetch_read_valid           (prefetch_read_valid),
     .prefetch_read_continuation    (prefetch_read_continuation),
     .prefetch_read_address         (prefetch_read_address),
@@ -489,6 +495,7 @@ module timpani_qlm (
     .core_hold                     (core_hold),
     .read_block                    (read_block),
     .enqueue_write_valid           (enqueue_write_valid),
+    .enqueue_write_possible        (enqueue_write_possible),
     .enqueue_write_address         (enqueue_write_address),
     .enqueue_write_data            (enqueue_write_data),
     .spill_write_valid             (spill_write_valid),
@@ -497,6 +504,8 @@ module timpani_qlm (
     .spill_write_ready             (spill_write_ready),
     .write_window_valid            (write_window_valid),
     .write_window_address          (write_window_address),
+    .write_presented_valid         (write_presented_valid),
+    .write_presented_address       (write_presented_address),
     .prefetch_read_valid           (prefetch_read_valid),
     .prefetch_read_continuation    (prefetch_read_continuation),
     .prefetch_read_address         (prefetch_read_address),
