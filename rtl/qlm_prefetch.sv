@@ -58,6 +58,8 @@ module qlm_prefetch
 
   input  logic [7:0]        write_window_valid,
   input  logic [7:0][19:0]  write_window_address,
+  input  logic [1:0]        write_presented_valid,
+  input  logic [1:0][19:0]  write_presented_address,
   output logic              read_valid,
   output logic              read_continuation,
   output logic [19:0]       read_address,
@@ -90,6 +92,7 @@ module qlm_prefetch
   localparam int READS = 8;
   localparam int ERRORS = 8;
   localparam int RELEASES = 8;
+  localparam int HANDOFFS = 8;
 
   // selection
   logic [3:0][15:0]  s0_group_any;
@@ -176,12 +179,14 @@ module qlm_prefetch
   logic [3:0]        pending_newest;
   logic [3:0][6:0]   pending_match;
   logic [3:0]        pending_conflict;
+  logic [3:0]        pending_blocked;
   logic [3:0]        p2_newest;
   logic [3:0][6:0]   p2_match;
   logic [3:0]        p2_conflict;
   logic [7:0]        raw_hits;
   logic [7:0]        decoded_hits;
   logic [7:0]        head_hits;
+  logic [19:0]       pipe_address;
   logic              continue_conflict;
   logic              pipe_conflict;
   logic              read_conflict;
@@ -283,18 +288,26 @@ module qlm_prefetch
   logic [4:0]        error_free_found;
 
   // fetch-pointer hand-off
-  logic [2:0]        handoff_count;
-  logic [1:0]        handoff_head;
-  logic [1:0]        handoff_tail;
-  logic [7:0]        handoff_entry_queue [4];
-  logic [19:0]       handoff_entry_pointer [4];
+  logic [3:0]        handoff_count;
+  logic [2:0]        handoff_head;
+  logic [2:0]        handoff_tail;
+  logic [7:0]        handoff_entry_queue [HANDOFFS];
+  logic [19:0]       handoff_entry_pointer [HANDOFFS];
   logic              handoff_pop;
-  logic [2:0]        handoff_count_next;
+  logic [3:0]        handoff_count_next;
 
   function automatic logic [7:0] window_hits(input logic [19:0] address, input logic [7:0] window_valid,
                                              input logic [7:0][19:0] window_address);
     for (int entry = 0; entry < 8; entry++) begin
       window_hits[entry] = window_valid[entry] && window_address[entry] == address;
+    end
+  endfunction
+
+  function automatic logic presented_hit(input logic [19:0] address, input logic [1:0] presented_valid,
+                                         input logic [1:0][19:0] presented_address);
+    presented_hit = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      presented_hit |= presented_valid[index] && presented_address[index] == address;
     end
   endfunction
 
@@ -500,8 +513,8 @@ module qlm_prefetch
 
   always_comb begin
     handoff_blocked = 1'b0;
-    for (int entry = 0; entry < 4; entry++) begin
-      handoff_blocked |= 3'(2'(entry - handoff_head)) < handoff_count
+    for (int entry = 0; entry < HANDOFFS; entry++) begin
+      handoff_blocked |= 4'(3'(entry - handoff_head)) < handoff_count
                          && handoff_entry_queue[entry] == p0_queue;
     end
   end
@@ -641,20 +654,27 @@ module qlm_prefetch
   // its matches against the writes that stay in the window, shifted along with the window
   // every cycle, so that it is compared only with the newest write. The window shifts in every
   // mclk cycle and is cleared only by the reset that also clears the stored entries.
+  // A corrupted next pointer can name the entry that a write presented in this cycle makes, so
+  // each source is also compared with the presented writes, whose valids come from flops.
+  // The pipe address is selected by flops ahead of its compare.
   for (genvar entry = 0; entry < 4; entry++) begin : g_window
     assign pending_newest[entry] = write_window_valid[0] && write_window_address[0] == pending_address[entry];
     assign pending_conflict[entry] = |pending_match[entry] || pending_newest[entry];
+    assign pending_blocked[entry] = pending_conflict[entry]
+                                    || presented_hit(pending_address[entry], write_presented_valid, write_presented_address);
     assign p2_newest[entry] = write_window_valid[0] && write_window_address[0] == p2_address[entry];
     assign p2_conflict[entry] = |p2_match[entry] || p2_newest[entry];
   end
 
+  assign pipe_address = p2_loaded[p2_head] ? p2_address[p2_head] : head_word[19:0];
   assign raw_hits = window_hits(raw_next, write_window_valid, write_window_address);
   assign decoded_hits = window_hits(decoded_data[63:44], write_window_valid, write_window_address);
   assign head_hits = window_hits(head_word[19:0], write_window_valid, write_window_address);
-  assign continue_conflict = |raw_hits;
-  assign pipe_conflict = p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits;
+  assign continue_conflict = |raw_hits || presented_hit(raw_next, write_presented_valid, write_presented_address);
+  assign pipe_conflict = (p2_loaded[p2_head] ? p2_conflict[p2_head] : |head_hits)
+                         || presented_hit(pipe_address, write_presented_valid, write_presented_address);
   assign read_conflict = present_continue ? continue_conflict
-                         : present_pending ? pending_conflict[pending_index] : pipe_conflict;
+                         : present_pending ? pending_blocked[pending_index] : pipe_conflict;
   assign read_valid = present_any && !read_conflict;
 
   always_comb begin
@@ -669,7 +689,7 @@ module qlm_prefetch
     end else begin
       present_queue = p2_queue[p2_head];
       present_slot = p2_slot[p2_head];
-      read_address = p2_loaded[p2_head] ? p2_address[p2_head] : head_word[19:0];
+      read_address = pipe_address;
     end
   end
 
@@ -1049,9 +1069,11 @@ module qlm_prefetch
     end
   end
 
-  // hand-off queue, written into the head state when no return writes it
-  assign handoff_pop = handoff_count != 3'd0 && !head_write_return;
-  assign handoff_count_next = handoff_count + 3'(handoff_valid) - 3'(handoff_pop);
+  // Hand-off queue, written into the head state when no return writes it. Under a backlog,
+  // returns take the write port in about three cycles of four, so the queue holds eight and
+  // stops E0 at six.
+  assign handoff_pop = handoff_count != 4'd0 && !head_write_return;
+  assign handoff_count_next = handoff_count + 4'(handoff_valid) - 4'(handoff_pop);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -1061,9 +1083,9 @@ module qlm_prefetch
       handoff_ready <= 1'b0;
     end else begin
       handoff_count <= handoff_count_next;
-      handoff_head <= handoff_head + 2'(handoff_pop);
-      handoff_tail <= handoff_tail + 2'(handoff_valid);
-      handoff_ready <= handoff_count_next <= 3'd1;
+      handoff_head <= handoff_head + 3'(handoff_pop);
+      handoff_tail <= handoff_tail + 3'(handoff_valid);
+      handoff_ready <= handoff_count_next <= 4'(HANDOFFS - 3);
     end
   end
 
@@ -1154,11 +1176,12 @@ module qlm_prefetch
   oldest_release_bounded : assert property (@(posedge clock) disable iff (!reset_n)
     oldest_release_wait != 9'd256);
   handoff_overflow : assert property (@(posedge clock) disable iff (!reset_n)
-    handoff_count <= 3'd4);
+    handoff_count <= 4'(HANDOFFS));
   error_table_overflow : assert property (@(posedge clock) disable iff (!reset_n)
     error_insert |-> !(&error_valid));
   read_window_choice : assert property (@(posedge clock) disable iff (!reset_n)
-    present_any |-> read_conflict == |window_hits(read_address, write_window_valid, write_window_address));
+    present_any |-> read_conflict == (|window_hits(read_address, write_window_valid, write_window_address)
+                                      || presented_hit(read_address, write_presented_valid, write_presented_address)));
   // stored matches against a full compare with the window
   logic [3:0][7:0] pending_hits;
   logic [3:0][7:0] p2_hits;
