@@ -369,13 +369,13 @@ module qlm_cdc_fifo #(
           walk_start = row_base + read_pointer_held[ADDRESS_WIDTH-1:0];
         end
       end
-      walk_row_next = walk_start + ADDRESS_WIDTH'(rows_before(walk_rows_next, walk_start));
-      walk_room_next = walk_shadow_next ? '0
-                       : rows_before(walk_rows_next, write_pointer_next[ADDRESS_WIDTH-1:0] + row_base_next);
       row_base_next = row_base;
       if (write_flush_start && !write_request_pending) begin
         row_base_next = row_base + read_pointer_held[ADDRESS_WIDTH-1:0];
       end
+      walk_row_next = walk_start + ADDRESS_WIDTH'(rows_before(walk_rows_next, walk_start));
+      walk_room_next = walk_shadow_next ? '0
+                       : rows_before(walk_rows_next, write_pointer_next[ADDRESS_WIDTH-1:0] + row_base_next);
     end
 
     always_ff @(posedge write_clock or negedge write_reset_n) begin
