@@ -507,3 +507,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 1,359 router markers (818 corridor, 346 at the head-cache edges, 183 south strip)
      - 96,161 (458 added by the ECO repair)
      - `R49 capped detailed route of R45's database, and the ECO round on it <49-capped-route-and-eco.rst>`_
+   * - R50
+     - global route of R48's north row with the row-end taps (commit 6470bd4), not routed
+     - -0.894 / -12.7 placed
+     - -0.156 placed
+     - +2.098 placed
+     - not measured
+     - 1,086 in 701 tiles, repair on global-route parasitics left out
+     - not routed
+     - 96,057
+     - `R50 global route with R48's north row and the row-end taps <50-north-row-rule-global-route.rst>`_
