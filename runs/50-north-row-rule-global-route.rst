@@ -15,7 +15,8 @@ distance. The placement is the CI rehearsal's (placed mclk -0.894 ns, TNS -12.7 
    global_route: done in 888.1 s
 
 R45 left 423 tracks in 143 tiles after the repair on global-route parasitics. R50 leaves 1,086 tracks, and with 701
-overflowed tiles the stage leaves that repair out, as its bound of 300 tiles says. The report's tiles, grouped:
+overflowed tiles the stage leaves that repair out, as its bound of 300 tiles says. The congestion report holds 806
+of the tracks, grouped here by 200 um squares:
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +26,11 @@ overflowed tiles the stage leaves that repair out, as its bound of 300 tiles say
    * - tiles with no capacity along the top edges of the tail-state and head-state macros (y = 400 to 600 um)
      - 348
    * - other tiles at those edges and the die's west edge beside them
-     - about 250
+     - about 230
    * - north strip, above the head-cache macros' channels
-     - about 150
+     - about 145
    * - corridor and elsewhere
-     - the rest
+     - about 80
 
 .. image:: 50-global-route-congestion.png
 
