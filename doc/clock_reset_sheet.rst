@@ -35,7 +35,7 @@ Clocks
      - 0.384 / 0.05 ns
      - at most 3.5 ns
      - at most 0.6 ns
-     - between transfers, for example when the ports shut down
+     - after any rising edge, high or low, for example when the ports shut down
    * - xclk
      - data-buffer controller
      - xclk, west edge, met3
@@ -139,7 +139,8 @@ gate. qdr_cal_req has no synchronizer and is constrained as an mclk input (0 to 
      - the lclk ports keep running and back-pressure once the crossing FIFOs fill
    * - 4
      - restarts mclk and lowers qdr_cal_req
-     - opens the gate and lowers qdr_cal_ack in the same cycle, and traffic resumes within 16 mclk cycles
+     - opens the gate and lowers qdr_cal_ack in the same cycle, and the first waiting QDR command follows within
+       16 mclk cycles
 
 The resume took 11 mclk cycles in test=stop_restart (``make ci`` on commit 2159c1c, the present RTL). An mrst_n
 during a stop lowers qdr_cal_ack and enables the gate at once. If qdr_cal_req is still high, the block stops again
