@@ -249,6 +249,11 @@ package qlm_model_pkg;
     int grant_path;
     int trace_queue = -1;
 
+    // Misses of the ordering and reset rules in a directed case, kept for the case's own judgement so that
+    // one run shows every case. The model's state stays that of the block's returns.
+    bit    keep_misses;
+    string misses [$];
+
     // figures seen by the scoreboard
     longint returns_element;
     longint returns_empty;
@@ -283,6 +288,7 @@ package qlm_model_pkg;
       last_latency = 0;
       last_return_queue = 0;
       last_return_status = 0;
+      keep_misses = 1'b0;
       mclk_reset();
       mclk_resets = 0;
     endfunction
@@ -383,6 +389,12 @@ package qlm_model_pkg;
 
     function bit idle();
       return outstanding.size() == 0 && config_pending.size() == 0;
+    endfunction
+
+    function string miss(string message);
+      if (!keep_misses) return message;
+      misses.push_back(message);
+      return "";
     endfunction
 
     function bit only_uncertain(int queue);
@@ -733,8 +745,8 @@ package qlm_model_pkg;
       for (int i = 0; i < elements[q].size(); i++) begin
         qlm_element element = elements[q][i];
         if (seen_by(element, entry))
-          return $sformatf("empty return for queue %0d, whose element %0d (pointer %0d) was appended %0d cycles before the request",
-                           q, i, element.pointer, entry.accepted - element.accepted);
+          return miss($sformatf("empty return for queue %0d, whose element %0d (pointer %0d) was appended %0d cycles before the request",
+                                q, i, element.pointer, entry.accepted - element.accepted));
       end
       // uncertain elements that the request should have seen are gone, and the pointer popped last is the sentinel
       for (int i = 0; i < elements[q].size(); i++) begin
@@ -848,7 +860,10 @@ package qlm_model_pkg;
                            fields.length, high);
         return "";
       end
-      if (fields.length < low || fields.length > high)
+      if (fields.length < low)
+        return miss($sformatf("queue %0d pointer %0d returned with length %0d, expected %0d to %0d", q, fields.pointer,
+                              fields.length, low, high));
+      if (fields.length > high)
         return $sformatf("queue %0d pointer %0d returned with length %0d, expected %0d to %0d", q, fields.pointer,
                          fields.length, low, high);
       return "";
@@ -861,8 +876,8 @@ package qlm_model_pkg;
       if (fields.queue != 0 || fields.length != 0)
         return $sformatf("configuration response with queue %0d length %0d", fields.queue, fields.length);
       if (config_before_reset.exists(fields.pointer))
-        return $sformatf("configuration response (status %0d tag %0d address %h) to a command accepted before the last lrst_n",
-                         fields.status, fields.pointer, fields.descriptor[43:32]);
+        return miss($sformatf("configuration response (status %0d tag %0d address %h) to a command accepted before the last lrst_n",
+                              fields.status, fields.pointer, fields.descriptor[43:32]));
       if (config_pending.size() == 0)
         return $sformatf("configuration response (status %0d tag %0d address %h) with no command outstanding",
                          fields.status, fields.pointer, fields.descriptor[43:32]);

@@ -2166,6 +2166,117 @@ module timpani_qlm_tb;
     dret_ready_percent = 100;
     drain();
     conservation("after the directed queue cases");
+
+    appends_seen_by_requests();
+  endtask
+
+  // ordering and reset misses of a directed case, counted for its own judgement
+
+  task automatic keep_misses();
+    scoreboard.misses.delete();
+    scoreboard.keep_misses = 1'b1;
+  endtask
+
+  function automatic string take_misses(input string what);
+    string result = "";
+    if (scoreboard.misses.size() > 0)
+      result = $sformatf("%s: %0d, the first: %s", what, scoreboard.misses.size(), scoreboard.misses[0]);
+    bench_note($sformatf("%s: %0d misses", what, scoreboard.misses.size()));
+    scoreboard.misses.delete();
+    return result;
+  endfunction
+
+  // The request is presented so that it is accepted distance lclk cycles after the append, unless
+  // pp_dreq_ready is low then.
+  task automatic append_then_request(input int queue, input int distance);
+    int length_before = scoreboard.length(queue);
+    int waited = 0;
+    longint accepted;
+    push_append(queue);
+    while (scoreboard.length(queue) == length_before) begin
+      if (waited++ > 400) bench_fail($sformatf("append to queue %0d not accepted", queue));
+      @(posedge lclk);
+    end
+    accepted = scoreboard.elements[queue][$].accepted;
+    while (lcycle < accepted + distance - 2) @(posedge lclk);
+    sched_script.push_back(queue);
+  endtask
+
+  // An append is seen by every request accepted 8 or more lclk cycles after it, whatever holds the
+  // enqueue engine. Each case appends to an empty queue, or to one holding a single element, and requests
+  // it 8 to 14 lclk cycles later. Under full-rate traffic the appends carry releases, which load the
+  // free-pointer manager, their bypasses go to one bank of the head cache among fetch returns, and a
+  // register read every 16 commands waits for the return path behind the dequeues. With mclk stopped for
+  // a recalibration the request crosses to mclk a cycle ahead of the append. A request that misses the
+  // append returns status 3, or a length one short.
+  task automatic appends_seen_by_requests();
+    int fresh [$];
+    int targets [$];
+    string found [$];
+    int next = 0;
+
+    bench_note("appends requested 8 to 14 lclk cycles later under full-rate traffic");
+    for (int q = 0; q < 150; q++) fresh.push_back(q);
+    for (int q = 200; q < 256; q++) targets.push_back(q);
+    foreach (fresh[i]) push_append(fresh[i]);
+    for (int i = 0; i < 40; i++) for (int q = 160; q < 166; q++) push_append(q);
+    wait_script(4000);
+    hold_limit = 96;
+    grant_policy = GRANT_ALWAYS;
+    wait_lclk(150);
+    keep_misses();
+    deq_queues = '{160, 161, 162, 163, 164, 165};
+    deq_floor = 0;
+    deq_mode = DEQ_AVAILABLE;
+    fork
+      begin
+        int k = 0;
+        while (next < 48) begin
+          if (pp_script.size() < 2 && k % 16 == 15) push_raw(make_config(1'b0, REG_FREE_COUNT, '0, new_tag()));
+          if (pp_script.size() < 2 && pp_held.size() >= 2) push_release(fresh[k++ % fresh.size()], OPCODE_APPEND, 1'b1);
+          @(posedge lclk);
+        end
+      end
+      while (next < 48) begin
+        append_then_request(targets[next % targets.size()], 8 + next % 7);
+        next++;
+      end
+    join
+    deq_mode = DEQ_OFF;
+    hold_limit = 24;
+    quiesce();
+    found.push_back(take_misses($sformatf("full-rate traffic, %0d appends requested", next)));
+    drain();
+
+    bench_note("appends requested 8 to 14 lclk cycles later with mclk stopped");
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) for (int q = 200; q < 207; q++) push_append(q);
+      wait_script(200);
+      wait_lclk(40);
+      u_qdr.calibration_request = 1'b1;
+      wait_ack(1'b1, 400, "before the appends");
+      @(posedge mclk);
+      #1;
+      mclk_run = 1'b0;
+      for (int distance = 8; distance <= 14; distance++) append_then_request(192 + distance, distance);
+      wait_lclk(20);
+      mclk_run = 1'b1;
+      wait_mclk(4);
+      u_qdr.calibration_request = 1'b0;
+      wait_ack(1'b0, 8, "after qdr_cal_req fell");
+      quiesce();
+      found.push_back(take_misses(pass == 0 ? "empty queues, mclk stopped" : "queues of one element, mclk stopped"));
+      drain();
+    end
+    scoreboard.keep_misses = 1'b0;
+
+    foreach (found[i]) if (found[i] == "") found.delete(i);
+    if (found.size() > 0) begin
+      string summary = found[0];
+      for (int i = 1; i < found.size(); i++) summary = {summary, "; ", found[i]};
+      bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %s", summary));
+    end
+    conservation("after appends requested 8 to 14 lclk cycles later");
   endtask
 
   // Review row M3: a grant taken and appended at once, with lrst_n falling up to four lclk cycles
