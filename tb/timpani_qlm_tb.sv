@@ -229,7 +229,7 @@ module timpani_qlm_tb;
   // packet processor and scheduler state
 
   typedef enum int {ENQ_OFF, ENQ_LIST, ENQ_FILL} enq_mode_e;
-  typedef enum int {DEQ_OFF, DEQ_AVAILABLE, DEQ_PASSES, DEQ_FIXED, DEQ_DRAIN} deq_mode_e;
+  typedef enum int {DEQ_OFF, DEQ_AVAILABLE, DEQ_PASSES, DEQ_FIXED, DEQ_DRAIN, DEQ_ANY} deq_mode_e;
   typedef enum int {GRANT_NONE, GRANT_ALWAYS, GRANT_RANDOM} grant_policy_e;
 
   typedef struct {
@@ -302,6 +302,8 @@ module timpani_qlm_tb;
   int      latency_worst_queue = 0;
   longint  empty_latency_worst = 0;
   int      resume_worst = 0;
+  longint  config_accepted [logic [19:0]];
+  longint  config_answered [logic [19:0]];
   int      resume_cases = 0;
   string   resume_misses [$];
 
@@ -414,6 +416,8 @@ module timpani_qlm_tb;
         end
       end
       DEQ_FIXED: return deq_fixed_queue;
+      // any queue, empty or not, so that requests to empty queues leave the others a backlog
+      DEQ_ANY: return $urandom() % ALL_QUEUES;
       DEQ_DRAIN: begin
         start = $urandom() % ALL_QUEUES;
         for (int i = 0; i < ALL_QUEUES; i++) begin
@@ -508,6 +512,7 @@ module timpani_qlm_tb;
         if (scoreboard.last_latency > empty_latency_worst && measure_latency) empty_latency_worst = scoreboard.last_latency;
       end else begin
         count_config++;
+        config_answered[take_return_data[63:44]] = lcycle;
       end
       last_lclk_transfer = lclk_edge_time;
     end
@@ -525,6 +530,7 @@ module timpani_qlm_tb;
       message = scoreboard.command(take_enqueue_data, lcycle, serial);
       if (message != "") bench_fail(message);
       count_enqueue++;
+      if (take_enqueue_data[95:87] == CONFIG_QUEUE) config_accepted[take_enqueue_data[63:44]] = lcycle;
       if (take_enqueue_data[95:87] < CONFIG_QUEUE && take_enqueue_data[86:85] == OPCODE_APPEND) count_append++;
       pp_enq_valid = 1'b0;
       enq_has_pointer = 1'b0;
@@ -1664,6 +1670,85 @@ module timpani_qlm_tb;
     judge_resume();
   endtask
 
+  // A register read every 100 lclk cycles, not waiting for its response, among appends and dequeues in
+  // every cycle spread over all queues. The commands must be accepted at 0.99 a cycle or more, and each
+  // response must leave within REGISTER_RESPONSE_LIMIT lclk cycles of its read's acceptance. A read waits
+  // behind at most 15 commands in the enqueue FIFO, and its response behind the 8 requests of the dequeue
+  // window, D1, D2 and the 16 returns of the return FIFO, which with the crossings comes to about 50 lclk
+  // cycles. The limit of 200 leaves the block free in how it shares the return path, and no more.
+  localparam int REGISTER_RESPONSE_LIMIT = 200;
+  localparam int REGISTER_READS = 40;
+
+  task automatic register_reads_under_load();
+    logic [19:0] tags [$];
+    longint offered [$];
+    longint window;
+    longint commands;
+    longint back_pressure = stall_enqueue_ready;
+    longint start;
+    int worst = 0;
+    int worst_tag = 0;
+    int waited = 0;
+    real rate;
+    string ordering;
+
+    bench_note("register reads every 100 lclk cycles among appends and dequeues in every cycle");
+    keep_misses();
+    traffic_uniform();
+    deq_mode = DEQ_ANY;
+    wait_lclk(200);
+    commands = count_enqueue;
+    back_pressure = stall_enqueue_ready;
+    start = lcycle;
+    for (int i = 0; i < REGISTER_READS; i++) begin
+      logic [19:0] tag;
+      tag = new_tag();
+      push_raw(make_config(1'b0, REG_FREE_COUNT, '0, tag));
+      tags.push_back(tag);
+      offered.push_back(lcycle);
+      wait_lclk(100);
+    end
+    window = lcycle - start;
+    rate = real'(count_enqueue - commands) / window;
+    enq_mode = ENQ_OFF;
+    while (waited++ < REGISTER_RESPONSE_LIMIT) begin
+      bit open = 1'b0;
+      foreach (tags[i]) if (!config_answered.exists(tags[i])) open = 1'b1;
+      if (!open) break;
+      @(posedge lclk);
+    end
+
+    // a read not yet accepted counts from its offer, one not answered up to now
+    foreach (tags[i]) begin
+      longint accepted = config_accepted.exists(tags[i]) ? config_accepted[tags[i]] : offered[i];
+      longint answered = config_answered.exists(tags[i]) ? config_answered[tags[i]] : lcycle;
+      if (answered - accepted > worst) begin
+        worst = answered - accepted;
+        worst_tag = tags[i];
+      end
+    end
+    bench_note($sformatf("register reads under load: commands accepted at %0.4f a cycle over %0d lclk cycles, pp_enq_ready low in %0d, longest response %0d lclk cycles",
+                         rate, window, stall_enqueue_ready - back_pressure, worst));
+    deq_mode = DEQ_OFF;
+    quiesce();
+    foreach (tags[i]) begin
+      config_accepted.delete(tags[i]);
+      config_answered.delete(tags[i]);
+      scoreboard.config_result.delete(tags[i]);
+    end
+    ordering = take_misses("ordering under register reads");
+    scoreboard.keep_misses = 1'b0;
+    if (rate < 0.99)
+      bench_fail($sformatf("register reads among full-rate traffic: commands accepted at %0.4f a cycle, below 0.99, longest response %0d lclk cycles",
+                           rate, worst));
+    if (worst > REGISTER_RESPONSE_LIMIT)
+      bench_fail($sformatf("register reads among full-rate traffic: the response to tag %0d left %0d lclk cycles after the read, more than %0d",
+                           worst_tag, worst, REGISTER_RESPONSE_LIMIT));
+    if (ordering != "") bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %s", ordering));
+    drain();
+    conservation("after register reads under load");
+  endtask
+
   // registers, invalid commands, release packets and counters
 
   task automatic test_config();
@@ -1733,6 +1818,8 @@ module timpani_qlm_tb;
     expect_register(REG_NEXT_UNUSED, next_before + 1000, "NEXT_UNUSED after a higher write");
     expect_register(REG_FREE_COUNT, free_before - 1000, "FREE_COUNT after NEXT_UNUSED was raised");
     conservation("after NEXT_UNUSED was raised");
+
+    register_reads_under_load();
 
     bench_note("traffic with release fields and back-pressure");
     dret_ready_percent = 60;
