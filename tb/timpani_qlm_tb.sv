@@ -237,6 +237,7 @@ module timpani_qlm_tb;
     bit          fill_pointer;
     bit          fill_release;
     bit          fill_descriptor;
+    bit          given_pointer;
   } script_command_t;
 
   longint          lcycle = 0;
@@ -345,6 +346,17 @@ module timpani_qlm_tb;
     entry.fill_pointer = 1'b1;
     entry.fill_release = 1'b0;
     entry.fill_descriptor = 1'b0;
+    pp_script.push_back(entry);
+  endfunction
+
+  // an append of a held pointer chosen by the caller
+  function automatic void push_append_pointer(int queue, logic [19:0] pointer, logic [43:0] descriptor);
+    script_command_t entry;
+    entry.data = make_command(queue, OPCODE_APPEND, 1'b0, '0, pointer, descriptor);
+    entry.fill_pointer = 1'b0;
+    entry.fill_release = 1'b0;
+    entry.fill_descriptor = 1'b0;
+    entry.given_pointer = 1'b1;
     pp_script.push_back(entry);
   endfunction
 
@@ -634,9 +646,15 @@ module timpani_qlm_tb;
       if (pp_script.size() > 0) begin
         script_command_t entry = pp_script[0];
         int needed = int'(entry.fill_pointer) + int'(entry.fill_release);
-        if (pp_held.size() >= needed) begin
+        int given = -1;
+        if (entry.given_pointer) foreach (pp_held[i]) if (pp_held[i] == entry.data[63:44]) given = i;
+        if (pp_held.size() >= needed && (!entry.given_pointer || given >= 0)) begin
           command_t fields = entry.data;
           void'(pp_script.pop_front());
+          if (entry.given_pointer) begin
+            pp_held.delete(given);
+            needed++;
+          end
           if (entry.fill_pointer) fields.pointer = pp_held.pop_front();
           if (entry.fill_release) fields.release_pointer = pp_held.pop_front();
           if (entry.fill_descriptor) fields.descriptor = new_descriptor(fields.queue);
@@ -1978,6 +1996,97 @@ module timpani_qlm_tb;
       drain();
     end
     conservation("after SEC-DED cases");
+
+    corrupted_next_pointers();
+  endtask
+
+  // Two held pointers that differ in one bit, the first of them X and the bit returned.
+  task automatic pointer_pair(output logic [19:0] first, output logic [19:0] second, output int bit_index);
+    int waited = 0;
+    bit_index = -1;
+    while (bit_index < 0) begin
+      foreach (pp_held[i]) foreach (pp_held[j]) begin
+        logic [19:0] difference = pp_held[i] ^ pp_held[j];
+        if (bit_index < 0 && $countones(difference) == 1) begin
+          first = pp_held[i];
+          second = pp_held[j];
+          for (int b = 0; b < 20; b++) if (difference[b]) bit_index = b;
+        end
+      end
+      if (bit_index < 0) begin
+        if (waited++ > 400) bench_fail("no two held pointers differ in one bit");
+        @(posedge lclk);
+      end
+    end
+  endtask
+
+  // A single-bit error in the next-pointer field of a list entry turns the pointer into X, the tail of
+  // another queue. The continuation that follows the raw pointer reads X while an append to that queue
+  // writes X. Queue 2k holds four cached elements and six in QDR, the second of which carries the error,
+  // so the refill after four pops reads the entry of the fifth element in mclk cycle t, the corrupted one
+  // at t + 6 and X at t + 12. Queue 2k + 1 holds four cached elements, the last at X, so its next append
+  // writes the entry at X. Each case moves that append by the distance between its write and t + 12 in
+  // the case before, so the write meets the read within a few cases whatever the phase of the clocks.
+  // The QDR controller model fails any read of X within 8 cycles of its write.
+  localparam int CORRUPTED_TRIALS = 12;
+
+  task automatic corrupted_next_pointers();
+    int reads_near = 0;
+    int delay = 14;
+    bench_note("continuations from corrupted next pointers beside appends to the entry they name");
+    hold_limit = 48;
+    grant_policy = GRANT_ALWAYS;
+    for (int trial = 0; trial < CORRUPTED_TRIALS; trial++) begin
+      int listed = 2 * (trial % 16) + 140;
+      int tail_queue = listed + 1;
+      logic [19:0] tail;
+      logic [19:0] next;
+      logic [19:0] refill;
+      int flipped;
+      longint written = -1;
+      longint read = -1;
+      longint refilled = -1;
+      for (int i = 0; i < 5; i++) push_append(listed);
+      for (int i = 0; i < 3; i++) push_append(tail_queue);
+      wait_script(400);
+      wait_lclk(20);
+      pointer_pair(tail, next, flipped);
+      push_append_pointer(tail_queue, tail, new_descriptor(tail_queue));
+      begin
+        logic [43:0] descriptor = new_descriptor(listed);
+        u_qdr.inject(descriptor, 1, 72'd1 << (44 + flipped));
+        push_append_pointer(listed, next, descriptor);
+      end
+      for (int i = 0; i < 4; i++) push_append(listed);
+      wait_script(400);
+      wait_lclk(20);
+      refill = scoreboard.elements[listed][3].pointer;
+      repeat (4) sched_script.push_back(listed);
+      fork
+        begin
+          wait_lclk(delay);
+          push_append(tail_queue);
+        end
+        repeat (20 + 2 * delay) begin
+          @(posedge mclk);
+          #1;
+          if (qdr_wr_valid && qdr_wr_addr == tail) written = u_qdr.cycle;
+          if (qdr_rd_valid && qdr_rd_addr == tail) read = u_qdr.cycle;
+          if (qdr_rd_valid && qdr_rd_addr == refill && refilled < 0) refilled = u_qdr.cycle;
+        end
+      join
+      if (written < 0 || refilled < 0) bench_fail("no refill read or no write of the named entry");
+      if (read >= 0 && read - written < 8 && written - read < 8) reads_near++;
+      delay += int'(refilled + 12 - written);
+      if (delay < 0) delay = 0;
+      repeat (6) sched_script.push_back(listed);
+      repeat (5) sched_script.push_back(tail_queue);
+      quiesce();
+    end
+    bench_note($sformatf("%0d of %0d corrupted pointers read within 8 mclk cycles of the write of the entry they name",
+                         reads_near, CORRUPTED_TRIALS));
+    hold_limit = 24;
+    conservation("after continuations from corrupted next pointers");
   endtask
 
   // a queue of 4,095 elements, then rejection
