@@ -748,7 +748,7 @@ package qlm_model_pkg;
           return miss($sformatf("empty return for queue %0d, whose element %0d (pointer %0d) was appended %0d cycles before the request",
                                 q, i, element.pointer, entry.accepted - element.accepted));
       end
-      // uncertain elements that the request should have seen are gone, and the pointer popped last is the sentinel
+      // uncertain elements that the request should have seen are gone
       for (int i = 0; i < elements[q].size(); i++) begin
         qlm_element element = elements[q][i];
         if (element.uncertain && element.accepted + APPEND_VISIBLE_LCLK <= entry.accepted) begin
@@ -757,11 +757,6 @@ package qlm_model_pkg;
           elements_lost++;
           i--;
         end
-      end
-      if (elements[q].size() == 0 && has_last_popped[q] && state_of(last_popped[q]) == POINTER_UNCERTAIN) begin
-        set_state(last_popped[q], POINTER_SENTINEL);
-        has_sentinel[q] = 1'b1;
-        sentinel[q] = last_popped[q];
       end
       high = clamp_length(elements[q].size());
       if (fields.length > high)
@@ -820,7 +815,7 @@ package qlm_model_pkg;
       if (fields.status == STATUS_UNCORRECTABLE) returns_uncorrectable++;
 
       // The popped pointer is freed, or stays as the sentinel of a queue left empty. With only uncertain
-      // appends behind it, the block holds it as the sentinel if it discarded them.
+      // elements behind it, the block holds it as the sentinel if those are gone.
       has_last_popped[q] = 1'b1;
       last_popped[q] = element.pointer;
       if (element.uncertain) begin

@@ -2834,6 +2834,84 @@ module timpani_qlm_tb;
     quiesce();
     drain();
     conservation("after the directed reset cases");
+
+    responses_across_lrst();
+  endtask
+
+  // Register responses wait in the block at an lrst_n behind a dequeue window full of requests. Requests to
+  // 24 queues with cached heads come in every cycle while pp_dret_ready is low, so the return FIFO and the
+  // window fill, and three reads follow, whose responses fill the decoder's response queue. The flush at the
+  // reset then completes the window's requests one a cycle before it takes a response. mclk runs in the first four cases and is stopped for a recalibration at the
+  // reset in the last two. No response to a read accepted before the reset may leave after it, and the read
+  // presented from the reset on must be answered.
+  task automatic responses_across_lrst();
+    string stale [$];
+    string ordering [$];
+    int waiting = 0;
+    bench_note("register responses waiting in the block at lrst_n");
+    keep_misses();
+    for (int trial = 0; trial < 6; trial++) begin
+      bit stopped = trial >= 4;
+      logic [19:0] tag;
+      int waited = 0;
+      deq_queues.delete();
+      for (int q = 0; q < 24; q++) begin
+        deq_queues.push_back(24 * trial + q);
+        repeat (2) push_append(24 * trial + q);
+      end
+      wait_script(400);
+      wait_lclk(20);
+      dret_ready_percent = 0;
+      deq_floor = 0;
+      deq_mode = DEQ_AVAILABLE;
+      wait_lclk(60);
+      for (int i = 0; i < 3; i++) push_raw(make_config(1'b0, REG_IDENT, '0, new_tag()));
+      while (scoreboard.config_pending.size() < 3) begin
+        if (waited++ > 400) bench_fail("register reads not accepted before lrst_n");
+        @(posedge lclk);
+      end
+      wait_lclk(20 + trial);
+      if (stopped) begin
+        u_qdr.calibration_request = 1'b1;
+        wait_ack(1'b1, 400, "before lrst_n");
+        @(posedge mclk);
+        #1;
+        mclk_run = 1'b0;
+      end
+      waiting += scoreboard.config_pending.size();
+      enq_mode = ENQ_OFF;
+      deq_mode = DEQ_OFF;
+      lrst_request = 1 + trial % 4;
+      tag = new_tag();
+      push_raw(make_config(1'b0, REG_IDENT, '0, tag));
+      while (lrst_request != 0 || !lrst_n) @(posedge lclk);
+      dret_ready_percent = 100;
+      if (stopped) begin
+        wait_lclk(30);
+        mclk_run = 1'b1;
+        wait_mclk(4);
+        u_qdr.calibration_request = 1'b0;
+        wait_ack(1'b0, 8, "after qdr_cal_req fell");
+      end
+      wait_response(tag);
+      quiesce();
+      bench_note($sformatf("lrst_n of %0d lclk cycles, mclk %s: %0d misses so far", 1 + trial % 4, stopped ? "stopped" : "running",
+                           scoreboard.misses.size()));
+      drain();
+    end
+    scoreboard.keep_misses = 1'b0;
+    foreach (scoreboard.misses[i]) begin
+      if (scoreboard.misses[i].substr(0, 21) == "configuration response") stale.push_back(scoreboard.misses[i]);
+      else ordering.push_back(scoreboard.misses[i]);
+    end
+    scoreboard.misses.delete();
+    bench_note($sformatf("register responses at lrst_n: %0d reads waiting at six resets, %0d of them answered after the reset, %0d ordering misses",
+                         waiting, stale.size(), ordering.size()));
+    if (stale.size() > 0)
+      bench_fail($sformatf("%0d responses to reads accepted before an lrst_n left after it, the first: %s", stale.size(), stale[0]));
+    if (ordering.size() > 0)
+      bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %0d, the first: %s", ordering.size(), ordering[0]));
+    conservation("after register responses across lrst_n");
   endtask
 
   // functional capture in test mode: scan_en low, tclk on every domain, resets straight from the ports
