@@ -138,10 +138,12 @@ Testbench
 
 The testbench in ``tb/`` drives the block from the packet processor, scheduler, QDR controller and cell bus sides,
 and checks every return against the reference model in ``model/qlm_model.sv``, which is written from the interface
-document. Every run ends with the pointer conservation check of the interface document. The QDR controller model
-fails a read of an address written fewer than 8 cycles before, as the interface requires, and also one exactly 8
-cycles after the write, because the block holds a read while its address is in its window of eight writes. The runs
-are:
+document. The model holds the ordering rule as the interface states it: an append is seen by every request
+accepted at least 8 lclk cycles after it, also while the enqueue port is back-pressured, a response waits at the
+return port or mclk is stopped. A response to a command accepted before an lrst_n fails the run. Every run ends with
+the pointer conservation check of the interface document. The QDR controller model fails a read of an address
+written fewer than 8 cycles before, as the interface requires, and also one exactly 8 cycles after the write,
+because the block holds a read while its address is in its window of eight writes. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +167,20 @@ are:
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
-     - mclk stopped through recalibration for 2,000 lclk cycles, lclk stopped for 2,000 mclk cycles, each domain
-       reset once drained, resume time
+     - mclk stopped through recalibration for 2,000 lclk cycles, lclk stopped for 2,000 mclk cycles, mrst_n and
+       lrst_n each held for 1 to 12 cycles of their clock after the traffic drains, both released together
+       after 1, 6 and 12 mclk cycles, an xrst_n, resume time
    * - test=reset_mid
      - each domain reset alone in mid-traffic, access in the first ready cycle, a reset while another clock is
-       stopped, resume time
+       stopped, then mrst_n and lrst_n each held for 1 to 12 cycles of their clock in mid-traffic, resume time
    * - test=config
-     - registers, invalid commands, release packets, counters
+     - registers, invalid commands, release packets, counters, register reads among full-rate traffic (below)
    * - test=secded
      - single and double errors, statuses 1 and 2, counters. Then seven corrected elements that no request wants
        hold the error table, the 128 odd-numbered queues have their head caches emptied with a backlog left in
        QDR, and each is requested once, one at a time in a random order. Each of these dry requests must return
        within 64 lclk cycles (32 to 34 on seeds 1 to 4), which needs the dry-request pick, since the round robin
-       may take up to 128 picks to reach a queue
+       may take up to 128 picks to reach a queue. Then continuations from corrupted next pointers (below)
    * - test=full_queue
      - a queue at 4,095 elements and the rejected append
    * - test=exhaust
@@ -187,7 +190,8 @@ are:
    * - test=directed_queue
      - review rows R1 to R4, R9, D1 and D6, pops of elements still in a head-cache bank's write queue,
        bypasses into one bank in most cycles among fetch returns, which fill that bank's write queue, and
-       released reads of an entry written six cycles before, which wait in P2 on the write window
+       released reads of an entry written six cycles before, which wait in P2 on the write window, and appends
+       requested 8 to 14 lclk cycles later (below)
    * - test=directed_reset
      - review rows R5 to R7, R10, D2 to D5 and M3, and DISCARDED_RETURNS past 4,096: 316 lrst_n pulses of one lclk
        cycle, each with 14 status-3 returns waiting, after which the counter must equal the returns discarded. The
@@ -195,7 +199,7 @@ are:
        count is made by the return FIFO's mclk side. An lrst_n in a burst of release-only commands beside dequeues
        from eight queues, so that the grant FIFO's recovery walk waits for free_stall. Four lrst_n pulses of 1 to 4
        lclk cycles with the grant FIFO full, each followed at once by a read of RECOVERED_GRANTS, which must
-       already count every grant of the walk
+       already count every grant of the walk, and register responses waiting in the block at an lrst_n (below)
    * - test=capture
      - test mode with scan_en low: tclk on every domain, resets from the ports, outputs moving only after a
        rising edge of tclk
@@ -260,13 +264,55 @@ rate.
 Resume after a reset
 ~~~~~~~~~~~~~~~~~~~~
 
-The stop_restart and reset_mid runs measure from each clock restart or reset release to the first rising edge at
-which an lclk port is ready or transfers, or a QDR command is issued, and fail the run when that takes more than 16
-mclk cycles. An mclk restart is counted from the cycle in which the block sees qdr_cal_req low, and an lclk restart
-from its first rising edge. The figure restart_resume_mclk is the stop_restart run's worst case, and reset_mid
-prints its cases as notes only.
+Resume is measured as the first transfer of the work that waited for the restart. After a reset release that is
+the latest of the first grant offered (the first rising lclk edge with pp_grant_valid high), the first command
+accepted and the first request accepted. The packet processor presents a register read and a request from the
+reset on and holds pp_grant_ready high from the release, and a reset of both domains counts from the later
+release. After an mclk restart, with QDR work waiting, it is the first QDR command, counted from the cycle in which
+the block sees qdr_cal_req low. After an lclk restart it is the first transfer at the lclk ports, counted from its
+first rising edge. A port that stayed ready through the stop does not count, and the figure is rounded up to whole
+mclk cycles. The stop_restart and reset_mid runs fail when any case exceeds 16 mclk cycles, judged at the end of the
+run after its conservation checks, and restart_resume_mclk is the stop_restart run's worst case.
 
-Two changes brought every case under 16. First, the stop controller held the engines through its 16-cycle WAIT
+On commit 04efbf3 (``obj/bench +verilator+seed+1 +test=NAME +period_ns=12`` of the assertion build) the commands and
+requests come 9 to 14 mclk cycles after a reset release of one domain and 16 to 17 after both, and the grant sets
+the figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First grant (mclk cycles)
+     - Run
+   * - lrst_n of 1 to 12 lclk cycles after a drain
+     - 23 to 35
+     - stop_restart
+   * - lrst_n of 1 to 12 lclk cycles in mid-traffic
+     - 21 to 33
+     - reset_mid
+   * - mclk restart after an lrst_n during the stop
+     - 36
+     - reset_mid
+   * - mrst_n of 1 to 12 mclk cycles, drained or in mid-traffic
+     - 15 to 19
+     - both
+   * - mrst_n and lrst_n released together
+     - 21 to 22
+     - stop_restart
+   * - lclk restart after an mrst_n during the lclk stop
+     - 20
+     - reset_mid
+
+stop_restart ends with restart_resume_mclk 35 and fails in 19 of its 30 cases, reset_mid in 22 of 29. After an
+lrst_n the grant FIFO's mclk side returns its unread grants to the free pool before it acknowledges the flush, and
+only then refills. After an mrst_n the grant comes 14.4 to 18.2 mclk cycles after the release, counted at the first
+edge at which pp_grant_valid is high, so most of those cases lie 1 to 3 cycles over the limit. The mclk restart
+(2 cycles), the lclk restart (1) and xrst_n (6) are within it.
+
+The figures and tables below were made with the earlier measure, the first rising edge at which an lclk port was
+ready or transferred, or a QDR command was issued.
+
+Two changes brought every case under 16 on that measure. First, the stop controller held the engines through its 16-cycle WAIT
 after mrst_n, and pp_core_ready waited for the grant FIFO's recovery walk of up to 17 unread grants after lrst_n.
 The WAIT now blocks only QDR reads (the engines are held in it only while qdr_cal_req is high, as the message model
 already had it), and pp_core_ready leaves the grant FIFO's flush out, because that FIFO's read side presents nothing
@@ -375,6 +421,85 @@ seed. On the sign-off seed the enqueue rate reads 0.9983, the dequeue rate (hot8
 six-queue mix 0.9417 against 0.955 and the exhaust run's enqueue rate 0.916 against 0.924. Over seeds 1 to 4 hot8
 read 0.859 to 0.913 before and 0.850 to 0.906 after, and the six-queue mix 0.955 to 0.997 before and 0.942 to 0.972
 after. Neither change alters the block between resets.
+
+Ordering, register responses and corrupted pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four phases judge rules of the interface that the random traffic rarely reaches. Each is the last phase of its run,
+except the register reads, which come before test=config's traffic with back-pressure. In the phases that can meet
+them, misses of the ordering rule are collected by the model and judged at the end of the phase, after the phase's
+own figures, so that one run shows every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Judged
+   * - test=directed_queue
+     - An append to an empty queue, or to one of a single element, requested 8 to 14 lclk cycles after it was
+       accepted: 48 times under full-rate traffic (appends with releases whose bypasses go to one head-cache bank
+       among the fetch returns of six backlogged queues, a register read every 16 commands, a request in every
+       cycle), and 7 times each with mclk stopped for a recalibration
+     - no status 3 and no length short of the appends seen
+   * - test=config
+     - 4,000 lclk cycles of appends and requests in every cycle to uniformly random queues, empty ones included, with
+       a FREE_COUNT read every 100 cycles that does not wait for its response
+     - commands accepted at 0.99 a cycle or more, every response within 200 lclk cycles of its read
+   * - test=directed_reset
+     - Six lrst_n pulses of 1 to 4 lclk cycles while requests to 24 queues with cached heads fill the return FIFO
+       and the dequeue window with pp_dret_ready low and three register reads wait for the return path, the last
+       two with mclk stopped for a recalibration at the reset
+     - no response to a read accepted before the reset, and the read presented from the reset on answered
+   * - test=secded
+     - 12 single-bit errors in the next-pointer field of a list entry that turn the pointer into the entry of
+       another queue's full head cache, to which an append writes as the refill follows the raw pointer
+     - no QDR read of that entry within 8 cycles of its write (QDR controller model)
+
+The response bound follows from what can stand ahead of a read. It waits behind at most 15 commands in the enqueue
+FIFO, and its response behind the 8 requests of the dequeue window, D1, D2 and the 16 returns of the return FIFO,
+which with the crossings comes to about 50 lclk cycles. With requests only to queues that hold elements the longest
+response was 21 lclk cycles. The limit of 200 leaves the block free in how it shares the return path.
+
+In the corrupted-pointer phase the packet processor chooses two held pointers that differ in one bit, X for the
+last cached element of one queue and X with that bit flipped for an element of another, whose entry carries the
+error. The refill after four pops reads the entry before it in mclk cycle t, the corrupted one at t + 6 and X at
+t + 12. The append that writes X is moved in each case by the distance it missed t + 12 by in the case before, both
+seen at the QDR ports, so the write meets the read whatever the phase of the clocks.
+
+On the RTL of commit 04efbf3 every phase fails (``obj/bench +verilator+seed+1 +test=NAME +period_ns=12``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - test=directed_queue
+     - 46 of the 48 full-rate cases return status 3 (the first 10 cycles after the append), all 7 stopped cases
+       on empty queues return status 3 (the first 8 cycles after), and all 7 on queues of one element return
+       length 0 where 1 is due
+   * - test=config
+     - commands accepted at 0.2587 a cycle, pp_enq_ready low in 3,165 cycles, the longest response 3,161 lclk
+       cycles, and 105 requests miss an append
+   * - test=directed_reset
+     - 2 responses from before a reset leave after it, one in each case with mclk stopped. The four cases with
+       mclk running pass.
+   * - test=secded
+     - the first case reads X 0 cycles after its write (``QDR read of address 843 0 cycles after its write`` at
+       112,500.7 ns without assertions, read_with_write in the assertion build), on seeds 1, 2, 3, 4 and 9
+
+With the ordering rule held without exception, test=config also fails in its traffic with back-pressure, whose
+register reads hold the configuration decoder while pp_dret_ready is low (empty return for queue 217, whose element
+was appended 9 cycles before the request, commit 176cbd9), and test=reset_mid needed the model's account of a queue
+whose last elements are uncertain after an lrst_n (a pointer popped ahead of them only may be the sentinel).
+
+Two cases were not made to fail. An lrst_n with mclk running, while register responses wait behind dequeues, did
+not return a response from before the reset in the six forms tried (requests to random queues with reads every 40
+lclk cycles, one backlogged queue requested in every cycle, and the form kept), because the flush took the
+responses while the window emptied. And uniform appends and requests to any queue, measured over one window of
+20,000 lclk cycles after 3,000 from empty queues, read an enqueue rate of 1.0000 on seed 1 with the longest queue at
+92 elements, so no phase for the enqueue rate with backlogs was kept. Longer runs, which let the backlogs grow past
+the head caches' reach, would not fit the bench's 40 s.
 
 Free-pointer manager stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
