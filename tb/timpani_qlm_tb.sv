@@ -229,7 +229,7 @@ module timpani_qlm_tb;
   // packet processor and scheduler state
 
   typedef enum int {ENQ_OFF, ENQ_LIST, ENQ_FILL} enq_mode_e;
-  typedef enum int {DEQ_OFF, DEQ_AVAILABLE, DEQ_PASSES, DEQ_FIXED, DEQ_DRAIN} deq_mode_e;
+  typedef enum int {DEQ_OFF, DEQ_AVAILABLE, DEQ_PASSES, DEQ_FIXED, DEQ_DRAIN, DEQ_ANY} deq_mode_e;
   typedef enum int {GRANT_NONE, GRANT_ALWAYS, GRANT_RANDOM} grant_policy_e;
 
   typedef struct {
@@ -237,6 +237,7 @@ module timpani_qlm_tb;
     bit          fill_pointer;
     bit          fill_release;
     bit          fill_descriptor;
+    bit          given_pointer;
   } script_command_t;
 
   longint          lcycle = 0;
@@ -302,6 +303,8 @@ module timpani_qlm_tb;
   int      latency_worst_queue = 0;
   longint  empty_latency_worst = 0;
   int      resume_worst = 0;
+  longint  config_accepted [logic [19:0]];
+  longint  config_answered [logic [19:0]];
   int      resume_cases = 0;
   string   resume_misses [$];
 
@@ -343,6 +346,17 @@ module timpani_qlm_tb;
     entry.fill_pointer = 1'b1;
     entry.fill_release = 1'b0;
     entry.fill_descriptor = 1'b0;
+    pp_script.push_back(entry);
+  endfunction
+
+  // an append of a held pointer chosen by the caller
+  function automatic void push_append_pointer(int queue, logic [19:0] pointer, logic [43:0] descriptor);
+    script_command_t entry;
+    entry.data = make_command(queue, OPCODE_APPEND, 1'b0, '0, pointer, descriptor);
+    entry.fill_pointer = 1'b0;
+    entry.fill_release = 1'b0;
+    entry.fill_descriptor = 1'b0;
+    entry.given_pointer = 1'b1;
     pp_script.push_back(entry);
   endfunction
 
@@ -414,6 +428,8 @@ module timpani_qlm_tb;
         end
       end
       DEQ_FIXED: return deq_fixed_queue;
+      // any queue, empty or not, so that requests to empty queues leave the others a backlog
+      DEQ_ANY: return $urandom() % ALL_QUEUES;
       DEQ_DRAIN: begin
         start = $urandom() % ALL_QUEUES;
         for (int i = 0; i < ALL_QUEUES; i++) begin
@@ -508,6 +524,7 @@ module timpani_qlm_tb;
         if (scoreboard.last_latency > empty_latency_worst && measure_latency) empty_latency_worst = scoreboard.last_latency;
       end else begin
         count_config++;
+        config_answered[take_return_data[63:44]] = lcycle;
       end
       last_lclk_transfer = lclk_edge_time;
     end
@@ -525,6 +542,7 @@ module timpani_qlm_tb;
       message = scoreboard.command(take_enqueue_data, lcycle, serial);
       if (message != "") bench_fail(message);
       count_enqueue++;
+      if (take_enqueue_data[95:87] == CONFIG_QUEUE) config_accepted[take_enqueue_data[63:44]] = lcycle;
       if (take_enqueue_data[95:87] < CONFIG_QUEUE && take_enqueue_data[86:85] == OPCODE_APPEND) count_append++;
       pp_enq_valid = 1'b0;
       enq_has_pointer = 1'b0;
@@ -628,9 +646,15 @@ module timpani_qlm_tb;
       if (pp_script.size() > 0) begin
         script_command_t entry = pp_script[0];
         int needed = int'(entry.fill_pointer) + int'(entry.fill_release);
-        if (pp_held.size() >= needed) begin
+        int given = -1;
+        if (entry.given_pointer) foreach (pp_held[i]) if (pp_held[i] == entry.data[63:44]) given = i;
+        if (pp_held.size() >= needed && (!entry.given_pointer || given >= 0)) begin
           command_t fields = entry.data;
           void'(pp_script.pop_front());
+          if (entry.given_pointer) begin
+            pp_held.delete(given);
+            needed++;
+          end
           if (entry.fill_pointer) fields.pointer = pp_held.pop_front();
           if (entry.fill_release) fields.release_pointer = pp_held.pop_front();
           if (entry.fill_descriptor) fields.descriptor = new_descriptor(fields.queue);
@@ -1664,6 +1688,85 @@ module timpani_qlm_tb;
     judge_resume();
   endtask
 
+  // A register read every 100 lclk cycles, not waiting for its response, among appends and dequeues in
+  // every cycle spread over all queues. The commands must be accepted at 0.99 a cycle or more, and each
+  // response must leave within REGISTER_RESPONSE_LIMIT lclk cycles of its read's acceptance. A read waits
+  // behind at most 15 commands in the enqueue FIFO, and its response behind the 8 requests of the dequeue
+  // window, D1, D2 and the 16 returns of the return FIFO, which with the crossings comes to about 50 lclk
+  // cycles. The limit of 200 leaves the block free in how it shares the return path, and no more.
+  localparam int REGISTER_RESPONSE_LIMIT = 200;
+  localparam int REGISTER_READS = 40;
+
+  task automatic register_reads_under_load();
+    logic [19:0] tags [$];
+    longint offered [$];
+    longint window;
+    longint commands;
+    longint back_pressure = stall_enqueue_ready;
+    longint start;
+    int worst = 0;
+    int worst_tag = 0;
+    int waited = 0;
+    real rate;
+    string ordering;
+
+    bench_note("register reads every 100 lclk cycles among appends and dequeues in every cycle");
+    keep_misses();
+    traffic_uniform();
+    deq_mode = DEQ_ANY;
+    wait_lclk(200);
+    commands = count_enqueue;
+    back_pressure = stall_enqueue_ready;
+    start = lcycle;
+    for (int i = 0; i < REGISTER_READS; i++) begin
+      logic [19:0] tag;
+      tag = new_tag();
+      push_raw(make_config(1'b0, REG_FREE_COUNT, '0, tag));
+      tags.push_back(tag);
+      offered.push_back(lcycle);
+      wait_lclk(100);
+    end
+    window = lcycle - start;
+    rate = real'(count_enqueue - commands) / window;
+    enq_mode = ENQ_OFF;
+    while (waited++ < REGISTER_RESPONSE_LIMIT) begin
+      bit open = 1'b0;
+      foreach (tags[i]) if (!config_answered.exists(tags[i])) open = 1'b1;
+      if (!open) break;
+      @(posedge lclk);
+    end
+
+    // a read not yet accepted counts from its offer, one not answered up to now
+    foreach (tags[i]) begin
+      longint accepted = config_accepted.exists(tags[i]) ? config_accepted[tags[i]] : offered[i];
+      longint answered = config_answered.exists(tags[i]) ? config_answered[tags[i]] : lcycle;
+      if (answered - accepted > worst) begin
+        worst = answered - accepted;
+        worst_tag = tags[i];
+      end
+    end
+    bench_note($sformatf("register reads under load: commands accepted at %0.4f a cycle over %0d lclk cycles, pp_enq_ready low in %0d, longest response %0d lclk cycles",
+                         rate, window, stall_enqueue_ready - back_pressure, worst));
+    deq_mode = DEQ_OFF;
+    quiesce();
+    foreach (tags[i]) begin
+      config_accepted.delete(tags[i]);
+      config_answered.delete(tags[i]);
+      scoreboard.config_result.delete(tags[i]);
+    end
+    ordering = take_misses("ordering under register reads");
+    scoreboard.keep_misses = 1'b0;
+    if (rate < 0.99)
+      bench_fail($sformatf("register reads among full-rate traffic: commands accepted at %0.4f a cycle, below 0.99, longest response %0d lclk cycles",
+                           rate, worst));
+    if (worst > REGISTER_RESPONSE_LIMIT)
+      bench_fail($sformatf("register reads among full-rate traffic: the response to tag %0d left %0d lclk cycles after the read, more than %0d",
+                           worst_tag, worst, REGISTER_RESPONSE_LIMIT));
+    if (ordering != "") bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %s", ordering));
+    drain();
+    conservation("after register reads under load");
+  endtask
+
   // registers, invalid commands, release packets and counters
 
   task automatic test_config();
@@ -1733,6 +1836,8 @@ module timpani_qlm_tb;
     expect_register(REG_NEXT_UNUSED, next_before + 1000, "NEXT_UNUSED after a higher write");
     expect_register(REG_FREE_COUNT, free_before - 1000, "FREE_COUNT after NEXT_UNUSED was raised");
     conservation("after NEXT_UNUSED was raised");
+
+    register_reads_under_load();
 
     bench_note("traffic with release fields and back-pressure");
     dret_ready_percent = 60;
@@ -1891,6 +1996,97 @@ module timpani_qlm_tb;
       drain();
     end
     conservation("after SEC-DED cases");
+
+    corrupted_next_pointers();
+  endtask
+
+  // Two held pointers that differ in one bit, the first of them X and the bit returned.
+  task automatic pointer_pair(output logic [19:0] first, output logic [19:0] second, output int bit_index);
+    int waited = 0;
+    bit_index = -1;
+    while (bit_index < 0) begin
+      foreach (pp_held[i]) foreach (pp_held[j]) begin
+        logic [19:0] difference = pp_held[i] ^ pp_held[j];
+        if (bit_index < 0 && $countones(difference) == 1) begin
+          first = pp_held[i];
+          second = pp_held[j];
+          for (int b = 0; b < 20; b++) if (difference[b]) bit_index = b;
+        end
+      end
+      if (bit_index < 0) begin
+        if (waited++ > 400) bench_fail("no two held pointers differ in one bit");
+        @(posedge lclk);
+      end
+    end
+  endtask
+
+  // A single-bit error in the next-pointer field of a list entry turns the pointer into X, the tail of
+  // another queue. The continuation that follows the raw pointer reads X while an append to that queue
+  // writes X. Queue 2k holds four cached elements and six in QDR, the second of which carries the error,
+  // so the refill after four pops reads the entry of the fifth element in mclk cycle t, the corrupted one
+  // at t + 6 and X at t + 12. Queue 2k + 1 holds four cached elements, the last at X, so its next append
+  // writes the entry at X. Each case moves that append by the distance between its write and t + 12 in
+  // the case before, so the write meets the read within a few cases whatever the phase of the clocks.
+  // The QDR controller model fails any read of X within 8 cycles of its write.
+  localparam int CORRUPTED_TRIALS = 12;
+
+  task automatic corrupted_next_pointers();
+    int reads_near = 0;
+    int delay = 14;
+    bench_note("continuations from corrupted next pointers beside appends to the entry they name");
+    hold_limit = 48;
+    grant_policy = GRANT_ALWAYS;
+    for (int trial = 0; trial < CORRUPTED_TRIALS; trial++) begin
+      int listed = 2 * (trial % 16) + 140;
+      int tail_queue = listed + 1;
+      logic [19:0] tail;
+      logic [19:0] next;
+      logic [19:0] refill;
+      int flipped;
+      longint written = -1;
+      longint read = -1;
+      longint refilled = -1;
+      for (int i = 0; i < 5; i++) push_append(listed);
+      for (int i = 0; i < 3; i++) push_append(tail_queue);
+      wait_script(400);
+      wait_lclk(20);
+      pointer_pair(tail, next, flipped);
+      push_append_pointer(tail_queue, tail, new_descriptor(tail_queue));
+      begin
+        logic [43:0] descriptor = new_descriptor(listed);
+        u_qdr.inject(descriptor, 1, 72'd1 << (44 + flipped));
+        push_append_pointer(listed, next, descriptor);
+      end
+      for (int i = 0; i < 4; i++) push_append(listed);
+      wait_script(400);
+      wait_lclk(20);
+      refill = scoreboard.elements[listed][3].pointer;
+      repeat (4) sched_script.push_back(listed);
+      fork
+        begin
+          wait_lclk(delay);
+          push_append(tail_queue);
+        end
+        repeat (20 + 2 * delay) begin
+          @(posedge mclk);
+          #1;
+          if (qdr_wr_valid && qdr_wr_addr == tail) written = u_qdr.cycle;
+          if (qdr_rd_valid && qdr_rd_addr == tail) read = u_qdr.cycle;
+          if (qdr_rd_valid && qdr_rd_addr == refill && refilled < 0) refilled = u_qdr.cycle;
+        end
+      join
+      if (written < 0 || refilled < 0) bench_fail("no refill read or no write of the named entry");
+      if (read >= 0 && read - written < 8 && written - read < 8) reads_near++;
+      delay += int'(refilled + 12 - written);
+      if (delay < 0) delay = 0;
+      repeat (6) sched_script.push_back(listed);
+      repeat (5) sched_script.push_back(tail_queue);
+      quiesce();
+    end
+    bench_note($sformatf("%0d of %0d corrupted pointers read within 8 mclk cycles of the write of the entry they name",
+                         reads_near, CORRUPTED_TRIALS));
+    hold_limit = 24;
+    conservation("after continuations from corrupted next pointers");
   endtask
 
   // a queue of 4,095 elements, then rejection
@@ -2166,6 +2362,117 @@ module timpani_qlm_tb;
     dret_ready_percent = 100;
     drain();
     conservation("after the directed queue cases");
+
+    appends_seen_by_requests();
+  endtask
+
+  // ordering and reset misses of a directed case, counted for its own judgement
+
+  task automatic keep_misses();
+    scoreboard.misses.delete();
+    scoreboard.keep_misses = 1'b1;
+  endtask
+
+  function automatic string take_misses(input string what);
+    string result = "";
+    if (scoreboard.misses.size() > 0)
+      result = $sformatf("%s: %0d, the first: %s", what, scoreboard.misses.size(), scoreboard.misses[0]);
+    bench_note($sformatf("%s: %0d misses", what, scoreboard.misses.size()));
+    scoreboard.misses.delete();
+    return result;
+  endfunction
+
+  // The request is presented so that it is accepted distance lclk cycles after the append, unless
+  // pp_dreq_ready is low then.
+  task automatic append_then_request(input int queue, input int distance);
+    int length_before = scoreboard.length(queue);
+    int waited = 0;
+    longint accepted;
+    push_append(queue);
+    while (scoreboard.length(queue) == length_before) begin
+      if (waited++ > 400) bench_fail($sformatf("append to queue %0d not accepted", queue));
+      @(posedge lclk);
+    end
+    accepted = scoreboard.elements[queue][$].accepted;
+    while (lcycle < accepted + distance - 2) @(posedge lclk);
+    sched_script.push_back(queue);
+  endtask
+
+  // An append is seen by every request accepted 8 or more lclk cycles after it, whatever holds the
+  // enqueue engine. Each case appends to an empty queue, or to one holding a single element, and requests
+  // it 8 to 14 lclk cycles later. Under full-rate traffic the appends carry releases, which load the
+  // free-pointer manager, their bypasses go to one bank of the head cache among fetch returns, and a
+  // register read every 16 commands waits for the return path behind the dequeues. With mclk stopped for
+  // a recalibration the request crosses to mclk a cycle ahead of the append. A request that misses the
+  // append returns status 3, or a length one short.
+  task automatic appends_seen_by_requests();
+    int fresh [$];
+    int targets [$];
+    string found [$];
+    int next = 0;
+
+    bench_note("appends requested 8 to 14 lclk cycles later under full-rate traffic");
+    for (int q = 0; q < 150; q++) fresh.push_back(q);
+    for (int q = 200; q < 256; q++) targets.push_back(q);
+    foreach (fresh[i]) push_append(fresh[i]);
+    for (int i = 0; i < 40; i++) for (int q = 160; q < 166; q++) push_append(q);
+    wait_script(4000);
+    hold_limit = 96;
+    grant_policy = GRANT_ALWAYS;
+    wait_lclk(150);
+    keep_misses();
+    deq_queues = '{160, 161, 162, 163, 164, 165};
+    deq_floor = 0;
+    deq_mode = DEQ_AVAILABLE;
+    fork
+      begin
+        int k = 0;
+        while (next < 48) begin
+          if (pp_script.size() < 2 && k % 16 == 15) push_raw(make_config(1'b0, REG_FREE_COUNT, '0, new_tag()));
+          if (pp_script.size() < 2 && pp_held.size() >= 2) push_release(fresh[k++ % fresh.size()], OPCODE_APPEND, 1'b1);
+          @(posedge lclk);
+        end
+      end
+      while (next < 48) begin
+        append_then_request(targets[next % targets.size()], 8 + next % 7);
+        next++;
+      end
+    join
+    deq_mode = DEQ_OFF;
+    hold_limit = 24;
+    quiesce();
+    found.push_back(take_misses($sformatf("full-rate traffic, %0d appends requested", next)));
+    drain();
+
+    bench_note("appends requested 8 to 14 lclk cycles later with mclk stopped");
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) for (int q = 200; q < 207; q++) push_append(q);
+      wait_script(200);
+      wait_lclk(40);
+      u_qdr.calibration_request = 1'b1;
+      wait_ack(1'b1, 400, "before the appends");
+      @(posedge mclk);
+      #1;
+      mclk_run = 1'b0;
+      for (int distance = 8; distance <= 14; distance++) append_then_request(192 + distance, distance);
+      wait_lclk(20);
+      mclk_run = 1'b1;
+      wait_mclk(4);
+      u_qdr.calibration_request = 1'b0;
+      wait_ack(1'b0, 8, "after qdr_cal_req fell");
+      quiesce();
+      found.push_back(take_misses(pass == 0 ? "empty queues, mclk stopped" : "queues of one element, mclk stopped"));
+      drain();
+    end
+    scoreboard.keep_misses = 1'b0;
+
+    foreach (found[i]) if (found[i] == "") found.delete(i);
+    if (found.size() > 0) begin
+      string summary = found[0];
+      for (int i = 1; i < found.size(); i++) summary = {summary, "; ", found[i]};
+      bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %s", summary));
+    end
+    conservation("after appends requested 8 to 14 lclk cycles later");
   endtask
 
   // Review row M3: a grant taken and appended at once, with lrst_n falling up to four lclk cycles
@@ -2527,6 +2834,84 @@ module timpani_qlm_tb;
     quiesce();
     drain();
     conservation("after the directed reset cases");
+
+    responses_across_lrst();
+  endtask
+
+  // Register responses wait in the block at an lrst_n behind a dequeue window full of requests. Requests to
+  // 24 queues with cached heads come in every cycle while pp_dret_ready is low, so the return FIFO and the
+  // window fill, and three reads follow, whose responses fill the decoder's response queue. The flush at the
+  // reset then completes the window's requests one a cycle before it takes a response. mclk runs in the first four cases and is stopped for a recalibration at the
+  // reset in the last two. No response to a read accepted before the reset may leave after it, and the read
+  // presented from the reset on must be answered.
+  task automatic responses_across_lrst();
+    string stale [$];
+    string ordering [$];
+    int waiting = 0;
+    bench_note("register responses waiting in the block at lrst_n");
+    keep_misses();
+    for (int trial = 0; trial < 6; trial++) begin
+      bit stopped = trial >= 4;
+      logic [19:0] tag;
+      int waited = 0;
+      deq_queues.delete();
+      for (int q = 0; q < 24; q++) begin
+        deq_queues.push_back(24 * trial + q);
+        repeat (2) push_append(24 * trial + q);
+      end
+      wait_script(400);
+      wait_lclk(20);
+      dret_ready_percent = 0;
+      deq_floor = 0;
+      deq_mode = DEQ_AVAILABLE;
+      wait_lclk(60);
+      for (int i = 0; i < 3; i++) push_raw(make_config(1'b0, REG_IDENT, '0, new_tag()));
+      while (scoreboard.config_pending.size() < 3) begin
+        if (waited++ > 400) bench_fail("register reads not accepted before lrst_n");
+        @(posedge lclk);
+      end
+      wait_lclk(20 + trial);
+      if (stopped) begin
+        u_qdr.calibration_request = 1'b1;
+        wait_ack(1'b1, 400, "before lrst_n");
+        @(posedge mclk);
+        #1;
+        mclk_run = 1'b0;
+      end
+      waiting += scoreboard.config_pending.size();
+      enq_mode = ENQ_OFF;
+      deq_mode = DEQ_OFF;
+      lrst_request = 1 + trial % 4;
+      tag = new_tag();
+      push_raw(make_config(1'b0, REG_IDENT, '0, tag));
+      while (lrst_request != 0 || !lrst_n) @(posedge lclk);
+      dret_ready_percent = 100;
+      if (stopped) begin
+        wait_lclk(30);
+        mclk_run = 1'b1;
+        wait_mclk(4);
+        u_qdr.calibration_request = 1'b0;
+        wait_ack(1'b0, 8, "after qdr_cal_req fell");
+      end
+      wait_response(tag);
+      quiesce();
+      bench_note($sformatf("lrst_n of %0d lclk cycles, mclk %s: %0d misses so far", 1 + trial % 4, stopped ? "stopped" : "running",
+                           scoreboard.misses.size()));
+      drain();
+    end
+    scoreboard.keep_misses = 1'b0;
+    foreach (scoreboard.misses[i]) begin
+      if (scoreboard.misses[i].substr(0, 21) == "configuration response") stale.push_back(scoreboard.misses[i]);
+      else ordering.push_back(scoreboard.misses[i]);
+    end
+    scoreboard.misses.delete();
+    bench_note($sformatf("register responses at lrst_n: %0d reads waiting at six resets, %0d of them answered after the reset, %0d ordering misses",
+                         waiting, stale.size(), ordering.size()));
+    if (stale.size() > 0)
+      bench_fail($sformatf("%0d responses to reads accepted before an lrst_n left after it, the first: %s", stale.size(), stale[0]));
+    if (ordering.size() > 0)
+      bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %0d, the first: %s", ordering.size(), ordering[0]));
+    conservation("after register responses across lrst_n");
   endtask
 
   // functional capture in test mode: scan_en low, tclk on every domain, resets straight from the ports
