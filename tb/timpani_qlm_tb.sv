@@ -2466,11 +2466,10 @@ module timpani_qlm_tb;
     end
     scoreboard.keep_misses = 1'b0;
 
-    foreach (found[i]) if (found[i] == "") found.delete(i);
-    if (found.size() > 0) begin
-      string summary = found[0];
-      for (int i = 1; i < found.size(); i++) summary = {summary, "; ", found[i]};
-      bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %s", summary));
+    begin
+      string summary = "";
+      foreach (found[i]) if (found[i] != "") summary = summary == "" ? found[i] : {summary, "; ", found[i]};
+      if (summary != "") bench_fail($sformatf("appends not seen by requests accepted 8 or more lclk cycles later, %s", summary));
     end
     conservation("after appends requested 8 to 14 lclk cycles later");
   endtask
