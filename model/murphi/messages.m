@@ -10,6 +10,7 @@ const
   -- acknowledge synchronizer has one stage fewer than the pointer it receives
   POINTER_STAGES: 3;
   COMMAND_STAGES: 4;
+  BEFORE_CLEAR: 2 * DEPTH;
 
   -- rules whose removal gives a counterexample
   FULL_HANDSHAKE: true;
@@ -21,6 +22,11 @@ const
   DREQ_AFTER_RETURN_FLUSH: true;
   HOLD_IN_WAIT: true;
   DRAIN_FOLLOWS_REQUEST: true;
+  ACK_AT_ONCE_ONLY_IN_OWN_FLUSH: true;
+  REFILL_FROM_ACKNOWLEDGE: true;
+  REFILL_AFTER_REQUEST_FALLS: true;
+  PUSH_WAITS_FOR_WALK: true;
+  COMMAND_WAITS_FOR_WALK: true;
 
   -- QDR controller, shortened
   ADDRESSES: 2;
@@ -34,6 +40,8 @@ type
   Fifo: 0..1;
   Side: enum { WRITER, READER };
   Ptr: 0..2 * DEPTH - 1;
+  -- a synchronizer stage can also hold a capture from before the other side's clear
+  View: 0..2 * DEPTH;
   Slot: 0..DEPTH - 1;
   Token: scalarset(TOKENS);
   Mask: 0..3;
@@ -60,7 +68,7 @@ type
   Half: record
     ptr: Signal;
     advance: boolean;
-    sync: array[1..COMMAND_STAGES] of Ptr;
+    sync: array[1..COMMAND_STAGES] of View;
     snapshot: Ptr;
     req: Signal;
     ack: Signal;
@@ -70,9 +78,13 @@ type
     phase: Phase;
   end;
 
+  -- the grant FIFO's rows start at base in each epoch, and walk marks the rows still to be walked
   Crossing: record
     side: array[Side] of Half;
     slot: array[Slot] of Entry;
+    base: Slot;
+    walk: array[Slot] of boolean;
+    walk_row: Slot;
   end;
 
   Request: record
@@ -242,15 +254,56 @@ begin
        | fifo[f].side[s].phase = RELEASING & fifo[f].side[s].ack_seen[stages(f, s) - 1] = 0;
 end;
 
--- the core takes no command while the grant FIFO flushes, so that the recovery walk already knows of
--- every grant whose command it takes
+-- storage row of a pointer
+function row(f: Fifo; p: Ptr): Slot;
+begin
+  return (p + fifo[f].base) % DEPTH;
+end;
+
+function walking(): boolean;
+begin
+  return exists i: Slot do fifo[1].walk[i] end;
+end;
+
+-- the walk takes the rows in grant order from walk_row
+function next_walk_row(): Slot;
+var
+  next: Slot;
+begin
+  next := fifo[1].walk_row;
+  for k := DEPTH - 1 to 0 by -1 do
+    if fifo[1].walk[(fifo[1].walk_row + k) % DEPTH] then
+      next := (fifo[1].walk_row + k) % DEPTH;
+    end;
+  end;
+  return next;
+end;
+
+-- the grant FIFO's mclk side refills once the new epoch has begun on both sides, which is once its request has
+-- fallen on a reset side and from its acknowledge on when it responds. A push waits while its own row is still
+-- to be walked
+function refills(): boolean;
+begin
+  alias h: fifo[1].side[WRITER] do
+    return !in_reset[MCLK]
+         & (REFILL_AFTER_REQUEST_FALLS -> h.phase != REQUESTING)
+         & (h.flush = 0 & h.req_seen[HANDSHAKE_STAGES] = 0
+            | h.flush = ACK_DELAY + 1
+            | !REFILL_FROM_ACKNOWLEDGE & h.flush != 0)
+         & (PUSH_WAITS_FOR_WALK -> !fifo[1].walk[row(1, h.ptr.value)]);
+  end;
+end;
+
+-- the core takes no command while the grant FIFO flushes or walks, so that the recovery walk already knows
+-- of every grant whose command it takes, and no command carries a grant that is still to be walked
 function ready(f: Fifo; s: Side): boolean;
 begin
   return !side_in_reset(f, s)
        & open(f, s)
        & !flushing(fifo[f].side[s])
        & (COMMAND_WAITS_FOR_GRANT_FLUSH & mode = POINTERS & f = 0 & s = READER
-          -> !flushing(fifo[1].side[WRITER]));
+          -> !flushing(fifo[1].side[WRITER]))
+       & (COMMAND_WAITS_FOR_WALK & mode = POINTERS & f = 0 & s = READER -> !walking());
 end;
 
 function filled(f: Fifo): Ptr;
@@ -304,12 +357,27 @@ begin
        & !fifo[0].slot[i].stale & !fifo[0].slot[i].recovered;
 end;
 
+-- a reset side's stages that hold a pointer other than 0 now hold one from before the clear
+procedure mark_before_clear(f: Fifo; s: Side);
+begin
+  alias h: fifo[f].side[s] do
+    if h.phase = REQUESTING then
+      for i: 1..COMMAND_STAGES do
+        if i <= stages(f, s) & h.sync[i] != 0 then
+          h.sync[i] := BEFORE_CLEAR;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure discard(f: Fifo; s: Side);
 var
   seen: Ptr;
   count: Ptr;
   position: Slot;
   live_entries: 0..DEPTH;
+  walked_before: boolean;
 begin
   alias c: fifo[f]; h: fifo[f].side[s] do
 
@@ -342,15 +410,12 @@ begin
           error "DISCARDED_RETURNS misses a discarded return";
         end;
       else
+        walked_before := exists i: Slot do c.walk[i] end;
         for k: 0..DEPTH - 1 do
           if k < count then
             if s = READER then
-              position := (h.ptr.value + k) % DEPTH;
-            else
-              position := (seen + k) % DEPTH;
-            end;
-            alias e: c.slot[position] do
-              if s = READER then
+              position := row(f, (h.ptr.value + k) % 4);
+              alias e: c.slot[position] do
                 if !live(e) then
                   error "DISCARDED_COMMANDS counts a command that was executed";
                 end;
@@ -358,33 +423,24 @@ begin
                   lost[e.token] := true;
                 end;
                 e.live := false;
-              elsif !e.stale then
-                -- recovered grant
-                if live(e) then
-                  e.live := false;
-                  free[e.token] := true;
-                elsif lost[e.token] then
-                  lost[e.token] := false;
-                  free[e.token] := true;
-                elsif exists i: Slot do command_holds(i, e.token) end then
-                  -- its command waits in the enqueue FIFO and must be discarded there
-                  cover "recovered grant whose append waits in the enqueue FIFO" true;
-                  for i: Slot do
-                    if command_holds(i, e.token) then
-                      fifo[0].slot[i].recovered := true;
-                    end;
-                  end;
-                  free[e.token] := true;
-                else
-                  error "recovered grant is still in use";
-                end;
               end;
+            else
+              c.walk[row(f, (seen + k) % 4)] := true;
             end;
           end;
         end;
+
+        -- the next epoch starts at the first unread row, so the refill follows the walk
+        if s = WRITER then
+          if !walked_before then
+            c.walk_row := row(f, seen);
+          end;
+          c.base := row(f, seen);
+        end;
+
         -- commands accepted just before the reset that the core never saw are not counted
         for i: Slot do
-          if live(c.slot[i]) & !c.slot[i].stale & !c.slot[i].recovered then
+          if live(c.slot[i]) & !c.walk[i] & !c.slot[i].stale & !c.slot[i].recovered then
             cover "command discarded without being counted" true;
             lost[c.slot[i].token] := true;
           end;
@@ -392,21 +448,60 @@ begin
       end;
     end;
 
-    cover "flush discards a live entry" exists i: Slot do live(c.slot[i]) end;
+    cover "flush discards a live entry" exists i: Slot do live(c.slot[i]) & !c.walk[i] end;
     for i: Slot do
-      undefine c.slot[i];
+      if !c.walk[i] then
+        undefine c.slot[i];
+      end;
     end;
     if mode = DEQUEUES & f = 1 then
       returns_before_reset := false;
     end;
     drive(h.ptr, 0);
+    mark_before_clear(f, other(s));
     h.advance := false;
+  end;
+end;
+
+-- one row of the grant FIFO's recovery walk, back to the free-pointer manager
+procedure walk_one_row();
+var
+  position: Slot;
+begin
+  position := next_walk_row();
+  alias e: fifo[1].slot[position] do
+    if !e.stale then
+      if live(e) then
+        free[e.token] := true;
+      elsif lost[e.token] then
+        lost[e.token] := false;
+        free[e.token] := true;
+      elsif exists i: Slot do command_holds(i, e.token) end then
+        -- its command waits in the enqueue FIFO and must be discarded there
+        cover "recovered grant whose append waits in the enqueue FIFO" true;
+        for i: Slot do
+          if command_holds(i, e.token) then
+            fifo[0].slot[i].recovered := true;
+          end;
+        end;
+        free[e.token] := true;
+      else
+        error "recovered grant is still in use";
+      end;
+    end;
+    undefine e;
+  end;
+  fifo[1].walk[position] := false;
+  if walking() then
+    fifo[1].walk_row := (position + 1) % DEPTH;
+  else
+    undefine fifo[1].walk_row;
   end;
 end;
 
 -- one clock edge of a domain
 
-procedure step_side(f: Fifo; s: Side; pointer: Ptr; request: Ptr; acknowledge: Ptr);
+procedure step_side(f: Fifo; s: Side; pointer: View; request: Ptr; acknowledge: Ptr);
 var
   opened: boolean;
 begin
@@ -434,10 +529,15 @@ begin
         h.flush := 1;
       end;
     elsif h.flush <= ACK_DELAY then
-      if h.flush = ACK_DELAY then
+      -- a side whose own reset flush is still pending cleared its pointer at that reset and has moved
+      -- nothing since, so it acknowledges at once
+      if h.flush = ACK_DELAY | h.phase != DONE | !ACK_AT_ONCE_ONLY_IN_OWN_FLUSH then
+        cover "acknowledge at once in the side's own reset flush" h.flush < ACK_DELAY & h.phase != DONE;
         drive(h.ack, 1);
+        h.flush := ACK_DELAY + 1;
+      else
+        h.flush := h.flush + 1;
       end;
-      h.flush := h.flush + 1;
     elsif h.req_seen[HANDSHAKE_STAGES] = 0 then
       drive(h.ack, 0);
       h.flush := 0;
@@ -460,7 +560,7 @@ begin
       cover "flush acknowledge without a request" h.ack_seen[stages(f, s) - 1] = 1;
     end;
 
-    if snapshots(f, s) & h.flush = 0 & h.req_seen[HANDSHAKE_STAGES] = 0 then
+    if snapshots(f, s) & h.flush = 0 & h.req_seen[HANDSHAKE_STAGES] = 0 & h.phase = DONE then
       h.snapshot := synced(f, s);
     else
       undefine h.snapshot;
@@ -484,9 +584,11 @@ begin
 
     -- the RTL moves data again as soon as the request falls, so by then the other side's cleared pointer
     -- must have filled the synchronizer
-    if opened & exists i: 1..COMMAND_STAGES do i <= stages(f, s) & h.sync[i] != 0 end then
+    if opened & exists i: 1..COMMAND_STAGES do i <= stages(f, s) & h.sync[i] = BEFORE_CLEAR end then
       error "reset side opens with a pointer from before the flush";
     end;
+    cover "reset side's request falls with a push of the new epoch seen"
+      opened & exists i: 1..COMMAND_STAGES do i <= stages(f, s) & h.sync[i] != 0 end;
   end;
 end;
 
@@ -494,7 +596,7 @@ procedure edge(d: Clock);
 var
   s: Side;
   o: Side;
-  pointer: Ptr;
+  pointer: View;
   request: Ptr;
   acknowledge: Ptr;
   ready_now: Ptr;
@@ -503,6 +605,11 @@ begin
     s := side_in(f, d);
     o := other(s);
     pointer := captured(fifo[f].side[o].ptr);
+    -- a late capture of a pointer that has just changed to 0 is one of the clear, because no epoch pushes as
+    -- far as a wrap before the reset side's request falls
+    if fifo[f].side[s].phase = REQUESTING & fifo[f].side[o].ptr.value = 0 & pointer != 0 then
+      pointer := BEFORE_CLEAR;
+    end;
     request := captured(fifo[f].side[o].req);
     acknowledge := captured(fifo[f].side[o].ack);
     if fifo[f].side[o].ptr.fresh then settle(fifo[f].side[o].ptr); end;
@@ -628,6 +735,13 @@ begin
     end;
     h.flush := 0;
   end;
+  if s = WRITER then
+    fifo[f].base := 0;
+    for i: Slot do
+      fifo[f].walk[i] := false;
+    end;
+    undefine fifo[f].walk_row;
+  end;
 end;
 
 ruleset d: Clock do
@@ -642,7 +756,7 @@ ruleset d: Clock do
 
     -- a command offered in the cycle of lrst_n is not accepted, and the packet processor drops its pointer
     if mode = POINTERS & d = LCLK & fifo[0].side[WRITER].advance then
-      alias e: fifo[0].slot[fifo[0].side[WRITER].ptr.value % DEPTH] do
+      alias e: fifo[0].slot[row(0, fifo[0].side[WRITER].ptr.value)] do
         if !e.stale then
           lost[e.token] := true;
         end;
@@ -732,12 +846,12 @@ ruleset t: Token; k: Kind do
     & ready(0, WRITER) & !fifo[0].side[WRITER].advance & used(0) < DEPTH
   ==>
   begin
-    alias h: fifo[0].side[WRITER] do
-      fifo[0].slot[h.ptr.value % DEPTH].kind := k;
-      fifo[0].slot[h.ptr.value % DEPTH].token := t;
-      fifo[0].slot[h.ptr.value % DEPTH].stale := held[t] = STALE;
-      fifo[0].slot[h.ptr.value % DEPTH].live := true;
-      fifo[0].slot[h.ptr.value % DEPTH].recovered := false;
+    alias h: fifo[0].side[WRITER]; e: fifo[0].slot[row(0, fifo[0].side[WRITER].ptr.value)] do
+      e.kind := k;
+      e.token := t;
+      e.stale := held[t] = STALE;
+      e.live := true;
+      e.recovered := false;
       h.advance := true;
     end;
     held[t] := NONE;
@@ -746,7 +860,7 @@ end;
 
 procedure pop(f: Fifo; var e: Entry);
 begin
-  alias h: fifo[f].side[READER]; slot: fifo[f].slot[fifo[f].side[READER].ptr.value % DEPTH] do
+  alias h: fifo[f].side[READER]; slot: fifo[f].slot[row(f, fifo[f].side[READER].ptr.value)] do
     if !live(slot) then
       error "stale FIFO entry popped";
     end;
@@ -801,18 +915,27 @@ begin
   end;
 end;
 
+-- the walk is a rule of its own, because free_stall can hold it
+rule "grant FIFO walks a row"
+  mode = POINTERS & !in_reset[MCLK] & walking()
+==>
+begin
+  walk_one_row();
+end;
+
 ruleset t: Token do
   rule "core grants a pointer"
     mode = POINTERS & free[t]
-    & ready(1, WRITER) & !fifo[1].side[WRITER].advance & used(1) < DEPTH
+    & refills() & !fifo[1].side[WRITER].advance & used(1) < DEPTH
   ==>
   begin
-    alias h: fifo[1].side[WRITER] do
-      fifo[1].slot[h.ptr.value % DEPTH].kind := GRANT;
-      fifo[1].slot[h.ptr.value % DEPTH].token := t;
-      fifo[1].slot[h.ptr.value % DEPTH].stale := false;
-      fifo[1].slot[h.ptr.value % DEPTH].live := true;
-      fifo[1].slot[h.ptr.value % DEPTH].recovered := false;
+    alias h: fifo[1].side[WRITER]; e: fifo[1].slot[row(1, fifo[1].side[WRITER].ptr.value)] do
+      cover "grant pushed before the flush handshake has ended" h.phase != DONE | h.flush != 0;
+      e.kind := GRANT;
+      e.token := t;
+      e.stale := false;
+      e.live := true;
+      e.recovered := false;
       h.advance := true;
     end;
     free[t] := false;
@@ -837,12 +960,12 @@ ruleset t: Token do
     & (DREQ_AFTER_RETURN_FLUSH -> ready(1, READER))
   ==>
   begin
-    alias h: fifo[0].side[WRITER] do
-      fifo[0].slot[h.ptr.value % DEPTH].kind := REQUEST;
-      fifo[0].slot[h.ptr.value % DEPTH].token := t;
-      fifo[0].slot[h.ptr.value % DEPTH].stale := false;
-      fifo[0].slot[h.ptr.value % DEPTH].live := true;
-      fifo[0].slot[h.ptr.value % DEPTH].recovered := false;
+    alias h: fifo[0].side[WRITER]; e: fifo[0].slot[row(0, fifo[0].side[WRITER].ptr.value)] do
+      e.kind := REQUEST;
+      e.token := t;
+      e.stale := false;
+      e.live := true;
+      e.recovered := false;
       h.advance := true;
     end;
     outstanding[t] := true;
@@ -893,12 +1016,12 @@ ruleset i: Token do
     & ready(1, WRITER) & !fifo[1].side[WRITER].advance & used(1) < DEPTH
   ==>
   begin
-    alias h: fifo[1].side[WRITER] do
-      fifo[1].slot[h.ptr.value % DEPTH].kind := ANSWER;
-      fifo[1].slot[h.ptr.value % DEPTH].token := window[i].token;
-      fifo[1].slot[h.ptr.value % DEPTH].stale := window[i].stale;
-      fifo[1].slot[h.ptr.value % DEPTH].live := true;
-      fifo[1].slot[h.ptr.value % DEPTH].recovered := false;
+    alias h: fifo[1].side[WRITER]; e: fifo[1].slot[row(1, fifo[1].side[WRITER].ptr.value)] do
+      e.kind := ANSWER;
+      e.token := window[i].token;
+      e.stale := window[i].stale;
+      e.live := true;
+      e.recovered := false;
       h.advance := true;
     end;
     undefine window[i];
@@ -1132,6 +1255,10 @@ begin
         h.phase := DONE;
         if snapshots(f, s) then h.snapshot := 0; end;
       end;
+    end;
+    fifo[f].base := 0;
+    for i: Slot do
+      fifo[f].walk[i] := false;
     end;
   end;
   core_ready.value := 1;
