@@ -10,6 +10,8 @@ const
   -- acknowledge synchronizer has one stage fewer than the pointer it receives
   POINTER_STAGES: 3;
   COMMAND_STAGES: 4;
+
+  -- a synchronizer stage that holds a pointer captured before the other side's clear
   BEFORE_CLEAR: 2 * DEPTH;
 
   -- rules whose removal gives a counterexample
@@ -22,10 +24,14 @@ const
   DREQ_AFTER_RETURN_FLUSH: true;
   HOLD_IN_WAIT: true;
   DRAIN_FOLLOWS_REQUEST: true;
+  REFILL_AFTER_REQUEST_FALLS: true;
+
+  -- rule whose removal gives a counterexample with TOKENS: 2
+  PUSH_WAITS_FOR_WALK: true;
+
+  -- rules of the RTL whose removal gives no counterexample here
   ACK_AT_ONCE_ONLY_IN_OWN_FLUSH: true;
   REFILL_FROM_ACKNOWLEDGE: true;
-  REFILL_AFTER_REQUEST_FALLS: true;
-  PUSH_WAITS_FOR_WALK: true;
   COMMAND_WAITS_FOR_WALK: true;
 
   -- QDR controller, shortened
@@ -40,8 +46,7 @@ type
   Fifo: 0..1;
   Side: enum { WRITER, READER };
   Ptr: 0..2 * DEPTH - 1;
-  -- a synchronizer stage can also hold a capture from before the other side's clear
-  View: 0..2 * DEPTH;
+  View: 0..BEFORE_CLEAR;
   Slot: 0..DEPTH - 1;
   Token: scalarset(TOKENS);
   Mask: 0..3;
@@ -69,7 +74,7 @@ type
     ptr: Signal;
     advance: boolean;
     sync: array[1..COMMAND_STAGES] of View;
-    snapshot: Ptr;
+    snapshot: View;
     req: Signal;
     ack: Signal;
     req_seen: array[1..HANDSHAKE_STAGES] of 0..1;
@@ -373,7 +378,7 @@ end;
 
 procedure discard(f: Fifo; s: Side);
 var
-  seen: Ptr;
+  seen: View;
   count: Ptr;
   position: Slot;
   live_entries: 0..DEPTH;
@@ -387,7 +392,10 @@ begin
       if snapshots(f, s) then
         seen := h.snapshot;
       else
-        seen := synced(f, s);
+        seen := h.sync[stages(f, s)];
+      end;
+      if seen = BEFORE_CLEAR then
+        error "flush count taken from a pointer from before the other side's clear";
       end;
       if s = READER then
         count := (seen + 4 - h.ptr.value) % 4;
@@ -457,8 +465,12 @@ begin
     if mode = DEQUEUES & f = 1 then
       returns_before_reset := false;
     end;
+    -- a side whose pointer is still 0 from its own reset leaves the other side's view alone, because the other
+    -- side flushes for that reset as well
+    if h.phase = DONE | h.ptr.value != 0 then
+      mark_before_clear(f, other(s));
+    end;
     drive(h.ptr, 0);
-    mark_before_clear(f, other(s));
     h.advance := false;
   end;
 end;
@@ -561,7 +573,7 @@ begin
     end;
 
     if snapshots(f, s) & h.flush = 0 & h.req_seen[HANDSHAKE_STAGES] = 0 & h.phase = DONE then
-      h.snapshot := synced(f, s);
+      h.snapshot := h.sync[stages(f, s)];
     else
       undefine h.snapshot;
     end;
@@ -605,9 +617,10 @@ begin
     s := side_in(f, d);
     o := other(s);
     pointer := captured(fifo[f].side[o].ptr);
-    -- a late capture of a pointer that has just changed to 0 is one of the clear, because no epoch pushes as
-    -- far as a wrap before the reset side's request falls
-    if fifo[f].side[s].phase = REQUESTING & fifo[f].side[o].ptr.value = 0 & pointer != 0 then
+    -- a late capture of a flushing side's pointer that has just changed to 0 is one of its clear, because no
+    -- epoch pushes as far as a wrap before the reset side's request falls
+    if fifo[f].side[s].phase = REQUESTING & fifo[f].side[o].flush != 0
+       & fifo[f].side[o].ptr.value = 0 & pointer != 0 then
       pointer := BEFORE_CLEAR;
     end;
     request := captured(fifo[f].side[o].req);
