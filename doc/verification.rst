@@ -19,9 +19,16 @@ that no return is matched to the wrong read, that every pointer has exactly one 
 It models one FIFO each way at a depth of 2, with the enqueue and grant pair and the request and return pair as
 separate scenarios, a QDR latency of 2, a write window of 3 and a WAIT of 3 cycles. The enqueue and grant scenario
 has one pointer and one reset of either domain, and the other scenarios two resets. The packet processor may append
-a grant in the cycle in which it takes it. The core is abstract, and the free stacks, SEC-DED and the error table
-are left out. ``make -C model/murphi counterexample SET='NAME: VALUE'`` checks the model with one constant changed
-and passes only if rumur finds an error trace, for example with ``COMMAND_STAGES: 3`` or with
+a grant in the cycle in which it takes it. The grant FIFO's mclk side marks its unread rows at a flush, and a rule
+of its own walks them one at a time in grant order, so the walk may stall for any time. Each epoch of that FIFO
+starts at the row of the last epoch's first unread grant. Its mclk side refills from its acknowledge on, or once its
+own request has fallen after mrst_n, and a push waits while its own row is still to be walked. A side whose own
+reset flush is still pending acknowledges at once. When a reset side lowers its request, no stage of its pointer
+synchronizer may hold a pointer other than 0 that was captured before the other side's clear. A grant is pushed in
+the cycle in which the FIFO has room, a cycle earlier than the RTL's registered grant path allows. The core is
+abstract, and the free stacks, SEC-DED, the error table and the grant FIFO's output register with the walk's shadow
+entry are left out. ``make -C model/murphi counterexample SET='NAME: VALUE'`` checks the model with one constant
+changed and passes only if rumur finds an error trace, for example with ``COMMAND_STAGES: 3`` or with
 ``COMMAND_WAITS_FOR_GRANT_FLUSH: false``.
 
 ``pipeline.m`` holds the mclk pipeline cycle by cycle: the pending cache, the bookkeeping rows with borrow and
@@ -132,6 +139,66 @@ model (bookkeeping length differs from the queue). With ``BYPASS_FALLBACK: false
 not show that these two rules are needed. Two runs of ``make model NUM_CORES=4`` then passed (two threads each):
 messages.m with 2,080,201 states in 192 s and 215 s, and pipeline.m with 166,042 states in 62 s and 65 s, at a host
 load of about 4 to 7 counting the runs themselves. messages.m is unchanged and now sets the time of ``make model``.
+
+For the grant FIFO's walk beside the refill, the early refill and the immediate acknowledge of a side in its own
+reset flush (RTL of commit 1fe09bb), messages.m was brought to the RTL as described above.
+``make model NUM_CORES=4`` on commit 8b3b3d7 passed at a host load of about 6 to 9, messages.m with 1,432,496 states
+in 121 s and pipeline.m with 166,042 states in 53 s, two threads each. The state count fell from 2,080,201 because
+the stages captured before a clear now hold one value and the snapshot is kept only once a side's own handshake is
+done. Each new rule constant was then set to false on its own with one thread, on commit 35aa416 or on working
+versions up to commit 8b3b3d7, which change only the check at a reset side's request fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Pointers
+     - Result
+   * - REFILL_AFTER_REQUEST_FALLS
+     - 1
+     - invariant "every pointer is in exactly one place" fails. After mrst_n a grant is pushed before the lclk
+       side's flush, which discards it.
+   * - PUSH_WAITS_FOR_WALK
+     - 1
+     - no error (1,235,830 states)
+   * - PUSH_WAITS_FOR_WALK
+     - 2
+     - the same invariant fails. At the acknowledge for an lrst_n the refill overwrites a grant still to be walked.
+   * - COMMAND_WAITS_FOR_WALK
+     - 1 and 2
+     - no error (the search with two pointers ran to its end at about 5.5 million states, and its liveness
+       check was stopped)
+   * - REFILL_FROM_ACKNOWLEDGE
+     - 1 and 2
+     - no error (1,258,191 states with one pointer, and a search of about 5.7 million states with two, whose
+       liveness check was stopped)
+   * - ACK_AT_ONCE_ONLY_IN_OWN_FLUSH
+     - 1
+     - no error (1,276,032 states)
+
+The model takes a flop's change as settled at its own side's next edge, so an acknowledge raised one edge after the
+clear is never caught before the cleared pointer, and the model cannot show that the three-cycle wait, or the case
+in which it is skipped, is needed. With one pointer no grant is free while a row is still to be walked, so the
+refill's wait for the walk shows only with two pointers, whose run does not fit the limit of ``make model``. The
+core's wait for the walk gives no error even with two pointers, because its wait for the grant FIFO's flush already
+lasts until the enqueue FIFO's own flush holds the commands from before the lrst_n, and every later command carries
+a grant from a row already walked. COMMAND_STAGES: 3 and the constants FULL_HANDSHAKE, RESET_SPACING,
+COMMAND_WAITS_FOR_GRANT_FLUSH, CORE_READY_OPENS_LATE, SNAPSHOT and DREQ_AFTER_RETURN_FLUSH set to false still give
+errors. CORE_READY_CLEARED_BY_RESET: false gives none (1,278,283 states), and the search of the model before this
+change found no error with it either (its liveness check was stopped), so it is now listed with the rules that the
+model does not show to be needed. HOLD_IN_WAIT and DRAIN_FOLLOWS_REQUEST, which act on the QDR scenario alone, were
+not run again.
+
+The enqueue and grant scenario has one reset, so an lrst_n soon after an mrst_n and a flush during a walk are not
+checked. With ``POINTER_RESETS: 2`` rumur finds a grant lost (37,876 states). After an mrst_n the grant FIFO's mclk
+side lowers its request on the lclk side's acknowledge and refills. An lrst_n then drops that acknowledge and raises
+the lclk side's request, and the flush for it starts while the mclk side is still releasing its own request, so the
+grant pushed meanwhile is neither walked nor counted. In the RTL the walk, the row base and the discard count wait
+for write_request_pending to be low, while the early refill waits only for write_request. The model pushes a grant a
+cycle earlier than the RTL's registered grant path, so the case needs a bench run to confirm it. With
+``POINTER_RESETS: 2`` the model also reports errors of its own making, because there a responding side's flush
+removes entries that the other side pushed after it had refilled, and a flush on a side whose own flush is pending
+marks no dropped entry lost. POINTER_RESETS stays 1.
 
 Testbench
 ---------

@@ -18,7 +18,6 @@ const
   FULL_HANDSHAKE: true;
   RESET_SPACING: true;
   COMMAND_WAITS_FOR_GRANT_FLUSH: true;
-  CORE_READY_CLEARED_BY_RESET: true;
   CORE_READY_OPENS_LATE: true;
   SNAPSHOT: true;
   DREQ_AFTER_RETURN_FLUSH: true;
@@ -30,6 +29,7 @@ const
   PUSH_WAITS_FOR_WALK: true;
 
   -- rules of the RTL whose removal gives no counterexample here
+  CORE_READY_CLEARED_BY_RESET: true;
   ACK_AT_ONCE_ONLY_IN_OWN_FLUSH: true;
   REFILL_FROM_ACKNOWLEDGE: true;
   COMMAND_WAITS_FOR_WALK: true;
