@@ -81,6 +81,7 @@ module qlm_cdc_fifo #(
   logic write_row_walking;
   logic [$clog2(DEPTH):0] write_room;
   logic [$clog2(DEPTH):0] write_free;
+  logic write_limited;
 
   qlm_flush_request u_write_request (
     .clock        (write_clock),
@@ -156,8 +157,7 @@ module qlm_cdc_fifo #(
   assign write_ready = write_open && (RECOVER ? !write_request : !write_request_active);
   assign push = write_valid && write_ready && !write_push_blocked && !write_row_walking;
   assign write_free = POINTER_WIDTH'(DEPTH) - write_count;
-  assign write_space = !(write_ready && !write_push_blocked) ? '0
-                       : write_room < write_free ? write_room : write_free;
+  assign write_space = !(write_ready && !write_push_blocked) ? '0 : write_limited ? write_room : write_free;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -285,6 +285,7 @@ module qlm_cdc_fifo #(
     logic                     shadow_clock;
     logic [WIDTH-1:0]         shadow_data;
     logic [POINTER_WIDTH-1:0] unread;
+    logic [POINTER_WIDTH-1:0] walk_read_pointer;
     logic [DEPTH-1:0]         flushed_rows;
     logic                     walk_shadow;
     logic                     walk_shadow_next;
@@ -296,6 +297,7 @@ module qlm_cdc_fifo #(
     logic [ADDRESS_WIDTH-1:0] row_base_next;
     logic [POINTER_WIDTH-1:0] walk_room;
     logic [POINTER_WIDTH-1:0] walk_room_next;
+    logic                     walk_limited;
 
     qlm_sync #(
       .STAGES (3),
@@ -331,7 +333,10 @@ module qlm_cdc_fifo #(
     end
 
     assign undelivered = read_pointer_held - handover_pointer_held;
-    assign unread = write_pointer - read_pointer_held;
+    // A flush that meets this side still in its own reset flush finds only the grants of its early
+    // refill, none of which the other side can have read before its reset, so all of them are walked.
+    assign walk_read_pointer = write_request_pending ? '0 : read_pointer_held;
+    assign unread = write_pointer - walk_read_pointer;
 
     // The walk returns the unread grants in their order and does not hold the handshake. The refill
     // of the new epoch writes the same rows in the same order behind it, and a writer's room ends at
@@ -352,7 +357,7 @@ module qlm_cdc_fifo #(
     always_comb begin
       for (int row = 0; row < DEPTH; row++) begin
         logic [ADDRESS_WIDTH-1:0] offset;
-        offset = ADDRESS_WIDTH'(row) - row_base - read_pointer_held[ADDRESS_WIDTH-1:0];
+        offset = ADDRESS_WIDTH'(row) - row_base - walk_read_pointer[ADDRESS_WIDTH-1:0];
         flushed_rows[row] = unread <= POINTER_WIDTH'(DEPTH) && {1'b0, offset} < unread;
       end
       walk_shadow_next = walk_shadow && !recover_ready;
@@ -362,16 +367,17 @@ module qlm_cdc_fifo #(
         walk_rows_next[walk_row] = 1'b0;
         walk_start = walk_row + 1'b1;
       end
-      if (write_flush_start && !write_request_pending) begin
-        walk_shadow_next = walk_shadow_next || (undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH));
+      if (write_flush_start) begin
+        walk_shadow_next = walk_shadow_next
+                           || (!write_request_pending && undelivered != '0 && undelivered <= POINTER_WIDTH'(DEPTH));
         walk_rows_next = walk_rows_next | flushed_rows;
         if (walk_rows == '0) begin
-          walk_start = row_base + read_pointer_held[ADDRESS_WIDTH-1:0];
+          walk_start = row_base + walk_read_pointer[ADDRESS_WIDTH-1:0];
         end
       end
       row_base_next = row_base;
-      if (write_flush_start && !write_request_pending) begin
-        row_base_next = row_base + read_pointer_held[ADDRESS_WIDTH-1:0];
+      if (write_flush_start) begin
+        row_base_next = row_base + walk_read_pointer[ADDRESS_WIDTH-1:0];
       end
       walk_row_next = walk_start + ADDRESS_WIDTH'(rows_before(walk_rows_next, walk_start));
       walk_room_next = walk_shadow_next ? '0
@@ -384,17 +390,22 @@ module qlm_cdc_fifo #(
         walk_rows <= '0;
         walk_row <= '0;
         walk_room <= POINTER_WIDTH'(DEPTH);
+        walk_limited <= 1'b0;
         row_base <= '0;
       end else begin
         walk_shadow <= walk_shadow_next;
         walk_rows <= walk_rows_next;
         walk_row <= walk_row_next;
         walk_room <= walk_room_next;
+        walk_limited <= walk_shadow_next || walk_rows_next != '0;
         row_base <= row_base_next;
       end
     end
 
+    // while rows wait for the walk, the room up to the next of them is never more than the free rows,
+    // so the room alone gives the space and the writer's late space path holds no compare
     assign write_room = walk_room;
+    assign write_limited = walk_limited;
 
     // the shadow is walked before any push, so no read of the new epoch can replace it first
     assign write_row_walking = walk_shadow || walk_rows[write_row];
@@ -405,6 +416,7 @@ module qlm_cdc_fifo #(
     assign walk_busy = 1'b0;
     assign write_row_walking = 1'b0;
     assign write_room = POINTER_WIDTH'(DEPTH);
+    assign write_limited = 1'b0;
     assign row_base = '0;
     assign recover_valid = 1'b0;
     assign recover_data = '0;
@@ -601,5 +613,10 @@ module qlm_cdc_fifo #(
       read_discard_count <= read_discard_next;
     end
   end
+
+`ifndef SYNTHESIS
+  room_over_free : assert property (@(posedge write_clock) disable iff (!write_reset_n)
+    write_limited |-> write_room <= write_free);
+`endif
 
 endmodule
