@@ -1169,6 +1169,63 @@ module timpani_qlm_tb;
     conservation("after every queue carried and borrowed");
   endtask
 
+  // Appends and requests to uniformly random queues in every cycle, empty ones included, so the
+  // requests to empty queues return status 3 and the backlogs in QDR stand. Every third queue is
+  // emptied first, because an append to a queue with no backlog in QDR hands its pointer over to the
+  // head state, which the fetch returns of the backlogged queues keep busy. Every window is measured
+  // before any is judged.
+  localparam int UNIFORM_WARM = 3000;
+  localparam int UNIFORM_WINDOW = 20000;
+  localparam int UNIFORM_WINDOWS = 2;
+  localparam real UNIFORM_ENQUEUE_RATE = 0.999;
+
+  task automatic uniform_backlog();
+    real lowest = 2.0;
+    string rates = "";
+    string missed = "";
+    int longest = 0;
+    int emptied = 0;
+    int backlogged = 0;
+
+    // every third queue emptied, one request each a round
+    for (int q = 0; q < ALL_QUEUES; q += 3) if (scoreboard.length(q) > longest) longest = scoreboard.length(q);
+    for (int i = 0; i < longest; i++)
+      for (int q = 0; q < ALL_QUEUES; q += 3) if (scoreboard.length(q) > i) sched_script.push_back(q);
+    wait_script(20000);
+    quiesce();
+    for (int q = 0; q < ALL_QUEUES; q++) begin
+      if (scoreboard.length(q) == 0) emptied++;
+      if (scoreboard.length(q) > 8) backlogged++;
+    end
+
+    traffic_uniform();
+    deq_mode = DEQ_ANY;
+    wait_lclk(UNIFORM_WARM);
+    for (int window = 0; window < UNIFORM_WINDOWS; window++) begin
+      longint appends = count_append;
+      longint enqueue_ready = stall_enqueue_ready;
+      longint no_grant = stall_no_grant;
+      real rate;
+      wait_lclk(UNIFORM_WINDOW);
+      rate = real'(count_append - appends) / UNIFORM_WINDOW;
+      rates = {rates, $sformatf(" %0.4f", rate)};
+      if (rate < lowest) lowest = rate;
+      if (rate < UNIFORM_ENQUEUE_RATE) missed = {missed, $sformatf(" %0d (%0.4f)", window, rate)};
+      bench_note($sformatf("uniform over backlogs, window %0d: enqueue rate %0.4f, pp_enq_ready low %0d, cycles without a command %0d",
+                           window, rate, stall_enqueue_ready - enqueue_ready, stall_no_grant - no_grant));
+    end
+    longest = 0;
+    for (int q = 0; q < ALL_QUEUES; q++) if (scoreboard.length(q) > longest) longest = scoreboard.length(q);
+    $display("FIGURE enqueue_rate_uniform_backlog %0.4f", lowest);
+    bench_note($sformatf("uniform over backlogs: %0d queues empty and %0d above 8 elements at the start, the longest %0d at the end, enqueue rates%s",
+                         emptied, backlogged, longest, rates));
+    quiesce();
+    if (missed != "")
+      bench_fail($sformatf("uniform appends and requests over standing backlogs: enqueue rate below %0.3f in windows%s of %0d lclk cycles",
+                           UNIFORM_ENQUEUE_RATE, missed, UNIFORM_WINDOW));
+    conservation("after uniform traffic over the backlogs");
+  endtask
+
   task automatic test_workload();
     int hot [$];
     int backlog [$];
@@ -1334,6 +1391,8 @@ module timpani_qlm_tb;
     wait_script(20000);
     quiesce();
     conservation("after a sample of queues was emptied");
+
+    uniform_backlog();
   endtask
 
   // latency with the head cached and nothing else waiting
@@ -2936,7 +2995,7 @@ module timpani_qlm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("trace_queue=%d", scoreboard.trace_queue));
     case (test_name)
-      "workload": limit = 1.5e6;
+      "workload": limit = 2.0e6;
       "latency": limit = 0.2e6;
       "stop_restart": limit = 0.8e6;
       "reset_mid": limit = 0.6e6;
