@@ -163,7 +163,8 @@ because the block holds a read while its address is in its window of eight write
        elements check the length field exactly. Once the round robin has refilled the head caches, four
        requests in a row to every queue must each return within 14 lclk cycles. With no grant taken, every queue
        is then requested once a pass until the free ring spills, and the dequeue rate is measured over 600 cycles
-       (dequeue_rate_dequeue_only)
+       (dequeue_rate_dequeue_only). Last, every third queue is emptied and appends and requests go to uniformly
+       random queues in every cycle, with the enqueue rate judged over two windows of 20,000 cycles (below)
    * - test=latency
      - request to return with the head cached and no contention
    * - test=stop_restart
@@ -493,13 +494,63 @@ register reads hold the configuration decoder while pp_dret_ready is low (empty 
 was appended 9 cycles before the request, commit 176cbd9), and test=reset_mid needed the model's account of a queue
 whose last elements are uncertain after an lrst_n (a pointer popped ahead of them only may be the sentinel).
 
-Two cases were not made to fail. An lrst_n with mclk running, while register responses wait behind dequeues, did
+One case was not made to fail. An lrst_n with mclk running, while register responses wait behind dequeues, did
 not return a response from before the reset in the six forms tried (requests to random queues with reads every 40
 lclk cycles, one backlogged queue requested in every cycle, and the form kept), because the flush took the
-responses while the window emptied. And uniform appends and requests to any queue, measured over one window of
-20,000 lclk cycles after 3,000 from empty queues, read an enqueue rate of 1.0000 on seed 1 with the longest queue at
-92 elements, so no phase for the enqueue rate with backlogs was kept. Longer runs, which let the backlogs grow past
-the head caches' reach, would not fit the bench's 40 s.
+responses while the window emptied.
+
+Enqueue rate over standing backlogs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last phase of test=workload judges the enqueue rate under uniform traffic once the queues hold backlogs in QDR.
+Every third queue is first emptied of the backlog that the earlier phases leave. The packet processor then offers an
+append in every lclk cycle and the scheduler a request, each to a uniformly random queue, and every grant and return
+is taken. A request that finds its queue empty returns status 3, so the other queues keep their backlogs. After
+3,000 cycles two windows of 20,000 lclk cycles are measured, and the run fails if the enqueue rate is below 0.999
+in either. enqueue_rate_uniform_backlog is the lower window. The longest queue holds at most 124 elements at the
+end on seeds 1 to 6, far below the length limit.
+
+The emptied queues make the fault show within two windows. An append to a queue with no backlog in QDR hands the
+queue's new tail to the prefetcher's head state, and that write must wait for a cycle in which no fetch return
+writes the head state, which the returns of the backlogged queues take in about three mclk cycles of four (commit
+e3d999c). While the hand-off queue is full the enqueue engine holds the command. From the workload's end state, in
+which 248 queues hold more than 8 elements, few appends hand off, and in a run of six windows without the emptying
+the prefetcher before commit e3d999c first fell below 0.999 in the third (1.0000, 1.0000 and 0.9989 on seed 1).
+
+The rates below were measured with ``obj/bench +verilator+seed+N +test=workload +period_ns=12`` built by
+``scripts/assertions.sh`` on commit b211140, once with the RTL as it is and once with ``qlm_prefetch.sv`` given as
+a replacement in which the change of commit e3d999c (a hand-off queue of eight entries, E0 stopped at six, against
+four and two) is reversed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before e3d999c
+     - Now
+   * - 1
+     - 0.9981, 0.9972
+     - 1.0000, 1.0000
+   * - 2
+     - 0.9990, 0.9964
+     - 1.0000, 1.0000
+   * - 3
+     - 0.9982, 0.9990
+     - 1.0000, 1.0000
+   * - 4
+     - 0.9990, 0.9992
+     - 1.0000, 1.0000
+   * - 5
+     - 0.9988, 0.9992
+     - 1.0000, 1.0000
+   * - 6
+     - 0.9974, 0.9987
+     - 0.9998, 1.0000
+
+On the sign-off seed the RTL before the change fails with ``BENCH FAIL uniform appends and requests over standing
+backlogs: enqueue rate below 0.999 in windows 0 (0.9981) 1 (0.9972) of 20000 lclk cycles``, with pp_enq_ready low
+in 38 and 55 cycles of the two windows, against none now. Seed 4 passes that RTL, so two windows catch the fault on
+the sign-off seed and on five of the six seeds, not on every seed.
 
 Free-pointer manager stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -956,6 +1007,13 @@ latency 12 lclk cycles, restart_resume_mclk 11 and exhaust_enqueue_rate 0.91. Co
 98.5 % of branches, and the mutants 26 of 30 and 18 of 20, in the full check with the 249-queue phase
 (``--only lock,design,bench,coverage,mutants``). Neither has been run again on the 128-queue phase.
 
+The workload's uniform phase over standing backlogs takes 47,377 lclk cycles (606 µs), 43,000 of them for the two
+windows and their warm-up and the rest for the emptying of every third queue and the closing conservation check.
+``signoff run signoff/timpani_qlm.toml --only lock,design,bench -j 3`` on commit b211140 passed all 18 bench items
+with rtl_simulation_s 30.8 s against 21.6 s for commit ce1cc10 without the phase, run in turn on the same host, with
+the same figures apart from bench_cycles (95,765 against 48,388) and the new enqueue_rate_uniform_backlog. Alone on
+the assertion build, the workload run took 16.7 s against 8.5 s.
+
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1158,9 +1216,9 @@ design.json's files with ``--assert``, with behavioural models of the three kit 
 (``scripts/kit_cells.sv``) and the kit's SRAM models with their access messages turned off, on four threads. The
 largest generated file, the bench's main process, is compiled without optimisation, which takes about 30 s against
 3.5 min at -O1. The script runs every run of design.json, four at a time with ``+verilator+seed+1`` and the first
-clock's period. Together they take about 33 s of processor time and 18 s on four threads, set by the workload, so no
-run is worth leaving out. The target fails when the build fails, when an assertion fires, or when a run does not end
-with BENCH PASS.
+clock's period. On commit b211140 they took 32 s of run time together and 17 s on four threads, set by the workload
+at 16 s, so no run is worth leaving out. The target fails when the build fails, when an assertion fires, or when a
+run does not end with BENCH PASS.
 
 The runs start with Verilator's default register values (``+verilator+rand+reset+1``, as in signoff's bench). With
 every register random at the start (``+verilator+rand+reset+2``), the free-pointer manager's ``ring_overflow``
