@@ -21,6 +21,9 @@ failing test. These have followed, each with its reason:
 | 65ef804 | the parked flags kept in the bookkeeping rows, each row forming its selection and class bits, with the same cycle behaviour | the hot square of the corridor held 226 of the 256 parked flags and their 256-wide reads and decodes (R32); the square's parked-flag tiles fell from 2,318 to about 130 (R34) |
 | d64b7e0 | the prefetcher's class flags and held class copied for each group of 16 queues, kept apart by synthesis, with the same cycle behaviour | their decodes drove about 500 member selects each across all 16 groups and held 13% of the corridor's overflowed tile entries (R37); global route 17,076 to 5,282 tracks (R38) |
 | 1ce4b39 | each stored read address of the prefetcher keeps its write-window matches per place, shifted with the window, and is compared with the newest write only, with the same cycle behaviour | the window's 64 comparators held a quarter of the south's overflowed tile entries (R38); the south's overflow fell from 1,112 to 85 tracks (R39) |
+| decd2f8, e5b4ebd | each dequeue request carries the count of commands accepted eight lclk cycles before it and is picked only once the enqueue engine has taken them; a waiting register response takes the return path ahead of D0 (registered turn); responses of commands taken before an enqueue-FIFO flush are dropped | status 3 or a short length for an append accepted 8 or more cycles before the request, register responses starving the enqueue port, a pre-reset response after lrst_n (review P1 to P3; test=directed_queue, test=config, test=directed_reset) |
+| 72ad096, e5b4ebd, b30f891, 985f390, 1fe09bb, 36036b3 | the grant FIFO's recovery walk runs beside the refill in grant order, each epoch starting at the first unread row; the refill starts from the acknowledge; a side in the flush of its own reset acknowledges at once | first grant 25 to 34 mclk cycles after an lrst_n and 18 to 21 with both resets, on the resume measure of the first grant, command and request (review P6; test=stop_restart, test=reset_mid, messages model) |
+| e3d999c, 34a796c | a fetch-pointer hand-off queue of eight entries with E0 stopped at six; every QDR read source also compared with the writes presented in the same cycle | enqueue rate 0.996 over standing backlogs, and a continuation from a corrupted next pointer reading an entry written in its cycle (review P4, P5; test=workload, test=secded) |
 
 The outline is fixed at the frozen RTL's die of 2,377.74 x 2,380.00 um (5,659,021 um2, the die_area_um2 goal), so
 later netlists move neither die, pins, macros nor IR feed points. Routing is the open class that holds the others.
