@@ -28,6 +28,9 @@ const
   -- rule whose removal gives a counterexample with TOKENS: 2
   PUSH_WAITS_FOR_WALK: true;
 
+  -- rule whose removal gives a counterexample with POINTER_RESETS: 2
+  WALK_IN_OWN_FLUSH: true;
+
   -- rules of the RTL whose removal gives no counterexample here
   CORE_READY_CLEARED_BY_RESET: true;
   ACK_AT_ONCE_ONLY_IN_OWN_FLUSH: true;
@@ -376,6 +379,11 @@ begin
   end;
 end;
 
+function refilled(f: Fifo; s: Side; i: Slot): boolean;
+begin
+  return mode = POINTERS & f = 1 & s = READER & live(fifo[f].slot[i]) & !fifo[f].slot[i].stale;
+end;
+
 procedure discard(f: Fifo; s: Side);
 var
   seen: View;
@@ -387,9 +395,12 @@ begin
   alias c: fifo[f]; h: fifo[f].side[s] do
 
     -- a side still in its own reset handshake has nothing to count, and in the edge after its request falls its
-    -- view of the other side's pointer can still be from before that side's clear
-    if counts_at_flush(f, s) & h.phase = DONE then
-      if snapshots(f, s) then
+    -- view of the other side's pointer can still be from before that side's clear. The grant FIFO's mclk side
+    -- then walks every grant of its early refill instead, also any that the lclk side took before its reset
+    if counts_at_flush(f, s) & (h.phase = DONE | WALK_IN_OWN_FLUSH & mode = POINTERS & s = WRITER) then
+      if h.phase != DONE then
+        seen := 0;
+      elsif snapshots(f, s) then
         seen := h.snapshot;
       else
         seen := h.sync[stages(f, s)];
@@ -445,20 +456,25 @@ begin
           end;
           c.base := row(f, seen);
         end;
+      end;
+    end;
 
-        -- commands accepted just before the reset that the core never saw are not counted
-        for i: Slot do
-          if live(c.slot[i]) & !c.walk[i] & !c.slot[i].stale & !c.slot[i].recovered then
-            cover "command discarded without being counted" true;
-            lost[c.slot[i].token] := true;
-          end;
+    -- commands accepted just before the reset that the core never saw are not counted, nor is any command that
+    -- a core side still in its own reset flush discards
+    if mode = POINTERS & counts_at_flush(f, s) & (h.phase = DONE | s = READER) then
+      for i: Slot do
+        if live(c.slot[i]) & !c.walk[i] & !c.slot[i].stale & !c.slot[i].recovered then
+          cover "command discarded without being counted" true;
+          lost[c.slot[i].token] := true;
         end;
       end;
     end;
 
-    cover "flush discards a live entry" exists i: Slot do live(c.slot[i]) & !c.walk[i] end;
+    -- the lclk side's flush for an mrst_n leaves the grants that the early refill has pushed since, because
+    -- its cleared pointer reads them next
+    cover "flush discards a live entry" exists i: Slot do live(c.slot[i]) & !c.walk[i] & !refilled(f, s, i) end;
     for i: Slot do
-      if !c.walk[i] then
+      if !c.walk[i] & !refilled(f, s, i) then
         undefine c.slot[i];
       end;
     end;
