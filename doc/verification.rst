@@ -22,14 +22,16 @@ has one pointer and one reset of either domain, and the other scenarios two rese
 a grant in the cycle in which it takes it. The grant FIFO's mclk side marks its unread rows at a flush, and a rule
 of its own walks them one at a time in grant order, so the walk may stall for any time. Each epoch of that FIFO
 starts at the row of the last epoch's first unread grant. Its mclk side refills from its acknowledge on, or once its
-own request has fallen after mrst_n, and a push waits while its own row is still to be walked. A side whose own
-reset flush is still pending acknowledges at once. When a reset side lowers its request, no stage of its pointer
-synchronizer may hold a pointer other than 0 that was captured before the other side's clear. A grant is pushed in
-the cycle in which the FIFO has room, a cycle earlier than the RTL's registered grant path allows. The core is
-abstract, and the free stacks, SEC-DED, the error table and the grant FIFO's output register with the walk's shadow
-entry are left out. ``make -C model/murphi counterexample SET='NAME: VALUE'`` checks the model with one constant
-changed and passes only if rumur finds an error trace, for example with ``COMMAND_STAGES: 3`` or with
-``COMMAND_WAITS_FOR_GRANT_FLUSH: false``.
+own request has fallen after mrst_n, and a push waits while its own row is still to be walked. A flush that meets
+that side still in its own reset flush walks every grant of the early refill, and the lclk side's flush leaves those
+grants in place. A side whose own reset flush is still pending acknowledges at once. The enqueue FIFO's mclk side
+counts nothing in that phase, and the pointers of the commands it then discards are lost. When a reset side lowers
+its request, no stage of its pointer synchronizer may hold a pointer other than 0 that was captured before the other
+side's clear. A grant is pushed in the cycle in which the FIFO has room, a cycle earlier than the RTL's registered
+grant path allows. The core is abstract, and the free stacks, SEC-DED, the error table and the grant FIFO's output
+register with the walk's shadow entry are left out. ``make -C model/murphi counterexample SET='NAME: VALUE'`` checks
+the model with one constant changed and passes only if rumur finds an error trace, for example with
+``COMMAND_STAGES: 3`` or with ``COMMAND_WAITS_FOR_GRANT_FLUSH: false``.
 
 ``pipeline.m`` holds the mclk pipeline cycle by cycle: the pending cache, the bookkeeping rows with borrow and
 carry, the head-cache write queues, bypass, the fetch-pointer hand-off, fold slots and continuations. It checks
@@ -193,12 +195,54 @@ The enqueue and grant scenario has one reset, so an lrst_n soon after an mrst_n 
 checked. With ``POINTER_RESETS: 2`` rumur finds a grant lost (37,876 states). After an mrst_n the grant FIFO's mclk
 side lowers its request on the lclk side's acknowledge and refills. An lrst_n then drops that acknowledge and raises
 the lclk side's request, and the flush for it starts while the mclk side is still releasing its own request, so the
-grant pushed meanwhile is neither walked nor counted. In the RTL the walk, the row base and the discard count wait
-for write_request_pending to be low, while the early refill waits only for write_request. The model pushes a grant a
-cycle earlier than the RTL's registered grant path, so the case needs a bench run to confirm it. With
-``POINTER_RESETS: 2`` the model also reports errors of its own making, because there a responding side's flush
-removes entries that the other side pushed after it had refilled, and a flush on a side whose own flush is pending
-marks no dropped entry lost. POINTER_RESETS stays 1.
+grant pushed meanwhile is neither walked nor counted. In that RTL the walk, the row base and the discard count
+waited for write_request_pending to be low, while the early refill waited only for write_request. The model pushes a
+grant a cycle earlier than the RTL's registered grant path, so the case needs a bench run to confirm it. With
+``POINTER_RESETS: 2`` the model also reported errors of its own making, because there a responding side's flush
+removed entries that the other side pushed after it had refilled, and a flush on a side whose own flush was pending
+marked no dropped entry lost.
+
+For the walk of the early refill (RTL of commit 36036b3), messages.m was brought to the RTL as described above. A
+flush that meets the grant FIFO's mclk side still in its own reset flush walks every grant of that refill, which the
+constant WALK_IN_OWN_FLUSH turns off. The two errors of the model's own making were removed, because the RTL's read
+side clears only its pointer at a flush and reads the grants of the early refill next, and the interface lets the
+pointers of commands discarded without being counted be lost. The runs below used the rumur and compiler settings of
+``make model`` on commit e96ed70, the first through ``make -C model/murphi`` and the others on copies with the
+constants shown, at a host load of about 3 to 17. The last two rows are working versions that each lacked one of the
+two corrections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Threads
+     - Result
+   * - ``POINTER_RESETS: 1``, as run by ``make model``
+     - 2
+     - no error, 1,432,496 states in 112 s, the same count as before the change
+   * - ``POINTER_RESETS: 2``
+     - 4
+     - no error, 4,751,486 states in 366 s, liveness included and every cover reached
+   * - ``POINTER_RESETS: 2`` and ``WALK_IN_OWN_FLUSH: false``
+     - 1
+     - invariant "every pointer is in exactly one place" fails (37,876 states), the lost grant described above
+   * - ``POINTER_RESETS: 2``, the lclk side's flush deletes the early refill
+     - 2
+     - the same invariant fails (104,555 states). The lrst_n clears the lclk side's view of the mclk side's request,
+       which it sees again after that request has fallen and a grant has been pushed.
+   * - ``POINTER_RESETS: 2``, commands discarded in the own reset flush not lost
+     - 2
+     - the same invariant fails (726,178 states). A command that carries a grant of the early refill is discarded
+       without being counted while the enqueue FIFO's mclk side still releases its request.
+
+The lclk side can take a grant of the early refill before its reset while the mclk side still releases its request.
+A copy of the two-reset model that stops at such a walk showed it (321,600 states at one thread). mclk makes no edge
+while the lclk side sees the request fall, takes the grant and is reset, and the mclk side then sees the acknowledge
+fall and the new request in the same edges. The walk returns that grant, which the packet processor dropped at
+lrst_n with the others it held, so it is recovered and counted in RECOVERED_GRANTS as the interface allows for a
+grant taken just before the reset. The two-reset run finds no pointer lost or doubled in this case. POINTER_RESETS
+stays 1, because the two-reset run does not fit the 300 s limit of ``make model``. The model does not measure how
+long before the reset an uncounted command was accepted, and pipeline.m, which the change leaves alone, was not run.
 
 Testbench
 ---------
