@@ -334,7 +334,8 @@ module qlm_cdc_fifo #(
 
     assign undelivered = read_pointer_held - handover_pointer_held;
     // A flush that meets this side still in its own reset flush finds only the grants of its early
-    // refill, none of which the other side can have read before its reset, so all of them are walked.
+    // refill. The other side can have read one of them only just before its reset, at which the packet
+    // processor drops it, so all of them are walked.
     assign walk_read_pointer = write_request_pending ? '0 : read_pointer_held;
     assign unread = write_pointer - walk_read_pointer;
 
