@@ -2573,6 +2573,39 @@ module timpani_qlm_tb;
     longint lost_before;
     hold_limit = 24;
 
+    // An lrst_n raised as soon as the last handshake completes adds its epoch's unread rows to a walk that
+    // still runs. At these spacings the second flush finds 13 rows unread and the third comes before the lclk
+    // side reopens, so the walk skips three rows between the two epochs' rows. No grant is taken, so the
+    // conservation check leaves no pointer uncertain. The grant path first holds only released pointers,
+    // because the model expects never-used pointers in order with one jump at each lrst_n, and repeated walks
+    // reorder them. The lrst_n before the pulses settles those releases through DISCARDED_COMMANDS.
+    bench_note("lrst_n pulses while the recovery walk runs");
+    repeat (2) begin
+      grant_policy = GRANT_ALWAYS;
+      wait_lclk(60);
+      grant_policy = GRANT_NONE;
+      wait_lclk(2);
+      repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
+      wait_script(200);
+    end
+    wait_lclk(20);
+    lclk_reset_pulse(1);
+    wait_core_ready();
+    read_register(REG_DISCARDED_COMMANDS, discarded_commands);
+    scoreboard.resolve_discarded(discarded_commands);
+    for (int first = 15; first <= 16; first++) begin
+      for (int second = 6; second <= 11; second++) begin
+        wait_lclk(30);
+        lclk_reset_pulse(1);
+        wait_lclk(first);
+        lclk_reset_pulse(1);
+        wait_lclk(second);
+        lclk_reset_pulse(1);
+        wait_core_ready();
+      end
+    end
+    conservation("after lrst_n pulses during recovery walks");
+
     // Requests to queues never appended to return status 3 at once, and 14 of them fit in the return
     // path, so every one is taken by the core before the reset and each pulse discards all of them.
     // The return FIFO's mclk side counts what it discards, so the return already offered on the port
