@@ -1545,6 +1545,44 @@ module timpani_qlm_tb;
     wait_response(tag);
   endtask
 
+  // An lrst_n raised as soon as the last handshake completes adds its epoch's unread rows to a walk that
+  // still runs. At these spacings the second flush finds 13 rows unread and the third comes before the lclk
+  // side reopens, so the walk skips three rows between the two epochs' rows. No grant is taken, so the
+  // conservation check is exact. The grant path first holds only released pointers, because the model expects
+  // never-used pointers in order with one jump at each lrst_n, and repeated walks reorder them. The releases
+  // are also the newest commands at the first lrst_n, which settles them through DISCARDED_COMMANDS, so no
+  // earlier append stays uncertain.
+  task automatic lrst_during_walk();
+    logic [31:0] discarded_commands;
+    bench_note("lrst_n pulses while the recovery walk runs");
+    repeat (2) begin
+      grant_policy = GRANT_ALWAYS;
+      wait_lclk(60);
+      grant_policy = GRANT_NONE;
+      wait_lclk(2);
+      repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
+      wait_script(200);
+    end
+    write_register(REG_DISCARDED_COMMANDS, 0);
+    wait_lclk(20);
+    lclk_reset_pulse(1);
+    wait_core_ready();
+    read_register(REG_DISCARDED_COMMANDS, discarded_commands);
+    scoreboard.resolve_discarded(discarded_commands);
+    for (int first = 15; first <= 16; first++) begin
+      for (int second = 6; second <= 11; second++) begin
+        wait_lclk(30);
+        lclk_reset_pulse(1);
+        wait_lclk(first);
+        lclk_reset_pulse(1);
+        wait_lclk(second);
+        lclk_reset_pulse(1);
+        wait_core_ready();
+      end
+    end
+    conservation("after lrst_n pulses during recovery walks");
+  endtask
+
   task automatic test_stop_restart();
     hold_limit = 24;
     bench_note("head caches refilled after a recalibration during refills");
@@ -1584,6 +1622,7 @@ module timpani_qlm_tb;
     conservation("after stop and restart");
     drain();
     conservation("after the drain");
+    lrst_during_walk();
     judge_resume();
   endtask
 
@@ -2572,39 +2611,6 @@ module timpani_qlm_tb;
     logic [31:0] recovered;
     longint lost_before;
     hold_limit = 24;
-
-    // An lrst_n raised as soon as the last handshake completes adds its epoch's unread rows to a walk that
-    // still runs. At these spacings the second flush finds 13 rows unread and the third comes before the lclk
-    // side reopens, so the walk skips three rows between the two epochs' rows. No grant is taken, so the
-    // conservation check leaves no pointer uncertain. The grant path first holds only released pointers,
-    // because the model expects never-used pointers in order with one jump at each lrst_n, and repeated walks
-    // reorder them. The lrst_n before the pulses settles those releases through DISCARDED_COMMANDS.
-    bench_note("lrst_n pulses while the recovery walk runs");
-    repeat (2) begin
-      grant_policy = GRANT_ALWAYS;
-      wait_lclk(60);
-      grant_policy = GRANT_NONE;
-      wait_lclk(2);
-      repeat (pp_held.size()) push_release(CONFIG_QUEUE, OPCODE_CONFIG_NOP, 1'b0);
-      wait_script(200);
-    end
-    wait_lclk(20);
-    lclk_reset_pulse(1);
-    wait_core_ready();
-    read_register(REG_DISCARDED_COMMANDS, discarded_commands);
-    scoreboard.resolve_discarded(discarded_commands);
-    for (int first = 15; first <= 16; first++) begin
-      for (int second = 6; second <= 11; second++) begin
-        wait_lclk(30);
-        lclk_reset_pulse(1);
-        wait_lclk(first);
-        lclk_reset_pulse(1);
-        wait_lclk(second);
-        lclk_reset_pulse(1);
-        wait_core_ready();
-      end
-    end
-    conservation("after lrst_n pulses during recovery walks");
 
     // Requests to queues never appended to return status 3 at once, and 14 of them fit in the return
     // path, so every one is taken by the core before the reset and each pulse discards all of them.
