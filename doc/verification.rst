@@ -1141,7 +1141,7 @@ enqueue_fifo_valid;`` in ``timpani_qlm.sv``), built by the command of signoff's 
 command after lrst_n and 17 later", and passes test=reset_mid. Mutant 100 of signoff's mutated design fails in the
 same way on seeds 1 to 6, after the first or the second pulse, and with no mutant the phase passes on the same
 seeds. The read misses only the last grant of the walk, so the margin is one mclk cycle. The grant FIFO's
-write_blocked is no longer a survivor.
+write_blocked was no longer a survivor in that draw, but it is one in the draw of commit 36036b3 (row below).
 
 A first form of that phase took 24 grants before each of its four resets, so that the packet processor dropped them.
 Its conservation check after the fourth reset failed by one pointer (FREE_COUNT 1,048,337 against at least
@@ -1212,6 +1212,31 @@ survivors are member_next[56], walk_ready and the lclk reset stage in the main d
 hand-off compare in the control draw, each with its row below. ``make assertions`` passed all twelve runs, run on
 three cores (``taskset -c 0-2``).
 
+The grant FIFO's recovery walk looks for the next row still to be walked (rows_before in ``qlm_cdc_fifo.sv``), and
+finds it two or more rows ahead only when a flush starts while the walk of the last one still runs, so that the
+unread rows of two epochs wait with a gap between them. Signoff's draw of commit 36036b3 inverted bit 1 of that
+function's distance of 3 for the walk (mutant 28), and no run met the case. test=stop_restart now ends with twelve
+triple lrst_n pulses of one lclk cycle, 15 or 16 and then 6 to 11 lclk cycles apart. At those spacings the second
+flush finds 13 grants unread with the lclk output register loaded, and the third comes before the lclk side has
+reopened, so the walk passes over three rows after the second epoch's rows. The packet processor takes no grant
+meanwhile, so the conservation check that follows has no uncertain pointer. A probe in a scratch copy of the bench
+(not kept) counted that distance of 3 in 6 of the twelve cases where the phase was first placed, at the start of
+test=directed_reset, and in none of the other runs. A scratch copy of ``qlm_cdc_fifo.sv`` that takes the distance
+as 1 returns six pointers twice at the end of stop_restart and fails it with "pointer conservation: FREE_COUNT
+1048533, expected 1048527 to 1048527", and signoff's mutant 28 fails the same way.
+
+Before the pulses the packet processor takes and releases grants twice, so that the grant path holds no never-used
+pointer, and an lrst_n settles the releases through DISCARDED_COMMANDS. The model accepts never-used pointers only
+in order with one jump at each lrst_n, but repeated walks return them to the free-pointer cache in another order,
+which the interface allows. A first form of the phase without that step failed the unmutated RTL with "never-used
+pointer 16 granted out of order, 5 expected". That form ran at the start of test=directed_reset, where it also
+moved the later case "lrst_n while the free-pointer manager stalls" in time, and walk_ready stuck at 1 (mutant 21)
+then passed that run. With directed_reset unchanged, mutant 21 fails it with "no dequeue return for 3000 lclk
+cycles". ``signoff run signoff/timpani_qlm.toml --only lock,design,bench,mutants --out build/signoff-mut`` on commit
+874106f passed all 18 bench items with rtl_simulation_s 31.3 s and mutants 26 of 30 and 18 of 20, with the
+survivors 1, 3, 25 and 29 in the main draw and 90 and 103 in the control draw. The assertion build passed all twelve
+runs on four cores.
+
 .. list-table::
    :header-rows: 1
 
@@ -1259,6 +1284,20 @@ three cores (``taskset -c 0-2``).
        ending after 23,802 lclk cycles against 23,787, and its counts and checks are unchanged. While the grant
        FIFO flushes the core takes no command, so the buffer's pops are stopped only by core_hold, which lasts
        until the reads in flight have returned and then stops the walk with the clock.
+   * - bit 3 of the row index stuck at 1 at the distance of 6 in the grant FIFO's room search (walk_room_next in
+       ``qlm_cdc_fifo.sv``)
+     - The room then reads 7 or more where the next row to be walked lies 6 rows ahead. In the runs the writer
+       trails the walk by 3 rows, and by up to 5 when a flush blocks it while the walk goes on, so no run reached
+       a room of 6 (a probe in a scratch copy of the bench, not kept, counted rooms of 0 to 4 in
+       test=directed_reset with the pulses of the new phase, and one of 5 in a sweep of pulse spacings). A grant
+       sent on a room that is too large meets a space of 0 at its row and is held by the grant return, so it is
+       not lost while that queue has room.
+   * - spill write of the free-pointer manager left out of the prefetcher's compare of a read with the writes
+       presented in the same cycle (``write_presented_valid[1]``, ``qlm_prefetch.sv`` line 310)
+     - Not studied.
+   * - grant FIFO's write_blocked stuck at 0 in the core's command gate (``timpani_qlm.sv`` line 340)
+     - Not studied again on this RTL. The RECOVERED_GRANTS phase of test=directed_reset, which caught it in an
+       earlier draw, passes with it.
    * - prefetch hand-off compare stuck at 1
      - A take is refused while entry 1 of the hand-off queue waits, which lasts a few cycles. The refill order
        changes, but no return crosses a latency bound or a rate figure, and a phase of full head caches handed
