@@ -64,28 +64,29 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | enqueue rate, lowest over the mixes | at least 0.999 | 1.000 (0.998 before the free-pointer stall change) | test=workload, CI |
+| enqueue rate over standing backlogs, each of two 20,000-cycle windows | at least 0.999 | 1.000 (0.9972 before commit e3d999c, review P5) | test=workload, CI |
 | dequeue rate, lowest over the mixes but one | at least 0.999 | 0.869 with eight hot queues picked at random for every request (0.897 before the parking change): **missed** (review D7) | test=workload, CI |
 | dequeue rate, six / eight / sixteen backlogged queues in random order | at least 0.999 | 1.000 / 1.000 / 1.000 (0.942 for six before the parking change) | test=workload, CI |
 | dequeue rate, dequeues only with the free ring spilling | at least 0.999 | 1.000 (review D13) | test=workload, CI |
 | dequeue rate, uniform / balanced / backlog 64 | at least 0.999 | 1.000 / 1.000 / 1.000 | test=workload, CI |
 | dequeue rate, one backlogged queue | listed miss (review R1) | 0.177 | test=workload, CI |
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency, CI |
-| resume after a restart or reset | at most 16 mclk | 11 in stop_restart (the figure); every reset_mid case 14 or less, judged by the bench (17 before commit 53093aa) | test=stop_restart, test=reset_mid, CI |
+| resume after a restart or reset: first grant, command and request after a reset, first QDR command after an mclk restart, first lclk transfer after an lclk restart | at most 16 mclk | 16 as the figure rounds it (15.5 with mrst_n and lrst_n released together; 14.9 or less after a reset of one domain alone; 25 to 34 after an lrst_n before the batch of review P6), judged by the bench in every case | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 17.8 s (signoff's rtl_simulation_s, twelve runs, with a global-route run on the host; 44.0 s under a heavier load on the earlier host) | CI |
-| coverage, lines / branches | 90% / 90% | 98.8% / 98.5% | CI |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (the grant FIFO's write_blocked, new in this score, caught by test=directed_reset's first-command reads of RECOVERED_GRANTS) | CI |
+| bench run time, all runs | under 40 s | 31.3 s (signoff's rtl_simulation_s, twelve runs, with the new phases); 41.3 s in the CI rehearsal, which ran at low priority beside a 12-thread detailed route: **missed** under that load | signoff bench run on the branch, CI |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.2% | CI |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (survivors in doc/verification.rst) | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
-| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -0.894 ns, TNS -12.7 ns, with R48's north row (-0.956 ns in R45; -0.193 ns without routability mode in R41): **missed** | CI of commit e6f1f3e, R45 |
-| lclk / xclk setup at placement | -0.64 / -0.50 ns | -0.156 / +2.098 ns (+0.512 / +2.088 in R45) | CI of commit e6f1f3e |
-| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 96,161 (94,300 in R41 before routability mode, 94,645 before the class copies and the window matches, 86,627 before the batch of commit bdace8d) | R45, R41, R37 |
+| mclk setup at placement, ss_100C_1v60 | no worse than -0.60 ns | -1.313 ns, TNS -97.8 ns, on the dequeue window's pick from a fetch return (-0.894 ns before the batch of review P1 to P6, -0.956 ns in R45; -0.193 ns without routability mode in R41): **missed** | CI of commit 5c86972, R51 |
+| lclk / xclk setup at placement | -0.64 / -0.50 ns | +0.085 / +2.044 ns (-0.156 / +2.098 before the batch) | CI of commit 5c86972 |
+| placed cells | about 35,000 (estimate), 70,000 planned in the limits | 98,271 (96,057 before the batch of review P1 to P6, 94,300 in R41 before routability mode, 86,627 before the batch of commit bdace8d) | CI of commit 5c86972, R51 |
 | die area | at most 5,662,000 um2 | 5,659,021 um2 (2,377.74 x 2,380.00 um, fixed) | flow settings |
-| utilization after placement | 46% at the start (the check allows 1.5 points on the fixed outline) | 47.0% at the start: 1.0 point over, from the RTL changes since freeze | CI |
-| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.55 / 4.05 ns (R45; 3.36 / 3.86 in R41, 3.30 / 3.80 in R38, 3.83 / 4.33 in R39): latest **missed** by 0.55 ns | R45 |
-| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 2.39 / 2.81 ns | R45 |
-| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.78 / 3.05 ns | R45 |
-| hold after the tree | none | +0.050 ns with 290 hold buffers | R45 |
-| global route overflow | none | 423 tracks in 143 tiles (R45; 1,895 in R41, 17,076 in R35 and R37): **missed** | R45 |
+| utilization after placement | 46% at the start (the check allows 1.5 points on the fixed outline) | 47.3% at the start: 1.3 points over, from the RTL changes since freeze | CI |
+| mclk latency at ss, after the tree (earliest / latest) | latest at most 3.5 ns, skew 0.6 ns | 3.74 / 4.24 ns (R51; 3.55 / 4.05 in R45, 3.36 / 3.86 in R41): latest **missed** by 0.74 ns | R51 |
+| lclk latency at ss, after the tree | at most 3.5 ns, skew 0.6 ns | 3.12 / 3.55 ns: latest **missed** by 0.05 ns (2.39 / 2.81 in R45) | R51 |
+| xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.75 / 3.03 ns | R51 |
+| hold after the tree | none | +0.050 ns with 341 hold buffers | R51 |
+| global route overflow | none | 933 tracks, 570 tiles in the report, so the repair on its parasitics was left out (R51; 1,086 in R50 before the batch, 423 in 143 tiles after that repair in R45): **missed** | R51, R50, R45 |
 | router markers | none | 1,359 after iteration 12, routed database written (894 after iteration 15 in R47, which wrote none; 412,371 after R19's one iteration with the bus in the corridor): **missed** | R49, R47, R19 |
 | setup / hold routed and extracted, before the ECO round (slow and fast) | 0 ns | -1.826 ns, TNS -724 ns / -0.269 ns; the ECO round then stopped at DRT-0352: **missed** | R49 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
@@ -115,14 +116,14 @@ with eight hot queues picked at random for every request (0.869, review D7), whi
 cycle model; the single backlogged queue (review R1).
 
 Known weaknesses: placed WNS moves by up to 1.5 ns between placements of similar netlists (R21 to R28, R38 to R41, R43 to R45); the main
-mutant score is 90% against its bar of 85%, and the survivors' reasons are in doc/verification.rst; the assertion build runs one
+mutant score is 86.7% (26 of 30) against its bar of 85% (CI of commit 5c86972), and the survivors' reasons are in doc/verification.rst; the assertion build runs one
 seed with behavioural models of the kit cells, fires ring_overflow before the reset when every register starts
 random (not traced), and the registered release match is checked against a same-cycle
-compare only there (`release_urgent_stale`); the resume after an mclk restart that follows an lrst_n has about 1.7
-cycles of margin at the worst clock phase; the clock nets have no wide rule, since the global router restarts its
+compare only there (`release_urgent_stale`); the resume, measured as the first grant, command and request after a
+reset release, is 15.5 mclk cycles with mrst_n and lrst_n released together, 0.5 cycles inside its bound; the clock nets have no wide rule, since the global router restarts its
 overflow passes whenever it drops one (R28, R29), so routed clock slew rests on routing order alone; the gate clones
-of the mclk tree add 76 ns of setup TNS after the tree (R30); messages.m takes 190 to 274 s of its 300 s limit
-under load; the ECO stage ran through its repair and incremental
+of the mclk tree add 76 ns of setup TNS after the tree (R30); messages.m takes 112 to 121 s of its 300 s limit
+with one reset a domain, and its search with two resets a domain (366 s) runs outside `make model`; the ECO stage ran through its repair and incremental
 global route on R19's routed database only, and has not run inside a complete `make signoff`; the route stage writes
 its database only once the router ends, so a router stopped before its end leaves no routed database (R47).
 
