@@ -51,7 +51,7 @@ half-track access points along the macro edge, beside the macro's obstructions, 
 floorplan now places the north row that way. On the probe, the read-port edges are clean and the write-port edges
 keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. R45's floorplan was routed to iteration 12 (1,359 markers, 818 of them in the corridor, 346 at the head-cache edges), with routed setup -1.83 ns before the ECO round, and that round stopped at DRT-0352 after its diode repair, so it wrote no final database (R49). The floorplan with R48's north row and the row-end taps left 1,086 tracks of global-route overflow in R50, more
 than R45's 423, mostly along the south macros' top pin edges and in the north strip, and with the batch of port
-repairs below (review P1 to P6) the same flow leaves 933 (R51), so the repair on global-route parasitics is left out
+repairs in the table above (review P1 to P6) the same flow leaves 933 (R51), so the repair on global-route parasitics is left out
 and R51's global-route timing is -7.8 ns on nets that detour around the overflow. The only complete `make signoff` is R19's (commit 29115ad, one router iteration), and it has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
 clones the mclk gates of more than 16 registers, but mclk's latest register stays over its 3.5 ns insertion limit
 after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R45), after three structural tree reworks (R18,
