@@ -142,7 +142,7 @@ gate. qdr_cal_req has no synchronizer and is constrained as an mclk input (0 to 
      - opens the gate and lowers qdr_cal_ack in the same cycle, and the first waiting QDR command follows within
        16 mclk cycles
 
-The resume took 11 mclk cycles in test=stop_restart (``make ci`` on commit 2159c1c, the present RTL). An mrst_n
+The first QDR command followed the restart after 2 mclk cycles in test=stop_restart (``make ci`` on commit 5c86972). An mrst_n
 during a stop lowers qdr_cal_ack and enables the gate at once. If qdr_cal_req is still high, the block stops again
 after its 16-cycle reset wait and a drain, and mclk must run until then.
 
