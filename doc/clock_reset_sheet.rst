@@ -185,8 +185,9 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reset side of each crossing FIFO flushes the other side through a four-phase handshake. The lclk ports open
-within 16 mclk cycles of the release (at most 14 in test=reset_mid, ``make ci`` on commit 2159c1c), and the grant
-port once its own flush is complete.
+and the first grant is offered within 16 mclk cycles of the release (at most 14.9 after a reset of one domain alone
+and 15.5 with mrst_n and lrst_n released together, in test=stop_restart and test=reset_mid, ``make ci`` on commit
+5c86972).
 
 .. list-table::
    :header-rows: 1
