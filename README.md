@@ -109,12 +109,13 @@ queues and with dequeues only, the resume after every restart and reset case wit
 lclk and xclk (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's insertion and hold after the
 tree (R30), and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
 (R17, R19).
-Open: routing, with 423 tracks of global-route overflow, in the north strip and at the macros' pin edges (review
-D10, R23 to R26, R29 to R46), and a detailed route stopped at 894 markers with about 340 of them at the rotated
-head-cache macros' met4 pins (R47), and the sign-off items that follow from it (antennas, DRC, LVS, routed timing,
-electrical, routed clocks and port skew); placed mclk setup (-0.956 ns against -0.60 ns with routability mode,
-R45); mclk insertion (0.30 to 0.83 ns over after the tree as the placement changes, R38 to R45, after three
-structural tree reworks, R18, R27 to R30, R36); the hand-off views and the top-level trial, which have run only on a global-route database; the dequeue rate
+Open: routing, with 933 tracks of global-route overflow in R51 (423 in R45), along the south macros' top pin edges
+and in the north strip (review D10, R23 to R26, R29 to R51), the capped detailed routes (R47, R49, R51), and the
+sign-off items that follow from them (antennas, DRC, LVS, routed timing, electrical, routed clocks and port skew);
+the layout and sign-off of the batch of port repairs (review P1 to P6), which R51 took only to a capped detailed
+route; placed mclk setup (-1.313 ns against -0.60 ns, CI of commit 5c86972); mclk insertion (0.30 to 0.83 ns over
+after the tree as the placement changes, R38 to R45, and 0.74 ns in R51, after three structural tree reworks, R18,
+R27 to R30, R36) and lclk insertion (0.05 ns over in R51); the hand-off views and the top-level trial, which have run only on a global-route database; the dequeue rate
 with eight hot queues picked at random for every request (0.869, review D7), which no window size reaches in the
 cycle model; the single backlogged queue (review R1).
 
