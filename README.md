@@ -5,7 +5,7 @@ queues in an external QDR-II SRAM, caches four list heads per queue on chip, gra
 processor, and passes a 528-bit cell bus through its outline. It is one flat block, `timpani_qlm`, in sky130hd,
 with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
-![routed layout of run R19 after the router's first iteration](runs/19-routed-layout.png)
+![met3 and met4 of run R51's routed block after the router's iteration 10](runs/51-routed-met3-met4.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run.
 **RTL freeze is declared at commit 06df90c**, and later RTL changes need a reason from a report, a review or a
@@ -90,8 +90,8 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.75 / 3.03 ns | R51 |
 | hold after the tree | none | +0.050 ns with 341 hold buffers | R51 |
 | global route overflow | none | 933 tracks, 570 tiles in the report, so the repair on its parasitics was left out (R51; 1,086 in R50 before the batch, 423 in 143 tiles after that repair in R45): **missed** | R51, R50, R45 |
-| router markers | none | 1,359 after iteration 12, routed database written (894 after iteration 15 in R47, which wrote none; 412,371 after R19's one iteration with the bus in the corridor): **missed** | R49, R47, R19 |
-| setup / hold routed and extracted, before the ECO round (slow and fast) | 0 ns | -1.826 ns, TNS -724 ns / -0.269 ns; the ECO round then stopped at DRT-0352: **missed** | R49 |
+| router markers | none | 6,374 after iteration 10 with the batch of port repairs, routed database written (R51); 1,359 after iteration 12 of R45's database (R49), 894 after iteration 15 in R47, which wrote none: **missed** | R51, R49, R47 |
+| setup / hold routed and extracted, before any repair (slow / fast) | 0 ns | -9.546 ns, TNS -5,050 ns / hold -5.842 ns at slow, -2.524 ns at fast (R51); -1.826 ns, TNS -724 ns / -0.269 ns on R45's routed block, whose ECO round stopped at DRT-0352 (R49): **missed** | R51, R49 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
 | equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
