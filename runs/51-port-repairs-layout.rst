@@ -98,18 +98,23 @@ repair on the routed block:
      - Setup WNS / TNS (ns)
      - Hold WNS (ns)
    * - slow, ss_100C_1v60
-     - -9.546 / -5,050
-     - -5.842
+     - -9.546 / -4,635
+     - -0.420
    * - fast, ff_n40C_1v95
-     - +1.816 / 0
-     - -2.524
+     - +2.993 / 0
+     - -0.531
 
 The worst setup path at ss ends at the pop row's registered read (``u_book.popped_data``) with 25.1 ns of arrival
-against 15.6 ns required. The lclk outputs miss their 6.4 ns budget by up to 3.6 ns and the cell bus outputs by
-up to 2.0 ns. The worst hold figure at ss is on a scan data pin in the tclk group of the func constraints (-5.84 ns).
-The port registers miss hold by 3.2 to 3.7 ns (``u_qdr.capture_data``, the enqueue FIFO rows and the cell bus's first
-stage), since their clocks arrive 3.5 to 4.6 ns late after routing against inputs with a minimum delay of 0 ns.
-Reset removal misses by up to 4.1 ns (``core_open``).
+against 15.6 ns required. Most of it is one net of 0.353 pF (9.9 ns slew) from an ``a221oi_2`` in the pop row's
+select, a route that detours around the corridor's overflow. The worst lclk path runs from ``pp_enq_valid`` to the
+clock gate of enqueue FIFO row 7 (-2.71 ns), through a ``nor2b_4`` driving 0.479 pF. At ss 13,065 pins are over the
+1.5 ns slew limit (median 1.64 ns) and 833 drivers over their capacitance limit. The worst hold figures are on the
+cell bus's first stage (-0.42 ns at ss) and the enqueue engine's E1 command register (-0.53 ns at ff).
+
+A first reading of the same parasitics gave hold -5.84 ns at ss and -2.52 ns at ff, with the port registers 3.2 to
+3.7 ns short. The probe had read the constraints before it marked the clock tree as built, so every port budget
+referred to an ideal clock. The figures above are from a second reading with the tree marked as built, as the
+flow's stages and sign-off do.
 
 What was not run
 ----------------

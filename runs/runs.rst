@@ -520,10 +520,10 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
    * - R51
      - the batch of port repairs (commit 36036b3) through global route, then detailed routing capped at iteration 10
        (12 threads), routed database written
-     - -1.313 / -97.8 placed; -9.546 / -5,050 routed and extracted, before any repair
+     - -1.313 / -97.8 placed; -9.546 / -4,635 routed and extracted, before any repair
      - +0.085 placed
      - +2.044 placed
-     - +0.050 after the tree; -5.842 (slow) and -2.524 (fast) routed
+     - +0.050 after the tree; -0.420 (slow) and -0.531 (fast) routed
      - 933, 570 tiles in the report, repair on global-route parasitics left out
      - 6,374 router markers (5,553 corridor, 253 at the head-cache edges); 2,327 nets over the antenna ratio
      - 98,271

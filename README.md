@@ -91,7 +91,7 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | hold after the tree | none | +0.050 ns with 341 hold buffers | R51 |
 | global route overflow | none | 933 tracks, 570 tiles in the report, so the repair on its parasitics was left out (R51; 1,086 in R50 before the batch, 423 in 143 tiles after that repair in R45): **missed** | R51, R50, R45 |
 | router markers | none | 6,374 after iteration 10 with the batch of port repairs, routed database written (R51); 1,359 after iteration 12 of R45's database (R49), 894 after iteration 15 in R47, which wrote none: **missed** | R51, R49, R47 |
-| setup / hold routed and extracted, before any repair (slow / fast) | 0 ns | -9.546 ns, TNS -5,050 ns / hold -5.842 ns at slow, -2.524 ns at fast (R51); -1.826 ns, TNS -724 ns / -0.269 ns on R45's routed block, whose ECO round stopped at DRT-0352 (R49): **missed** | R51, R49 |
+| setup / hold routed and extracted, before any repair (slow / fast) | 0 ns | -9.546 ns, TNS -4,635 ns / hold -0.420 ns at slow, -0.531 ns at fast (R51); -1.826 ns, TNS -724 ns / -0.269 ns on R45's routed block, whose ECO round stopped at DRT-0352 (R49): **missed** | R51, R49 |
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
 | gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
 | equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
