@@ -38,73 +38,85 @@ proc footprint {} {
   return $found
 }
 
-set before [footprint]
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# A round on a block that the router has left far from closed reroutes thousands of nets through the same
+# congestion and does not end in a database: R49 stopped at DRT-0352 after its diodes, and R52, with 11,845 rerouted
+# nets, had 116,240 markers after the first pass and stopped at DRT-0206. Such a block is handed on as routed.
+set eco_route_violations_max 1000
+set channel [open $reports/route_drc.rpt r]
+set route_violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if {$route_violations > $eco_route_violations_max} {
+  puts "eco: no round with $route_violations router markers left (limit $eco_route_violations_max)"
+} else {
+  set before [footprint]
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-global_route -start_incremental
+  global_route -start_incremental
 
-repair_design
-repair_timing -setup -max_passes $eco_passes -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
+  repair_design
+  repair_timing -setup -max_passes $eco_passes -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
 
-# only new and resized cells move
-set_placement_padding -masters $padding_tie_cell -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  # only new and resized cells move
+  set_placement_padding -masters $padding_tie_cell -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
 
-set touched {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] eq $now} {
-    continue
+  set touched {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $added instances added, [dict size $touched] nets rerouted"
+  # bounded as in the global-route stage, whose unbounded incremental reroute did not end (R43)
+  global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/eco_congestion.rpt
+  # Diodes only on a block that the router has nearly closed, as in the route stage. On R45's routed block the
+  # round's diode repair added 16,336 diodes and the reroute after it stopped at DRT-0352 (congested guides), so no
+  # final database was written (R49).
+  if {[dict size $touched]} {
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+    set channel [open $reports/eco_drc.rpt r]
+    set eco_violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "eco: $eco_violations violations after the reroute"
+    if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
+      if {$eco_violations <= $antenna_route_violations_max} {
+        repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+        detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+      } else {
+        puts "eco: no diode repair with $eco_violations violations left (limit $antenna_route_violations_max)"
+      }
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $added instances added, [dict size $touched] nets rerouted"
-# bounded as in the global-route stage, whose unbounded incremental reroute did not end (R43)
-global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
-# Diodes only on a block that the router has nearly closed, as in the route stage. On R45's routed block the
-# round's diode repair added 16,336 diodes and the reroute after it stopped at DRT-0352 (congested guides), so no
-# final database was written (R49).
-if {[dict size $touched]} {
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
-  set channel [open $reports/eco_drc.rpt r]
-  set eco_violations [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  puts "eco: $eco_violations violations after the reroute"
-  if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
-    if {$eco_violations <= $antenna_route_violations_max} {
-      repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-      detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
-    } else {
-      puts "eco: no diode repair with $eco_violations violations left (limit $antenna_route_violations_max)"
-    }
-  }
-}
+
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
