@@ -68,7 +68,7 @@ from = [
   "core_ready",
   "u_enqueue_fifo.handover_pointer_gray",
   "u_enqueue_fifo.read_acknowledge",
-  "u_enqueue_fifo.read_request",
+  "enqueue_reset_flush",
   "u_enqueue_fifo.u_read_request.acknowledge",
   "u_enqueue_fifo.u_read_response.request",
   "u_enqueue_fifo.u_write_pointer_sync.data_in",
@@ -83,7 +83,7 @@ from = [
   "u_grant_fifo.u_write_pointer_sync.data_in",
   "u_request_fifo.handover_pointer_gray",
   "u_request_fifo.read_acknowledge",
-  "u_request_fifo.read_request",
+  "request_reset_flush",
   "u_request_fifo.u_read_request.acknowledge",
   "u_request_fifo.u_read_response.request",
   "u_request_fifo.u_write_pointer_sync.data_in",
@@ -91,7 +91,7 @@ from = [
   "u_return_fifo.read_acknowledge",
   "u_return_fifo.read_request",
   "u_return_fifo.u_read_request.acknowledge",
-  "u_return_fifo.u_read_response.request",
+  "return_reset_flush",
   "u_return_fifo.u_write_pointer_sync.data_in",
 ]
 reason = "Gray-coded FIFO pointers, four-phase flush handshakes and the core's ready state, each through a qlm_sync chain on the receiving clock"
@@ -110,7 +110,7 @@ reason = "scan_out is read only while shifting on tclk; in func mode the tester 
 # of an epoch changes only at a flush, while its lclk side takes nothing.
 [[crossing]]
 scheme = "qualified"
-from = ["u_enqueue_fifo.g_row[*].row_data", "u_request_fifo.g_row[*].row_data", "u_return_fifo.g_row[*].row_data", "u_grant_fifo.g_row[*].row_data", "u_grant_fifo.g_recover.row_base"]
+from = ["u_enqueue_fifo.g_row[*].row_data", "u_request_fifo.g_row[*].row_data", "u_return_fifo.g_row[*].row_data", "u_grant_fifo.g_row[*].row_data", "u_grant_fifo.row_base"]
 reason = "FIFO storage read only behind the synchronized write pointer, and the grant FIFO's row base set only during a flush"
 
 # resets, asserted asynchronously and released through qlm_reset_sync
