@@ -370,34 +370,34 @@ the Murphi models, and rows P1 to P6 from cases worked at the ports of the finis
      - serious
      - Each request carries the count of commands that the enqueue FIFO took eight lclk cycles before it, and DS
        picks it only once E0 has taken them.
-     - test=directed_queue
+     - test=directed_queue; the same runs on R52's final netlist (gatesim)
    * - P2
      - A register read every 100 lclk cycles among full-rate appends and dequeues. A response took the return path
        only in cycles without a completed request, the decoder's response queue filled and its command held the
        enqueue FIFO: appends fell to 0.26 a cycle and a response waited over 3,000 lclk cycles.
      - serious
      - A waiting response takes the return path ahead of D0, whose request is picked again.
-     - test=config
+     - test=config; the same runs on R52's final netlist (gatesim)
    * - P3
      - Register reads wait behind dequeues when lrst_n pulses, and the first response after the reset answers a read
        from before it (mclk stopped for recalibration at the reset).
      - serious
      - The responses of configuration commands that E0 took before the enqueue FIFO's flush are dropped and counted
        in DISCARDED_RETURNS.
-     - test=directed_reset
+     - test=directed_reset; the same runs on R52's final netlist (gatesim)
    * - P4
      - A corrected error in a next pointer names the tail that an append writes in the same cycle, and the
        continuation reads it in that cycle (read_with_write).
      - minor
      - Every read source is also compared with the writes that can enter the write register at that edge, and a
        match holds the read a cycle.
-     - test=secded
+     - test=secded; the same runs on R52's final netlist (gatesim)
    * - P5
      - Uniform appends and requests with backlogs in QDR: E0 waits for the four-entry fetch-pointer hand-off queue,
        and the enqueue rate falls to 0.996 in some 20,000-cycle windows.
      - serious
      - A hand-off queue of eight entries, with E0 stopped at six.
-     - test=workload
+     - test=workload; the same runs on R52's final netlist (gatesim)
    * - P6
      - Resume measured as the first grant, command and request after a reset release: the first grant came 25 to 34
        mclk cycles after an lrst_n, because the grant FIFO walked its unread grants back before acknowledging and
@@ -405,4 +405,4 @@ the Murphi models, and rows P1 to P6 from cases worked at the ports of the finis
      - serious
      - The walk runs beside the refill, each epoch starting at the first unread row, the refill starts from the
        acknowledge, and a side in the flush of its own reset acknowledges at once.
-     - test=stop_restart; test=reset_mid; messages model
+     - test=stop_restart; test=reset_mid; messages model; the same runs on R52's final netlist (gatesim)
