@@ -58,29 +58,35 @@ ss_100C_1v60 as the midpoint of early and late arrival. Skew is the spread of th
 registers of one interface must be clocked within 0.5 ns of each other, and clock slew must stay within 150 ps at
 tt.
 
-No routed run of the present design exists. The figures below are from run R32 (``make global-route`` on commit
-7b42b57, whose RTL, constraints and flow are unchanged since), after the clock tree and before routing, at ss with
-placement parasitics. R32 reports neither the ff corner nor tclk.
+The figures below are from runs R51 (after the clock tree, placement parasitics) and R52 (the same block routed,
+with extracted parasitics), on the RTL and floorplan of commit 36036b3, at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Earliest to latest sink, before routing (R32)
-     - Skew
-     - Against the target
+     - Earliest to latest sink after the tree (R51)
+     - Earliest to latest sink routed (R52)
+     - Skew routed
+     - Against the target, routed
    * - mclk
-     - 3.269 to 3.768 ns
-     - 0.499 ns
-     - latest sink 0.27 ns over the 3.5 ns limit
+     - 3.742 to 4.239 ns
+     - 3.950 to 4.773 ns
+     - 0.824 ns
+     - latest sink 1.27 ns over 3.5 ns, skew 0.22 ns over
    * - lclk
-     - 2.517 to 2.921 ns
-     - 0.404 ns
-     - met
+     - 3.118 to 3.547 ns
+     - 3.282 to 3.784 ns
+     - 0.502 ns
+     - latest sink 0.28 ns over 3.5 ns
    * - xclk
-     - 2.768 to 3.061 ns
-     - 0.293 ns
-     - met
+     - 2.745 to 3.033 ns
+     - 2.920 to 3.783 ns
+     - 0.862 ns
+     - latest sink 0.53 ns after the window, skew 0.36 ns over
+
+At ff every clock meets its skew limit when routed (mclk 0.481 ns, lclk 0.567 ns, xclk 0.367 ns). The routed
+port-register skew at ss is 0.534 ns on mclk and 0.551 ns on lclk, and clock-pin slew reaches 254 ps at tt.
 
 Modes
 -----

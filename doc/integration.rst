@@ -238,49 +238,35 @@ requires the trial to fail on what each one broke.
      - the fast corner's SPEF left out
      - timpani_qlm.fast.spef is missing
 
-The trial has been run only on a hand-off folder built from run R32's global-route database, because no routed
-database of the present design exists. flow/views.tcl ran there with global-route parasitics in place of extraction,
-and with a netlist and GDS written from that database (placed cells and the power grid, no signal wires). The
-block's pins and supply grid are those that a routed block would have, while the port timing is that of global
-routing. ``make toplevel-trial`` fails on that folder in every mode and corner, on clock to output alone:
+Run R52 built the folder from R51's routed database, with parasitics extracted for each corner, and the trial
+passes in every mode and corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
      - Setup / hold, largest difference (ns)
-     - Late clock to output, over / compared, largest (ns)
-     - Early clock to output, over / compared, largest (ns)
+     - Late / early clock to output, largest difference (ns)
    * - func, ss
-     - 0.000 / 0.000
-     - 171 / 752, +0.131 (pp_enq_ready)
-     - 138 / 752, +4.186 (pp_dreq_ready)
+     - +0.001 / +0.000
+     - -0.048 / +0.018 (pp_dreq_ready)
    * - shift, ss
-     - 0.000 / 0.000
-     - 179 / 766, +0.111 (pp_dret_data[46])
-     - 181 / 766, +4.176 (pp_dreq_ready)
+     - +0.001 / -0.000
+     - -0.048 / +0.018 (pp_dreq_ready)
    * - func, ff
-     - 0.000 / 0.000
-     - 87 / 752, +0.056 (pp_enq_ready)
-     - 5 / 752, +1.599 (pp_dreq_ready)
+     - +0.001 / +0.000
+     - -0.016 (pp_enq_ready) / +0.004
    * - shift, ff
-     - 0.000 / 0.000
-     - 152 / 766, +0.052 (pp_enq_ready)
-     - 5 / 766, +1.595 (pp_dreq_ready)
+     - +0.001 / -0.000
+     - -0.016 (pp_enq_ready) / +0.004
 
-713 inputs in func and 730 in shift were compared for setup and hold, and the 31 ports under ``set_max_delay`` in func
-were left out. Setup and hold agree because the model's values are corrected as described under `Hand-off views`_, so
-that agreement checks the correction and the model's SDC rather than ``write_timing_model`` itself. The early clock to
-output was the model's late arc, since that model had no early arcs. The late clock to output of the model is later
-than the block's by up to 0.131 ns at ss, also on ports driven straight from a register (pp_dret_data[46]). That
-folder's models were written with the output loads in place, so their arcs held each load twice, as described under
-`Hand-off views`_. The global-route parasitics of that folder were also estimated in the session and not read from a
-SPEF, and the model then gave each output pin the capacitance of the port wire alone (up to 1.8 fF) and added the load
-at the low end of its driver's table. Neither the removal of the loads nor the early model existed when these figures
-were taken, and the trial has not been run again on a recorded database since. In every session both supply nets had
-13 straps, with 369 crossings on VDD and 371 on VSS and a via at each, and the four nets (mclk, lclk, cb_in_data[0],
-cb_out_data[0]) were routed without a marker. ``make toplevel-trial-cases`` passed, each case failing on its own
-fault.
+713 inputs and 752 outputs in func, and 730 and 766 in shift, were compared, and the 31 ports under
+``set_max_delay`` in func were left out. The late clock to output of pp_dreq_ready at ss lies 0.002 ns inside the
+tolerance. Setup and hold agree because the model's values are corrected as described under `Hand-off views`_, so
+that agreement checks the correction and the model's SDC rather than ``write_timing_model`` itself. In every session
+both supply nets had 13 straps, with 369 crossings on VDD and 371 on VSS and a via at each, and the four nets
+(mclk, lclk, cb_in_data[0], cb_out_data[0]) were routed without a marker. ``make toplevel-trial-cases`` passed,
+each case failing on its own fault.
 
 The trial does not check the following: the GDS against the LEF beyond its header and structure name, the
 netlist beyond its port declarations, the SPEF files beyond their presence, the block SDCs with the netlist, the

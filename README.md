@@ -5,7 +5,7 @@ queues in an external QDR-II SRAM, caches four list heads per queue on chip, gra
 processor, and passes a 528-bit cell bus through its outline. It is one flat block, `timpani_qlm`, in sky130hd,
 with seven kit SRAM macros, built for 83.33 MHz at ss_100C_1v60.
 
-![met3 and met4 of run R51's routed block after the router's iteration 10](runs/51-routed-met3-met4.png)
+![the GDS of run R52, handed on from R51's routed block](runs/52-final-layout.png)
 
 The design is **not signed off**. The RTL and the testbench are complete at full size and pass every run.
 **RTL freeze is declared at commit 06df90c**, and later RTL changes need a reason from a report, a review or a
@@ -27,42 +27,27 @@ failing test. These have followed, each with its reason:
 
 The outline is fixed at the frozen RTL's die of 2,377.74 x 2,380.00 um (5,659,021 um2, the die_area_um2 goal), so
 later netlists move neither die, pins, macros nor IR feed points. Routing is the open class that holds the others.
-Global routing on the fixed outline left 2,360 tracks of overflow with R23's RTL and tree, 8,156 with the RTL before
-the batch above (R30) and 17,076 after it (R35, reproduced as R37). With a copy of the prefetcher's class registers
-in each group of rows, the stored write-window matches, and 200 and 48 of the cell bus's bits in the south and north
-strips, it left 1,895 (R41), most of them in the corridor's densest column and in the south strip beneath the
-head-state macro. Routability mode spreads the corridor's congested bins, and hard blockages over the south strip
-beneath the macros during global placement keep the spread cells from going there, whose nets crossed the macros
-(R42). With that, and the bus stage registers in three lanes of their columns rather than one line, the flow's
-global route leaves 423 tracks in 143 tiles, none over two tracks (R45): 73 in the north strip where the FIFOs'
-rows meet the head-cache capture data, 34 in the corridor, and the rest at the macros' pin edges. Placed mclk
-setup fell from -0.19 to -0.96 ns with routability mode, and with global-route parasitics it is -3.28 ns before the
-repair on them and -1.27 ns (TNS -96 ns, hold -0.18 ns) after it (R45). The repair on global-route parasitics is bounded at 300
-overflowed tiles and its reroutes at the stage's 15 overflow iterations, since without that limit the reroute did not
-end (R40, R43). Earlier floorplan probes (a taller north strip, bus stages near the edges, other placement densities,
-cell padding, channel blockages) moved the overflow rather than removing it (R16, R24 to R26, R31, R33, R34, R42).
-Placing the south macros' top edges on a route tile line and halving the north band
-took it to 859 (R46), so R45's floorplan stays. Detailed routing of R45's global-route database (R47, uncapped at 12
-threads) came down from 215,760 router markers after its first pass to 894 after iteration 15, and was stopped there, before it
-wrote a routed database. About 340 of what is left are met4 markers at the pins of the rotated head-cache macros,
-which no pass removes. Routing probes on one macro at a time traced them to stubs that the router runs from
-half-track access points along the macro edge, beside the macro's obstructions, and found that a met4 track
-0.08 um inside the edge, with the pin centres on met3 tracks, lets it place a via3 in the pin instead (R48). The
-floorplan now places the north row that way. On the probe, the read-port edges are clean and the write-port edges
-keep 11 to 15 markers a macro. This floorplan has not yet been through the full flow. R45's floorplan was routed to iteration 12 (1,359 markers, 818 of them in the corridor, 346 at the head-cache edges), with routed setup -1.83 ns before the ECO round, and that round stopped at DRT-0352 after its diode repair, so it wrote no final database (R49). The floorplan with R48's north row and the row-end taps left 1,086 tracks of global-route overflow in R50, more
-than R45's 423, mostly along the south macros' top pin edges and in the north strip, and with the batch of port
-repairs in the table above (review P1 to P6) the same flow leaves 933 (R51), so the repair on global-route parasitics is left out
-and R51's global-route timing is -7.8 ns on nets that detour around the overflow. The only complete `make signoff` is R19's (commit 29115ad, one router iteration), and it has not been run on this floorplan. The clock tree balances tclk in shift, so hold repair works, puts every xclk sink inside its window, and
-clones the mclk gates of more than 16 registers, but mclk's latest register stays over its 3.5 ns insertion limit
-after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R45), after three structural tree reworks (R18,
-R27 to R30, R36).
+The per-queue bookkeeping and its 256-row reads fill the corridor, and global routing on this outline has left
+between 423 tracks of overflow (R45) and 17,076 (R35) as the RTL and floorplan changed. Taller strips, bus stages
+near the edges, channel blockages, other placement densities, routability mode with the south strip kept free,
+bus register lanes, the south macros' edges on a route tile line and a track rule for the north row each moved the
+overflow rather than removing it (run table, R16 to R50). With the batch of port repairs in the table above the
+flow leaves 933 tracks (R51), and the detailed route, capped at iteration 10 so that the run ends in a session,
+leaves 6,374 markers. The ECO round reroutes thousands of nets through the same congestion and has not completed on
+any routed block (R49, R52), so the ECO stage leaves it out above 1,000 router markers. The block is therefore
+handed on from R51's routed database. R52 made its GDS, the hand-off views and a whole sign-off run. Function,
+logic, crossings, placement, grid, power and IR pass there, gatesim runs the stop and restart test on the final
+netlist, and the top-level trial passes on the views. Routing, DRC, LVS, antennas, slack, electrical rules, the
+routed clocks and one throughput goal stay open. mclk's latest register stays over its 3.5 ns insertion limit
+after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R51), after three structural tree reworks
+(R18, R27 to R30, R36).
 
 ## Targets and results
 
 Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 5c86972 with an
-empty HOME, which has this RTL, testbench, flow and floorplan. Layout figures name their run in `runs/`: R19 is
-`make signoff` on commit 29115ad (the row-enable RTL, with the bus in the corridor), to GDS and the whole sign-off
-run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through global route, R27 to R30 the reworked clock trees.
+empty HOME, which has this RTL, testbench, flow and floorplan. Layout figures name their run in `runs/`: R51 is
+the RTL and floorplan of commit 36036b3 through detailed routing, and R52 its routed database through the ECO stage,
+GDS, the hand-off views, the project's scripts and the whole sign-off run, whose figures are in `runs/signoff.csv`.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -90,34 +75,37 @@ run, and `runs/signoff.csv` holds its figures; R23 is the fixed outline through 
 | xclk latency at ss, after the tree | every sink within 3.0 +- 0.25 ns, skew 0.5 ns | 2.75 / 3.03 ns | R51 |
 | hold after the tree | none | +0.050 ns with 341 hold buffers | R51 |
 | global route overflow | none | 933 tracks, 570 tiles in the report, so the repair on its parasitics was left out (R51; 1,086 in R50 before the batch, 423 in 143 tiles after that repair in R45): **missed** | R51, R50, R45 |
-| router markers | none | 6,374 after iteration 10 with the batch of port repairs, routed database written (R51); 1,359 after iteration 12 of R45's database (R49), 894 after iteration 15 in R47, which wrote none: **missed** | R51, R49, R47 |
+| router markers | none | 6,374 after iteration 10 with the batch of port repairs, routed database written (R51) and handed on unchanged (R52); 1,359 after iteration 12 of R45's database (R49), 894 after iteration 15 in R47, which wrote none: **missed** | R51, R49, R47 |
 | setup / hold routed and extracted, before any repair (slow / fast) | 0 ns | -9.546 ns, TNS -4,635 ns / hold -0.420 ns at slow, -0.531 ns at fast (R51); -1.826 ns, TNS -724 ns / -0.269 ns on R45's routed block, whose ECO round stopped at DRT-0352 (R49): **missed** | R51, R49 |
-| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains, 23 outputs known | R19 |
-| gatesim, the stop and restart test on the routed netlist | every run passes | pass | R19 |
-| equivalence and RTL match of the routed netlist | signoff | pass, the synthesis-inserted row clock gates included | R19 |
-| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0, 0.5) | 3.72-5.77 (2.05) / 2.34-2.84 (0.50) / 3.42-3.91, mean 3.69 (0.49): **missed** | R19 |
-| setup / hold after routing, ss | 0 ns | -22.80 / -1.31 ns (-2.18 ns output hold in shift, -0.76 ns recovery on xrst_n): **missed** | R19 |
-| antennas | clean | 2,107 nets: **missed** | R19 |
-| power on the workload (SRAMs at 5 mW each) | reported | 173.3 mW | R19 |
-| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.1 mV) on VSS | R19 |
-| LVS | clean | 1,031 shorts, 2,691 wires inside the SRAMs (the router's detours through them, R23): **missed** | R19 |
-| DRC, kit deck | clean | 55,745 markers over 23 rules: **missed** | R19 |
+| scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains (18,374 flops), 23 outputs known; each broken copy fails | R52 |
+| gatesim, every bench run on the synthesized and the final netlist | every run passes | 24 of 24, the stop and restart test included | R52 |
+| equivalence and RTL match of the final netlist | signoff | pass, the synthesis-inserted row clock gates included | R52 |
+| clock-domain crossings | every crossing listed with its scheme | 9 of 9 (after the flush requests' netlist names were listed; the whole run before that failed on them) | R52 |
+| hand-off views in the top-level trial, both modes at ss and ff | within 0.05 ns of the block's own port timing | pass, largest difference -0.048 ns (pp_dreq_ready clock to output) | R52 |
+| clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0 +- 0.25, 0.5) | 3.95-4.77 (0.82) / 3.28-3.78 (0.50) / 2.92-3.78, mean 3.31 (0.86): **missed**; at ff every clock within its targets | R52 |
+| port-register skew at ss | 0.5 ns | mclk 0.534 ns, lclk 0.551 ns: **missed** | R52 |
+| setup / hold after routing, with 5% OCV | 0 ns | setup -10.967 ns at ss (3,986 endpoints), met at tt and ff; hold -0.393 ns at ss in func, -1.114 ns in shift, -0.270 ns at ff: **missed** | R52 |
+| slew and capacitance at ss | Liberty's and the SDC's limits | 17,889 pins over slew (worst 11.6 ns), 2,174 over capacitance: **missed** | R52 |
+| antennas | clean | 2,327 nets: **missed** | R52 |
+| power on the workload at tt (SRAMs from their Liberty, an estimate) | reported | 205.4 mW | R52 |
+| static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.1 mV) on VSS | R52 |
+| LVS | clean | 338 shorted net groups, 7 wires at the SRAMs' inner met2: **missed** | R52 |
+| DRC, kit deck | clean | 2,610 markers over 12 rules (55,745 over 23 in R19): **missed** | R52 |
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
 coverage, mutants and the assertion build in CI), the enqueue rate, the dequeue rate over six to sixteen backlogged
 queues and with dequeues only, the resume after every restart and reset case within 16 mclk cycles, placed setup on
-lclk and xclk (CI), the fixed outline, every clock's skew, xclk's insertion window, lclk's insertion and hold after the
-tree (R30), and `make signoff` from a clean clone through GDS, the whole sign-off run and the project's own scripts
-(R17, R19).
-Open: routing, with 933 tracks of global-route overflow in R51 (423 in R45), along the south macros' top pin edges
-and in the north strip (review D10, R23 to R26, R29 to R51), the capped detailed routes (R47, R49, R51), and the
-sign-off items that follow from them (antennas, DRC, LVS, routed timing, electrical, routed clocks and port skew);
-the layout and sign-off of the batch of port repairs (review P1 to P6), which R51 took only to a capped detailed
-route; placed mclk setup (-1.313 ns against -0.60 ns, CI of commit 5c86972); mclk insertion (0.30 to 0.83 ns over
-after the tree as the placement changes, R38 to R45, and 0.74 ns in R51, after three structural tree reworks, R18,
-R27 to R30, R36) and lclk insertion (0.05 ns over in R51); the hand-off views and the top-level trial, which have run only on a global-route database; the dequeue rate
-with eight hot queues picked at random for every request (0.869, review D7), which no window size reaches in the
-cycle model; the single backlogged queue (review R1).
+lclk and xclk (CI), the fixed outline, every clock's skew and xclk's insertion window after the tree, hold after the
+tree, and on R51's routed block (R52) the GDS, the hand-off views with the top-level trial in both modes and
+corners, gatesim with the stop and restart test on the final netlist, equivalence, crossings, power and IR drop.
+Open: routing, with 933 tracks of global-route overflow and 6,374 router markers in the routed database that is
+handed on (review D10, R23 to R52), and the sign-off items that follow from it in R52 (DRC, LVS, antennas, routed
+setup and hold, slew and capacitance, routed clock insertion, port-register skew and clock-pin slew); the ECO round,
+which cannot complete on a block with that many markers (R49, R52); placed mclk setup (-1.313 ns against -0.60 ns,
+CI of commit 5c86972); mclk insertion after the tree (0.30 to 0.83 ns over as the placement changes, 0.74 ns in R51,
+after three structural tree reworks, R18, R27 to R30, R36) and lclk insertion (0.05 ns over in R51); the dequeue
+rate with eight hot queues picked at random for every request (0.869, review D7), which no window size reaches in
+the cycle model; the single backlogged queue (review R1).
 
 Known weaknesses: placed WNS moves by up to 1.5 ns between placements of similar netlists (R21 to R28, R38 to R41, R43 to R45); the main
 mutant score is 86.7% (26 of 30) against its bar of 85% (CI of commit 5c86972), and the survivors' reasons are in doc/verification.rst; the assertion build runs one
@@ -127,9 +115,12 @@ compare only there (`release_urgent_stale`); the resume, measured as the first g
 reset release, is 15.5 mclk cycles with mrst_n and lrst_n released together, 0.5 cycles inside its bound; the clock nets have no wide rule, since the global router restarts its
 overflow passes whenever it drops one (R28, R29), so routed clock slew rests on routing order alone; the gate clones
 of the mclk tree add 76 ns of setup TNS after the tree (R30); messages.m takes 112 to 121 s of its 300 s limit
-with one reset a domain, and its search with two resets a domain (366 s) runs outside `make model`; the ECO stage ran through its repair and incremental
-global route on R19's routed database only, and has not run inside a complete `make signoff`; the route stage writes
-its database only once the router ends, so a router stopped before its end leaves no routed database (R47).
+with one reset a domain, and its search with two resets a domain (366 s) runs outside `make model`; the ECO round has not completed on any routed block (R49,
+R52); `make signoff` has not run from a clean clone since R19, and R52 ran its later stages from R51's saved route
+database; the route stage writes its database only once the router ends, so a router stopped before its end leaves
+no routed database (R47); the 72 via3 markers of R52's DRC at the lower ends of six met4 straps beside the south
+macros belong to the power grid and have not been traced; the power figure takes its activity from a run without
+cell delays and the SRAMs' power from their Liberty only, so it is an estimate.
 
 ## Running it
 
@@ -147,19 +138,17 @@ builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout,
 | `make scan-sim`, `make reset-sim` | the scan shift simulation through every chain, and the four-state reset simulation |
 | `make global-route`, `make route`, `make eco`, `make gds`, `make views` | the clock and reset trees, global route with repair on its parasitics, detailed routing, the ECO round on the extracted routed block, the GDS streamed with KLayout, and the hand-off views (LEF, Liberty and SDC for each mode and corner, SPEF, netlist) |
 | `make toplevel-trial`, `make toplevel-trial-cases` | the hand-off folder alone placed in an empty top level, fed from a met5 grid, routed to on each edge and timed with its Liberty model against the block's own port timing; and broken copies of the folder, which must fail |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R19 ran it from a clean clone to its end in 4 h 51 min with `ROUTE_END_ITERATION=0`, which caps the router at one iteration (before the ECO stage was added) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff run` and the project's own clock, scan and reset scripts with their bad inputs; run R19 ran it from a clean clone to its end in 4 h 51 min with `ROUTE_END_ITERATION=0`, which caps the router at one iteration (before the ECO stage was added); R52 ran the stages after routing and the sign-off run on R51's routed database in about an hour |
 
 `make views` writes the hand-off folder `build/flow/handoff`: the GDS, the abstract LEF, the netlist, SPEF for the
 slow and fast corners, an SDC for each mode, a Liberty model with its own SDC and the block's port figures for each
-mode and corner, and the clock and reset sheet. No routed database of the present design exists, so no hand-off
-folder has been built from one. The folder's scripts and the top-level trial were run by hand on a folder made from
-R37's global-route database, with global-route parasitics written to a SPEF in place of extraction. There the trial
-passes in both modes at ss and ff, with the largest clock-to-output difference -0.003 ns against the 0.05 ns
-tolerance, once the model's output arcs count the port load once (they held it twice, up to 0.11 ns late) and an
-early model gives the early clock-to-output arcs that write_timing_model leaves out. The early model moves the late
-arcs by the block's own early-late arrival difference, so the early comparison rests partly on the same timing as
-the block's own figures. Input setup and hold of the model agree with the block's figures once the derate's share
-is added, which the tool's model leaves out. Figures that rest on the SRAMs' typical-only timing view are estimates.
+mode and corner, and the clock and reset sheet. R52 built it from R51's routed database with parasitics extracted
+for each corner. There the top-level trial passes in both modes at ss and ff, with the largest clock-to-output
+difference -0.048 ns against the 0.05 ns tolerance. The model's output arcs count the port load once, and an early
+model gives the early clock-to-output arcs that write_timing_model leaves out. The early model moves the late arcs
+by the block's own early-late arrival difference, so the early comparison rests partly on the same timing as the
+block's own figures. Input setup and hold of the model agree with the block's figures once the derate's share is
+added, which the tool's model leaves out. Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 `build/` is a link to a folder under `/var/cache` on a developer's machine and a plain folder elsewhere; nothing in
 it is committed.
