@@ -1,5 +1,5 @@
 R52 The batch of port repairs from R51's routed database to GDS, hand-off views and sign-off
-==========================================================================================
+============================================================================================
 
 R52 took R51's routed database (the RTL and floorplan of commit 36036b3, detailed routing capped at iteration 10,
 6,374 markers) through the ECO stage, GDS, the hand-off views, the project's own scripts and a whole
@@ -54,7 +54,70 @@ met4 orange).
 Sign-off
 --------
 
-SIGNOFF_RESULT
+`signoff run --record` on the final database. The first whole run ended in SIGNOFF FAIL on one check outside the
+pending list, crossings. Since commit 53093aa the core's ready state reads the three flush requests at the top, so
+the netlist names them after the top-level nets (``enqueue_reset_flush``, ``request_reset_flush``,
+``return_reset_flush``), and the grant FIFO's row base is named ``u_grant_fifo.row_base``. No whole sign-off run had
+been made since R19, and the configuration's entries under the old names matched nothing. With the names listed
+(commit 8918b88) crossings passes 9 of 9, and the whole run was made again. It took 2,675 s, and every check that failed is on the pending list:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 259 s
+   PASS  gatesim      24 of 24 items passed, 1142 s
+   PASS  ir           2 of 2 items passed, 1655 s
+   OPEN  routing      4 of 17 items passed, 1966 s
+   OPEN  drc          3 of 15 items passed, 2675 s
+   SIGNOFF OPEN timpani_qlm (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks,
+   electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures from the run, against R19, the last whole sign-off run (commit 29115ad, one router iteration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19
+     - R52
+   * - setup at ss, with 5% OCV
+     - -22.80 ns, 4,315 endpoints
+     - -10.97 ns, 3,986 of 39,226 endpoints (TNS -6,490 ns); met at tt and ff
+   * - hold, worst over modes and corners
+     - -2.18 ns (output hold in shift)
+     - -1.11 ns in shift at ss, from cb_in_data to the cell bus's first stage; -0.39 ns in func
+   * - slew / capacitance at ss
+     - 19,986 / 2,756 pins over
+     - 17,889 / 2,174 pins over
+   * - antennas
+     - 2,107 nets
+     - 2,327 nets
+   * - kit DRC
+     - 55,745 markers over 23 rules
+     - 2,610 markers over 12 rules
+   * - LVS
+     - 1,031 shorts, 2,691 wires inside the SRAMs
+     - 338 shorted net groups, 7 wires at the SRAMs' inner met2
+   * - port-register skew at ss
+     - 1.43 ns on mclk
+     - 0.534 ns on mclk, 0.551 ns on lclk
+   * - power on the workload at tt
+     - 173.3 mW
+     - 205.4 mW
+   * - static IR drop
+     - 0.59% VDD, 0.62% VSS
+     - 0.59% VDD, 0.62% VSS
+   * - gatesim, all runs on both netlists
+     - pass
+     - pass, 24 of 24
+
+1,955 of the 1,991 m1.2 markers and 169 of the 202 m2.2 markers lie in the corridor, where the router left most of
+its markers. The 196 m4.1 markers lie along the side edges of the rotated head-cache macros. The 48 via3.1_b and 24
+via3.2 markers lie at y = 185 to 188 um, at the lower ends of six met4 straps beside the south macros (x = 18, 46,
+570, 598, 1,122 and 1,150 um), so they come from the power grid rather than the router. They have not been traced
+further. The worst setup path is the one R51 showed before repair, through a 0.35 pF net of the pop row's select
+that detours around the corridor's overflow. By clock group at ss in func, setup is -10.97 ns on mclk, -3.16 ns on
+lclk (``pp_enq_valid`` to the clock gate of enqueue FIFO row 7), +0.48 ns on xclk and -1.92 ns on the crossings'
+maximum delays (enqueue FIFO row data to ``invalid_command``).
 
 The project's own scripts
 -------------------------

@@ -528,3 +528,14 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 6,374 router markers (5,553 corridor, 253 at the head-cache edges); 2,327 nets over the antenna ratio
      - 98,271
      - `R51 the batch of port repairs through the flow, to a capped detailed route <51-port-repairs-layout.rst>`_
+   * - R52
+     - R51's routed database through the ECO stage (round left out above 1,000 markers), GDS, hand-off views, the
+       project's scripts and a whole sign-off run
+     - -10.967 / -6,490 routed, with 5% OCV (signoff)
+     - -3.164 routed (signoff)
+     - +0.476 routed (signoff)
+     - -0.393 (ss, func), -1.114 (ss, shift), -0.270 (ff)
+     - 933 (R51)
+     - 2,610 kit DRC markers over 12 rules; 338 LVS short groups; 2,327 nets over the antenna ratio
+     - 98,271 (the round's 1,403 additions were not kept)
+     - `R52 the batch of port repairs from R51's routed database to GDS, hand-off views and sign-off <52-handoff-and-signoff.rst>`_

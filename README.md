@@ -35,7 +35,7 @@ overflow rather than removing it (run table, R16 to R50). With the batch of port
 flow leaves 933 tracks (R51), and the detailed route, capped at iteration 10 so that the run ends in a session,
 leaves 6,374 markers. The ECO round reroutes thousands of nets through the same congestion and has not completed on
 any routed block (R49, R52), so the ECO stage leaves it out above 1,000 router markers. The block is therefore
-handed on from R51's routed database. R52 made its GDS, the hand-off views and a whole sign-off run. Function,
+handed on from R51's routed database. R52 made its GDS, the hand-off views and a whole sign-off run, whose verdict is SIGNOFF OPEN. Function,
 logic, crossings, placement, grid, power and IR pass there, gatesim runs the stop and restart test on the final
 netlist, and the top-level trial passes on the views. Routing, DRC, LVS, antennas, slack, electrical rules, the
 routed clocks and one throughput goal stay open. mclk's latest register stays over its 3.5 ns insertion limit
@@ -61,7 +61,7 @@ GDS, the hand-off views, the project's scripts and the whole sign-off run, whose
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency, CI |
 | resume after a restart or reset: first grant, command and request after a reset, first QDR command after an mclk restart, first lclk transfer after an lclk restart | at most 16 mclk | 16 as the figure rounds it (15.5 with mrst_n and lrst_n released together; 14.9 or less after a reset of one domain alone; 25 to 34 after an lrst_n before the batch of review P6), judged by the bench in every case | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 31.3 s (signoff's rtl_simulation_s, twelve runs, with the new phases); 41.3 s in the CI rehearsal, which ran at low priority beside a 12-thread detailed route: **missed** under that load | signoff bench run on the branch, CI |
+| bench run time, all runs | under 40 s | 31.3 s (signoff's rtl_simulation_s on a quiet host); 37.3 s in the CI rehearsal of commit f218c50 beside a whole sign-off run; 41.3 s in an earlier rehearsal beside a 12-thread detailed route: **missed** under that load | signoff bench run on the branch, CI |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% | CI |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (survivors in doc/verification.rst) | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
@@ -80,7 +80,7 @@ GDS, the hand-off views, the project's scripts and the whole sign-off run, whose
 | scan shift and four-state reset simulation, routed | every chain, no unknown control output | 14 chains (18,374 flops), 23 outputs known; each broken copy fails | R52 |
 | gatesim, every bench run on the synthesized and the final netlist | every run passes | 24 of 24, the stop and restart test included | R52 |
 | equivalence and RTL match of the final netlist | signoff | pass, the synthesis-inserted row clock gates included | R52 |
-| clock-domain crossings | every crossing listed with its scheme | 9 of 9 (after the flush requests' netlist names were listed; the whole run before that failed on them) | R52 |
+| clock-domain crossings | every crossing listed with its scheme | 9 of 9 (a first whole run failed here before the flush requests were listed under their netlist names) | R52 |
 | hand-off views in the top-level trial, both modes at ss and ff | within 0.05 ns of the block's own port timing | pass, largest difference -0.048 ns (pp_dreq_ready clock to output) | R52 |
 | clock latency at ss, routed (mclk / lclk / xclk, skew) | 3.5 ns, skew 0.6 ns (xclk 3.0 +- 0.25, 0.5) | 3.95-4.77 (0.82) / 3.28-3.78 (0.50) / 2.92-3.78, mean 3.31 (0.86): **missed**; at ff every clock within its targets | R52 |
 | port-register skew at ss | 0.5 ns | mclk 0.534 ns, lclk 0.551 ns: **missed** | R52 |
