@@ -4,8 +4,8 @@ R52 The batch of port repairs from R51's routed database to GDS, hand-off views 
 R52 took R51's routed database (the RTL and floorplan of commit 36036b3, detailed routing capped at iteration 10,
 6,374 markers) through the ECO stage, GDS, the hand-off views, the project's own scripts and a whole
 `signoff run --record`. The ECO stage is that of commit e0f3de9, and the sign-off configuration that of commit
-8918b88. The sign-off run read the RTL and testbench of this branch, whose RTL differs from 36036b3 in one
-comment.
+8918b88. The sign-off run read the RTL and testbench of commit f218c50, whose RTL differs from 36036b3 in
+one comment.
 
 The ECO round
 -------------
@@ -59,7 +59,8 @@ pending list, crossings. Since commit 53093aa the core's ready state reads the t
 the netlist names them after the top-level nets (``enqueue_reset_flush``, ``request_reset_flush``,
 ``return_reset_flush``), and the grant FIFO's row base is named ``u_grant_fifo.row_base``. No whole sign-off run had
 been made since R19, and the configuration's entries under the old names matched nothing. With the names listed
-(commit 8918b88) crossings passes 9 of 9, and the whole run was made again. It took 2,675 s, and every check that failed is on the pending list:
+(commit 8918b88) crossings passes 9 of 9, and the whole run was made again. It took 2,675 s, and every check
+that failed is on the pending list:
 
 .. code-block:: text
 
@@ -148,15 +149,13 @@ script on the extracted routed block:
 
 At ff every clock is within its targets (mclk 1.525 to 2.006 ns, lclk 1.203 to 1.770 ns, xclk 1.196 to 1.563 ns).
 After the tree (R51) the slow figures were mclk 3.742 to 4.239 ns, lclk 3.118 to 3.547 ns and xclk 2.745 to
-3.033 ns, so routing added about 0.2 to 0.5 ns to the latest sinks and 0.33 ns to mclk's skew. The xclk sinks
-that moved late are the cell bus's first stage in group 1, whose clock wire runs through the corridor's
-congestion. ``make clock-metrics`` stops after the slow corner fails, so the fast corner was run by hand with
+3.033 ns, so routing added 0.24 to 0.75 ns to the latest sinks and 0.33 ns to mclk's skew. ``make clock-metrics`` stops after the slow corner fails, so the fast corner was run by hand with
 ``CORNER=fast``.
 
 Cause and what follows
 ----------------------
 
-Every open check comes from the routing. The router's 6,374 markers are the DRC, LVS-short and routing items,
+Every open check but the hot-eight dequeue rate (goals) and the 72 via3 markers comes from the routing. The router's 6,374 markers are the DRC, LVS-short and routing items,
 the nets detoured around the global-route overflow give the setup, slew and capacitance misses, and the routed
 clock nets give the insertion and port-skew misses. An ECO round cannot repair them on this block, since any
 round reroutes thousands of nets through the same congestion. The routing miss has been attempted by more than
