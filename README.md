@@ -32,7 +32,7 @@ between 423 tracks of overflow (R45) and 17,076 (R35) as the RTL and floorplan c
 near the edges, channel blockages, other placement densities, routability mode with the south strip kept free,
 bus register lanes, the south macros' edges on a route tile line and a track rule for the north row each moved the
 overflow rather than removing it (run table, R16 to R50). With the batch of port repairs in the table above the
-flow leaves 933 tracks (R51), and the detailed route, capped at iteration 10 so that the run ends in a session,
+flow leaves 933 tracks (R51), and the detailed route, capped at iteration 10 so that the run ends in time,
 leaves 6,374 markers. The ECO round reroutes thousands of nets through the same congestion and has not completed on
 any routed block (R49, R52), so the ECO stage leaves it out above 1,000 router markers. The block is therefore
 handed on from R51's routed database. R52 made its GDS, the hand-off views and a whole sign-off run, whose verdict is SIGNOFF OPEN. Function,
