@@ -47,15 +47,25 @@ proc add_shape {swire layer rect} {
   odb::dbSBox_create $swire $layer {*}$rect STRIPE
 }
 
-# single cuts at the rule's 0.4 um pitch, inset by their enclosure
-proc add_cuts {swire rect} {
+# single cuts at the rule's 0.4 um pitch, inset by their enclosure, clear of the grid's own cuts by the cut spacing
+proc add_cuts {swire rect {grid {}}} {
   global cut dbu
   lassign $rect x1 y1 x2 y2
   set inset [expr {round(0.2 * $dbu)}]
   set pitch [expr {round(0.4 * $dbu)}]
+  set reach [expr {round(0.3 * $dbu)}]
   set count 0
   for {set x [expr {$x1 + $inset}]} {$x <= $x2 - $inset} {incr x $pitch} {
     for {set y [expr {$y1 + $inset}]} {$y <= $y2 - $inset} {incr y $pitch} {
+      set clear 1
+      foreach box $grid {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $x + $reach && $x - $reach < $bx2 && $by1 < $y + $reach && $y - $reach < $by2} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
       odb::dbSBox_create $swire $cut $x $y STRIPE
       incr count
     }
@@ -72,6 +82,29 @@ foreach net_name $supply_nets {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [$shape getTechLayer] eq $ring_layer && [$shape getDY] > [$shape getDX]} {
         lappend straps($net_name) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
+# The grid's via stacks from the rails to the straps already put via3 cuts where a bar crosses a rail, and cuts
+# of the bar laid over them merged into long or crowded cuts (via3.1_b and via3.2 in R52's DRC).
+set cut_layer [$tech findLayer via3]
+set grid_cuts {}
+foreach net_name $supply_nets {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      lassign [$shape getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $cut_layer} {
+          dict lappend grid_cuts $via_x [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+        }
       }
     }
   }
@@ -183,7 +216,8 @@ foreach inst [macros_named *] {
       add_shape $swire $ring_layer $stub
       add_shape $swire $bar_layer $bar
       add_cuts $swire $overlap
-      add_cuts $swire [list $sx1 $bar_y1 $sx2 $bar_y2]
+      set strap_x [expr {($sx1 + $sx2) / 2}]
+      add_cuts $swire [list $sx1 $bar_y1 $sx2 $bar_y2] [expr {[dict exists $grid_cuts $strap_x] ? [dict get $grid_cuts $strap_x] : {}}]
       incr joins
     }
   }
