@@ -12,6 +12,7 @@ set bar_gap [expr {round(1.0 * $dbu)}]
 set stub_reach [expr {round(3.0 * $dbu)}]
 set stub_into [expr {round(1.0 * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
+set bar_spacing [expr {round(0.3 * $dbu)}]
 
 # master coordinates to placed ones, for the orientations that macros.tcl uses and their mirrors
 proc to_placed {inst x1 y1 x2 y2} {
@@ -91,6 +92,7 @@ foreach net_name $supply_nets {
 # of the bar laid over them merged into long or crowded cuts (via3.1_b and via3.2 in R52's DRC).
 set cut_layer [$tech findLayer via3]
 set grid_cuts {}
+set grid_pads {}
 foreach net_name $supply_nets {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
@@ -101,9 +103,12 @@ foreach net_name $supply_nets {
       }
       lassign [$shape getViaXY] via_x via_y
       foreach box [$via getBoxes] {
+        set placed [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+          [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
         if {[$box getTechLayer] eq $cut_layer} {
-          dict lappend grid_cuts $via_x [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
-            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+          dict lappend grid_cuts $via_x $placed
+        } elseif {[$box getTechLayer] eq $bar_layer} {
+          dict lappend grid_pads $via_x $placed
         }
       }
     }
@@ -218,6 +223,19 @@ foreach inst [macros_named *] {
       add_cuts $swire $overlap
       set strap_x [expr {($sx1 + $sx2) / 2}]
       add_cuts $swire [list $sx1 $bar_y1 $sx2 $bar_y2] [expr {[dict exists $grid_cuts $strap_x] ? [dict get $grid_cuts $strap_x] : {}}]
+
+      # A rail's met3 pad on the strap that ends just short of the bar left a slit under the met3 spacing (m3.2 in
+      # R52's DRC), so the gap is filled.
+      if {[dict exists $grid_pads $strap_x]} {
+        foreach pad [dict get $grid_pads $strap_x] {
+          lassign $pad px1 py1 px2 py2
+          if {$py1 >= $bar_y2 && $py1 - $bar_y2 < $bar_spacing} {
+            add_shape $swire $bar_layer [list $sx1 $bar_y2 $sx2 $py1]
+          } elseif {$py2 <= $bar_y1 && $bar_y1 - $py2 < $bar_spacing} {
+            add_shape $swire $bar_layer [list $sx1 $py2 $sx2 $bar_y1]
+          }
+        }
+      }
       incr joins
     }
   }
