@@ -114,8 +114,9 @@ Figures from the run, against R19, the last whole sign-off run (commit 29115ad, 
 1,955 of the 1,991 m1.2 markers and 169 of the 202 m2.2 markers lie in the corridor, where the router left most of
 its markers. The 196 m4.1 markers lie along the side edges of the rotated head-cache macros. The 48 via3.1_b and 24
 via3.2 markers lie at y = 185 to 188 um, at the lower ends of six met4 straps beside the south macros (x = 18, 46,
-570, 598, 1,122 and 1,150 um), so they come from the power grid rather than the router. They have not been traced
-further. The worst setup path is the one R51 showed before repair, through a 0.35 pF net of the pop row's select
+570, 598, 1,122 and 1,150 um), so they come from the power grid rather than the router, and so do 6 of the 12 m3.2
+markers, at the same straps by the macros' tops. R53 traces them to the SRAM supply joins and removes them from the
+flow. The worst setup path is the one R51 showed before repair, through a 0.35 pF net of the pop row's select
 that detours around the corridor's overflow. By clock group at ss in func, setup is -10.97 ns on mclk, -3.16 ns on
 lclk (``pp_enq_valid`` to the clock gate of enqueue FIFO row 7), +0.48 ns on xclk and -1.92 ns on the crossings'
 maximum delays (enqueue FIFO row data to ``invalid_command``).
@@ -155,7 +156,8 @@ After the tree (R51) the slow figures were mclk 3.742 to 4.239 ns, lclk 3.118 to
 Cause and what follows
 ----------------------
 
-Every open check but the hot-eight dequeue rate (goals) and the 72 via3 markers comes from the routing. The router's 6,374 markers are the DRC, LVS-short and routing items,
+Every open check but the hot-eight dequeue rate (goals) and the 78 DRC markers of the grid (R53) comes from the
+routing. The router's 6,374 markers are the DRC, LVS-short and routing items,
 the nets detoured around the global-route overflow give the setup, slew and capacitance misses, and the routed
 clock nets give the insertion and port-skew misses. An ECO round cannot repair them on this block, since any
 round reroutes thousands of nets through the same congestion. The routing miss has been attempted by more than

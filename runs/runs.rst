@@ -539,3 +539,13 @@ the record says otherwise. Hold, overflow and DRC are given once the run reached
      - 2,610 kit DRC markers over 12 rules; 338 LVS short groups; 2,327 nets over the antenna ratio
      - 98,271 (the round's 1,403 additions were not kept)
      - `R52 the batch of port repairs from R51's routed database to GDS, hand-off views and sign-off <52-handoff-and-signoff.rst>`_
+   * - R53
+     - floorplan of commit d945258, the kit's BEOL DRC deck on its GDS
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 markers (78 at the SRAM supply joins before, as in R52)
+     - not placed
+     - `R53 grid cuts and met3 gaps at the SRAM supply joins <53-grid-via-spacing.rst>`_

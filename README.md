@@ -90,7 +90,7 @@ GDS, the hand-off views, the project's scripts and the whole sign-off run, whose
 | power on the workload at tt (SRAMs from their Liberty, an estimate) | reported | 205.4 mW | R52 |
 | static IR drop, feed points at the chip's met5 pitch | at most 2.5% | 0.59% on VDD, 0.62% (11.1 mV) on VSS | R52 |
 | LVS | clean | 338 shorted net groups, 7 wires at the SRAMs' inner met2: **missed** | R52 |
-| DRC, kit deck | clean | 2,610 markers over 12 rules (55,745 over 23 in R19): **missed** | R52 |
+| DRC, kit deck | clean | 2,610 markers over 12 rules (55,745 over 23 in R19), 78 of them at the SRAM supply joins, which the floorplan of commit d945258 no longer has (R53): **missed** | R52, R53 |
 
 Closed: the specification and review table, the protocol models, the full RTL and its testbench (every run passes,
 coverage, mutants and the assertion build in CI), the enqueue rate, the dequeue rate over six to sixteen backlogged
@@ -118,8 +118,8 @@ of the mclk tree add 76 ns of setup TNS after the tree (R30); messages.m takes 1
 with one reset a domain, and its search with two resets a domain (366 s) runs outside `make model`; the ECO round has not completed on any routed block (R49,
 R52); `make signoff` has not run from a clean clone since R19, and R52 ran its later stages from R51's saved route
 database; the route stage writes its database only once the router ends, so a router stopped before its end leaves
-no routed database (R47); the 72 via3 markers of R52's DRC at the lower ends of six met4 straps beside the south
-macros belong to the power grid and have not been traced; the power figure takes its activity from a run without
+no routed database (R47); the 78 DRC markers of R52 at the SRAM supply joins (72 via3, 6 m3.2) are gone from the
+floorplan database since commit d945258 (R53), which has not been through a whole run; the power figure takes its activity from a run without
 cell delays and the SRAMs' power from their Liberty only, so it is an estimate.
 
 ## Running it
