@@ -292,7 +292,8 @@ because the block holds a read while its address is in its window of eight write
        hold the error table, the 128 odd-numbered queues have their head caches emptied with a backlog left in
        QDR, and each is requested once, one at a time in a random order. Each of these dry requests must return
        within 64 lclk cycles (32 to 34 on seeds 1 to 4), which needs the dry-request pick, since the round robin
-       may take up to 128 picks to reach a queue. Then continuations from corrupted next pointers (below)
+       may take up to 128 picks to reach a queue. Then continuations from corrupted next pointers, alone and in
+       refill chains that run side by side (below)
    * - test=full_queue
      - a queue at 4,095 elements and the rejected append
    * - test=exhaust
@@ -537,7 +538,7 @@ after. Neither change alters the block between resets.
 Ordering, register responses and corrupted pointers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four phases judge rules of the interface that the random traffic rarely reaches. Each is the last phase of its run,
+Five phases judge rules of the interface that the random traffic rarely reaches. Each is the last phase of its run,
 except the register reads, which come before test=config's traffic with back-pressure. In the phases that can meet
 them, misses of the ordering rule are collected by the model and judged at the end of the phase, after the phase's
 own figures, so that one run shows every case.
@@ -567,6 +568,11 @@ own figures, so that one run shows every case.
      - 12 single-bit errors in the next-pointer field of a list entry that turn the pointer into the entry of
        another queue's full head cache, to which an append writes as the refill follows the raw pointer
      - no QDR read of that entry within 8 cycles of its write (QDR controller model)
+   * - test=secded
+     - Eight queues of 36 elements, every third QDR entry from the sixth on with a single-bit error in its next
+       pointer (82 errors), requested four at a time in turn, nine rounds
+     - every element returned once, in order and unaltered, CORRECTED_ERRORS equal to the QDR reads of entries
+       that hold a single-bit error, pointer conservation, and that the phase reached its case (below)
 
 The response bound follows from what can stand ahead of a read. It waits behind at most 15 commands in the enqueue
 FIFO, and its response behind the 8 requests of the dequeue window, D1, D2 and the 16 returns of the return FIFO,
@@ -579,7 +585,21 @@ error. The refill after four pops reads the entry before it in mclk cycle t, the
 t + 12. The append that writes X is moved in each case by the distance it missed t + 12 by in the case before, both
 seen at the QDR ports, so the write meets the read whatever the phase of the clocks.
 
-On the RTL of commit 04efbf3 every phase fails (``obj/bench +verilator+seed+1 +test=NAME +period_ns=12``):
+In the refill-chain phase the bursts of four pops empty each queue's head cache, so its refill follows the chain
+by continuations, and several chains run side by side, which keeps the QDR read port busy in most cycles. A
+continuation sent from a corrupted pointer is dropped on return and read again from the corrected pointer. The
+prefetcher tracks its reads in flight in eight places, so the eighth read after the dropped one takes its place,
+and no read after it may be dropped with it. The phase fails unless some corrupted pointer was followed by a read
+of its address and then of the corrected one within 16 reads, and unless for at least one of these the eighth
+read after it went out in the cycle after the seventh. On seeds 1, 3, 5 and 9 of test=secded it counted 32, 34, 42
+and 44 continuations read again, of which 11, 18, 24 and 26 had the eighth read in the next cycle, so the case
+that matters arises in every run. The phase fails on a copy of the RTL whose drop flag is cleared at the tail only
+in cycles without an accepted read (``if (!(accepted))`` at line 710 of ``qlm_prefetch.sv``): a refill is
+dropped, its queue's requests are never answered, and the run stops with ``enqueue or dequeue script did not
+complete`` on all four seeds. With the phase cut to one queue its reach check fails (``no read took the place of
+a dropped continuation in the cycle after the read before it``), since one chain reads once every six cycles.
+
+On the RTL of commit 04efbf3 the first four phases fail (``obj/bench +verilator+seed+1 +test=NAME +period_ns=12``):
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,14 @@ module qlm_qdr_controller_model (
   int          inject_kind [logic [43:0]];
   int          injected_single = 0;
   int          injected_double = 0;
+  logic [19:0] wrong_next [logic [19:0]];
+  bit          single_error_at [logic [19:0]];
+  longint      single_error_reads = 0;
+
+  // read log, kept while log_reads is set
+  bit          log_reads = 1'b0;
+  longint      read_log_cycle [$];
+  logic [19:0] read_log_address [$];
 
   longint  cycle = 0;
   bit      checking = 1'b0;
@@ -99,6 +107,7 @@ module qlm_qdr_controller_model (
         logic [19:0] other = data[63:44] ^ (20'd1 << b);
         if (written.exists(other) && cycle - written[other] > 64 && !inject_mask.exists(memory[other][43:0])) begin
           mask = 72'd1 << (44 + b);
+          wrong_next[other] = data[63:44];
           break;
         end
       end
@@ -183,6 +192,7 @@ module qlm_qdr_controller_model (
   endtask
 
   task automatic commit();
+    logic [71:0] stored;
     ack_state = sample_ack;
 
     while (returns.size() > 0 && returns[0].due <= cycle) void'(returns.pop_front());
@@ -190,7 +200,9 @@ module qlm_qdr_controller_model (
     if (!sample_reset_n) return;
 
     if (sample_write) begin
-      memory[sample_write_address] = apply_injection(sample_write_data);
+      stored = apply_injection(sample_write_data);
+      memory[sample_write_address] = stored;
+      single_error_at[sample_write_address] = $countones(stored ^ sample_write_data) == 1;
       written[sample_write_address] = cycle;
       writes_issued++;
       last_command_time = edge_time;
@@ -210,6 +222,11 @@ module qlm_qdr_controller_model (
       entry.due = cycle + READ_LATENCY;
       entry.data = memory.exists(sample_read_address) ? memory[sample_read_address] : 72'd0;
       returns.push_back(entry);
+      if (single_error_at.exists(sample_read_address) && single_error_at[sample_read_address]) single_error_reads++;
+      if (log_reads) begin
+        read_log_cycle.push_back(cycle);
+        read_log_address.push_back(sample_read_address);
+      end
       reads_issued++;
       last_command_time = edge_time;
     end

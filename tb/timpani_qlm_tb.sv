@@ -2096,6 +2096,7 @@ module timpani_qlm_tb;
     conservation("after SEC-DED cases");
 
     corrupted_next_pointers();
+    corrupted_pointers_in_chains();
   endtask
 
   // Two held pointers that differ in one bit, the first of them X and the bit returned.
@@ -2185,6 +2186,71 @@ module timpani_qlm_tb;
                          reads_near, CORRUPTED_TRIALS));
     hold_limit = 24;
     conservation("after continuations from corrupted next pointers");
+  endtask
+
+  // Eight queues hold a backlog in which every third entry has a single-bit error in its next pointer. They are
+  // requested four at a time in turn, so that several refill chains run side by side and the QDR read port is busy
+  // in most cycles. A continuation sent from a corrupted pointer is dropped on return and read again from the
+  // corrected pointer, and no later read may be dropped with it. The prefetcher tracks its reads in flight in eight
+  // places, so the eighth read after the dropped one takes its place, and the case to reach is that read issued in
+  // the cycle after the read before it.
+  localparam int CHAIN_QUEUES = 8;
+  localparam int CHAIN_LENGTH = 36;
+
+  task automatic corrupted_pointers_in_chains();
+    int queues [$];
+    int injected = 0;
+    int single_before = u_qdr.injected_single;
+    longint reads_before;
+    int followed = 0;
+    int taken_at_once = 0;
+    bench_note("corrupted next pointers in refill chains that run side by side");
+    write_register(REG_CORRECTED_ERRORS, 0);
+    reads_before = u_qdr.single_error_reads;
+    u_qdr.wrong_next.delete();
+    for (int k = 0; k < CHAIN_QUEUES; k++) queues.push_back(20 + 29 * k);
+    foreach (queues[k]) begin
+      for (int i = 0; i < CHAIN_LENGTH; i++) begin
+        if (i >= 5 && i % 3 == k % 3) begin
+          inject_and_append(queues[k], 3, '0);
+          injected++;
+        end else begin
+          push_append(queues[k]);
+        end
+      end
+    end
+    wait_script(4000);
+    wait_lclk(20);
+
+    u_qdr.read_log_cycle.delete();
+    u_qdr.read_log_address.delete();
+    u_qdr.log_reads = 1'b1;
+    for (int round = 0; round < CHAIN_LENGTH / 4; round++) foreach (queues[k]) repeat (4) sched_script.push_back(queues[k]);
+    wait_script(2000);
+    quiesce(2000);
+    u_qdr.log_reads = 1'b0;
+
+    // a read of a corrupted pointer's address with the read of the corrected one soon after
+    foreach (u_qdr.read_log_address[i]) begin
+      logic [19:0] address = u_qdr.read_log_address[i];
+      bit replayed = 1'b0;
+      if (u_qdr.wrong_next.exists(address)) begin
+        for (int j = i + 1; j < u_qdr.read_log_address.size() && j <= i + 16; j++)
+          if (u_qdr.read_log_address[j] == u_qdr.wrong_next[address]) replayed = 1'b1;
+      end
+      if (replayed) begin
+        followed++;
+        if (i + 8 < u_qdr.read_log_cycle.size() && u_qdr.read_log_cycle[i + 8] == u_qdr.read_log_cycle[i + 7] + 1)
+          taken_at_once++;
+      end
+    end
+    bench_note($sformatf("%0d corrupted next pointers, %0d continuations read again, %0d of them with the eighth read after in the cycle after the seventh",
+                         injected, followed, taken_at_once));
+    if (u_qdr.injected_single - single_before != injected) bench_fail("an error in a refill chain did not reach a QDR entry");
+    if (followed == 0) bench_fail("no continuation followed a corrupted next pointer in the refill chains");
+    if (taken_at_once == 0) bench_fail("no read took the place of a dropped continuation in the cycle after the read before it");
+    expect_register(REG_CORRECTED_ERRORS, u_qdr.single_error_reads - reads_before, "CORRECTED_ERRORS after the refill chains");
+    conservation("after corrupted next pointers in refill chains");
   endtask
 
   // a queue of 4,095 elements, then rejection
