@@ -45,7 +45,8 @@ after the tree, by 0.30 to 0.83 ns as the placement changes (R38 to R51), after 
 ## Targets and results
 
 Bench, coverage, mutant and placement figures marked CI are from `make ci` on a fresh clone of commit 5c86972 with an
-empty HOME, which has this RTL, testbench, flow and floorplan. Layout figures name their run in `runs/`: R51 is
+empty HOME, which has this RTL, flow and floorplan, and the CI rehearsal of commit 9753afd, whose testbench adds
+a phase to test=secded, gave the same figures apart from the run time. Layout figures name their run in `runs/`: R51 is
 the RTL and floorplan of commit 36036b3 through detailed routing, and R52 its routed database through the ECO stage,
 GDS, the hand-off views, the project's scripts and the whole sign-off run, whose figures are in `runs/signoff.csv`.
 
@@ -61,7 +62,7 @@ GDS, the hand-off views, the project's scripts and the whole sign-off run, whose
 | dequeue latency, head cached | at most 14 lclk | 12 | test=latency, CI |
 | resume after a restart or reset: first grant, command and request after a reset, first QDR command after an mclk restart, first lclk transfer after an lclk restart | at most 16 mclk | 16 as the figure rounds it (15.5 with mrst_n and lrst_n released together; 14.9 or less after a reset of one domain alone; 25 to 34 after an lrst_n before the batch of review P6), judged by the bench in every case | test=stop_restart, test=reset_mid, CI |
 | descriptors lost, duplicated or corrupted | none | none in any run | every run |
-| bench run time, all runs | under 40 s | 31.3 s (signoff's rtl_simulation_s on a quiet host); 37.3 s in the CI rehearsal of commit f218c50 beside a whole sign-off run; 41.3 s in an earlier rehearsal beside a 12-thread detailed route: **missed** under that load | signoff bench run on the branch, CI |
+| bench run time, all runs | under 40 s | 36.8 s on commit 9753afd (signoff's rtl_simulation_s on a quiet host; 32.6 s on the same host for commit 836cf51, before test=secded's refill-chain phase); 42.7 s in the CI rehearsal of commit 9753afd beside the same bench check in another checkout, and 41.3 s in an earlier rehearsal beside a 12-thread detailed route: **missed** under that load | signoff bench run on the branch, CI |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% | CI |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (survivors in doc/verification.rst) | CI |
 | SVA assertion build, all bench runs | no assertion fires | none fires, and the broken copy fails as it must | `make assertions`, CI |
